@@ -1,0 +1,129 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and had only the requirements and the plan. They worked concrete cases
+through it and reported only faults they could show. A second review of the
+plan added the cases R2-1 to R2-5. Every finding changed the plan, and each
+has the test or run named in its last column. Bench runs are the ``+test=``
+runs of the top-level testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - DR-1
+     - A toggle handshake idle at req = ack = 1 repeats the last access after a pixel-only reset (duplicate table write), and its stray
+       acknowledge completes the next access with stale data. A reset shorter than a pclk period can fall between edges.
+     - high
+     - Four-phase handshake; each half reset by its own reset or the other one synchronized; "pixel domain in reset" flag resets to
+       set; sticky pixel-reset status bit; each reset at least three periods of the other clock (60 ns func, 120 ns test).
+     - bench ``reset_pix``, ``reset_apb``, ``reset_both``
+   * - DR-2
+     - A scanned per-partition reset register after the test bypass cleared a partition during shift, and a registered ``scan_en``
+       delayed the capture pulse by a cycle.
+     - high
+     - Reset stages inside ``reset_sync``, not scanned, bypassed after them in test modes; ``test_mode``, ``scan_en``, clocks and
+       resets never registered; ``scan_en`` gets a buffer tree.
+     - scan shift simulation through every chain of the routed netlist, with a capture cycle and chain lengths against the flop
+       count (not run yet: the levels are not routed)
+   * - DR-3
+     - A one-cycle gap after pixel 100 makes its write-back meet the read of pixel 108; with both enables the macro writes through and
+       corrupts the table.
+     - high
+     - The input stage turns every accepted line into 512 consecutive slots (a gap becomes a missing pixel) and refuses line starts
+       closer than 1,024 cycles, so the schedule never shifts; a read still wins its bank, a write-back that meets one is dropped and
+       counted, and the wrapper never asserts both enables.
+     - bench ``malformed``
+   * - DR-4
+     - An APB write to word 255 of the odd bank during the last write-backs is overwritten; a map write changes a line still being
+       resampled.
+     - medium
+     - Tables are accessed only while the stage that uses them is idle; a write takes effect from the next whole line.
+     - bench ``tables``
+   * - DR-5
+     - A 64-bit table word written as two 32-bit halves in different blanking windows gives a torn gain.
+     - medium
+     - The low-half write is staged and the high-half write commits 64 bits at once; a low-half read latches the whole word.
+     - bench ``tables``
+   * - DR-6
+     - A legal +10 pixel shift reads pixels past the line end, which are blanking.
+     - medium
+     - Taps clamped to 0 to 511; the window keeps shifting until the last output has left.
+     - bench ``edges``
+   * - DR-7
+     - Shadows copied at every line start tear multi-register settings; a delay change passes through an illegal sum; the two cameras
+       of a view switch on different lines.
+     - medium
+     - Top APPLY register marks the next line-start pair of each view; the stitcher loads its overlap at its own output line start
+       for that line; the three delays in one register, refused above a sum of 4.
+     - bench ``apply``
+   * - DR-8
+     - 27,000 cells in 1.0 x 1.2 mm start at 68%, not 62%, since the partition holds 0.422 mm2 of SRAM.
+     - medium
+     - First estimate 1.0 x 1.27 mm a partition, die about 2.26 x 2.93 mm; the outline is set from trial synthesis.
+     - floorplan check at the first placement of each level (runs/)
+   * - DR-9
+     - East output registers balanced to the partitions' 2.65 ns insertion delay miss the 3.2 ns output budget by about 0.44 ns.
+     - medium
+     - Two latency groups at the top with a register stage between them.
+     - sign-off timing at the top, flat timing across the levels (not run yet)
+   * - DR-10
+     - Both rails' edge buses and the straps on TopMetal2 can't cross, so each rail is fed from one edge (about 4% drop).
+     - high
+     - 40 um edge strips with two TopMetal2 buses each, 5 um apart, and TopMetal1 jumpers.
+     - sign-off IR at both levels, the IR and EM tables, the TM2.bR spacing check (not run yet)
+   * - DR-11
+     - IR and EM taken at the run's average power, which includes blanking.
+     - medium
+     - Peak power over the 512 active cycles of a steady-state line with all cameras aligned, printed by the sustained run.
+     - bench ``sustained`` (power window figures); sign-off power and IR (not run yet)
+   * - R2-1
+     - With 10 fraction bits and a shift of 12 + rate, a gain 2% low stays low (the step rounds to 0), and an error of -1 costs a
+       whole step, so plate noise pulls gains down.
+     - medium
+     - A dither from a specified 16-bit LFSR, uniform over the discarded bits, is added before the shift, so the mean step is exact.
+     - bench ``sustained`` (convergence against the model); model self-test
+   * - R2-2
+     - An asynchronous clear of the SRAM address, data and enable flops between clock edges can write a mixed word.
+     - high
+     - Pixel resets assert and release on a ``pix_clk`` edge in func (output registers of ``reset_sync`` without a clear), so the
+       clear-to-output paths into SRAM pins are timed.
+     - sign-off timing (setup and hold into SRAM pins); bench ``reset_pix`` with table read-back
+   * - R2-3
+     - Back-to-back lines every 512 cycles keep the gain stage busy, so a table access never ends and blocks APB.
+     - medium
+     - Early line starts are refused, so the stage idles every line; a table access also ends with ``cfg_error`` and ``pslverr``
+       after 1,024 cycles; refused settings use the same port.
+     - bench ``malformed`` and ``registers``
+   * - R2-4
+     - A reset during a crossing clears payload registers while the other side captures them (wrong read data without an error, or a
+       partly cleared write address).
+     - high
+     - Payload registers have no reset and load only when a request or response starts; only handshake and state bits reset.
+     - bench ``reset_pix``, ``reset_apb``
+   * - R2-5
+     - After ``presetn``, a partition still holding an aborted request answers the next access with the old result.
+     - high
+     - ``cfg_valid`` is held until ``cfg_ready``; if it falls earlier, the partition cancels the access and gives no response.
+     - bench ``reset_apb``
+   * - plan
+     - The plan said Metal5 crossed the SRAM strips north-south.
+     - 
+     - Metal5 runs east-west; the bands join through the side column.
+     - floorplan check
+   * - plan
+     - The gain loop's stage table was missing.
+     - 
+     - Stage table in the specification; distance 9, no spare stage.
+     - bench ``sustained`` (``writeback_cycles``)
+   * - plan
+     - The stitched line's start was not tied to a camera.
+     - 
+     - It starts a fixed delay after the left camera's line start.
+     - bench ``sustained`` (VIEW_LATENCY)

@@ -1,0 +1,372 @@
+Whiting-NRFE interface
+======================
+
+This is what is seen at the ports and registers of ``nrfe_top`` and
+``nrfe_camera``, in enough detail to verify the block from. The arithmetic
+and the schedules behind it are in the specification (doc/specification.rst).
+
+Top ports
+---------
+
+All data ports are registered inside the top. Clocks, resets, ``test_mode``
+and ``scan_en`` are never registered.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - edge
+     - clock
+     - function
+   * - ``pix_clk``
+     - in
+     - 1
+     - west
+     - 
+     - pixel clock, 155 MHz
+   * - ``pix_rst_n``
+     - in
+     - 1
+     - south
+     - async
+     - pixel-domain reset, active low
+   * - ``camK_valid``, K = 0 to 3
+     - in
+     - 1
+     - west
+     - pix_clk
+     - pixel valid
+   * - ``camK_line_start``
+     - in
+     - 1
+     - west
+     - pix_clk
+     - first pixel of a line
+   * - ``camK_pixel``
+     - in
+     - 36
+     - west
+     - pix_clk
+     - R in 35:24, G in 23:12, B in 11:0
+   * - ``view_a_valid``, ``view_b_valid``
+     - out
+     - 1
+     - east
+     - pix_clk
+     - stitched pixel valid
+   * - ``view_a_line_start``, ``view_b_line_start``
+     - out
+     - 1
+     - east
+     - pix_clk
+     - first pixel of a view line
+   * - ``view_a_pixel``, ``view_b_pixel``
+     - out
+     - 30
+     - east
+     - pix_clk
+     - R in 29:20, G in 19:10, B in 9:0; 0 while valid is low
+   * - ``pclk``
+     - in
+     - 1
+     - south
+     - 
+     - APB clock, 50 MHz
+   * - ``presetn``
+     - in
+     - 1
+     - south
+     - async
+     - APB reset, active low
+   * - ``psel``, ``penable``, ``pwrite``
+     - in
+     - 1
+     - south
+     - pclk
+     - APB3
+   * - ``paddr``
+     - in
+     - 16
+     - south
+     - pclk
+     - byte address; bits 1:0 are ignored
+   * - ``pwdata``
+     - in
+     - 32
+     - south
+     - pclk
+     - APB3
+   * - ``prdata``
+     - out
+     - 32
+     - south
+     - pclk
+     - APB3; 0 outside a read's access phase with ``pready``
+   * - ``pready``, ``pslverr``
+     - out
+     - 1
+     - south
+     - pclk
+     - APB3
+   * - ``test_mode``, ``scan_en``
+     - in
+     - 1
+     - south
+     - static
+     - mode select
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 9
+     - south
+     - chain's clock
+     - scan chains 0 to 8
+
+Partition ports
+---------------
+
+All on the partition's pin edge, all on ``pix_clk``. Every data port is
+registered inside the partition.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - function
+   * - ``pix_clk``, ``pix_rst_n``
+     - in
+     - 1
+     - clock; reset, active low, asserted and released on a clock edge in ``func``
+   * - ``cam_valid``, ``cam_line_start``, ``cam_pixel``
+     - in
+     - 1, 1, 36
+     - camera stream, as at the top
+   * - ``cam_apply``
+     - in
+     - 1
+     - with ``cam_line_start``: copy the shadow settings at this line start
+   * - ``out_valid``, ``out_line_start``, ``out_pixel``
+     - out
+     - 1, 1, 30
+     - resampled line, 512 pixels on consecutive cycles, L_P cycles after the input line start; pixel 0 while valid is low
+   * - ``cfg_valid``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``
+     - in
+     - 1, 1, 11 (12:2), 32
+     - configuration request, held until ``cfg_ready``
+   * - ``cfg_ready``, ``cfg_rdata``, ``cfg_error``
+     - out
+     - 1, 32, 1
+     - one-cycle response; rdata and error valid with ready, 0 otherwise
+   * - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - in, in, in, out
+     - 1, 1, 2, 2
+     - test
+
+Configuration port protocol
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The requester raises ``cfg_valid`` with the request and holds request and
+valid unchanged until ``cfg_ready``, which the partition raises for exactly
+one cycle. ``cfg_valid`` is low in the cycle after ``cfg_ready``. If
+``cfg_valid`` falls before ``cfg_ready``, the partition cancels the request: a
+write has no effect and no response is given. A request is taken from the
+cycle after ``cfg_valid`` rises; ``cfg_ready`` comes at least two cycles after
+``cfg_valid`` rises.
+
+APB transfers
+-------------
+
+Every transfer has a setup phase and an access phase that lasts until
+``pready``. ``pslverr`` is valid with ``pready``. The top's ID and STATUS
+registers answer in the first access cycle. Every other address is a
+pixel-domain request and takes about eight pclk cycles, more for a table
+access that waits for an idle stage.
+
+A transfer ends with ``pslverr`` (a write then has no effect, a read returns
+0) when:
+
+- the address is not mapped;
+- a written setting is out of range (DELAY, OVERLAP);
+- a table access found no idle cycle within 1,024 pixel cycles;
+- the pixel domain is in reset, which is answered in the first access cycle.
+
+Register map
+------------
+
+Top, pclk domain
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - offset
+     - name
+     - access
+     - bits
+     - reset
+   * - 0x000
+     - ID
+     - RO
+     - 31:0 = 0x4E524645
+     - 
+   * - 0x004
+     - STATUS
+     - RW1C, RO
+     - 0: pixel-domain reset seen (sticky, write 1 to clear); 1: pixel domain in reset now (RO)
+     - 0x3
+
+Top, pixel domain
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - offset
+     - name
+     - access
+     - bits
+     - reset
+   * - 0x010
+     - APPLY
+     - W, RO
+     - write 1 to bit 0: arm both views; read 0: view A armed, 1: view B armed
+     - 0
+   * - 0x014
+     - OVERLAP
+     - RW shadow
+     - 6:0 view A overlap, 22:16 view B overlap, each 16 to 64, else refused
+     - 0x00100010
+   * - 0x018
+     - VIEW_LATENCY
+     - RO
+     - 10:0 cycles from a left camera's line start at the top ports to its view line start at the top ports
+     - 
+
+Partition k, window base 0x2000 x (k + 1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Offsets are from the window base; ``cfg_addr`` carries offset bits 12:2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - offset
+     - name
+     - access
+     - bits
+     - reset
+   * - 0x000
+     - CONTROL
+     - RW shadow
+     - 0: update enable; 5:4: rate (0 to 3)
+     - 0
+   * - 0x004
+     - TARGET_RG
+     - RW shadow
+     - 11:0 green target, 27:16 red target
+     - 0
+   * - 0x008
+     - TARGET_B
+     - RW shadow
+     - 11:0 blue target, 27:16 plate window
+     - 0
+   * - 0x00C
+     - DELAY
+     - RW shadow
+     - 1:0 red, 5:4 green, 9:8 blue line delay; refused if a field is 3 or the sum exceeds 4
+     - 0
+   * - 0x010
+     - LATENCY
+     - RO
+     - 7:0 L_P
+     - 
+   * - 0x014
+     - WB_DISTANCE
+     - RO, write clears
+     - 3:0 longest gain read to write-back distance since cleared, 0 if none
+     - 0
+   * - 0x018
+     - WB_DROPS
+     - RO, write clears
+     - 15:0 dropped write-backs, saturating
+     - 0
+   * - 0x01C
+     - FORMAT
+     - RO, write clears
+     - 15:0 refused line starts, 31:16 malformed accepted lines, each saturating
+     - 0
+   * - 0x020
+     - LINES
+     - RO
+     - 15:0 accepted lines since reset, wrapping
+     - 0
+   * - 0x400 + 4w
+     - MAP[w], w = 0 to 255
+     - RW table
+     - 15:0 offset of output 2w, 31:16 offset of output 2w + 1
+     - kept
+   * - 0x1000 + 8p
+     - GAIN[p] low, p = 0 to 511
+     - RW table, staged
+     - bits 31:0 of pixel p's gain bank word
+     - kept
+   * - 0x1004 + 8p
+     - GAIN[p] high
+     - RW table, staged
+     - bits 63:32 of pixel p's gain bank word
+     - kept
+
+Shadow registers read back the value last written. The working copies take
+the shadow values at an accepted line start with ``cam_apply``. Settings
+reset to 0 with the pixel domain; the tables keep their contents.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests
+     - outcome
+   * - pixel read and gain write-back on one bank in one cycle
+     - the read wins; the write-back is dropped and counted in WB_DROPS. Cannot happen with lines that ``camera_input`` accepts.
+   * - APB table access and the gain loop or the resampler
+     - the access waits until the stage that uses the table is idle (gain banks: from a line start entering the input stage to its last write-back; map: until its last read), so it lands between lines and takes effect from the next whole line. After 1,024 pixel cycles without an idle cycle it ends with ``pslverr`` and no effect.
+   * - line start arriving while a table access is granted
+     - the line start wins; an access is granted only when no accepted line start is in the input registers, so the line's first read finds the bank free
+   * - GAIN[p] low write, then high write
+     - the low write is staged with no table change; the high write commits {high, staged low} to word p in one cycle. A line start between the two halves changes nothing: the word is whole before and after.
+   * - GAIN[p] low read, then high read
+     - the low read reads the whole word and latches bits 63:32; the high read returns the latch without a table access, so the halves are of one word
+   * - GAIN high write without a low write, or high read without a low read
+     - uses the last staged low half or the last latched high half
+   * - APPLY write and line starts
+     - each view arms at the write; the pair window opens at the view's first camera line start that reaches the pipeline after the write has crossed, and both cameras' line starts inside the 64-cycle window carry ``cam_apply``. A write while a view is armed keeps it armed once.
+   * - shadow write and line start with ``cam_apply`` in one cycle
+     - the apply copies the shadow value from before the write
+   * - OVERLAP write and the stitcher's output line start
+     - the stitcher loads the shadow only at the output line start of an applied line
+   * - ``pix_rst_n`` alone during an APB transfer
+     - in any cycle of the transfer, the transfer ends within a bounded time: with ``pslverr`` once the pclk side sees the pixel reset, or normally if it completed first. A write either completes whole or has no effect. STATUS bit 0 is set. A request that arrived before the reset is never repeated after it.
+   * - ``presetn`` alone during a transfer
+     - the APB master is reset too; the transfer is abandoned. A pixel-side request not yet committed is cancelled (``cfg_valid`` falls); one already committed has taken whole effect. The first transfer after release is served normally.
+   * - both resets together
+     - both sides start clean; tables keep their contents
+   * - access in the first pclk cycle after ``presetn`` releases
+     - ID and STATUS are served normally. The "pixel domain in reset" flag resets to set and clears two to three pclk cycles after
+       release, so a pixel-domain request before then ends with ``pslverr``; later ones are served normally
+   * - access in the first pclk cycle after ``pix_rst_n`` releases
+     - ends with ``pslverr`` while the flag is still set (it clears two to three pclk cycles after release), then served normally
+   * - camera line start during pixel reset
+     - ignored; the first line start after release is accepted
+
+Minimum reset lengths: ``pix_rst_n`` and ``presetn`` low for at least 60 ns in
+``func`` and 120 ns in the test modes.
+
+While ``pix_rst_n`` alone is low, the partitions and stitchers hold their
+outputs at 0, APB requests to pixel-domain addresses end with ``pslverr``, and
+ID and STATUS answer. While ``presetn`` alone is low, the pixel pipelines keep
+running with their settings, and ``pready`` and ``pslverr`` are 0.

@@ -1,0 +1,493 @@
+Whiting-NRFE specification
+==========================
+
+Whiting-NRFE is the normalization and registration front end of a bulk
+optical sorter's vision ASIC, in IHP SG13G2 at a 155 MHz pixel clock. Four
+512-pixel trilinear RGB line cameras feed it, two on each face of the product
+stream. Each camera is served by one hardened partition, ``nrfe_camera``,
+placed four times in the top level, ``nrfe_top``. The partition corrects dark
+offset and gain per pixel and color, learns the gain of background-plate
+pixels, aligns the three color lines and the two faces by whole-line delays,
+and resamples the line onto the registered output grid. The top stitches the
+two cameras of each view into one line and sends it east to the classifier.
+Ports, registers and the outcome of colliding requests are in the interface
+specification (doc/interface.rst).
+
+Levels and instances
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - module
+     - instances
+     - own cells (estimate)
+     - SRAMs
+   * - top
+     - ``nrfe_top``
+     - 1
+     - 18,000
+     - 2 x RM_IHPSG13_1P_256x64 (``u_stitcher_a``, ``u_stitcher_b``)
+   * - partition
+     - ``nrfe_camera``
+     - ``u_camera0`` to ``u_camera3``
+     - 27,000 at TAPS = 4
+     - 4 x RM_IHPSG13_1P_256x64, 1 x RM_IHPSG13_1P_256x32
+
+Cameras 0 and 1 are the left and right cameras of view A (front face),
+cameras 2 and 3 those of view B (back face).
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - func
+     - shift and capture
+   * - ``pix_clk``
+     - ``pix_clk`` (west edge, band centre)
+     - 6.45 ns (155 MHz)
+     - 40 ns
+   * - ``pclk``
+     - ``pclk`` (south edge)
+     - 20 ns (50 MHz), asynchronous to ``pix_clk``
+     - 40 ns
+
+Setup uncertainty is 0.2 ns and hold uncertainty 0.05 ns in every mode, with
+5% on-chip variation, at the slow corner slow_1p08V_125C and the fast corner
+fast_1p32V_m40C.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - test_mode
+     - scan_en
+   * - ``func``
+     - 0
+     - 0
+   * - ``shift``
+     - 1
+     - 1
+   * - ``capture``
+     - 1
+     - 0
+
+In the test modes both clocks run at 25 MHz from their own pins, every scan
+chain holds flops of one clock only, and the reset synchronizers are bypassed
+so that the released resets follow ``pix_rst_n`` and ``presetn`` directly.
+
+Resets
+~~~~~~
+
+``pix_rst_n`` is asserted asynchronously at the port. In ``func`` it reaches
+the pixel logic through ``reset_sync``: two synchronizer flops cleared
+asynchronously, then one output register for the top's own pixel logic and one
+for each partition. The output registers have no reset of their own, so every
+pixel-domain reset both asserts and releases one ``pix_clk`` edge after the
+synchronizer output changes. We assert synchronously because a clear that
+arrives between clock edges reaches SRAM address, data and enable pins inside
+the macro's setup and hold window and can write a mixed word. With synchronous
+assertion the clear-to-output paths into the SRAM pins are ordinary timed
+paths. The gain, map, line-buffer and stitcher contents are kept across a
+reset. Reset stages are not scanned.
+
+``presetn`` resets the APB side. Each half of the configuration crossing is
+reset by its own reset or by the other reset synchronized into its clock, so
+either reset clears both halves.
+
+Each reset must be held low for at least three periods of the other domain's
+clock: 60 ns in ``func``, 120 ns in the test modes. What each domain sees while
+the other alone is in reset, and an access in the first cycle after release,
+are given in the interface specification.
+
+Partition pipeline
+------------------
+
+Data flows from camera input through correction, line delay and resampler to
+the output register. Every stage is a fixed-length pipeline and the valid flag
+travels with the data, so the latency from ``cam_line_start`` at the partition
+port to ``out_line_start`` at the partition port is a constant, L_P, for a
+given TAPS. L_P is published in the LATENCY register.
+
+Camera input and line format
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``cam_line_start`` marks the first of 512 pixels that arrive on 512
+consecutive cycles with ``cam_valid`` high. The line period is at least 1,024
+cycles. ``camera_input`` registers the port and turns every accepted line into
+an internal line of exactly 512 slots on consecutive cycles, slot k carrying
+pixel index k. This keeps the gain-bank and line-buffer schedules fixed
+whatever the camera does.
+
+.. list-table::
+   :header-rows: 1
+
+   * - input
+     - outcome
+   * - line start 1,024 or more cycles after the last accepted one
+     - accepted, starts an internal line
+   * - line start fewer than 1,024 cycles after the last accepted one (early)
+     - refused and counted; its pixels are not used; ``cam_apply`` with it is ignored
+   * - ``cam_valid`` low in slot k (gap, or a short line)
+     - slot k is missing: raw value 0, no gain update; the line is counted as malformed
+   * - ``cam_valid`` high outside the 512 slots (long line, or no line start)
+     - pixel dropped; counted as malformed once per accepted line, or ignored outside a line
+   * - ``cam_line_start`` without ``cam_valid``
+     - taken as a line start; slot 0 is missing
+
+The first line start after reset is always accepted. A line counts as
+malformed at most once. Later lines keep their timing in every case.
+
+Correction
+~~~~~~~~~~
+
+Gains and offsets share two single-port 256x64 banks, ``gain_bank_even`` for
+even pixel indices and ``gain_bank_odd`` for odd, at address k/2. With
+consecutive slots each bank is read on alternate cycles, and a gain write-back
+takes the idle cycle between two reads.
+
+Gain bank word, for color c (0 = blue, 1 = green, 2 = red):
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 21c + 20 to 21c + 9
+     - gain, unsigned, 2 integer and 10 fraction bits (1.0 = 1,024)
+   * - 21c + 8 to 21c
+     - dark offset, unsigned, 9 bits
+   * - 63
+     - reserved; written as the host gave it, kept by write-backs
+
+For each color of slot k, with raw value x (12 bits), offset o and gain g::
+
+    d = max(x - o, 0)
+    corrected = min((d * g) >> 10, 4095)
+
+Gain update
+~~~~~~~~~~~
+
+A slot updates its gains while updates are enabled, the slot is not missing,
+and every color's corrected value lies within the plate window of its target:
+``|corrected - target| <= window`` for red, green and blue. Then for each
+color::
+
+    e = target - corrected                      (13-bit signed)
+    s = e * g + dither                          (26-bit signed)
+    g' = clamp(g + (s >>> (12 + rate)), 0, 4095)
+
+The whole 64-bit word is written back with the new gains, offsets and bit 63
+unchanged. No write takes place for a slot that does not update.
+
+``dither`` is the low 12 + rate bits of a 16-bit Galois LFSR (polynomial
+x^16 + x^14 + x^13 + x^11 + 1, shift right, feedback mask 0xB400, reset value
+0xACE1). The LFSR steps once per slot of every accepted line, whether the slot
+updates or not, and slot k uses the state it holds before its own step. With
+the dither uniform over the discarded bits, the mean step equals the exact
+scaled error, so a gain converges on its target instead of stalling in a dead
+band of up to 2^(12+rate) / g counts, and small negative errors no longer
+cost a whole step each.
+
+The gain loop runs on a fixed schedule, by cycle after the bank read r:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - step
+   * - r + 1
+     - read data registered at the macro
+   * - r + 2
+     - subtract offset, clamp at 0
+   * - r + 3, r + 4
+     - multiply by gain, shift, saturate (the corrected pixel, shared with the correction path)
+   * - r + 5
+     - error against the target, window test
+   * - r + 6, r + 7
+     - multiply the error by the gain, add the dither
+   * - r + 8
+     - shift by 12 + rate, add, saturate
+   * - r + 9
+     - write back
+
+The distance of 9 is odd, so the write lands in the bank's idle slot, and
+there is no spare stage: the next odd distance, 11, breaks the 10-cycle limit.
+Each 12 x 12 multiply needs two stages because the kit has no full-adder cell.
+Every write-back carries the cycle count of its read, and the partition keeps
+the longest read-to-write distance seen since the register was cleared.
+
+A pixel read always wins its bank. A write-back that meets a read is dropped
+and counted, and the bank wrapper never asserts write and read in one cycle,
+because the macro then writes through to its output. With the internal line
+of 512 consecutive slots and the 1,024-cycle line period that
+``camera_input`` enforces, a write-back never meets a pixel read; the counter
+is kept as a check on that.
+
+Line delay
+~~~~~~~~~~
+
+Each color is delayed by 0, 1 or 2 accepted lines, set in the DELAY register,
+with at most four color-lines in all. This aligns the three color lines of a
+trilinear sensor and the front and back views. Two single-port 256x64 buffers,
+``line_buffer_a`` and ``line_buffer_b``, hold four color-line slots: at
+address a, each buffer holds two slots of two 12-bit pixels (slot s, s = 0
+or 1, in bits 24s to 24s + 23, even pixel in the low 12 bits). Slots 0 and 1
+are in ``line_buffer_a``, slots 2 and 3 in ``line_buffer_b``. Red takes the
+first dR slots, green the next dG, blue the next dB.
+
+A color with delay d owns slots s to s + d - 1 as a shift register of lines:
+for the pixel pair at address a, both buffers are read on the even pixel's
+cycle, the color's output comes from its last slot, and on a later odd cycle
+the word is written back with the current pixel pair in slot s and each other
+slot moved one slot on. Reads and writes of a buffer alternate, one of each
+per pixel pair, so each buffer's port is fully used during a line. Missing
+slots are stored as 0.
+
+Until a color has been written for d lines since reset, or since the DELAY
+register last changed at an apply, its delayed output is 0.
+
+Resampler
+~~~~~~~~~
+
+The resampler reads each output pixel's source position from the 256x32
+``resample_map``: word w holds the offsets of output pixels 2w (bits 15 to 0)
+and 2w + 1 (bits 31 to 16). An offset is a signed 16-bit number of 1/256
+pixels; output j takes its value at source position j + offset / 256. The
+hardware clamps the offset to [-(24 - TAPS/2) x 256, (24 - TAPS/2) x 256 - 1],
+so the taps always lie in the 48-pixel window, which holds input pixels j - 24
+to j + 23 when output j is formed.
+
+With n = offset >>> 8 and phase p = offset bits 7 to 3 (0 to 31), the taps are
+at j + n + t for t = -1 to 2 (TAPS = 4) or t = 0 to 1 (TAPS = 2), each clamped
+to 0 to 511 so that the edge pixel repeats at both line ends. The window keeps
+shifting through blanking until the last output has left. Coefficients, in
+1/256, with rnd(v) = (v + 128) >>> 8:
+
+.. list-table::
+   :header-rows: 1
+
+   * - TAPS
+     - coefficients
+   * - 4 (Catmull-Rom)
+     - c(-1) = rnd(-p^3 + 64p^2 - 1024p), c(1) = rnd(-3p^3 + 128p^2 + 1024p),
+       c(2) = rnd(p^3 - 32p^2), c(0) = 256 - c(-1) - c(1) - c(2)
+   * - 2 (linear)
+     - c(0) = 256 - 8p, c(1) = 8p
+
+Each color of output j is ``clamp((sum of c(t) * pixel(t) + 512) >>> 10, 0,
+1023)``, 10 bits. The map is read once per output pair.
+
+TAPS is a parameter of ``nrfe_camera`` and takes 2 or 4; 3 has no symmetric
+kernel and is not supported. It is set for size, as recorded in the run
+records.
+
+Configuration
+~~~~~~~~~~~~~
+
+``camera_config`` decodes the partition's configuration port, holds the
+settings and status, and runs table accesses. Settings are written into shadow
+registers and copied to the working registers at an accepted line start that
+carries ``cam_apply``. Tables are accessed only while the stage that uses them
+is idle: the gain banks from before an accepted line start reaches the bank
+until its last write-back, the map until its last read. A table write thus
+takes effect from the next whole line. A table access that finds no idle cycle
+within 1,024 cycles ends with ``cfg_error`` and no effect.
+
+Top
+---
+
+Camera pipelines register every camera port at the west edge and carry it to
+its partition in register stages. Each partition's outputs are carried to its
+view's stitcher, and the stitchers' outputs to registers at the east edge.
+
+Stitcher
+~~~~~~~~
+
+``u_stitcher_a`` and ``u_stitcher_b`` are two instances of ``stitcher``. Each
+writes its view's right-camera line into a 256x64 SRAM, two 30-bit pixels a
+word (even pixel in bits 29 to 0), and blends an overlap of ov = 16 to 64
+pixels on a linear weight ramp. A view line has 1,024 - ov pixels, sent on
+consecutive cycles from a fixed delay after the left camera's line start:
+
+.. list-table::
+   :header-rows: 1
+
+   * - view pixel m
+     - value
+   * - 0 to 511 - ov
+     - left pixel m
+   * - 512 - ov + i, i = 0 to ov - 1
+     - right(i) + (((left(512 - ov + i) - right(i)) * w(i) + 2048) >>> 12), per color
+   * - 512 to 1,023 - ov
+     - right pixel m - 512 + ov
+
+with step = floor(4096 / (ov + 1)) and w(i) = 4096 - (i + 1) * step. The two
+cameras of a view share a line trigger; their line starts at the top's ports
+must lie within 64 cycles of each other. Reads of the current line and writes
+of the next share the single port on alternate cycles; a write that meets a
+read waits one cycle. The port sustains one view line every 1,024 cycles.
+
+Apply
+~~~~~
+
+Settings change together. After a write of 1 to the top's APPLY register,
+each view is armed. The first camera line start of an armed view opens a
+64-cycle pair window; every line start of that view's two cameras in the
+window reaches its partition with ``cam_apply``, and the view is disarmed
+when the window closes. The stitcher loads its overlap from the shadow at its
+own output line start for the left camera's marked line.
+
+Configuration crossing
+~~~~~~~~~~~~~~~~~~~~~~
+
+``apb_slave`` (pclk) takes APB3 requests with ``paddr[15:0]`` and 32-bit data.
+The top's ID and STATUS registers answer in the pclk domain. Every other
+request crosses to ``pix_clk`` in ``config_bridge`` by a four-phase handshake:
+request, acknowledge, request released, acknowledge released. The request and
+response payload registers have no reset and load only when a request or a
+response starts, so a reset of either side never changes a payload the other
+side is capturing. Only the handshake and state bits are reset. On the pixel
+side ``cfg_valid`` is held until ``cfg_ready``; if it falls earlier, the
+partition cancels the access and gives no response.
+
+The pclk side's "pixel domain in reset" flag resets to set and follows the
+pixel reset synchronized into pclk. While it is set, pixel-domain requests end
+at once with ``pslverr``. A sticky STATUS bit records every pixel-domain reset.
+
+Register map
+~~~~~~~~~~~~
+
+The top's registers lie in the first 4 KB, partition k's in its own 8 KB
+window at 0x2000 x (k + 1). The registers are listed in the interface
+specification.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The die is a rectangle 1.3 times as tall as wide, fixed at RTL freeze so that
+the partitions start at 62% utilization (standard-cell area over core area
+less SRAMs and halos). A partition holds 0.422 mm2 of SRAM: four 784.48 x
+118.78 um macros and one 416.64 x 118.78 um. At about 18.5 um2 a cell, 27,000
+cells need 0.81 mm2 at 62%, so a partition is first taken as 1.0 mm wide by
+1.27 mm tall and the die as about 2.26 by 2.93 mm. The outline is set from
+trial synthesis.
+
+Top
+~~~
+
+A band runs the full width across the middle of the die. It holds the camera
+pipelines at its west end, the stitchers and their SRAMs in the middle, and
+the output registers at its east end. ``u_camera0`` (NW) and ``u_camera1`` (NE)
+sit above the band in R0, ``u_camera2`` (SW) and ``u_camera3`` (SE) below it in
+MX, so every partition's pin edge faces the band and each stitcher draws from
+the two partitions beside it. A spine between SW and SE carries the APB and
+test pins from the south edge to the band and holds the APB slave. NW and NE
+are separated by a plain channel of at most 30 um. Strips about 40 um tall
+along the north and south edges carry the supply buses.
+
+Partition
+~~~~~~~~~
+
+The five SRAM strips span the partition's width, each with its pin edge toward
+a logic band. They close Metal1 to Metal4, and Metal5 runs east-west over
+them, so nothing crosses a strip north-south. The gain banks face the
+correction and gain-update band, the line buffers face the line-delay band,
+and the map faces the resampler band at the pin edge. A logic column of about
+200 um along one side joins the bands.
+
+Pins per edge
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins
+   * - partition pin edge
+     - 158 (camera 39, apply 1, output 32, configuration 79, test 6, clock and reset 2)
+   * - top west
+     - 153 (four cameras of 38, ``pix_clk``)
+   * - top east
+     - 64 (two views of 32)
+   * - top south
+     - 108 (APB 87, test 20, ``pix_rst_n``)
+   * - top north and south
+     - supply taps, three per rail on each
+
+Timing budgets
+--------------
+
+SRAM read data goes straight into a register placed at the macro's pins. The
+macro's clock-to-output is 5.15 to 5.29 ns at the slow corner for the loads and
+slews at hand, 5.47 ns with the 5% derate, which leaves about 0.6 ns of the
+6.45 ns period for setup, uncertainty and skew between the macro and its
+register.
+
+Partition ports are registered on both sides. The top's register that drives
+a partition input, or captures a partition output, stands in the band at the
+partition's pin edge. The partition's budgets are therefore 2.5 ns for an
+input after the clock and 2.5 ns before the clock for an output, each measured
+from the mean clock arrival at the partition's registers, which leaves about
+1.4 ns for the top's register and wire.
+
+Power and clock
+---------------
+
+Partition grid: Metal1 rails, Metal5 straps east-west over the strips and
+where current needs them, and TopMetal1 straps north-south that are the
+partition's supply pins. Top grid: TopMetal2 straps north-south over the die,
+stacked over the partitions' TopMetal1 pins, TopMetal1 under them in the top's
+own areas, and in each edge strip two TopMetal2 buses east-west, one per rail,
+each at least 10.4 um wide and 5 um apart, with TopMetal1 jumpers under the
+other rail's bus. Straps wider than 5 um keep 5 um from TopMetal2 neighbours
+where they run side by side for over 50 um.
+
+The static IR-drop budget of 2% at 1.25 times peak power is shared as 0.6% in
+a partition and 1.0% at the top, since their drops add: (0.6 + 1.0) x 1.25 =
+2.0. Peak power is the power over the 512 active cycles of a steady-state line
+with all four cameras aligned. Every supply wire and via stays under 70% of
+55% of the technology LEF's DC limit, 38.5% in all, at peak-load current.
+
+The ``pix_clk`` trunk runs from its west pin along the band to a centre point
+and branches to the four partition clock pins with equal lengths. Trunk nets,
+and in each partition the net from its clock pin to the first buffer level,
+use a non-default rule of twice minimum width and spacing. At the top,
+registers facing the partitions and the stitchers are balanced to the
+partition's published insertion delay; the west and east port registers are
+tapped early from the trunk, within 300 ps of their own mean. Paths between
+the two groups get a register stage of their own.
+
+Test
+----
+
+Full scan with scan flops swapped in after the floorplan and chains stitched
+by location. Each partition has two chains. Top chain i (0 to 7) runs through
+a share of the top's ``pix_clk`` flops and partition i/2's chain i mod 2.
+Chain 8 holds the ``pclk`` flops. No chain ends on a synchronizer's first
+stage. Clock gates are sg13g2_slgcp_1 behind ``clock_gate``; SRAMs sit behind
+``sram_256x64`` and ``sram_256x32`` (BIST ports off, A_DLY tied high);
+synchronizers behind ``sync_2ff`` and ``reset_sync``. ``scan_en`` gets a
+buffer tree and is never registered.
+
+Verification
+------------
+
+The reference model (model/) is bit-accurate at line level: it takes the input
+lines, tables and settings and gives every output line, the tables after each
+line, and the status counters. The self-checking testbench drives the top's
+ports, predicts with the model, and compares every output cycle, including the
+zeros that the ports carry between lines. Its sustained run drives all four
+cameras at one line per 1,024 cycles on random texture with every gain
+updating, and prints ``FIGURE line_cycles``, the longest interval between
+consecutive stitched line starts of either view, ``FIGURE writeback_cycles``,
+read from the status registers, and the power window, the 512 active cycles
+of a steady-state line with all four cameras aligned.

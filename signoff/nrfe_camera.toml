@@ -1,0 +1,53 @@
+include = "signoff/nrfe_camera.limits.toml"
+design = "designs/nrfe_camera.json"
+
+[files]
+synth = "build/nrfe_camera/synth/nrfe_camera.v"
+def = "build/nrfe_camera/final/nrfe_camera.def"
+gds = "build/nrfe_camera/final/nrfe_camera.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/nrfe_camera/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/nrfe_camera/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/nrfe_camera/capture.sdc"]
+
+# Partition port budgets, from the top's register stages at the pin edge
+[[timing.port]]
+name = ["cam_*", "cfg_*", "out_*"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+driver = "sg13g2_buf_4"
+load_ff = 20
+modes = ["func"]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+input_ns = [0.0, 9.0]
+output_ns = [0.0, 9.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+modes = ["shift"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and chains stitched after global placement"
+
+[power]
+mode = "func"
+from_ns = "power_from_ns"
+to_ns = "power_to_ns"

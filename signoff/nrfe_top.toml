@@ -1,0 +1,43 @@
+include = "signoff/nrfe_top.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/nrfe_top/synth/nrfe_top.v"
+def = "build/nrfe_top/final/nrfe_top.def"
+gds = "build/nrfe_top/final/nrfe_top.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/nrfe_top/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/nrfe_top/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/nrfe_top/capture.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "nrfe_camera"
+lef = "build/nrfe_camera/views/nrfe_camera.lef"
+gds = "build/nrfe_camera/final/nrfe_camera.gds"
+lib = { slow = "build/nrfe_camera/views/nrfe_camera_slow.lib", typical = "build/nrfe_camera/views/nrfe_camera_typ.lib", fast = "build/nrfe_camera/views/nrfe_camera_fast.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and chains stitched after global placement"
+
+[power]
+mode = "func"
+from_ns = "power_from_ns"
+to_ns = "power_to_ns"
