@@ -172,7 +172,8 @@ The requester raises ``cfg_valid`` with the request and holds request and
 valid unchanged until ``cfg_ready``, which the partition raises for exactly
 one cycle. ``cfg_valid`` is low in the cycle after ``cfg_ready``. If
 ``cfg_valid`` falls before ``cfg_ready``, the partition cancels the request: a
-write has no effect and no response is given. A request is taken from the
+write has no effect. No response is given, except that a ``cfg_ready`` may
+still come in the cycle after the fall, which the requester ignores. A request is taken from the
 cycle after ``cfg_valid`` rises; ``cfg_ready`` comes at least two cycles after
 ``cfg_valid`` rises.
 
@@ -319,7 +320,11 @@ Offsets are from the window base; ``cfg_addr`` carries offset bits 12:2.
      - bits 63:32 of pixel p's gain bank word
      - kept
 
-Shadow registers read back the value last written. The working copies take
+Shadow registers read back the value last written, with unlisted bits 0.
+Writes to read-only registers have no effect and no error. A write to a
+write-clear register clears it, but an event in the same cycle still counts.
+WB_DISTANCE counts only write-backs that reach the bank. The GAIN staging
+registers are cleared by the pixel reset. The working copies take
 the shadow values at an accepted line start with ``cam_apply``. Settings
 reset to 0 with the pixel domain; the tables keep their contents.
 

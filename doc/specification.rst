@@ -132,7 +132,8 @@ whatever the camera does.
    * - line start 1,024 or more cycles after the last accepted one
      - accepted, starts an internal line
    * - line start fewer than 1,024 cycles after the last accepted one (early)
-     - refused and counted; its pixels are not used; ``cam_apply`` with it is ignored
+     - refused and counted; its pixels are not used; ``cam_apply`` with it is ignored. If it comes inside the slots of the current
+       line, the rest of that line's slots are missing and the line counts as malformed
    * - ``cam_valid`` low in slot k (gap, or a short line)
      - slot k is missing: raw value 0, no gain update; the line is counted as malformed
    * - ``cam_valid`` high outside the 512 slots (long line, or no line start)
@@ -260,8 +261,9 @@ The resampler reads each output pixel's source position from the 256x32
 and 2w + 1 (bits 31 to 16). An offset is a signed 16-bit number of 1/256
 pixels; output j takes its value at source position j + offset / 256. The
 hardware clamps the offset to [-(24 - TAPS/2) x 256, (24 - TAPS/2) x 256 - 1],
-so the taps always lie in the 48-pixel window, which holds input pixels j - 24
-to j + 23 when output j is formed.
+so the taps always lie in the window of flops, which holds input pixels j - 23
+to j + 23 when output j is formed. The plan's 48-pixel window needs only these
+47 positions, because after the clamp no tap reaches pixel j - 24.
 
 With n = offset >>> 8 and phase p = offset bits 7 to 3 (0 to 31), the taps are
 at j + n + t for t = -1 to 2 (TAPS = 4) or t = 0 to 1 (TAPS = 2), each clamped

@@ -1,0 +1,81 @@
+{
+  "top": "nrfe_camera",
+  "files": [
+    "rtl/sram_256x64.sv",
+    "rtl/sram_256x32.sv",
+    "rtl/clock_gate.sv",
+    "rtl/camera_input.sv",
+    "rtl/correction.sv",
+    "rtl/gain_update.sv",
+    "rtl/line_delay.sv",
+    "rtl/tap_select.sv",
+    "rtl/resampler.sv",
+    "rtl/camera_config.sv",
+    "rtl/nrfe_camera.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "pix_clk",
+      "period_ns": 6.45,
+      "target_ns": 6.45
+    }
+  ],
+  "reset": {
+    "port": "pix_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "nrfe_tb",
+    "files": [
+      "rtl/sync_2ff.sv",
+      "rtl/reset_sync.sv",
+      "rtl/camera_pipe.sv",
+      "rtl/stitcher.sv",
+      "rtl/apb_slave.sv",
+      "rtl/config_bridge.sv",
+      "rtl/top_config.sv",
+      "rtl/nrfe_top.sv",
+      "model/nrfe_model_pkg.sv",
+      "tb/nrfe_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "instance": "dut.u_camera0",
+    "seconds": 40,
+    "plusargs": [
+      "+test=sustained",
+      "+test=malformed",
+      "+test=tables",
+      "+test=edges",
+      "+test=apply",
+      "+test=reset_pix",
+      "+test=reset_apb",
+      "+test=reset_both",
+      "+test=registers"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/nrfe_model_pkg.sv",
+  "macros": [
+    "RM_IHPSG13_1P_256x64_c2_bm_bist",
+    "RM_IHPSG13_1P_256x32_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/nrfe_camera.mk",
+    "sdc": [
+      "constraints/nrfe_camera/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "logic_cells",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
