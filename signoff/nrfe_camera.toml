@@ -18,22 +18,27 @@ sdc = ["constraints/nrfe_camera/shift.sdc"]
 name = "capture"
 sdc = ["constraints/nrfe_camera/capture.sdc"]
 
-# Partition port budgets, from the top's register stages at the pin edge
-[[timing.port]]
-name = ["cam_*", "cfg_*", "out_*"]
-input_ns = [0.0, 2.5]
-output_ns = [0.0, 2.5]
-driver = "sg13g2_buf_4"
-load_ff = 20
-modes = ["func"]
-
+# Scan data in the test modes, from the top's chain registers
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 input_ns = [0.0, 9.0]
 output_ns = [0.0, 9.0]
 driver = "sg13g2_buf_4"
 load_ff = 20
-modes = ["shift"]
+modes = ["shift", "capture"]
+
+# Partition port budgets, from the top's register stages at the pin edge
+[[timing.port]]
+name = ["cam_*", "cfg_*", "out_*", "pix_rst_n", "scan_in*", "scan_out*"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+# Clock port
+[[timing.port]]
+name = ["pix_clk"]
+driver = "sg13g2_buf_4"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"

@@ -19,6 +19,43 @@ sdc = ["constraints/nrfe_top/shift.sdc"]
 name = "capture"
 sdc = ["constraints/nrfe_top/capture.sdc"]
 
+# The locked port budgets again in the test modes
+[[timing.port]]
+name = ["cam0_*", "cam1_*", "cam2_*", "cam3_*"]
+input_ns = [0.0, 2.6]
+driver = "sg13g2_buf_4"
+load_ff = 20
+modes = ["shift", "capture"]
+
+[[timing.port]]
+name = ["view_a_*", "view_b_*"]
+output_ns = [0.0, 3.2]
+driver = "sg13g2_buf_4"
+load_ff = 20
+modes = ["shift", "capture"]
+
+[[timing.port]]
+name = ["psel", "penable", "pwrite", "paddr*", "pwdata*", "prdata*", "pready", "pslverr"]
+input_ns = [0.0, 9.0]
+output_ns = [0.0, 9.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+modes = ["shift", "capture"]
+
+# Scan data outside shift
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+input_ns = [0.0, 9.0]
+output_ns = [0.0, 9.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+modes = ["func", "capture"]
+
+# Clocks and resets
+[[timing.port]]
+name = ["pix_clk", "pclk", "pix_rst_n", "presetn"]
+driver = "sg13g2_buf_4"
+
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
