@@ -1,0 +1,57 @@
+set flow_dir [file dirname [file dirname [file normalize [info script]]]]
+source $flow_dir/common/read_design.tcl
+source $flow_dir/common/scan.tcl
+source $flow_dir/nrfe_camera/settings.tcl
+set build_dir $::env(BUILD_DIR)
+set reports $build_dir/reports
+file mkdir $reports
+
+read_libraries slow
+read_stage $build_dir/grid.odb
+read_constraints $::env(SDC)
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $signal_layer_min-$signal_layer_max
+
+# GLOBAL PLACEMENT
+global_placement -timing_driven -density $place_density
+
+# SCAN STITCH
+scan_stitch -scan_in {scan_in[0] scan_in[1]} -scan_out {scan_out[0] scan_out[1]} \
+  -exclude $scan_exclude -not_last $scan_not_last
+global_placement -incremental -density $place_density
+
+# REPAIR
+# The repair leaves nets under case analysis alone. The scan enable and test
+# mode are let go for one round, so that they get buffer trees too.
+estimate_parasitics -placement
+buffer_ports
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
+improve_placement
+check_placement
+
+write_db $build_dir/placed.odb
+write_def $build_dir/placed.def
+
+# REPORTS
+estimate_parasitics -placement
+report_worst_slack -max > $reports/place_slack.rpt
+report_tns >> $reports/place_slack.rpt
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -digits 3 > $reports/place_paths.rpt
+report_checks -path_delay min -group_path_count 3 -digits 3 >> $reports/place_paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place_electrical.rpt
+report_design_area > $reports/place_area.rpt
+report_worst_slack -max
+report_tns
+report_design_area
+
+# Congestion of a trial route, not kept
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -allow_congestion -congestion_report_file $reports/place_congestion.rpt -verbose
