@@ -1,0 +1,117 @@
+set flow_dir [file dirname [file dirname [file normalize [info script]]]]
+source $flow_dir/common/read_design.tcl
+source $flow_dir/common/scan.tcl
+source $flow_dir/nrfe_top/settings.tcl
+source $flow_dir/nrfe_top/read_top.tcl
+source $flow_dir/nrfe_top/clock_groups.tcl
+
+read_top_stage grid
+set block [ord::get_db_block]
+
+set_routing_layers -signal $signal_layer_min-$signal_layer_max
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# PLANNED CLOCK LATENCIES
+# Until the tree is built, registers carry the latencies that it will give
+# them, because the partitions' views hold the partitions' own insertion.
+set group_of [latency_groups]
+set_clock_latency $partition_insertion [all_registers -clock pix_clk -clock_pins]
+set_clock_latency 0.0 [get_pins -of_objects [get_cells -filter "ref_name == nrfe_camera"] -filter "name == pix_clk"]
+dict for {inst group} $group_of {
+  set pin [get_pins -of_objects [sta::db_to_sta_inst $inst] -filter "name == CLK"]
+  set_clock_latency [expr {$group eq "early" ? 0.0 : $partition_insertion / 2.0}] $pin
+}
+
+# FIRST PLACEMENT
+global_placement -timing_driven -routability_driven -density $place_density
+
+# SCAN STITCH
+# Chains 0 to 7 hold pix_clk flops, two for each partition and each through
+# one of its own chains. The flops go to the partition in their quadrant of
+# the band, so that every chain stays on its side of the die.
+proc flops_of_clock {clock exclude} {
+  set clocked [dict create]
+  foreach cell [all_registers -clock $clock -cells] {
+    dict set clocked [sta::sta_to_db_inst $cell] 1
+  }
+  set flops {}
+  foreach inst [scan_flops $exclude] {
+    if {[dict exists $clocked $inst]} {
+      lappend flops $inst
+    }
+  }
+  return $flops
+}
+
+proc split_by {flops axis} {
+  set keyed {}
+  foreach inst $flops {
+    lappend keyed [list [lindex [inst_centre $inst] $axis] $inst]
+  }
+  set sorted {}
+  foreach item [lsort -integer -index 0 $keyed] {
+    lappend sorted [lindex $item 1]
+  }
+  set half [expr {[llength $sorted] / 2}]
+  return [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]]
+}
+
+set pixel_flops [flops_of_clock pix_clk $scan_exclude]
+lassign [split_by $pixel_flops 1] lower upper
+set quadrant(north) [split_by $upper 0]
+set quadrant(south) [split_by $lower 0]
+
+foreach {name side column orient} $partitions {
+  set index [string index $name end]
+  set flops [lindex $quadrant($side) [expr {$column eq "west" ? 0 : 1}]]
+  set first [expr {2 * $index}]
+  set second [expr {2 * $index + 1}]
+  scan_stitch -flops $flops -not_last $scan_not_last \
+    -scan_in [list "scan_in\[$first\]" "scan_in\[$second\]"] \
+    -scan_out [list "scan_out\[$first\]" "scan_out\[$second\]"] \
+    -through [list [list $name {scan_in[0]} {scan_out[0]}] [list $name {scan_in[1]} {scan_out[1]}]]
+}
+
+# Chain 8 holds the pclk flops
+scan_stitch -flops [flops_of_clock pclk $scan_exclude] -not_last $scan_not_last \
+  -scan_in {scan_in[8]} -scan_out {scan_out[8]}
+
+# REPAIR AND LEGALIZE
+estimate_parasitics -placement
+repair_design
+detailed_placement
+
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
+check_placement -verbose
+
+# REPORTS
+estimate_parasitics -placement
+set row_area 0.0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set row_area [expr {$row_area + double([$box dx]) * [$box dy]}]
+}
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isCore]} {
+    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
+  }
+}
+set unit [$block getDbUnitsPerMicron]
+puts [format "place: cells %.0f um2 in %.0f um2 of rows, %.1f%%" \
+  [expr {$cell_area / $unit / $unit}] [expr {$row_area / $unit / $unit}] [expr {100.0 * $cell_area / $row_area}]]
+report_worst_slack -max
+report_tns
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+write_db $::env(BUILD_DIR)/place.odb
+write_def $::env(BUILD_DIR)/place.def
+
+# CONGESTION
+global_route -allow_congestion -verbose -congestion_report_file $::env(BUILD_DIR)/place_congestion.rpt
