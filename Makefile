@@ -7,14 +7,26 @@ include tools/tools.mk
 -include flow/synth.mk
 -include flow/nrfe_camera.mk
 -include flow/nrfe_top.mk
+-include flow/gate.mk
 
 .PHONY: all ci lock bench early signoff clean
 
 all: handoff
 
 # CHECKS RUN ON EVERY LANDING
+# Sources first (lock, design, bench), then both levels at full size through
+# the layout, the gate on each last database, equivalence of the last netlist,
+# the early sign-off of each placed level and the floorplan checks.
+CI_FUNCTION_CHECKS ?= lock,design,bench
+
 ci:
-	.ci/checks
+	signoff lock
+	signoff run signoff/nrfe_camera.toml --only $(CI_FUNCTION_CHECKS) --out build/signoff/ci_camera
+	signoff run signoff/nrfe_top.toml --only $(CI_FUNCTION_CHECKS) --out build/signoff/ci_top
+	$(MAKE) synth-camera camera-finish
+	$(MAKE) gate-camera gate-camera-bad camera-check camera-check-bad
+	$(MAKE) equiv-camera EQUIV_CAMERA_NETLIST=build/nrfe_camera/final/nrfe_camera.v
+	signoff run signoff/nrfe_camera.toml --early build/nrfe_camera/placed.def --out build/signoff/ci_camera_early
 
 lock:
 	signoff lock

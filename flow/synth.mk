@@ -39,7 +39,7 @@ $(CAMERA_SYNTH)/nrfe_camera.v: $(CAMERA_RTL) constraints/nrfe_camera/func.sdc to
 	LIB_FILES="$(SYNTH_LIBS)" LEF_FILES="$(SYNTH_LEFS)" WIRE_RC_FILE=$(WIRE_RC) \
 	SDC_FILE=constraints/nrfe_camera/func.sdc OUT_DIR=$(@D) THREADS=$(SYNTH_THREADS) \
 	$(SYNTH) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
-	grep -E 'FLOW-040|PROOF-001' $(@D)/synth.log
+	$(SYNTH_SUMMARY) $(@D)/synth.log
 	python3 scripts/cell_count.py $@ --top nrfe_camera --lib $(SYNTH_LIBS) | tee $(@D)/cell_count.txt
 
 # TOP
@@ -50,33 +50,33 @@ $(TOP_SYNTH)/nrfe_top.v: $(TOP_RTL) constraints/nrfe_top/func.sdc tools/synth.tc
 	LIB_FILES="$(TOP_SYNTH_LIBS)" LEF_FILES="$(SYNTH_LEFS)" WIRE_RC_FILE=$(WIRE_RC) \
 	SDC_FILE=constraints/nrfe_top/func.sdc OUT_DIR=$(@D) THREADS=$(SYNTH_THREADS) \
 	$(SYNTH) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
-	grep -E 'FLOW-040|PROOF-001' $(@D)/synth.log
+	$(SYNTH_SUMMARY) $(@D)/synth.log
 	python3 scripts/cell_count.py $@ --top nrfe_top --lib $(TOP_SYNTH_LIBS) | tee $(@D)/cell_count.txt
 
 # EQUIVALENCE
 # Each level's netlist is proved against its RTL with scan_en held at 0 and
-# the scan outputs left out. CAMERA_NETLIST and TOP_NETLIST name a later
+# the scan outputs left out. EQUIV_CAMERA_NETLIST and EQUIV_TOP_NETLIST name a later
 # netlist of the same synthesis, such as the layout's.
-CAMERA_NETLIST ?= $(CAMERA_SYNTH)/nrfe_camera.v
-TOP_NETLIST ?= $(TOP_SYNTH)/nrfe_top.v
+EQUIV_CAMERA_NETLIST ?= $(CAMERA_SYNTH)/nrfe_camera.v
+EQUIV_TOP_NETLIST ?= $(TOP_SYNTH)/nrfe_top.v
 
 equiv: equiv-camera equiv-top
 equiv-camera: build/nrfe_camera/equiv/passed
 equiv-top: build/nrfe_top/equiv/passed
 
-build/nrfe_camera/equiv/passed: $(CAMERA_NETLIST) $(CAMERA_RTL) tools/equiv.py
+build/nrfe_camera/equiv/passed: $(EQUIV_CAMERA_NETLIST) $(CAMERA_RTL) tools/equiv.py
 	rm -f $@
 	mkdir -p $(@D)
-	$(EQUIV_JOB) --top nrfe_camera --netlist $(CAMERA_NETLIST) --rtl $(CAMERA_RTL) \
+	$(EQUIV_JOB) --top nrfe_camera --netlist $(EQUIV_CAMERA_NETLIST) --rtl $(CAMERA_RTL) \
 	    --lib $(SYNTH_LIBS) --hints $(CAMERA_SYNTH)/stages --clock pix_clk \
 	    --const scan_en=0 --remove-port scan_out --work $(@D)
 	cd "$$(realpath $(@D))" && $(EQUIV) --config job.yaml > run.log 2>&1; status=$$?; tail -1 run.log; exit $$status
 	touch $@
 
-build/nrfe_top/equiv/passed: $(TOP_NETLIST) $(TOP_RTL) tools/equiv.py
+build/nrfe_top/equiv/passed: $(EQUIV_TOP_NETLIST) $(TOP_RTL) tools/equiv.py
 	rm -f $@
 	mkdir -p $(@D)
-	$(EQUIV_JOB) --top nrfe_top --netlist $(TOP_NETLIST) --rtl $(TOP_RTL) \
+	$(EQUIV_JOB) --top nrfe_top --netlist $(EQUIV_TOP_NETLIST) --rtl $(TOP_RTL) \
 	    --lib $(SYNTH_LIBS) --blackbox nrfe_camera --hints $(TOP_SYNTH)/stages --clock pix_clk pclk \
 	    --const scan_en=0 --remove-port scan_out --work $(@D)
 	cd "$$(realpath $(@D))" && $(EQUIV) --config job.yaml > run.log 2>&1; status=$$?; tail -1 run.log; exit $$status
