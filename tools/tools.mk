@@ -10,6 +10,8 @@ EQUIV_THREADS ?= 8
 # WIRE_RC_FILE, EFFORT, DONT_USE, THREADS).
 SYNTH = gatesyn tools/synth.tcl
 SYNTH_REF = gatesyn ref --threads $(SYNTH_THREADS)
+# Lines of the synthesis log that give the timing estimate and the proofs
+SYNTH_SUMMARY = grep -E 'FLOW-040|PROOF-001'
 
 # LAYOUT
 PNR = laypnr -no_init -no_splash -exit -threads $(PNR_THREADS)
