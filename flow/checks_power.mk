@@ -1,0 +1,125 @@
+# POWER, CLOCK TRUNK AND SPACING CHECKS
+POWER_CHECKS_DIR  := build/checks_power
+POWER_CASES       := tests/cases
+POWER_SIGNOFF_DIR := build/signoff
+
+# The layout and sign-off read the flow platform's technology LEF. The kit's
+# copy is read beside it, so that a difference in current limits stops the table.
+POWER_PLATFORM_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef
+POWER_KIT          := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+POWER_TECH_LEF     := $(POWER_PLATFORM_LEF)/sg13g2_tech.lef
+POWER_KIT_TECH_LEF := $(POWER_KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
+POWER_CELL_LEF     := $(POWER_PLATFORM_LEF)/sg13g2_stdcell.lef
+power_view         = $(firstword $(wildcard $(POWER_PLATFORM_LEF)/$(1).lef) $(POWER_KIT)/sg13g2_sram/lef/$(1).lef)
+POWER_SRAM_LEFS    := $(foreach sram,RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist,$(call power_view,$(sram)))
+POWER_CAMERA_LEF   ?= $(or $(TOP_CAMERA_LEF),build/nrfe_camera/abstract/nrfe_camera.lef)
+
+# Levels
+POWER_CAMERA_DEF   := build/nrfe_camera/final/nrfe_camera.def
+POWER_TOP_DEF      := build/nrfe_top/final/nrfe_top.def
+POWER_TOP_GDS      := build/nrfe_top/final/nrfe_top.gds
+POWER_CAMERA_CLOCK := build/nrfe_camera/reports/final_clock.rpt
+POWER_TOP_CLOCK    := build/nrfe_top/reports/final_clock.rpt
+
+POWER_TARGETS := power-checks power-checks-bad check-em check-ir check-trunk check-tm2 layout-figures \
+                 check-em-bad check-ir-bad check-trunk-bad check-tm2-bad layout-figures-bad
+.PHONY: $(POWER_TARGETS)
+
+power-checks: check-em check-ir check-trunk check-tm2 layout-figures
+power-checks-bad: check-em-bad check-ir-bad check-trunk-bad check-tm2-bad layout-figures-bad
+
+# Each -bad target first runs its check on a clean case, then on a planted
+# fault, and passes only when the check fails for that fault.
+power_expect_failure = mkdir -p $(POWER_CHECKS_DIR)/cases && { $(1); } > $(POWER_CHECKS_DIR)/cases/$(2).log 2>&1; \
+                       status=$$?; cat $(POWER_CHECKS_DIR)/cases/$(2).log; \
+                       test $$status -ne 0 && grep -q "$(3)" $(POWER_CHECKS_DIR)/cases/$(2).log
+
+# ELECTROMIGRATION
+EM_TABLE = python3 scripts/em_table.py --tech-lef $(POWER_TECH_LEF) $(POWER_KIT_TECH_LEF)
+
+check-em:
+	@mkdir -p $(POWER_CHECKS_DIR)
+	@set -o pipefail; status=0; \
+	$(EM_TABLE) --level nrfe_camera --def $(POWER_CAMERA_DEF) --ir $(POWER_SIGNOFF_DIR)/nrfe_camera/ir \
+	  --report $(POWER_SIGNOFF_DIR)/nrfe_camera/report.json --lef $(POWER_SRAM_LEFS) \
+	  | tee $(POWER_CHECKS_DIR)/em_nrfe_camera.rst || status=1; \
+	$(EM_TABLE) --level nrfe_top --def $(POWER_TOP_DEF) --ir $(POWER_SIGNOFF_DIR)/nrfe_top/ir \
+	  --report $(POWER_SIGNOFF_DIR)/nrfe_top/report.json --lef $(POWER_SRAM_LEFS) $(POWER_CAMERA_LEF) \
+	  | tee $(POWER_CHECKS_DIR)/em_nrfe_top.rst || status=1; \
+	exit $$status
+
+# One Metal5 segment carries 2 mA on a 2 um strap, 130% of the allowed density.
+check-em-bad:
+	$(EM_TABLE) --level em_case --def $(POWER_CASES)/em_table/grid.def --ir $(POWER_CASES)/em_table/good \
+	  --report $(POWER_CASES)/em_table/report.json --nets VDD
+	@$(call power_expect_failure,$(EM_TABLE) --level em_case --def $(POWER_CASES)/em_table/grid.def \
+	  --ir $(POWER_CASES)/em_table/bad --report $(POWER_CASES)/em_table/report.json --nets VDD,em_table,VDD Metal5)
+
+# IR DROP
+IR_TABLE = python3 scripts/ir_table.py
+
+check-ir:
+	@mkdir -p $(POWER_CHECKS_DIR)
+	@set -o pipefail; \
+	$(IR_TABLE) --level nrfe_camera $(POWER_SIGNOFF_DIR)/nrfe_camera/report.json signoff/nrfe_camera.limits.toml \
+	  --level nrfe_top $(POWER_SIGNOFF_DIR)/nrfe_top/report.json signoff/nrfe_top.limits.toml \
+	  | tee $(POWER_CHECKS_DIR)/ir.rst
+
+# The top's VDD drops 1.12% at peak power, over its 1.0% share.
+check-ir-bad:
+	$(IR_TABLE) --level nrfe_camera $(POWER_CASES)/ir_table/camera_report.json signoff/nrfe_camera.limits.toml \
+	  --level nrfe_top $(POWER_CASES)/ir_table/top_report.json signoff/nrfe_top.limits.toml
+	@$(call power_expect_failure,$(IR_TABLE) \
+	  --level nrfe_camera $(POWER_CASES)/ir_table/camera_report.json signoff/nrfe_camera.limits.toml \
+	  --level nrfe_top $(POWER_CASES)/ir_table/top_report_bad.json signoff/nrfe_top.limits.toml,ir_table,nrfe_top VDD)
+
+# CLOCK TRUNK
+CLOCK_TRUNK = python3 scripts/clock_trunk.py --clock-port pix_clk
+
+check-trunk:
+	@mkdir -p $(POWER_CHECKS_DIR)
+	@set -o pipefail; status=0; \
+	$(CLOCK_TRUNK) --def $(POWER_CAMERA_DEF) --lef $(POWER_TECH_LEF) $(POWER_CELL_LEF) $(POWER_SRAM_LEFS) \
+	  | tee $(POWER_CHECKS_DIR)/trunk_nrfe_camera.rst || status=1; \
+	$(CLOCK_TRUNK) --def $(POWER_TOP_DEF) --partition nrfe_camera \
+	  --lef $(POWER_TECH_LEF) $(POWER_CELL_LEF) $(POWER_SRAM_LEFS) $(POWER_CAMERA_LEF) \
+	  | tee $(POWER_CHECKS_DIR)/trunk_nrfe_top.rst || status=1; \
+	exit $$status
+
+# The branch to the partition lost its non-default rule and is routed at minimum width.
+check-trunk-bad:
+	$(CLOCK_TRUNK) --def $(POWER_CASES)/clock_trunk/good.def --partition nrfe_camera --lef $(POWER_TECH_LEF) $(POWER_CELL_LEF)
+	@$(call power_expect_failure,$(CLOCK_TRUNK) --def $(POWER_CASES)/clock_trunk/bad.def --partition nrfe_camera \
+	  --lef $(POWER_TECH_LEF) $(POWER_CELL_LEF),clock_trunk,of 5 wire pieces under twice)
+
+# TOPMETAL2 SPACING
+# The partition has no TopMetal2 of its own; the top's GDS holds the partitions too.
+TM2_SPACING = python3 scripts/tm2_spacing.py --lef $(POWER_TECH_LEF)
+
+check-tm2:
+	@mkdir -p $(POWER_CHECKS_DIR)
+	@set -o pipefail; status=0; \
+	$(TM2_SPACING) --allow-none --def $(POWER_CAMERA_DEF) | tee $(POWER_CHECKS_DIR)/tm2_nrfe_camera.txt || status=1; \
+	$(TM2_SPACING) --def $(POWER_TOP_DEF) --gds $(POWER_TOP_GDS) | tee $(POWER_CHECKS_DIR)/tm2_nrfe_top.txt || status=1; \
+	exit $$status
+
+# The VSS bus moved 1 um toward the VDD bus, 4 um apart along the whole edge strip.
+check-tm2-bad:
+	$(TM2_SPACING) --def $(POWER_CASES)/tm2_spacing/good.def
+	@$(call power_expect_failure,$(TM2_SPACING) --def $(POWER_CASES)/tm2_spacing/bad.def,tm2_spacing,FAIL  3.480 um apart)
+
+# LAYOUT FIGURES
+LAYOUT_FIGURES = python3 scripts/layout_figures.py --corners slow fast \
+                 --lef $(POWER_TECH_LEF) $(POWER_CELL_LEF) $(POWER_SRAM_LEFS)
+
+layout-figures:
+	@mkdir -p $(POWER_CHECKS_DIR)
+	@set -o pipefail; \
+	$(LAYOUT_FIGURES) $(POWER_CAMERA_LEF) --level nrfe_camera $(POWER_CAMERA_DEF) $(POWER_CAMERA_CLOCK) \
+	  --level nrfe_top $(POWER_TOP_DEF) $(POWER_TOP_CLOCK) | tee $(POWER_CHECKS_DIR)/layout_figures.rst
+
+# The clock report stops after the slow corner.
+layout-figures-bad:
+	$(LAYOUT_FIGURES) --level figures_case $(POWER_CASES)/layout_figures/level.def $(POWER_CASES)/layout_figures/clock.rpt
+	@$(call power_expect_failure,$(LAYOUT_FIGURES) --level figures_case $(POWER_CASES)/layout_figures/level.def \
+	  $(POWER_CASES)/layout_figures/clock_one_corner.rpt,layout_figures,holds 1 corners)
