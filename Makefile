@@ -7,7 +7,11 @@ include tools/tools.mk
 -include flow/synth.mk
 -include flow/nrfe_camera.mk
 -include flow/nrfe_top.mk
+-include flow/gds.mk
+-include flow/handoff.mk
 -include flow/gate.mk
+-include flow/checks_sim.mk
+-include flow/checks_power.mk
 
 .PHONY: all ci lock bench early signoff clean
 

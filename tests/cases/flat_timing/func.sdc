@@ -1,0 +1,6 @@
+create_clock -name clk -period 6.45 [get_ports clk]
+set_clock_uncertainty -setup 0.2 [get_clocks clk]
+set_clock_uncertainty -hold 0.05 [get_clocks clk]
+set_load 0.020 [all_outputs]
+set_output_delay -clock clk -max 1.0 [all_outputs]
+set_output_delay -clock clk -min 0.0 [all_outputs]
