@@ -23,3 +23,8 @@ SIM_VERILATE = poppy verilate
 # EQUIVALENCE
 EQUIV = eqcheck
 EQUIV_JOB = python3 tools/equiv.py --reference-command "$(SYNTH_REF)" --threads $(EQUIV_THREADS)
+
+# NETLIST SIMULATION
+# Gate-level runs of the scan and reset checks use the kit's cell models
+# without their timing. The check scripts fill in FILELIST and TOP.
+SIM_NETLIST = $(SIM) -nospecify -f FILELIST --top TOP
