@@ -15,7 +15,7 @@ CAMERA_RUN     = mkdir -p $(CAMERA_DIR)/logs $(CAMERA_DIR)/reports && \
                  $(CAMERA_ENV) $(PNR)
 
 # Layout runs of the partition keep to a pinned thread count of their own.
-$(CAMERA_DIR)/%.odb $(CAMERA_DIR)/abstract/% $(CAMERA_DIR)/views/%: PNR_THREADS = $(CAMERA_THREADS)
+$(CAMERA_DIR)/%.odb $(CAMERA_DIR)/views/%: PNR_THREADS = $(CAMERA_THREADS)
 
 .PHONY: camera-floorplan camera-grid camera-place camera-cts camera-groute camera-droute camera-finish \
         camera-abstract camera-views camera-image camera-check camera-check-bad
@@ -27,8 +27,8 @@ camera-cts:       $(CAMERA_DIR)/cts.odb
 camera-groute:    $(CAMERA_DIR)/groute.odb
 camera-droute:    $(CAMERA_DIR)/routed.odb
 camera-finish:    $(CAMERA_DIR)/final.odb
-camera-abstract:  $(CAMERA_DIR)/abstract/nrfe_camera.lef
-camera-views:     $(foreach corner,slow typ fast,$(CAMERA_DIR)/views/nrfe_camera_$(corner).lib)
+camera-abstract:  $(CAMERA_DIR)/views/nrfe_camera.lef
+camera-views:     $(foreach corner,slow typ fast,$(CAMERA_DIR)/views/nrfe_camera_$(corner).lib) $(CAMERA_DIR)/views/insertion.tcl
 
 $(CAMERA_DIR)/floorplan.odb: $(CAMERA_NETLIST) $(CAMERA_SDC) $(CAMERA_FLOW)/floorplan.tcl $(CAMERA_SCRIPTS)
 	$(CAMERA_RUN) -log $(CAMERA_DIR)/logs/floorplan.log $(CAMERA_FLOW)/floorplan.tcl
@@ -51,19 +51,24 @@ $(CAMERA_DIR)/routed.odb: $(CAMERA_DIR)/groute.odb $(CAMERA_FLOW)/droute.tcl
 $(CAMERA_DIR)/final.odb: $(CAMERA_DIR)/routed.odb $(CAMERA_FLOW)/finish.tcl
 	$(CAMERA_RUN) -log $(CAMERA_DIR)/logs/finish.log $(CAMERA_FLOW)/finish.tcl
 
-# The abstract comes from the newest stage database, from the grid on, so
-# that the top can start on the floorplanned partition.
-CAMERA_STAGES = grid placed cts groute routed final
-CAMERA_LATEST = $(firstword $(shell ls -t $(wildcard $(foreach stage,$(CAMERA_STAGES),$(CAMERA_DIR)/$(stage).odb)) 2>/dev/null))
+# The abstract comes from the final database. CAMERA_ABSTRACT_STAGE=grid
+# gives the top one of the floorplanned partition to start on.
+CAMERA_ABSTRACT_STAGE ?= final
 
-$(CAMERA_DIR)/abstract/nrfe_camera.lef: $(or $(CAMERA_LATEST),$(CAMERA_DIR)/grid.odb) $(CAMERA_FLOW)/abstract.tcl
+$(CAMERA_DIR)/views/nrfe_camera.lef: $(CAMERA_DIR)/$(CAMERA_ABSTRACT_STAGE).odb $(CAMERA_FLOW)/abstract.tcl
 	mkdir -p $(CAMERA_DIR)/logs && $(CAMERA_ENV) STAGE_DB=$< $(PNR) -log $(CAMERA_DIR)/logs/abstract.log \
 	  $(CAMERA_FLOW)/abstract.tcl
 
-# Timing views, one session a corner
+# Timing views, one session a corner. The slow session also publishes the
+# insertion delay that the top balances its partition-facing registers to.
+CAMERA_VIEW_RUN = mkdir -p $(CAMERA_DIR)/logs && $(CAMERA_ENV) CORNER=$(1) $(PNR) \
+                  -log $(CAMERA_DIR)/logs/views_$(1).log $(CAMERA_FLOW)/views.tcl
+
+$(CAMERA_DIR)/views/nrfe_camera_slow.lib $(CAMERA_DIR)/views/insertion.tcl &: $(CAMERA_DIR)/final.odb $(CAMERA_FLOW)/views.tcl
+	$(call CAMERA_VIEW_RUN,slow)
+
 $(CAMERA_DIR)/views/nrfe_camera_%.lib: $(CAMERA_DIR)/final.odb $(CAMERA_FLOW)/views.tcl
-	mkdir -p $(CAMERA_DIR)/logs && $(CAMERA_ENV) CORNER=$* $(PNR) -log $(CAMERA_DIR)/logs/views_$*.log \
-	  $(CAMERA_FLOW)/views.tcl
+	$(call CAMERA_VIEW_RUN,$*)
 
 # PICTURE
 camera-image: $(CAMERA_DIR)/placed.def

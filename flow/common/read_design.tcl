@@ -84,3 +84,20 @@ proc env_or {name default} {
   }
   return $default
 }
+
+# REPORTS
+# Worst setup and hold slack and the setup TNS at each corner, to the log
+# and, when given, to a file
+proc report_slack_by_corner {{file ""}} {
+  set lines {}
+  foreach corner {slow fast} {
+    lappend lines [format "%s: worst setup slack %.3f ns, worst hold slack %.3f ns, setup TNS %.3f ns" $corner \
+      [worst_slack -max -corner $corner] [worst_slack -min -corner $corner] [total_negative_slack -max -corner $corner]]
+  }
+  puts [join $lines "\n"]
+  if {$file ne ""} {
+    set handle [open $file w]
+    puts $handle [join $lines "\n"]
+    close $handle
+  }
+}

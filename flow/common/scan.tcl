@@ -180,11 +180,14 @@ proc snake_order {flops band} {
 
 # Stitches placed scan flops into chains by location: the flops are split
 # into columns of equal count, one per chain from west to east, and each
-# column is walked as a snake. A flop that matches not_last never ends a
+# column is walked as a snake. With -groups, a list of flop lists, each
+# group is split into columns alike, and every chain walks its column of
+# each group in the order given. A flop that matches not_last never ends a
 # chain. Each chain may pass through one block, given as
-# {instance scan_in_pin scan_out_pin} in -through, at its place in the snake.
+# {instance scan_in_pin scan_out_pin} in -through, at its place in the snake
+# of the first group.
 proc scan_stitch {args} {
-  array set opt {-exclude {} -not_last {} -through {} -flops {}}
+  array set opt {-exclude {} -not_last {} -through {} -flops {} -groups {}}
   array set opt $args
   set block [ord::get_db_block]
   set unit [$block getDbUnitsPerMicron]
@@ -192,33 +195,53 @@ proc scan_stitch {args} {
   set outputs $opt(-scan_out)
   set chains [llength $inputs]
 
-  set flops $opt(-flops)
-  if {$flops eq {}} {
-    set flops [scan_flops $opt(-exclude)]
+  set groups $opt(-groups)
+  if {$groups eq {}} {
+    set flops $opt(-flops)
+    if {$flops eq {}} {
+      set flops [scan_flops $opt(-exclude)]
+    }
+    set groups [list $flops]
   }
-  if {[llength $flops] < $chains} {
-    error "scan: [llength $flops] flops for $chains chains"
+  set count 0
+  foreach flops $groups {
+    incr count [llength $flops]
   }
-
-  set keyed {}
-  foreach inst $flops {
-    lappend keyed [list [lindex [inst_centre $inst] 0] $inst]
-  }
-  set sorted {}
-  foreach item [lsort -integer -index 0 $keyed] {
-    lappend sorted [lindex $item 1]
+  if {$count < $chains} {
+    error "scan: $count flops for $chains chains"
   }
 
   # Bands twice the mean flop spacing keep hops and returns short
   set core [$block getCoreArea]
   set area [expr {double([$core dx]) * [$core dy]}]
-  set band [expr {int(2.0 * sqrt($area / [llength $flops]))}]
+  set band [expr {int(2.0 * sqrt($area / $count))}]
 
-  set total [llength $sorted]
+  set columns {}
+  foreach flops $groups {
+    set keyed {}
+    foreach inst $flops {
+      lappend keyed [list [lindex [inst_centre $inst] 0] $inst]
+    }
+    set sorted {}
+    foreach item [lsort -integer -index 0 $keyed] {
+      lappend sorted [lindex $item 1]
+    }
+    set total [llength $sorted]
+    set group_columns {}
+    for {set chain 0} {$chain < $chains} {incr chain} {
+      set first [expr {$chain * $total / $chains}]
+      set last [expr {($chain + 1) * $total / $chains - 1}]
+      lappend group_columns [snake_order [lrange $sorted $first $last] $band]
+    }
+    lappend columns $group_columns
+  }
+
   for {set chain 0} {$chain < $chains} {incr chain} {
-    set first [expr {$chain * $total / $chains}]
-    set last [expr {($chain + 1) * $total / $chains - 1}]
-    set order [snake_order [lrange $sorted $first $last] $band]
+    set order {}
+    foreach group_columns $columns {
+      lappend order {*}[lindex $group_columns $chain]
+    }
+    set lead [llength [lindex $columns 0 $chain]]
 
     set end [expr {[llength $order] - 1}]
     if {[match_any [[lindex $order end] getName] $opt(-not_last)]} {
@@ -241,7 +264,7 @@ proc scan_stitch {args} {
     set through [lindex $opt(-through) $chain]
     set through_at -1
     if {$through ne {}} {
-      set through_at [through_position $block $order $through]
+      set through_at [through_position $block [lrange $order 0 [expr {max($lead, 1) - 1}]] $through]
     }
     set index 0
     foreach inst $order {

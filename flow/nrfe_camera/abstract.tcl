@@ -6,7 +6,7 @@ read_libraries slow
 read_stage $::env(STAGE_DB)
 
 # Every layer in use is closed over the whole partition, but for the pins
-set lef $build_dir/abstract/nrfe_camera.lef
+set lef $build_dir/views/nrfe_camera.lef
 file mkdir [file dirname $lef]
 write_abstract_lef -bloat_occupied_layers $lef
 

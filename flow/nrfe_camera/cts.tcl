@@ -44,12 +44,8 @@ report_clock_skew -corner slow > $reports/cts_clock.rpt
 report_clock_latency -corner slow >> $reports/cts_clock.rpt
 report_clock_skew -corner fast >> $reports/cts_clock.rpt
 report_clock_latency -corner fast >> $reports/cts_clock.rpt
-report_worst_slack -max > $reports/cts_slack.rpt
-report_worst_slack -min >> $reports/cts_slack.rpt
-report_tns >> $reports/cts_slack.rpt
+report_slack_by_corner $reports/cts_slack.rpt
 report_checks -path_delay max -group_path_count 10 -digits 3 > $reports/cts_paths.rpt
 report_checks -path_delay min -group_path_count 10 -digits 3 >> $reports/cts_paths.rpt
 report_design_area > $reports/cts_area.rpt
-report_worst_slack -max
-report_worst_slack -min
 report_design_area

@@ -21,9 +21,7 @@ check_antennas -report_file $reports/final_antenna.rpt
 # EXTRACTED TIMING
 set_extraction_rules_file $platform_dir/IHP_rcx_patterns.rules
 extract_parasitics -for_timing
-report_worst_slack -max > $reports/final_slack.rpt
-report_worst_slack -min >> $reports/final_slack.rpt
-report_tns >> $reports/final_slack.rpt
+report_slack_by_corner $reports/final_slack.rpt
 report_checks -path_delay max -group_path_count 10 -digits 3 > $reports/final_paths.rpt
 report_checks -path_delay min -group_path_count 10 -digits 3 >> $reports/final_paths.rpt
 report_clock_skew -corner slow > $reports/final_clock.rpt
@@ -32,8 +30,6 @@ report_clock_skew -corner fast >> $reports/final_clock.rpt
 report_clock_latency -corner fast >> $reports/final_clock.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/final_electrical.rpt
 report_design_area > $reports/final_area.rpt
-report_worst_slack -max
-report_worst_slack -min
 
 # POWER AND IR
 # A rough estimate at a flat input activity; sign-off takes the workload's.

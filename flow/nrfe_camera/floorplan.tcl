@@ -10,8 +10,6 @@ read_constraints $::env(SDC)
 
 set block [ord::get_db_block]
 set unit [$block getDbUnitsPerMicron]
-set site_width 0.48
-set row_height 3.78
 
 # CELL AREA
 # Counted with scan flops, which replace the plain ones below
@@ -43,14 +41,8 @@ proc snap_up {value step} {
 proc snap_down {value step} {
   return [expr {floor($value / $step + 1e-9) * $step}]
 }
-
-# Width from the strips and the column, snapped to the supply pitch
-set die_width [snap_up [expr {$column_width_min + $halo_side + $strip_width + 2 * $die_margin}] $supply_pitch]
 set core_x0 [snap_up $die_margin $site_width]
-set core_x1 [expr {$core_x0 + [snap_down [expr {$die_width - $die_margin - $core_x0}] $site_width]}]
 set core_y0 [snap_up $die_margin $row_height]
-set strip_x [expr {$core_x0 + [snap_down [expr {$core_x1 - $strip_width - $core_x0}] $site_width]}]
-set core_width [expr {$core_x1 - $core_x0}]
 
 # Rows lost to one strip: the macro and its halos, out to whole rows and sites
 proc blocked_rect {x y width height} {
@@ -155,30 +147,60 @@ proc blocked_area {placed} {
   return [union_area $rects]
 }
 
-# Band heights: what the cells need beyond the fixed stack, shared by the
-# area of each band's units
+# WIDTH AND HEIGHT
+# The width starts from the strips and the column and grows by strap pitches
+# until the height that the cells need at the target utilization fits the
+# die relation. The die relation then sets the height, and the bands share
+# what is left over after their least heights.
 set minimum_heights {}
 foreach band $bands {
   lappend minimum_heights $band_height_min
 }
-set trial [stack_strips $minimum_heights]
-set blocked [blocked_area $trial]
-set core_height [expr {($cell_area / $utilization + $blocked) / $core_width}]
-set spare [expr {$core_height - ([strip_top $trial] - $core_y0)}]
-set unit_total 0.0
-foreach band $bands {
-  set unit_total [expr {$unit_total + $band_area([lindex $band 0])}]
-}
-set heights {}
-set extra [expr {max($spare, 0.0)}]
-foreach band $bands {
-  set share [expr {$unit_total > 0 ? $band_area([lindex $band 0]) / $unit_total : 1.0 / [llength $bands]}]
-  lappend heights [expr {$band_height_min + $extra * $share}]
-}
-set placed [stack_strips $heights]
-set core_y1 [expr {$core_y0 + [snap_up [expr {[strip_top $placed] - $core_y0}] $row_height]}]
-set die_height [snap_up [expr {$core_y1 + $die_margin}] 0.01]
+set die_width [snap_up [expr {$column_width_min + $halo_side + $strip_width + 2 * $die_margin}] $strap_pitch]
+while 1 {
+  set core_x1 [expr {$core_x0 + [snap_down [expr {$die_width - $die_margin - $core_x0}] $site_width]}]
+  set strip_x [expr {$core_x0 + [snap_down [expr {$core_x1 - $strip_width - $core_x0}] $site_width]}]
+  set core_width [expr {$core_x1 - $core_x0}]
+  set trial [stack_strips $minimum_heights]
+  set needed [expr {($cell_area / $utilization + [blocked_area $trial]) / $core_width + 2 * $core_y0}]
 
+  lassign [die_outline $die_width] top_width top_core
+  set die_height [snap_down [expr {($top_core - $band_height) / 2}] $row_height]
+  puts [format "floorplan: %.2f um wide needs %.2f um, the die allows %.2f um" $die_width $needed $die_height]
+  if {$needed <= $die_height} {
+    break
+  }
+  set die_width [expr {$die_width + $strap_pitch}]
+}
+set core_y1 [expr {$die_height - $core_y0}]
+set top_band [expr {$top_core - 2 * $die_height}]
+
+set unit_total 0.0
+foreach band_item $bands {
+  set unit_total [expr {$unit_total + $band_area([lindex $band_item 0])}]
+}
+set extra [expr {$core_y1 - [strip_top $trial]}]
+for {set round 0} {$round < 4} {incr round} {
+  set heights {}
+  foreach band_item $bands {
+    set share [expr {$unit_total > 0 ? $band_area([lindex $band_item 0]) / $unit_total : 1.0 / [llength $bands]}]
+    lappend heights [expr {$band_height_min + $extra * $share}]
+  }
+  set placed [stack_strips $heights]
+  # Strips start on whole rows, which can push the last one past the core.
+  set over [expr {[strip_top $placed] - $core_y1}]
+  if {$over <= 1e-6} {
+    break
+  }
+  set extra [expr {$extra - $over}]
+}
+if {$over > 1e-6} {
+  error "floorplan: the strips end [format %.2f $over] um above the core"
+}
+
+puts [format "floorplan: outline %.2f x %.2f um a partition, die %.2f x %.2f um (%.4f) with a %.2f um spine and a %.2f um band" \
+  $die_width $die_height $top_width [expr {$top_core + 2 * $edge_strip_height}] \
+  [expr {($top_core + 2 * $edge_strip_height) / $top_width}] $spine $top_band]
 puts [format "floorplan: die %.2f x %.2f um, core %.2f x %.2f um at (%.2f, %.2f)" \
   $die_width $die_height $core_width [expr {$core_y1 - $core_y0}] $core_x0 $core_y0]
 foreach band $bands height $heights {

@@ -24,8 +24,8 @@ set core_x0 [expr {[[$block getCoreArea] xMin] / 1000.0}]
 set strap_offset [expr {$supply_offset - $core_x0}]
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1 -starts_with POWER
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
-add_pdn_stripe -grid core -layer TopMetal1 -width $supply_width -pitch $supply_pitch \
-  -spacing [expr {$supply_pitch / 2 - $supply_width}] -offset $strap_offset -extend_to_boundary
+add_pdn_stripe -grid core -layer TopMetal1 -width $supply_width -pitch $strap_pitch \
+  -spacing [expr {$strap_pitch / 2 - $supply_width}] -offset $strap_offset -extend_to_boundary
 add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 2 -min_width_layers {Metal2 Metal3 Metal4 Metal5}
 
 # STRIP GRID

@@ -59,11 +59,7 @@ write_db $build_dir/groute.odb
 
 # REPORTS
 estimate_parasitics -global_routing
-report_worst_slack -max > $reports/groute_slack.rpt
-report_worst_slack -min >> $reports/groute_slack.rpt
-report_tns >> $reports/groute_slack.rpt
+report_slack_by_corner $reports/groute_slack.rpt
 report_checks -path_delay max -group_path_count 10 -digits 3 > $reports/groute_paths.rpt
 report_design_area > $reports/groute_area.rpt
-report_worst_slack -max
-report_worst_slack -min
 report_design_area

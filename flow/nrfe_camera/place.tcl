@@ -6,7 +6,7 @@ set build_dir $::env(BUILD_DIR)
 set reports $build_dir/reports
 file mkdir $reports
 
-read_libraries slow
+read_libraries {slow fast}
 read_stage $build_dir/grid.odb
 read_constraints $::env(SDC)
 set_dont_use $dont_use_cells
@@ -40,14 +40,11 @@ write_def $build_dir/placed.def
 
 # REPORTS
 estimate_parasitics -placement
-report_worst_slack -max > $reports/place_slack.rpt
-report_tns >> $reports/place_slack.rpt
+report_slack_by_corner $reports/place_slack.rpt
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -digits 3 > $reports/place_paths.rpt
 report_checks -path_delay min -group_path_count 3 -digits 3 >> $reports/place_paths.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place_electrical.rpt
 report_design_area > $reports/place_area.rpt
-report_worst_slack -max
-report_tns
 report_design_area
 
 # Congestion of a trial route, not kept

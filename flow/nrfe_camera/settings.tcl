@@ -1,7 +1,9 @@
+source [file join [file dirname [file normalize [info script]]] .. common outline.tcl]
+
 # FLOORPLAN
 set design_name        nrfe_camera
 set utilization        0.62      ;# cell area over the rows left beside SRAMs and halos
-set die_margin         5.0
+set die_margin         5.0       ;# west and east; two rows at the north and south
 set strip_width        784.48
 set strip_height       118.78
 set column_width_min   200.0     ;# west logic column that joins the bands
@@ -35,7 +37,6 @@ set clock_port         pix_clk
 
 # POWER GRID
 set rail_width         0.44
-set supply_pitch       30.0      ;# one VDD and one VSS TopMetal1 strap per pitch; the top's TopMetal2 straps stack on them
 set supply_width       4.0
 set supply_offset      7.5       ;# VDD strap centre from the die's west edge; VSS lies half a pitch east
 set strip_strap_width  3.0

@@ -4,7 +4,7 @@ source $flow_dir/nrfe_top/settings.tcl
 source $flow_dir/nrfe_top/read_top.tcl
 source $flow_dir/nrfe_top/clock_groups.tcl
 
-read_top_stage place
+read_top_stage placed
 set db [ord::get_db]
 set block [ord::get_db_block]
 set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $trunk_layer_min-$trunk_layer_max
@@ -44,53 +44,58 @@ proc mean_latency {pins} {
 # LATENCY GROUPS
 set group_of [latency_groups]
 
-proc group_of_sink {iterm} {
-  global group_of clock_gate_cell
-  set inst [$iterm getInst]
+proc group_of_inst {inst} {
+  global group_of
   if {[dict exists $group_of $inst]} {
     return [dict get $group_of $inst]
-  }
-  # A clock gate goes with the registers behind it
-  if {[[$inst getMaster] getName] eq $clock_gate_cell} {
-    set gated [[$inst findITerm GCLK] getNet]
-    set votes [dict create early 0 middle 0 core 0]
-    foreach load [$gated getITerms] {
-      if {[$load isInputSignal] || [$load getSigType] eq "CLOCK"} {
-        set load_inst [$load getInst]
-        if {$load_inst ne $inst} {
-          set group core
-          if {[dict exists $group_of $load_inst]} {
-            set group [dict get $group_of $load_inst]
-          }
-          dict incr votes $group
-        }
-      }
-    }
-    set best core
-    foreach group {early middle} {
-      if {[dict get $votes $group] > [dict get $votes $best]} {
-        set best $group
-      }
-    }
-    return $best
   }
   return core
 }
 
+# A clock gate goes with most of the registers behind it
+proc group_of_gate {inst} {
+  global clock_gate_cell
+  set votes [dict create early 0 middle 0 core 0]
+  foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$load getInst] ne $inst && ([$load isInputSignal] || [$load getSigType] eq "CLOCK")} {
+      dict incr votes [group_of_inst [$load getInst]]
+    }
+  }
+  set best core
+  foreach group {early middle} {
+    if {[dict get $votes $group] > [dict get $votes $best]} {
+      set best $group
+    }
+  }
+  return $best
+}
+
 # CLOCK SINKS
+# Registers hang on their group's root. Clock gates and the stitcher SRAMs
+# hang on a root of their own, ahead of the registers: each gate is then
+# lifted to its group's target at its input. An SRAM clocked ahead of the
+# registers around it meets its 0.4 ns input hold time without hold buffers
+# and gives its read path the difference.
 set clock_bterm [$block findBTerm $clock_port]
 set port_net [$clock_bterm getNet]
-set sinks [dict create early {} middle {} core {}]
+set sinks [dict create early {} middle {} core {} ahead {}]
+set gates [dict create]
 set partition_pins [dict create]
 foreach iterm [$port_net getITerms] {
   set inst [$iterm getInst]
-  if {[[$inst getMaster] getName] eq "nrfe_camera"} {
+  set master [[$inst getMaster] getName]
+  if {$master eq "nrfe_camera"} {
     dict set partition_pins [$inst getName] $iterm
+  } elseif {$master eq $clock_gate_cell} {
+    dict set gates $inst [group_of_gate $inst]
+    dict lappend sinks ahead $iterm
+  } elseif {[[$inst getMaster] isBlock]} {
+    dict lappend sinks ahead $iterm
   } else {
-    dict lappend sinks [group_of_sink $iterm] $iterm
+    dict lappend sinks [group_of_inst $inst] $iterm
   }
 }
-foreach group {early middle core} {
+foreach group {early middle core ahead} {
   puts "cts: [llength [dict get $sinks $group]] $group sinks on the trunk"
 }
 
@@ -138,7 +143,7 @@ dict for {name iterm} $partition_pins {
 
 # GROUP ROOTS
 set group_roots [dict create]
-foreach group {early middle core} {
+foreach group {early middle core ahead} {
   set group_root [add_cell $trunk_buffer clk_${group}_root $centre_x $centre_y $trunk]
   foreach iterm [dict get $sinks $group] {
     $iterm disconnect
@@ -155,10 +160,10 @@ foreach net [concat [list $port_net $trunk] [lmap name [dict keys $partition_pin
 global_connect
 
 # GROUP TREES
-# Each group root and every net behind a clock gate gets a tree of its own;
-# the trunk and the branches are left as they are.
+# Each root and every net behind a clock gate gets a tree of its own; the
+# trunk and the branches are left as they are.
 set tree_nets {}
-foreach group {early middle core} {
+foreach group {early middle core ahead} {
   lappend tree_nets [[output_net [dict get $group_roots $group]] getName]
 }
 foreach inst [$block getInsts] {
@@ -168,30 +173,47 @@ foreach inst [$block getInsts] {
 }
 lappend tree_nets [[[$block findBTerm $apb_clock_port] getNet] getName]
 clock_tree_synthesis -clk_nets $tree_nets -root_buf $trunk_buffer -buf_list $tree_buffers \
-  -sink_clustering_size $tree_cluster_size
+  -sink_clustering_size $tree_cluster_size -max_skew $tree_max_skew
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # GROUP LATENCIES
-# Trees behind clock gates end later than the rest, and the middle and core
-# groups must end later still. Delay cells at a group root lift the whole
-# group; delay cells on a leaf net lift that leaf to the group's target.
+# Registers of each group, and those behind each clock gate
 set clock_pins [dict create early {} middle {} core {}]
+set gated_pins [dict create]
 foreach cell [all_registers -clock pix_clk -cells] {
   set inst [sta::sta_to_db_inst $cell]
   if {[$inst findITerm CLK] eq "NULL" || [[$inst getMaster] getName] eq $clock_gate_cell} {
     continue
   }
-  set group core
-  if {[dict exists $group_of $inst]} {
-    set group [dict get $group_of $inst]
-  }
-  dict lappend clock_pins $group [$inst findITerm CLK]
+  dict lappend clock_pins [group_of_inst $inst] [$inst findITerm CLK]
 }
-foreach inst [$block getInsts] {
-  if {[string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
-    dict lappend clock_pins core [$inst findITerm A_CLK]
+
+# Register clock pins behind a gate, through the buffers of its tree
+proc gated_registers {gate} {
+  global clock_gate_cell
+  set found {}
+  set nets [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getInst] eq $gate} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set output [$inst findITerm X]
+      if {$output ne "NULL" && [$inst findITerm A] eq $iterm} {
+        lappend nets [$output getNet]
+      } elseif {[[$iterm getMTerm] getName] eq "CLK" && [[$inst getMaster] getName] ne $clock_gate_cell} {
+        lappend found $iterm
+      }
+    }
   }
+  return $found
+}
+dict for {gate group} $gates {
+  dict set gated_pins $gate [gated_registers $gate]
 }
 
 # Leaf nets of a group, each with the group's clock pins on it
@@ -208,88 +230,216 @@ proc mean_of {iterms} {
   return [mean_latency [lmap iterm $iterms {sta::db_to_sta_pin $iterm}]]
 }
 
-proc group_range {group} {
-  set latencies [lmap iterms [dict values [leaves $group]] {mean_of $iterms}]
+# Latency range over the leaf means of a group; with -ungated, only the
+# leaves that hang on the group's own root
+proc group_range {group {which all}} {
+  global gated_pins
+  set skip [dict create]
+  if {$which eq "-ungated"} {
+    foreach iterm [concat {*}[dict values $gated_pins]] {
+      dict set skip $iterm 1
+    }
+  }
+  set latencies {}
+  dict for {net iterms} [leaves $group] {
+    set kept {}
+    foreach iterm $iterms {
+      if {![dict exists $skip $iterm]} {
+        lappend kept $iterm
+      }
+    }
+    if {[llength $kept]} {
+      lappend latencies [mean_of $kept]
+    }
+  }
+  if {$latencies eq {}} {
+    return {0.0 0.0}
+  }
   return [list [tcl::mathfunc::min {*}$latencies] [tcl::mathfunc::max {*}$latencies]]
+}
+
+# Puts a delay cell ahead of the pins and keeps whichever of the delay cells
+# brings the mean latency of the registers nearest the target, or none. Each
+# cell is tried in place, because its delay follows its load: ahead of eight
+# flops the largest takes about 1 ns, not its rough 0.6 ns. Returns whether
+# a cell stays.
+proc pad_pins {pins registers target name} {
+  global delay_cells
+  set loads [lmap iterm $pins {get_full_name [sta::db_to_sta_pin $iterm]}]
+  set best ""
+  set best_error [expr {abs($target - [mean_of $registers])}]
+  set buffer [insert_buffer -buffer_cell [lindex $delay_cells 0] -load_pins $loads -buffer_name $name -net_name $name]
+  estimate_parasitics -placement
+  foreach {cell delay} $delay_cells {
+    replace_cell $buffer $cell
+    set error [expr {abs($target - [mean_of $registers])}]
+    if {$error < $best_error} {
+      set best $cell
+      set best_error $error
+    }
+  }
+  if {$best eq ""} {
+    remove_buffers [list $buffer]
+    estimate_parasitics -placement
+    return 0
+  }
+  replace_cell $buffer $best
+  return 1
+}
+
+# Puts a delay cell at the root of a group's own tree: the largest that
+# keeps the latest leaf within the tolerance of the target, or none.
+# Returns whether a cell stays.
+proc lift_root {group_root group target} {
+  global delay_cells centre_x centre_y latency_tolerance
+  set buffer [insert_buffer -buffer_cell [lindex $delay_cells 0] -net [[output_net $group_root] getName] \
+    -location [list $centre_x $centre_y] -buffer_name clk_${group}_delay -net_name clk_${group}_delay]
+  estimate_parasitics -placement
+  foreach {cell delay} $delay_cells {
+    replace_cell $buffer $cell
+    lassign [group_range $group -ungated] low high
+    if {$high <= $target + $latency_tolerance} {
+      return 1
+    }
+  }
+  remove_buffers [list $buffer]
+  estimate_parasitics -placement
+  return 0
+}
+
+# Whether a shortfall is worth the smallest delay cell
+proc short_of {registers target} {
+  global delay_cells
+  return [expr {$target - [mean_of $registers] > 0.75 * [lindex $delay_cells end]}]
 }
 
 # Pads the group's clock pins on each leaf net that ends short of the
 # target, so that clock gates on the same net keep their own timing.
 proc lift_leaves {group target} {
-  global delay_cells
   for {set round 0} {$round < 6} {incr round} {
     set added 0
     dict for {net iterms} [leaves $group] {
-      set short [expr {$target - [mean_of $iterms]}]
-      foreach {cell delay} $delay_cells {
-        if {$short > 0.75 * $delay} {
-          set pins [lmap iterm $iterms {get_full_name [sta::db_to_sta_pin $iterm]}]
-          insert_buffer -buffer_cell $cell -load_pins $pins -buffer_name clk_${group}_leaf -net_name clk_${group}_leaf
-          incr added
-          break
-        }
+      if {[short_of $iterms $target]} {
+        incr added [pad_pins $iterms $iterms $target clk_${group}_leaf]
       }
     }
     if {$added == 0} {
       break
     }
-    estimate_parasitics -placement
   }
 }
 
-set partition_pin_list [lmap iterm [dict values $partition_pins] {sta::db_to_sta_pin $iterm}]
-set pin_latency [mean_latency $partition_pin_list]
-set core_target [expr {$pin_latency + $partition_insertion}]
-lassign [group_range early] early_min early_max
-lift_leaves early $early_max
-set targets [dict create core $core_target middle [expr {($early_max + $core_target) / 2.0}]]
+# Delays a clock gate at its input until its registers reach the target
+proc lift_gate {gate group target} {
+  global gated_pins
+  set registers [dict get $gated_pins $gate]
+  set count 0
+  while {[llength $registers] && $count < 8 && [short_of $registers $target]} {
+    if {![pad_pins [list [$gate findITerm CLK]] $registers $target clk_${group}_gate]} {
+      break
+    }
+    incr count
+  }
+  return $count
+}
 
-foreach group {middle core} {
+# Targets: the core group meets the partitions' registers, the middle group
+# stands half way from the early group to it. A gated branch can end past
+# its target however early its gate is fed; the core target then rises to
+# it, and the branches to the partitions are delayed by as much, because
+# skew inside a group costs every path in it.
+proc raise_to_gates {group target} {
+  global gates gated_pins
+  dict for {gate gate_group} $gates {
+    set pins [dict get $gated_pins $gate]
+    if {$gate_group eq $group && [llength $pins]} {
+      set target [expr {max($target, [mean_of $pins])}]
+    }
+  }
+  return $target
+}
+
+# Gated branches as the tree left them
+dict for {gate group} $gates {
+  set registers [dict get $gated_pins $gate]
+  if {[llength $registers]} {
+    puts [format "cts: gate %s (%s, %d registers) clocked at %.3f ns, its registers at %.3f ns" [$gate getName] $group \
+      [llength $registers] [mean_of [list [$gate findITerm CLK]]] [mean_of $registers]]
+  }
+}
+
+source $::env(CAMERA_VIEWS)/insertion.tcl
+set partition_clock_pins [dict values $partition_pins]
+set pin_latency [mean_of $partition_clock_pins]
+set nominal_core [expr {$pin_latency + $partition_insertion}]
+set core_target [raise_to_gates core $nominal_core]
+set branch_inputs [lmap name [dict keys $partition_pins] {[$block findInst clk_branch_$name] findITerm A}]
+set count 0
+while {$count < 8 && [short_of $partition_clock_pins [expr {$core_target - $partition_insertion}]]} {
+  if {![pad_pins $branch_inputs $partition_clock_pins [expr {$core_target - $partition_insertion}] clk_branch_delay]} {
+    break
+  }
+  incr count
+}
+set pin_latency [mean_of $partition_clock_pins]
+puts [format "cts: partition pins at %.3f ns after %d delay cells, partition insertion %.3f ns" \
+  $pin_latency $count $partition_insertion]
+
+# The early group moves with the core group, so that the steps between the
+# groups stay as the partitions' insertion sets them.
+lassign [group_range early] early_min early_max
+set targets [dict create core [expr {$pin_latency + $partition_insertion}]]
+dict set targets early [raise_to_gates early [expr {$early_max + [dict get $targets core] - $nominal_core}]]
+dict set targets middle [raise_to_gates middle [expr {([dict get $targets early] + [dict get $targets core]) / 2.0}]]
+foreach group {early middle core} {
+  puts [format "cts: %s target %.3f ns" $group [dict get $targets $group]]
+}
+
+set lifted 0
+dict for {gate group} $gates {
+  incr lifted [lift_gate $gate $group [dict get $targets $group]]
+}
+puts "cts: $lifted delay cells at [dict size $gates] clock gates"
+
+foreach group {early middle core} {
   set group_root [dict get $group_roots $group]
   set target [dict get $targets $group]
   set count 0
-  lassign [group_range $group] low high
-  set step [lindex $delay_cells 1]
-  while {$high + $step < $target} {
-    insert_buffer -buffer_cell [lindex $delay_cells 0] -net [[output_net $group_root] getName] \
-      -location [list $centre_x $centre_y] -buffer_name clk_${group}_delay -net_name clk_${group}_delay
-    estimate_parasitics -placement
-    set previous $high
-    lassign [group_range $group] low high
-    set step [expr {$high - $previous}]
+  lassign [group_range $group -ungated] low high
+  while {$high + $latency_tolerance < $target && [lift_root $group_root $group $target]} {
+    lassign [group_range $group -ungated] low high
     incr count
   }
-  # Leaves behind clock gates can end past the target; the others follow
-  # them, because skew inside a group costs every path in it.
-  lift_leaves $group [expr {max($target, $high - [lindex $delay_cells end])}]
+  lift_leaves $group $target
   lassign [group_range $group] low high
   puts [format "cts: %s group from %.3f to %.3f ns for a target of %.3f ns, %d delay cells at the root" \
     $group $low $high $target $count]
 }
-lassign [group_range early] low high
-puts [format "cts: early group from %.3f to %.3f ns, partition pins at %.3f ns" $low $high $pin_latency]
 
 # REPAIR
+# Port budgets count from the tree's mean arrival from here on. Setup repair
+# leaves the tree alone, because its changes would undo the balance.
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
 detailed_placement
 estimate_parasitics -placement
-repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -setup -skip_last_gasp
+repair_hold
 detailed_placement
 check_placement -verbose
 
 # REPORTS
+set reports $::env(BUILD_DIR)/reports
 estimate_parasitics -placement
 foreach group {early middle core} {
   lassign [group_range $group] low high
   puts [format "cts: %s group from %.3f to %.3f ns after repair" $group $low $high]
 }
-report_clock_skew
-report_worst_slack -max
-report_worst_slack -min
-report_tns
+report_slack_by_corner $reports/cts_slack.rpt
+hold_buffer_report
 report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay min -group_path_count 5 -format end
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 write_db $::env(BUILD_DIR)/cts.odb
-write_def $::env(BUILD_DIR)/cts.def

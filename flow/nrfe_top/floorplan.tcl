@@ -19,10 +19,6 @@ proc snap {value grid} {
   return [expr {round($value / $grid) * $grid}]
 }
 
-proc snap_up {value grid} {
-  return [expr {ceil($value / $grid - 1e-9) * $grid}]
-}
-
 # Centres and widths of a master's TopMetal1 straps on one supply pin, west
 # to east. Straps are the boxes that run over half the master's height.
 proc strap_centres {master pin} {
@@ -47,7 +43,10 @@ set vss_straps [strap_centres $camera_master VSS]
 if {[llength $vdd_straps] < 2 || [llength $vss_straps] < 1} {
   error "floorplan: the partition abstract has no TopMetal1 supply straps"
 }
-set strap_pitch [expr {[lindex $vdd_straps 1 0] - [lindex $vdd_straps 0 0]}]
+set camera_pitch [expr {[lindex $vdd_straps 1 0] - [lindex $vdd_straps 0 0]}]
+if {abs($camera_pitch - $strap_pitch) > 1e-3} {
+  error "floorplan: the partition's straps stand $camera_pitch um apart, not $strap_pitch um"
+}
 set camera_strap_width [lindex $vdd_straps 0 1]
 if {$camera_strap_width > $strap_width} {
   error "floorplan: partition straps of $camera_strap_width um are wider than the top's $strap_width um"
@@ -74,62 +73,50 @@ foreach inst [$block getInsts] {
 }
 set scan_area [scan_swap_area $scan_exclude]
 
-# CHANNEL AND SPINE
-# NW and NE sit a whole number of strap pitches apart, so that one lattice of
-# TopMetal2 straps stacks on the supply pins of all four partitions.
-set pitches [expr {floor(($camera_width + $channel_max) / $strap_pitch)}]
-set channel [expr {$pitches * $strap_pitch - $camera_width}]
-if {$channel < $channel_min} {
-  error "floorplan: partition width $camera_width um leaves a channel of $channel um at a strap pitch of $strap_pitch um"
+# OUTLINE
+# The partition was sized for this die, so the die follows from its width.
+# NW and NE stand a whole number of strap pitches apart, so that one lattice
+# of TopMetal2 straps stacks on the supply pins of all four partitions.
+set pitches [expr {($camera_width + $channel) / $strap_pitch}]
+if {abs($pitches - round($pitches)) > 1e-6} {
+  error "floorplan: a partition $camera_width um wide and a $channel um channel are off the $strap_pitch um strap lattice"
 }
-set spine_shift 0
-while {$channel + 2 * $spine_shift * $strap_pitch < $spine_min} {
-  incr spine_shift
-}
-set spine [expr {$channel + 2 * $spine_shift * $strap_pitch}]
-
-# BAND AND DIE
-set halo_area [expr {($sram_width + 2 * $macro_halo) * ($sram_height + 2 * $macro_halo + $sram_pin_keepout)}]
-set row_width [expr {2 * $camera_width + $spine}]
-set band_geometric [expr {$sram_height + 2 * ($macro_halo + $band_logic_min)}]
-set band_for_area [expr {(($cell_area + $scan_area) / $band_utilization + [llength $sram_insts] * $halo_area) / $row_width}]
-set band [expr {max($band_geometric, $band_for_area)}]
-
-set core_height [snap_up [expr {2 * $camera_height + $band}] $row_height]
-set die_height [expr {$core_height + 2 * $strip_height}]
-set die_width [expr {$die_height / $aspect_ratio}]
-if {$die_width < $row_width} {
-  # The partitions set the width: the band takes up the height that the ratio adds.
-  set die_width $row_width
-  set core_height [snap_up [expr {$die_width * $aspect_ratio - 2 * $strip_height}] $row_height]
-  set die_height [expr {$core_height + 2 * $strip_height}]
-}
-set die_width [snap_up $die_width [expr {2 * $site_width}]]
+lassign [die_outline $camera_width] die_width core_height
+set die_height [expr {$core_height + 2 * $edge_strip_height}]
 set band [expr {$core_height - 2 * $camera_height}]
-set margin [expr {($die_width - $row_width) / 2}]
+
+# The band must hold the SRAM row and the top's cells.
+set halo_area [expr {($sram_width + 2 * $macro_halo) * ($sram_height + 2 * $macro_halo + $sram_pin_keepout)}]
+set band_geometric [expr {$sram_height + 2 * ($macro_halo + $band_logic_min)}]
+set band_for_area [expr {(($cell_area + $scan_area) / $band_utilization + [llength $sram_insts] * $halo_area) / $die_width}]
+if {$band < max($band_height, $band_geometric, $band_for_area)} {
+  error [format "floorplan: a band of %.2f um is short of %.2f um (rows), %.2f um (area) or %.2f um (outline)" \
+    $band $band_geometric $band_for_area $band_height]
+}
 
 # PARTITION ORIGINS
-set band_bottom [expr {$strip_height + $camera_height}]
+set band_bottom [expr {$edge_strip_height + $camera_height}]
 set band_top [expr {$band_bottom + $band}]
-set origin(south,west) [snap $margin $site_width]
-set origin(north,west) [snap [expr {$margin + $spine_shift * $strap_pitch}] $site_width]
-set origin(north,east) [snap [expr {$margin + $spine_shift * $strap_pitch + $camera_width + $channel}] $site_width]
-set origin(south,east) [snap [expr {$margin + 2 * $spine_shift * $strap_pitch + $camera_width + $channel}] $site_width]
-set row_y(south) $strip_height
+set side [expr {($spine - $channel) / 2}]
+set origin(south,west) 0.0
+set origin(north,west) $side
+set origin(north,east) [expr {$side + $camera_width + $channel}]
+set origin(south,east) [expr {$camera_width + $spine}]
+set row_y(south) $edge_strip_height
 set row_y(north) $band_top
 
 puts [format "floorplan: partition %.2f x %.2f um, TopMetal1 straps %.2f um wide at a pitch of %.2f um" \
   $camera_width $camera_height $camera_strap_width $strap_pitch]
 puts [format "floorplan: cells %.0f um2 and %.0f um2 for scan, band %.2f um tall (%.2f for area, %.2f for rows)" \
   $cell_area $scan_area $band $band_for_area $band_geometric]
-puts [format "floorplan: channel %.2f um, spine %.2f um, side margins %.2f um, strips %.2f um" \
-  $channel $spine $margin $strip_height]
+puts [format "floorplan: channel %.2f um, spine %.2f um, north row %.2f um in from each side, strips %.2f um" \
+  $channel $spine $side $edge_strip_height]
 puts [format "floorplan: die %.2f x %.2f um, %.4f times as tall as wide" \
   $die_width $die_height [expr {$die_height / $die_width}]]
 
 initialize_floorplan -site CoreSite \
   -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list 0 $strip_height $die_width [expr {$die_height - $strip_height}]]
+  -core_area [list 0 $edge_strip_height $die_width [expr {$die_height - $edge_strip_height}]]
 
 # TRACKS
 # Signal tracks follow the cells' own grid, 0.48 um across and 0.42 um up.
@@ -152,8 +139,8 @@ foreach {name side column orient} $partitions {
 # STITCHER SRAMS
 set centre_x [expr {$origin(north,west) + $camera_width + $channel / 2}]
 set centre_y [expr {$band_bottom + $band / 2}]
-set sram_y [snap [expr {$centre_y - $sram_height / 2 - $strip_height}] $row_height]
-set sram_y [expr {$sram_y + $strip_height}]
+set sram_y [snap [expr {$centre_y - $sram_height / 2 - $edge_strip_height}] $row_height]
+set sram_y [expr {$sram_y + $edge_strip_height}]
 foreach {pattern column orient} $stitcher_srams {
   set found {}
   foreach inst $sram_insts {
@@ -187,8 +174,8 @@ foreach {pattern column orient} $stitcher_srams {
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $row_min_width
 
 # ROWS
-# Logic goes in the band and the spine only. Rows in the channel, in the
-# side margins and beyond the partitions are taken out.
+# Logic goes in the band and the spine only. Rows over the partitions and
+# beside the north row are taken out.
 set spine_west [expr {$origin(south,west) + $camera_width}]
 set spine_east $origin(south,east)
 foreach row [$block getRows] {

@@ -190,25 +190,25 @@ proc straps {net} {
 set outer_bus [list [expr {$tap_depth + $tm2_end_spacing}] [expr {$tap_depth + $tm2_end_spacing + $bus_width}]]
 set inner_bus [list [expr {[lindex $outer_bus 1] + $bus_spacing}] [expr {[lindex $outer_bus 1] + $bus_spacing + $bus_width}]]
 set strap_end [expr {[lindex $inner_bus 1] + $tm2_end_spacing}]
-if {$strip_height - $tm1_spacing - $strap_end < $via_overlap} {
-  error "grid: buses of $bus_width um do not fit a strip of $strip_height um"
+if {$edge_strip_height - $tm1_spacing - $strap_end < $via_overlap} {
+  error "grid: buses of $bus_width um do not fit a strip of $edge_strip_height um"
 }
 
 # A jumper ends one spacing short of a partition, whose abstract closes
 # TopMetal1 right up to its edge, and elsewhere joins the top's own strap.
 proc jumper_end {edge x1 x2} {
-  global block strip_height tm1_spacing
+  global block edge_strip_height tm1_spacing
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq "nrfe_camera"} {
       set box [$inst getBBox]
-      lassign [strip_span $edge 0 $strip_height] y1 y2
+      lassign [strip_span $edge 0 $edge_strip_height] y1 y2
       set touches [expr {[um [$box yMin]] <= $y2 + 1.0 && [um [$box yMax]] >= $y1 - 1.0}]
       if {$touches && [um [$box xMin]] < $x2 && [um [$box xMax]] > $x1} {
-        return [expr {$strip_height - $tm1_spacing}]
+        return [expr {$edge_strip_height - $tm1_spacing}]
       }
     }
   }
-  return [expr {$strip_height + 1.0}]
+  return [expr {$edge_strip_height + 1.0}]
 }
 
 set outer_straps [straps $outer_rail]
@@ -250,7 +250,7 @@ foreach edge {south north} {
     lassign $strap x1 x2
     lassign [strip_span $edge $strap_end [expr {[strap_depth $edge $strap] + 1.0}]] y1 y2
     add_box $outer_rail $tm2 $x1 $y1 $x2 $y2
-    set jumper_top [expr {min([jumper_end $edge $x1 $x2], $strip_height - $tm1_spacing)}]
+    set jumper_top [expr {min([jumper_end $edge $x1 $x2], $edge_strip_height - $tm1_spacing)}]
     lassign [strip_span $edge [lindex $outer_bus 0] [jumper_end $edge $x1 $x2]] y1 y2
     add_box $outer_rail $tm1 $x1 $y1 $x2 $y2
     lassign [strip_span $edge {*}$outer_bus] y1 y2

@@ -15,7 +15,9 @@ foreach {layer adjustment} $layer_adjustments {
 
 # PLANNED CLOCK LATENCIES
 # Until the tree is built, registers carry the latencies that it will give
-# them, because the partitions' views hold the partitions' own insertion.
+# them, because the partitions' views hold the partitions' own insertion,
+# which the partition publishes beside them.
+source $::env(CAMERA_VIEWS)/insertion.tcl
 set group_of [latency_groups]
 set_clock_latency $partition_insertion [all_registers -clock pix_clk -clock_pins]
 set_clock_latency 0.0 [get_pins -of_objects [get_cells -filter "ref_name == nrfe_camera"] -filter "name == pix_clk"]
@@ -30,7 +32,10 @@ global_placement -timing_driven -routability_driven -density $place_density
 # SCAN STITCH
 # Chains 0 to 7 hold pix_clk flops, two for each partition and each through
 # one of its own chains. The flops go to the partition in their quadrant of
-# the band, so that every chain stays on its side of the die.
+# the band, so that every chain stays on its side of the die. A chain walks
+# the latency groups from the latest to the earliest, with its partition
+# chain among the latest, so that no hop runs from an earlier clock to a
+# later one and needs hold delay.
 proc flops_of_clock {clock exclude} {
   set clocked [dict create]
   foreach cell [all_registers -clock $clock -cells] {
@@ -65,10 +70,13 @@ set quadrant(south) [split_by $lower 0]
 
 foreach {name side column orient} $partitions {
   set index [string index $name end]
-  set flops [lindex $quadrant($side) [expr {$column eq "west" ? 0 : 1}]]
+  set by_group [dict create core {} middle {} early {}]
+  foreach inst [lindex $quadrant($side) [expr {$column eq "west" ? 0 : 1}]] {
+    dict lappend by_group [expr {[dict exists $group_of $inst] ? [dict get $group_of $inst] : "core"}] $inst
+  }
   set first [expr {2 * $index}]
   set second [expr {2 * $index + 1}]
-  scan_stitch -flops $flops -not_last $scan_not_last \
+  scan_stitch -groups [dict values $by_group] -not_last $scan_not_last \
     -scan_in [list "scan_in\[$first\]" "scan_in\[$second\]"] \
     -scan_out [list "scan_out\[$first\]" "scan_out\[$second\]"] \
     -through [list [list $name {scan_in[0]} {scan_out[0]}] [list $name {scan_in[1]} {scan_out[1]}]]
@@ -89,6 +97,8 @@ detailed_placement
 check_placement -verbose
 
 # REPORTS
+set reports $::env(BUILD_DIR)/reports
+file mkdir $reports
 estimate_parasitics -placement
 set row_area 0.0
 foreach row [$block getRows] {
@@ -105,13 +115,16 @@ foreach inst [$block getInsts] {
 set unit [$block getDbUnitsPerMicron]
 puts [format "place: cells %.0f um2 in %.0f um2 of rows, %.1f%%" \
   [expr {$cell_area / $unit / $unit}] [expr {$row_area / $unit / $unit}] [expr {100.0 * $cell_area / $row_area}]]
-report_worst_slack -max
-report_tns
-report_checks -path_delay max -group_path_count 5 -format full_clock_expanded
-report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_slack_by_corner $reports/place_slack.rpt
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -digits 3 > $reports/place_paths.rpt
+report_checks -path_delay min -group_path_count 3 -digits 3 >> $reports/place_paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place_electrical.rpt
+report_design_area > $reports/place_area.rpt
+report_design_area
 
-write_db $::env(BUILD_DIR)/place.odb
-write_def $::env(BUILD_DIR)/place.def
+write_db $::env(BUILD_DIR)/placed.odb
+write_def $::env(BUILD_DIR)/placed.def
 
 # CONGESTION
-global_route -allow_congestion -verbose -congestion_report_file $::env(BUILD_DIR)/place_congestion.rpt
+# A trial route, not kept
+global_route -allow_congestion -verbose -congestion_report_file $reports/place_congestion.rpt

@@ -1,16 +1,19 @@
-# The partition comes as an abstract and, once characterized, a slow-corner view
+# The partition comes as its abstract and its slow and fast timing views
 proc read_top_libraries {} {
-  set camera_libs {}
-  if {[info exists ::env(CAMERA_LIB)] && $::env(CAMERA_LIB) ne ""} {
-    set camera_libs [dict create slow $::env(CAMERA_LIB)]
-  }
-  read_libraries {slow} [list $::env(CAMERA_LEF)] $camera_libs
+  set views $::env(CAMERA_VIEWS)
+  set camera_libs [dict create slow $views/nrfe_camera_slow.lib fast $views/nrfe_camera_fast.lib]
+  read_libraries {slow fast} [list $::env(CAMERA_LEF)] $camera_libs
   source $::platform_dir/setRC.tcl
   set_dont_use $::dont_use_cells
 }
 
+# Port budgets count from the tree's mean arrival from the tree stage on.
 proc read_top_stage {name} {
   read_top_libraries
   read_db $::env(BUILD_DIR)/$name.odb
+  set ::clock_tree_built [expr {$name ni {floorplan grid placed}}]
   read_sdc $::env(SDC)
+  if {$::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+  }
 }

@@ -1,18 +1,13 @@
+source [file join [file dirname [file normalize [info script]]] .. common outline.tcl]
+
 # FLOORPLAN
 set design_name        nrfe_top
-set aspect_ratio       1.3       ;# die height over width
-set strip_height       41.58     ;# north and south supply strips, 11 rows
-set channel_max        30.0      ;# plain channel between NW and NE
-set channel_min        5.0
-set spine_min          60.0      ;# APB slave and the south pins' wires between SW and SE
 set band_logic_min     80.0      ;# logic rows on each side of the SRAM row
 set band_utilization   0.55      ;# top cells over band rows less SRAMs and halos
 set sram_gap           60.0      ;# between the two stitcher SRAMs, at the die centre
 set macro_halo         10.0
 set row_min_width      20.0      ;# shorter pieces left between macros get no strap
 set sram_pin_keepout   10.0      ;# beyond the halo, along each SRAM's pin edge
-set row_height         3.78
-set site_width         0.48
 
 # Partition corners; NW and NE face the band with their south edge, SW and SE are mirrored
 set partitions {
@@ -37,6 +32,7 @@ set clock_pin_layer    Metal5
 set south_pin_span     320.0     ;# centred on the spine
 
 # SCAN
+set scan_chains        9         ;# 0 to 7 on pix_clk through the partitions' chains, 8 on pclk
 set scan_enable        scan_en
 set scan_exclude       {*reset_sync*}
 set scan_not_last      {*first_stage*}
@@ -60,7 +56,6 @@ set inner_rail         VSS
 # PLACEMENT
 set place_density      0.60
 set dont_use_cells     {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2}
-set partition_insertion 1.60     ;# ns from a partition's clock pin to its registers, its slow view's clock tree path
 
 # CLOCK TREE
 set trunk_layer_min    Metal4
@@ -68,9 +63,13 @@ set trunk_layer_max    Metal5
 set trunk_buffer       sg13g2_buf_16
 set tree_buffers       {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set tree_cluster_size  8         ;# the kit's fanout limit binds the leaves too
+set tree_max_skew      0.05      ;# each group is balanced here, and the builder spends skew on timing unless bounded
 set clock_gate_cell    sg13g2_slgcp_1
+set latency_tolerance  0.03      ;# ns by which a group root's delay cells may pass the target
 set delay_cells        {sg13g2_dlygate4sd3_1 0.60 sg13g2_dlygate4sd1_1 0.30 sg13g2_buf_2 0.10}  ;# rough delays in ns, largest first
-set hold_margin        0.1       ;# SRAM inputs need it
+set hold_margin        0.03      ;# ns of hold slack that repair keeps in hand
+set sram_hold_margin   0.1       ;# at the SRAM inputs, whose hold reads worse at sign-off
+set hold_uncertainty   0.05      ;# as in the constraints
 
 # ROUTING
 set signal_layer_min   Metal2

@@ -2,11 +2,13 @@ set flow_dir [file dirname [file dirname [file normalize [info script]]]]
 source $flow_dir/common/read_design.tcl
 source $flow_dir/nrfe_top/settings.tcl
 source $flow_dir/nrfe_top/read_top.tcl
+source $flow_dir/nrfe_top/clock_groups.tcl
+set reports $::env(BUILD_DIR)/reports
+file mkdir $reports
 
 read_top_stage cts
 set db [ord::get_db]
 set block [ord::get_db_block]
-set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $trunk_layer_min-$trunk_layer_max
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
@@ -46,35 +48,30 @@ foreach inst [$block getInsts] {
     }
   }
 }
-puts "route: $count diodes at partition pins"
+puts "groute: $count diodes at partition pins"
 global_connect
 detailed_placement
 
 # GLOBAL ROUTE
-global_route -congestion_report_file $::env(BUILD_DIR)/route_congestion.rpt -verbose
+global_route -congestion_report_file $reports/groute_congestion.rpt -verbose
 estimate_parasitics -global_routing
 repair_antennas -ratio_margin 30
 
+# TIMING REPAIR
 global_route -start_incremental
 estimate_parasitics -global_routing
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_hold
 detailed_placement
-global_route -end_incremental
+global_route -end_incremental -congestion_report_file $reports/groute_congestion.rpt
+global_connect
 check_placement -verbose
 
-# FILL AND DETAILED ROUTE
-filler_placement $fill_cells
-global_connect
-detailed_route -output_drc $::env(BUILD_DIR)/route_drc.rpt -verbose 1
-check_antennas
-
-write_db $::env(BUILD_DIR)/route.odb
-write_def $::env(BUILD_DIR)/route.def
+write_db $::env(BUILD_DIR)/groute.odb
 
 # REPORTS
 estimate_parasitics -global_routing
-report_worst_slack -max
-report_worst_slack -min
-report_tns
-report_clock_skew
+report_slack_by_corner $reports/groute_slack.rpt
+report_checks -path_delay max -group_path_count 10 -digits 3 > $reports/groute_paths.rpt
+report_design_area > $reports/groute_area.rpt
+report_design_area

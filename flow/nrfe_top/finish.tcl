@@ -1,0 +1,60 @@
+set flow_dir [file dirname [file dirname [file normalize [info script]]]]
+source $flow_dir/common/read_design.tcl
+source $flow_dir/nrfe_top/settings.tcl
+source $flow_dir/nrfe_top/read_top.tcl
+source $flow_dir/nrfe_top/clock_groups.tcl
+set build_dir $::env(BUILD_DIR)
+set reports $build_dir/reports
+file mkdir $reports
+
+read_top_stage routed
+set block [ord::get_db_block]
+
+# CHECKS
+check_placement
+check_power_grid -net VDD
+check_power_grid -net VSS
+drt::check_drc -output_file $reports/final_drc.rpt
+check_antennas -report_file $reports/final_antenna.rpt
+
+# EXTRACTED TIMING
+# One extraction serves both corners; sign-off takes the rules' own RC corners.
+set_extraction_rules_file $platform_dir/IHP_rcx_patterns.rules
+extract_parasitics -for_timing
+report_slack_by_corner $reports/final_slack.rpt
+report_checks -path_delay max -group_path_count 10 -digits 3 > $reports/final_paths.rpt
+report_checks -path_delay min -group_path_count 10 -digits 3 >> $reports/final_paths.rpt
+report_clock_skew -corner slow > $reports/final_clock.rpt
+report_clock_latency -corner slow >> $reports/final_clock.rpt
+report_clock_skew -corner fast >> $reports/final_clock.rpt
+report_clock_latency -corner fast >> $reports/final_clock.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/final_electrical.rpt
+report_design_area > $reports/final_area.rpt
+hold_buffer_report $reports/final_hold_buffers.rpt
+report_design_area
+
+# POWER AND IR
+# A rough estimate at a flat input activity, with the partitions as their
+# views; sign-off takes the workload's. The supply taps are the sources.
+set_power_activity -input -activity 0.2
+report_power -corner slow > $reports/final_power.rpt
+foreach net {VDD VSS} {
+  set sources $reports/final_taps_[string tolower $net].csv
+  set handle [open $sources w]
+  set voltage [expr {$net eq "VDD" ? 1.08 : 0.0}]
+  foreach pin [[$block findBTerm $net] getBPins] {
+    foreach box [$pin getBoxes] {
+      set size [ord::dbu_to_microns [expr {min([$box getDX], [$box getDY])}]]
+      puts $handle [format "%.3f, %.3f, %.3f, %.2f" [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+        [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]] $size $voltage]
+    }
+  }
+  close $handle
+  analyze_power_grid -net $net -corner slow -vsrc $sources -voltage_file $reports/final_ir_[string tolower $net].csv
+}
+
+# Sign-off reads the DEF and netlist from final/
+write_db $build_dir/final.odb
+file mkdir $build_dir/final
+write_def $build_dir/final/nrfe_top.def
+write_verilog $build_dir/final/nrfe_top.v
