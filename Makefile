@@ -27,10 +27,13 @@ ci:
 	signoff lock
 	signoff run signoff/nrfe_camera.toml --only $(CI_FUNCTION_CHECKS) --out build/signoff/ci_camera
 	signoff run signoff/nrfe_top.toml --only $(CI_FUNCTION_CHECKS) --out build/signoff/ci_top
-	$(MAKE) synth-camera camera-finish
-	$(MAKE) gate-camera gate-camera-bad camera-check camera-check-bad
+	$(MAKE) top-final
+	$(MAKE) gate-camera gate-top gate-camera-bad
+	$(MAKE) camera-check top-check camera-check-bad top-check-bad
 	$(MAKE) equiv-camera EQUIV_CAMERA_NETLIST=build/nrfe_camera/final/nrfe_camera.v
+	$(MAKE) equiv-top EQUIV_TOP_NETLIST=build/nrfe_top/final/nrfe_top.v
 	signoff run signoff/nrfe_camera.toml --early build/nrfe_camera/placed.def --out build/signoff/ci_camera_early
+	signoff run signoff/nrfe_top.toml --early build/nrfe_top/placed.def --out build/signoff/ci_top_early
 
 lock:
 	signoff lock
