@@ -29,6 +29,37 @@ def remove_output_ports(text, top, ports):
     return text
 
 
+def tie_box_inputs(text, box, pins):
+    """Tie the named input pins of every instance of module box to 0."""
+    instance = re.compile(r"^\s*\\?" + re.escape(box) + r"\s+(\\?\S+)\s*\(", re.M)
+    pieces = []
+    position = 0
+    tied = 0
+    for found in instance.finditer(text):
+        if found.start() < position:
+            continue
+        end = text.index(");", found.end())
+        body = text[found.end():end]
+        for pin, width in pins:
+            connection = re.compile(r"\.\\?" + re.escape(pin) + r"\s*\(")
+            hit = connection.search(body)
+            if not hit:
+                sys.exit(f"equiv.py: instance {found.group(1)} of {box} has no pin {pin}")
+            depth = 1
+            cursor = hit.end()
+            while depth:
+                depth += {"(": 1, ")": -1}.get(body[cursor], 0)
+                cursor += 1
+            body = body[:hit.start()] + f".{pin}({width}'b0)" + body[cursor:]
+            tied += 1
+        pieces.append(text[position:found.end()] + body)
+        position = end
+    pieces.append(text[position:])
+    if tied == 0:
+        sys.exit(f"equiv.py: no instance of {box} found")
+    return "".join(pieces)
+
+
 def yaml_list(items):
     return "[" + ", ".join(f"'{item}'" for item in items) + "]"
 
@@ -44,6 +75,7 @@ def main():
     parser.add_argument("--clock", nargs="+", required=True)
     parser.add_argument("--const", nargs="*", default=[], help="input=value held through the proof")
     parser.add_argument("--remove-port", nargs="*", default=[], help="outputs compared in no mode")
+    parser.add_argument("--tie-box-pin", nargs="*", default=[], help="BOX.PIN=WIDTH: inputs of a black box tied to 0 on both sides")
     parser.add_argument("--work", required=True)
     parser.add_argument("--reference-command", required=True, help="command that writes the reference")
     parser.add_argument("--threads", type=int, default=8)
@@ -78,6 +110,20 @@ def main():
         sys.stdout.write(result.stdout)
         sys.exit(f"equiv.py: the reference was not written (exit {result.returncode})")
 
+    # Scan inputs of a black box are rewired by the stitching; with the scan
+    # enable held at 0 they carry nothing, so both sides tie them to 0.
+    box_pins = {}
+    for item in args.tie_box_pin:
+        name, width = item.split("=")
+        box, pin = name.split(".")
+        box_pins.setdefault(box, []).append((pin, int(width)))
+    reference_path = os.path.join(inputs, "ref.v")
+    for box, pins in box_pins.items():
+        with open(reference_path) as source:
+            reference = source.read()
+        with open(reference_path, "w") as out:
+            out.write(tie_box_inputs(reference, box, pins))
+
     # Where the RTL leaves a value open, the netlist may take any value there.
     with open(os.path.join(inputs, "ref.findings")) as findings:
         kinds = {line.split()[0] for line in findings if line.strip() and not line.startswith("#")}
@@ -90,6 +136,8 @@ def main():
         netlist = source.read()
     if args.remove_port:
         netlist = remove_output_ports(netlist, args.top, args.remove_port)
+    for box, pins in box_pins.items():
+        netlist = tie_box_inputs(netlist, box, pins)
     with open(os.path.join(inputs, "net.v"), "w") as copy:
         copy.write(netlist)
     if args.hints:
