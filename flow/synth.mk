@@ -78,6 +78,6 @@ build/nrfe_top/equiv/passed: $(EQUIV_TOP_NETLIST) $(TOP_RTL) tools/equiv.py
 	mkdir -p $(@D)
 	$(EQUIV_JOB) --top nrfe_top --netlist $(EQUIV_TOP_NETLIST) --rtl $(TOP_RTL) \
 	    --lib $(SYNTH_LIBS) --blackbox nrfe_camera --hints $(TOP_SYNTH)/stages --clock pix_clk pclk \
-	    --const scan_en=0 --remove-port scan_out --work $(@D)
+	    --const scan_en=0 --remove-port scan_out --tie-box-pin nrfe_camera.scan_in=2 --work $(@D)
 	cd "$$(realpath $(@D))" && $(EQUIV) --config job.yaml > run.log 2>&1; status=$$?; tail -1 run.log; exit $$status
 	touch $@
