@@ -27,7 +27,7 @@ ci:
 	signoff lock
 	signoff run signoff/nrfe_camera.toml --only $(CI_FUNCTION_CHECKS) --out build/signoff/ci_camera
 	signoff run signoff/nrfe_top.toml --only $(CI_FUNCTION_CHECKS) --out build/signoff/ci_top
-	$(MAKE) top-final
+	$(MAKE) top-final camera-views
 	$(MAKE) gate-camera gate-top gate-camera-bad
 	$(MAKE) camera-check top-check camera-check-bad top-check-bad
 	$(MAKE) equiv-camera EQUIV_CAMERA_NETLIST=build/nrfe_camera/final/nrfe_camera.v
