@@ -379,9 +379,34 @@ The die is a rectangle 1.3 times as tall as wide, fixed at RTL freeze so that
 the partitions start at 62% utilization (standard-cell area over core area
 less SRAMs and halos). A partition holds 0.422 mm2 of SRAM: four 784.48 x
 118.78 um macros and one 416.64 x 118.78 um. At about 18.5 um2 a cell, 27,000
-cells need 0.81 mm2 at 62%, so a partition is first taken as 1.0 mm wide by
-1.27 mm tall and the die as about 2.26 by 2.93 mm. The outline is set from
-trial synthesis.
+cells need 0.81 mm2 at 62%, so a partition was first taken as 1.0 mm wide by
+1.27 mm tall and the die as about 2.26 by 2.93 mm.
+
+The outline is derived in the floorplan scripts from the synthesized cell
+area. The partition's width is a whole number of 30 um strap pitches; its
+height follows from the 62% target, and the die from two partitions, the
+30 um channel, the 302.40 um band and two 41.58 um edge strips at 1.3 times as
+tall as wide, with nothing left at the sides. At RTL freeze this gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - outline
+     - width um
+     - height um
+     - note
+   * - partition
+     - 1,080.00
+     - 1,270.08
+     - 61.8% at the floorplan, 36 strap pitches wide
+   * - die
+     - 2,250.24
+     - 2,925.72
+     - 6.58 mm2, 1.3002 times as tall as wide
+
+The partitions hold 23,945 cells each against the 27,000 estimated, so the
+block is 6.58 mm2 against the requirements' estimate of 5.7 mm2. That estimate
+took 0.37 mm2 of SRAM a partition, without the map, and no edge strips.
 
 Top
 ~~~
