@@ -355,7 +355,7 @@ Where requests meet
    * - OVERLAP write and the stitcher's output line start
      - the stitcher loads the shadow only at the output line start of an applied line
    * - ``pix_rst_n`` alone during an APB transfer
-     - in any cycle of the transfer, the transfer ends within a bounded time: with ``pslverr`` once the pclk side sees the pixel reset, or normally if it completed first. A write either completes whole or has no effect. STATUS bit 0 is set. A request that arrived before the reset is never repeated after it.
+     - in any cycle of the transfer, the transfer ends within a bounded time: with ``pslverr`` once the pclk side sees the pixel reset, or normally if it completed first. A write either completes whole or has no effect; one that ends with ``pslverr`` for this reason may have taken effect, so the host rewrites what it was writing when STATUS bit 0 shows a pixel reset. A request that arrived before the reset is never repeated after it.
    * - ``presetn`` alone during a transfer
      - the APB master is reset too; the transfer is abandoned. A pixel-side request not yet committed is cancelled (``cfg_valid`` falls); one already committed has taken whole effect. The first transfer after release is served normally.
    * - both resets together

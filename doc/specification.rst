@@ -137,7 +137,8 @@ whatever the camera does.
    * - ``cam_valid`` low in slot k (gap, or a short line)
      - slot k is missing: raw value 0, no gain update; the line is counted as malformed
    * - ``cam_valid`` high outside the 512 slots (long line, or no line start)
-     - pixel dropped; counted as malformed once per accepted line, or ignored outside a line
+     - pixel dropped; counted as malformed once per accepted line, or ignored outside a line. Pixels after a refused line
+       start are ignored and count against no line
    * - ``cam_line_start`` without ``cam_valid``
      - taken as a line start; slot 0 is missing
 
