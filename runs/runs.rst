@@ -1,0 +1,90 @@
+Runs
+====
+
+One row for each run that decided something. Slack in ns at the slow corner
+for setup and the fast corner for hold, from the flow's own extraction unless
+the row says sign-off. Area is standard-cell area without SRAMs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area um2
+     - record
+   * - R01
+     - partition (TAPS 2)
+     - synthesis
+     - +0.12 est.
+     - 
+     - 
+     - 
+     - 
+     - 329,487
+     - r01-synthesis-taps.rst
+   * - R01
+     - partition (TAPS 4)
+     - synthesis
+     - +0.08 est.
+     - 
+     - 
+     - 
+     - 
+     - 427,649
+     - r01-synthesis-taps.rst
+   * - R01
+     - top
+     - synthesis
+     - +0.004 est.
+     - 
+     - 
+     - 
+     - 
+     - 169,831
+     - r01-synthesis-taps.rst
+   * - R02
+     - partition
+     - detailed route
+     - +0.16
+     - 0
+     - +0.06
+     - 0
+     - 0
+     - 
+     - r02-first-layout.rst
+   * - R02
+     - top
+     - global route
+     - +0.36 (placed)
+     - 0
+     - 
+     - 0
+     - 
+     - 220,188 (placed)
+     - r02-first-layout.rst
+   * - R03
+     - partition
+     - detailed route
+     - +0.163
+     - 0
+     - +0.053
+     - 0
+     - 0
+     - 
+     - r03-outline-freeze.rst
+   * - R03
+     - top
+     - detailed route
+     - +0.415
+     - 0
+     - +0.002
+     - 0
+     - 0
+     - 
+     - r03-outline-freeze.rst
