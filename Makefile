@@ -18,15 +18,16 @@ include tools/tools.mk
 all: handoff
 
 # CHECKS RUN ON EVERY LANDING
-# Sources first (lock, design, bench), then both levels at full size through
+# Sources first (lock, design, bench, coverage, mutants), then both levels at full size through
 # the layout, the gate on each last database, equivalence of the last netlist,
 # the early sign-off of each placed level and the floorplan checks.
-CI_FUNCTION_CHECKS ?= lock,design,bench
+CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
+CI_CORES ?= 8
 
 ci:
 	signoff lock
-	signoff run signoff/nrfe_camera.toml --only $(CI_FUNCTION_CHECKS) --out build/signoff/ci_camera
-	signoff run signoff/nrfe_top.toml --only $(CI_FUNCTION_CHECKS) --out build/signoff/ci_top
+	signoff run signoff/nrfe_camera.toml -j $(CI_CORES) --only $(CI_FUNCTION_CHECKS) --out build/signoff/ci_camera
+	signoff run signoff/nrfe_top.toml -j $(CI_CORES) --only $(CI_FUNCTION_CHECKS) --out build/signoff/ci_top
 	$(MAKE) top-final camera-views
 	$(MAKE) gate-camera gate-top gate-camera-bad
 	$(MAKE) camera-check top-check camera-check-bad top-check-bad
