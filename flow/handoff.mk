@@ -1,0 +1,75 @@
+# HAND-OFF VIEWS
+# GDS, abstract, Liberty and SPEF for each corner, netlist and an SDC for each
+# mode, for both levels, into build/handoff/LEVEL.
+
+HANDOFF_DIR     := build/handoff
+HANDOFF_CORNERS := slow typ fast
+HANDOFF_MODES   := func shift capture
+HANDOFF_THREADS ?= 4
+
+handoff_views = $(addprefix $(HANDOFF_DIR)/$(1)/$(1),.gds .lef .v \
+  $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc))
+
+.PHONY: handoff handoff-camera handoff-top
+
+handoff: handoff-camera handoff-top
+handoff-camera: $(call handoff_views,nrfe_camera)
+handoff-top: $(call handoff_views,nrfe_top)
+
+$(HANDOFF_DIR)/%: PNR_THREADS = $(HANDOFF_THREADS)
+
+handoff_run = mkdir -p $(@D)/logs && $(1) OUT=$@ $(PNR) -log $(@D)/logs/$(@F).log flow/handoff/$(2).tcl
+
+# PARTITION
+HANDOFF_CAMERA_VIEWS := build/nrfe_camera/views
+HANDOFF_CAMERA := $(HANDOFF_DIR)/nrfe_camera
+HANDOFF_CAMERA_ENV = LEVEL=nrfe_camera DEF=$(CAMERA_DEF)
+
+$(HANDOFF_CAMERA)/nrfe_camera.gds: $(CAMERA_GDS)
+	mkdir -p $(@D) && cp $< $@
+
+$(HANDOFF_CAMERA)/nrfe_camera.v: $(CAMERA_DEF)
+	mkdir -p $(@D) && cp $(<D)/nrfe_camera.v $@
+
+# The partition's own abstract and timing views, which the top is built and
+# signed off with
+$(HANDOFF_CAMERA)/nrfe_camera.lef: $(HANDOFF_CAMERA_VIEWS)/nrfe_camera.lef
+	mkdir -p $(@D) && cp $< $@
+
+$(HANDOFF_CAMERA)/nrfe_camera_%.lib: $(HANDOFF_CAMERA_VIEWS)/nrfe_camera_%.lib
+	mkdir -p $(@D) && cp $< $@
+
+$(HANDOFF_CAMERA)/nrfe_camera_%.spef: $(CAMERA_DEF) flow/handoff/parasitics.tcl
+	$(call handoff_run,$(HANDOFF_CAMERA_ENV) CORNER=$*,parasitics)
+
+$(HANDOFF_CAMERA)/nrfe_camera_%.sdc: $(CAMERA_DEF) constraints/nrfe_camera/%.sdc flow/handoff/constraints.tcl
+	$(call handoff_run,$(HANDOFF_CAMERA_ENV) SDC=constraints/nrfe_camera/$*.sdc,constraints)
+
+# TOP
+# The partition enters by the abstract that the top was laid out with, and by
+# its timing view at each corner.
+HANDOFF_TOP := $(HANDOFF_DIR)/nrfe_top
+HANDOFF_TOP_ENV = LEVEL=nrfe_top DEF=$(TOP_DEF) EXTRA_LEFS=$(GDS_CAMERA_LEF)
+camera_view = $(1) $(HANDOFF_CAMERA_VIEWS)/nrfe_camera_$(1).lib
+
+$(HANDOFF_TOP)/nrfe_top.gds: $(TOP_GDS)
+	mkdir -p $(@D) && cp $< $@
+
+$(HANDOFF_TOP)/nrfe_top.v: $(TOP_DEF)
+	mkdir -p $(@D) && cp $(<D)/nrfe_top.v $@
+
+$(HANDOFF_TOP)/nrfe_top_%.lib: $(TOP_DEF) $(HANDOFF_CAMERA_VIEWS)/nrfe_camera_%.lib constraints/nrfe_top/func.sdc \
+                               flow/handoff/views.tcl
+	$(call handoff_run,$(HANDOFF_TOP_ENV) CORNER=$* EXTRA_LIBS="$(call camera_view,$*)" \
+	  SDC=constraints/nrfe_top/func.sdc,views)
+
+$(HANDOFF_TOP)/nrfe_top.lef: $(TOP_DEF) flow/handoff/abstract.tcl
+	$(call handoff_run,$(HANDOFF_TOP_ENV),abstract)
+
+$(HANDOFF_TOP)/nrfe_top_%.spef: $(TOP_DEF) $(HANDOFF_CAMERA_VIEWS)/nrfe_camera_%.lib flow/handoff/parasitics.tcl
+	$(call handoff_run,$(HANDOFF_TOP_ENV) CORNER=$* EXTRA_LIBS="$(call camera_view,$*)",parasitics)
+
+$(HANDOFF_TOP)/nrfe_top_%.sdc: $(TOP_DEF) constraints/nrfe_top/%.sdc $(HANDOFF_CAMERA_VIEWS)/nrfe_camera_slow.lib \
+                               $(HANDOFF_CAMERA_VIEWS)/nrfe_camera_fast.lib flow/handoff/constraints.tcl
+	$(call handoff_run,$(HANDOFF_TOP_ENV) EXTRA_LIBS="$(call camera_view,slow) $(call camera_view,fast)" \
+	  SDC=constraints/nrfe_top/$*.sdc,constraints)

@@ -1,0 +1,16 @@
+set flow_dir [file dirname [file dirname [file normalize [info script]]]]
+source $flow_dir/common/read_design.tcl
+set corner $::env(CORNER)
+
+# One corner a session: with several loaded, every view would get the slow
+# clock-to-output. The constraints leave the port drivers out here.
+set ::env(TIMING_VIEW) 1
+read_libraries $corner [env_or EXTRA_LEFS {}] [env_or EXTRA_LIBS {}]
+read_def $::env(DEF)
+set ::clock_tree_built 1
+read_constraints $::env(SDC)
+set_propagated_clock [all_clocks]
+set_extraction_rules_file $platform_dir/IHP_rcx_patterns.rules
+extract_parasitics -for_timing
+
+write_timing_model -library_name $::env(LEVEL)_$corner $::env(OUT)
