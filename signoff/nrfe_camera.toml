@@ -46,6 +46,11 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "a partition port of the plan for the test controller; the partition has no reset synchronizer or test multiplexer of its own, so no cell reads it"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

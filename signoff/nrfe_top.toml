@@ -56,6 +56,40 @@ modes = ["func", "capture"]
 name = ["pix_clk", "pclk", "pix_rst_n", "presetn"]
 driver = "sg13g2_buf_4"
 
+# CLOCK DOMAIN CROSSINGS
+[[crossing]]
+scheme = "other"
+from = ["pix_rst_n", "presetn"]
+modes = ["capture", "shift"]
+reason = "the test modes take the raw resets past the synchronizers to every clear, as the plan requires; both are held still while the clocks run"
+
+[[crossing]]
+scheme = "reset"
+from = ["pix_rst_n", "presetn"]
+modes = ["func"]
+reason = "each reset is asserted asynchronously and released through reset_sync in each clock that it clears"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_bridge.request", "u_config_bridge.acknowledge"]
+reason = "the four-phase handshake of the configuration crossing, each level through sync_2ff"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_bridge.request_write", "u_config_bridge.request_wdata", "u_config_bridge.request_addr"]
+reason = "request payload, loaded before the request rises and held until the acknowledge returns; the pixel side loads it on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_bridge.response_error", "u_config_bridge.response_rdata"]
+reason = "response payload, loaded before the acknowledge rises and held until the request falls; the pclk side loads it on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_in*"]
+modes = ["func"]
+reason = "scan data reaches the partitions' chains directly; with scan_en held at 0 in func no flop takes it"
+
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
