@@ -56,6 +56,11 @@ modes = ["func", "capture"]
 name = ["pix_clk", "pclk", "pix_rst_n", "presetn"]
 driver = "sg13g2_buf_4"
 
+[[allow]]
+what = "unread_input"
+names = ["paddr[0]", "paddr[1]"]
+reason = "APB3 byte address bits below the 32-bit word, which the interface specification ignores"
+
 # CLOCK DOMAIN CROSSINGS
 [[crossing]]
 scheme = "other"
