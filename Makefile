@@ -39,6 +39,21 @@ ci:
 lock:
 	signoff lock
 
+# FULL SIGN-OFF
+# Both levels to GDS, the sign-off of the partition and then of the top, and
+# the project's own checks. Every step runs; the target fails if any failed.
+SIGNOFF_CORES ?= 8
+OWN_CHECKS = check-scan-camera check-scan-top check-xreset-top check-flat-timing power-checks
+OWN_CHECKS_BAD = check-scan-camera-bad check-scan-top-bad check-xreset-top-bad check-flat-timing-bad power-checks-bad
+
+signoff:
+	$(MAKE) top-final camera-views gds
+	status=0; \
+	signoff run signoff/nrfe_camera.toml -j $(SIGNOFF_CORES) || status=1; \
+	signoff run signoff/nrfe_top.toml -j $(SIGNOFF_CORES) || status=1; \
+	for check in $(OWN_CHECKS) $(OWN_CHECKS_BAD); do $(MAKE) $$check || { echo "FAILED $$check"; status=1; }; done; \
+	exit $$status
+
 bench:
 	signoff run signoff/nrfe_camera.toml --only lock,design,bench --out build/signoff/bench_camera
 	signoff run signoff/nrfe_top.toml --only lock,design,bench --out build/signoff/bench_top
