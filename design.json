@@ -72,7 +72,8 @@
   "model": "model/nrfe_model_pkg.sv",
   "macros": [
     "RM_IHPSG13_1P_256x64_c2_bm_bist",
-    "RM_IHPSG13_1P_256x32_c2_bm_bist"
+    "RM_IHPSG13_1P_256x32_c2_bm_bist",
+    "nrfe_camera"
   ],
   "platform": "ihp-sg13g2",
   "flow": {

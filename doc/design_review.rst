@@ -88,7 +88,8 @@ runs of the top-level testbench.
        whole step, so plate noise pulls gains down.
      - medium
      - A dither from a specified 16-bit LFSR, uniform over the discarded bits, is added before the shift, so the mean step is exact.
-     - bench ``sustained`` (convergence against the model); model self-test
+     - bench ``sustained``: every plate gain within 3 counts of the gain that settles on the target, mean within 0.3 counts;
+       without the dither the mean is 0.71 counts low and the check fails
    * - R2-2
      - An asynchronous clear of the SRAM address, data and enable flops between clock edges can write a mixed word.
      - high
