@@ -56,6 +56,11 @@ modes = ["func", "capture"]
 name = ["pix_clk", "pclk", "pix_rst_n", "presetn"]
 driver = "sg13g2_buf_4"
 
+# Port registers clocked early for the port budgets (design review DR-9)
+[[timing.offset]]
+name = ["g_camera_pipe*.u_camera_pipe.port_*", "u_stitcher_*.view_*"]
+reason = "the west and east port registers are tapped early from the trunk, within 300 ps of their own mean, because registers balanced to the partitions' 1.56 ns insertion delay would miss the 3.2 ns output budget; paths to the partition-balanced registers cross a register stage of their own"
+
 [[allow]]
 what = "unread_input"
 names = ["paddr[0]", "paddr[1]"]
