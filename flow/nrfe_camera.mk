@@ -17,7 +17,7 @@ CAMERA_RUN     = mkdir -p $(CAMERA_DIR)/logs $(CAMERA_DIR)/reports && \
 # Layout runs of the partition keep to a pinned thread count of their own.
 $(CAMERA_DIR)/%.odb $(CAMERA_DIR)/views/%: PNR_THREADS = $(CAMERA_THREADS)
 
-.PHONY: camera-floorplan camera-grid camera-place camera-cts camera-groute camera-droute camera-finish \
+.PHONY: camera-floorplan camera-grid camera-place camera-cts camera-groute camera-droute camera-repair camera-finish \
         camera-abstract camera-views camera-image camera-check camera-check-bad
 
 camera-floorplan: $(CAMERA_DIR)/floorplan.odb
@@ -26,6 +26,7 @@ camera-place:     $(CAMERA_DIR)/placed.odb
 camera-cts:       $(CAMERA_DIR)/cts.odb
 camera-groute:    $(CAMERA_DIR)/groute.odb
 camera-droute:    $(CAMERA_DIR)/routed.odb
+camera-repair:    $(CAMERA_DIR)/repaired.odb
 camera-finish:    $(CAMERA_DIR)/final.odb
 camera-abstract:  $(CAMERA_DIR)/views/nrfe_camera.lef
 camera-views:     $(foreach corner,slow typ fast,$(CAMERA_DIR)/views/nrfe_camera_$(corner).lib) $(CAMERA_DIR)/views/insertion.tcl
@@ -48,7 +49,12 @@ $(CAMERA_DIR)/groute.odb: $(CAMERA_DIR)/cts.odb $(CAMERA_FLOW)/groute.tcl
 $(CAMERA_DIR)/routed.odb: $(CAMERA_DIR)/groute.odb $(CAMERA_FLOW)/droute.tcl
 	$(CAMERA_RUN) -log $(CAMERA_DIR)/logs/droute.log $(CAMERA_FLOW)/droute.tcl
 
-$(CAMERA_DIR)/final.odb: $(CAMERA_DIR)/routed.odb $(CAMERA_FLOW)/finish.tcl
+# Post-route repair: an ECO on the routed database, timed at each corner's
+# own extraction
+$(CAMERA_DIR)/repaired.odb: $(CAMERA_DIR)/routed.odb $(CAMERA_FLOW)/repair.tcl
+	$(CAMERA_RUN) -log $(CAMERA_DIR)/logs/repair.log $(CAMERA_FLOW)/repair.tcl
+
+$(CAMERA_DIR)/final.odb: $(CAMERA_DIR)/repaired.odb $(CAMERA_FLOW)/finish.tcl
 	$(CAMERA_RUN) -log $(CAMERA_DIR)/logs/finish.log $(CAMERA_FLOW)/finish.tcl
 
 # The abstract comes from the final database. CAMERA_ABSTRACT_STAGE=grid

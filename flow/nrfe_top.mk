@@ -23,7 +23,8 @@ $(TOP_DIR)/%.odb: PNR_THREADS = $(TOP_THREADS)
 # The top is synthesized against the partition's slow view.
 $(TOP_SYNTH)/nrfe_top.v: $(TOP_CAMERA_VIEWS)/nrfe_camera_slow.lib
 
-.PHONY: top-floorplan top-grid top-place top-cts top-groute top-droute top-final top-image top-check top-check-bad
+.PHONY: top-floorplan top-grid top-place top-cts top-groute top-droute top-repair top-final top-image top-check \
+        top-check-bad
 
 top-floorplan: $(TOP_DIR)/floorplan.odb
 top-grid:      $(TOP_DIR)/grid.odb
@@ -31,6 +32,7 @@ top-place:     $(TOP_DIR)/placed.odb
 top-cts:       $(TOP_DIR)/cts.odb
 top-groute:    $(TOP_DIR)/groute.odb
 top-droute:    $(TOP_DIR)/routed.odb
+top-repair:    $(TOP_DIR)/repaired.odb
 top-final:     $(TOP_DIR)/final.odb
 
 $(TOP_DIR)/floorplan.odb: $(TOP_PNR_NETLIST) $(TOP_SDC) $(TOP_CAMERA) $(TOP_FLOW)/floorplan.tcl $(TOP_SCRIPTS)
@@ -51,7 +53,12 @@ $(TOP_DIR)/groute.odb: $(TOP_DIR)/cts.odb $(TOP_FLOW)/groute.tcl
 $(TOP_DIR)/routed.odb: $(TOP_DIR)/groute.odb $(TOP_FLOW)/droute.tcl
 	$(TOP_RUN) -log $(TOP_DIR)/logs/droute.log $(TOP_FLOW)/droute.tcl
 
-$(TOP_DIR)/final.odb: $(TOP_DIR)/routed.odb $(TOP_FLOW)/finish.tcl
+# Post-route repair: an ECO on the routed database, timed at each corner's
+# own extraction
+$(TOP_DIR)/repaired.odb: $(TOP_DIR)/routed.odb $(TOP_FLOW)/repair.tcl $(TOP_FLOW)/clock_groups.tcl
+	$(TOP_RUN) -log $(TOP_DIR)/logs/repair.log $(TOP_FLOW)/repair.tcl
+
+$(TOP_DIR)/final.odb: $(TOP_DIR)/repaired.odb $(TOP_FLOW)/finish.tcl
 	$(TOP_RUN) -log $(TOP_DIR)/logs/finish.log $(TOP_FLOW)/finish.tcl
 
 $(TOP_DIR)/placed.def: $(TOP_DIR)/placed.odb ;

@@ -139,8 +139,7 @@ set ::clock_tree_built $routed
 read_constraints $sdc
 if {$routed} {
   set_propagated_clock [all_clocks]
-  set_extraction_rules_file $platform_dir/IHP_rcx_patterns.rules
-  extract_parasitics -for_timing
+  extract_corners {slow fast} [env_or GATE_DIR [file dirname $database]]/parasitics gate
 } else {
   estimate_parasitics -placement
 }

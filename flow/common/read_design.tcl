@@ -78,6 +78,116 @@ proc read_constraints {sdc} {
   source $platform_dir/setRC.tcl
 }
 
+# EXTRACTION
+# Sign-off extracts the nominal rules on a database fresh from the LEF, so
+# the layers' resistance and capacitance are the technology LEF's, not the
+# estimates' values, and its SPEF carries capacitance at 1.12 times nominal
+# for the slow corner and 0.88 for the fast one. Each corner then reads its
+# own copy of the SPEF.
+set capacitance_scale {slow 1.12 typ 1.0 fast 0.88}
+
+# Resistance, area and edge capacitance of each routing and cut layer as the
+# technology LEF states them. Keywords count in any case (the LEF has Via).
+proc lef_layer_values {} {
+  set values [dict create]
+  set handle [open [view_file lef sg13g2_tech.lef]]
+  set block ""
+  set layer ""
+  foreach line [split [read $handle] "\n"] {
+    set words [regexp -all -inline {[^\s;]+} $line]
+    set first [string toupper [lindex $words 0]]
+    if {$block eq ""} {
+      if {$first eq "LAYER"} {
+        set block [lindex $words 1]
+        set layer $block
+      } elseif {$first eq "PROPERTYDEFINITIONS"} {
+        set block $first
+      } elseif {$first in {VIA VIARULE SITE MACRO NONDEFAULTRULE}} {
+        set block [lindex $words 1]
+      }
+      continue
+    }
+    if {$first eq "END" && [lindex $words 1] eq $block} {
+      set block ""
+      set layer ""
+      continue
+    }
+    if {$layer eq ""} {
+      continue
+    }
+    switch -glob -- [join $words] {
+      "RESISTANCE RPERSQ *" { dict set values $layer resistance [lindex $words 2] }
+      "RESISTANCE *" { dict set values $layer resistance [lindex $words 1] }
+      "CAPACITANCE CPERSQDIST *" { dict set values $layer capacitance [lindex $words 2] }
+      "EDGECAPACITANCE *" { dict set values $layer edge [lindex $words 1] }
+    }
+  }
+  close $handle
+  return $values
+}
+
+proc set_layer_values {values} {
+  set tech [ord::get_db_tech]
+  dict for {name layer_values} $values {
+    set layer [$tech findLayer $name]
+    if {$layer eq "NULL"} {
+      continue
+    }
+    dict for {kind value} $layer_values {
+      switch $kind {
+        resistance { $layer setResistance $value }
+        capacitance { $layer setCapacitance $value }
+        edge { $layer setEdgeCapacitance $value }
+      }
+    }
+  }
+}
+
+# Extracts the routed design once and reads a SPEF for each corner given,
+# written as DIR/NAME_CORNER.spef. With one corner loaded, the SPEF serves it
+# plainly.
+proc extract_corners {corners dir name} {
+  global platform_dir capacitance_scale
+  set tech [ord::get_db_tech]
+  set lef_values [lef_layer_values]
+  set kept [dict create]
+  dict for {layer_name layer_values} $lef_values {
+    set layer [$tech findLayer $layer_name]
+    if {$layer ne "NULL"} {
+      dict set kept $layer_name [dict create resistance [$layer getResistance] \
+        capacitance [$layer getCapacitance] edge [$layer getEdgeCapacitance]]
+    }
+  }
+  set_layer_values $lef_values
+  define_process_corner -ext_model_index 0 nominal
+  extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
+  set_layer_values $kept
+
+  file mkdir $dir
+  set nominal $dir/${name}_nominal_[pid].spef
+  write_spef $nominal
+  set handle [open $nominal]
+  set text [read $handle]
+  close $handle
+  file delete $nominal
+  foreach corner $corners {
+    set scale [dict get $capacitance_scale $corner]
+    set scaled $text
+    if {![regsub {\*C_UNIT 1 PF} $scaled "*C_UNIT $scale PF" scaled]} {
+      error "extraction: the SPEF has no capacitance unit of 1 PF"
+    }
+    set file $dir/${name}_$corner.spef
+    set handle [open $file w]
+    puts -nonewline $handle $scaled
+    close $handle
+    if {[llength $corners] > 1} {
+      read_spef -corner $corner $file
+    } else {
+      read_spef $file
+    }
+  }
+}
+
 proc env_or {name default} {
   if {[info exists ::env($name)] && $::env($name) ne ""} {
     return $::env($name)

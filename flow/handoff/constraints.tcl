@@ -8,7 +8,6 @@ read_def $::env(DEF)
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
 set_propagated_clock [all_clocks]
-set_extraction_rules_file $platform_dir/IHP_rcx_patterns.rules
-extract_parasitics -for_timing
+extract_corners {slow fast} [file dirname $::env(OUT)]/logs [file rootname [file tail $::env(OUT)]]
 
 write_sdc -digits 4 $::env(OUT)

@@ -10,7 +10,7 @@ read_def $::env(DEF)
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
 set_propagated_clock [all_clocks]
-set_extraction_rules_file $platform_dir/IHP_rcx_patterns.rules
-extract_parasitics -for_timing
+set prefix [file dirname $::env(OUT)]/logs/[file rootname [file tail $::env(OUT)]]
+extract_corners $corner [file dirname $prefix] [file tail $prefix]
 
 write_timing_model -library_name $::env(LEVEL)_$corner $::env(OUT)

@@ -18,7 +18,7 @@ detailed_route -output_drc $reports/droute_drc.rpt -bottom_routing_layer $signal
 
 # FILL
 # Plain fill only: the kit's decap cells break Metal1 spacing.
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+filler_placement $fill_cells
 global_connect
 check_placement
 

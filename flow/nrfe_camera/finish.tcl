@@ -6,7 +6,7 @@ set reports $build_dir/reports
 file mkdir $reports
 
 read_libraries {slow fast}
-read_stage $build_dir/routed.odb
+read_stage $build_dir/repaired.odb
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
 set_propagated_clock [all_clocks]
@@ -18,9 +18,15 @@ check_power_grid -net VSS
 drt::check_drc -output_file $reports/final_drc.rpt
 check_antennas -report_file $reports/final_antenna.rpt
 
+# Sign-off reads the DEF and netlist from final/. They are written before
+# the extraction, which is free to drop the router's patches.
+write_db $build_dir/final.odb
+file mkdir $build_dir/final
+write_def $build_dir/final/nrfe_camera.def
+write_verilog $build_dir/final/nrfe_camera.v
+
 # EXTRACTED TIMING
-set_extraction_rules_file $platform_dir/IHP_rcx_patterns.rules
-extract_parasitics -for_timing
+extract_corners {slow fast} $build_dir/parasitics final
 report_slack_by_corner $reports/final_slack.rpt
 report_checks -path_delay max -group_path_count 10 -digits 3 > $reports/final_paths.rpt
 report_checks -path_delay min -group_path_count 10 -digits 3 >> $reports/final_paths.rpt
@@ -38,9 +44,3 @@ set_power_activity -input -activity 0.2
 report_power -corner slow > $reports/final_power.rpt
 analyze_power_grid -net VDD -corner slow -source_type STRAPS -voltage_file $reports/final_ir_vdd.csv
 analyze_power_grid -net VSS -corner slow -source_type STRAPS -voltage_file $reports/final_ir_vss.csv
-
-# Sign-off reads the DEF and netlist from final/
-write_db $build_dir/final.odb
-file mkdir $build_dir/final
-write_def $build_dir/final/nrfe_camera.def
-write_verilog $build_dir/final/nrfe_camera.v

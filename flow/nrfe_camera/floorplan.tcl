@@ -255,7 +255,8 @@ puts [format "floorplan: utilization %.1f%% (%.0f um2 of cells on %.0f um2 of ro
 # Every port on the pin edge; the clock at its centre, the others where
 # the trial placement wants them.
 set clock_x [expr {$core_x0 + [snap_down [expr {$die_width / 2 - $core_x0}] $site_width]}]
-place_pin -pin_name $clock_port -layer Metal4 -location [list $clock_x 0] -force_to_die_boundary
+place_pin -pin_name $clock_port -layer Metal4 -location [list $clock_x 0] -pin_size $clock_pin_size \
+  -force_to_die_boundary
 set ports {}
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] ni {POWER GROUND} && [$bterm getName] ne $clock_port} {

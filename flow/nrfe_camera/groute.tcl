@@ -18,7 +18,8 @@ foreach {layer adjustment} $layer_adjustments {
 
 # PORT DIODES
 # The top's wires to the pins are not seen here, so every input gets a
-# diode beside its pin.
+# diode beside its pin. Its name drops the brackets of a bus bit, because
+# the SPEF escapes them and the timer then finds no such instance.
 set block [ord::get_db_block]
 set diode [[ord::get_db] findMaster sg13g2_antennanp]
 foreach bterm [$block getBTerms] {
@@ -29,7 +30,7 @@ foreach bterm [$block getBTerms] {
   if {$net eq "NULL" || [llength [$net getITerms]] == 0} {
     continue
   }
-  set inst [odb::dbInst_create $block $diode "port_diode_[$bterm getName]"]
+  set inst [odb::dbInst_create $block $diode "port_diode_[string map {[ _ ] {}} [$bterm getName]]"]
   [$inst findITerm A] connect $net
   lassign [$bterm getFirstPinLocation] found x y
   $inst setLocation $x [expr {$y + 4000}]

@@ -34,6 +34,7 @@ set pin_edge           bottom
 set pin_layers         {Metal2 Metal4}
 set pin_spacing        2.0
 set clock_port         pix_clk
+set clock_pin_size     {1.2 2.0}  ;# Metal4, so that the top's trunk ends inside it at twice minimum width
 
 # POWER GRID
 set rail_width         0.44
@@ -48,6 +49,10 @@ set signal_layer_min   Metal2
 set signal_layer_max   Metal5
 set layer_adjustments  {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set clock_ndr          clock_root_2w2s
+set fill_cells         {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}  ;# no decap cells, which break M1.b
+
+# POST-ROUTE REPAIR
+set eco_hold_margin    0.03      ;# ns, on extraction at each corner's own capacitance
 
 # SCAN
 set scan_chains        2

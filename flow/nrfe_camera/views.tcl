@@ -11,8 +11,7 @@ read_stage $build_dir/final.odb
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
 set_propagated_clock [all_clocks]
-set_extraction_rules_file $platform_dir/IHP_rcx_patterns.rules
-extract_parasitics -for_timing
+extract_corners $corner $build_dir/parasitics views
 
 file mkdir $build_dir/views
 write_timing_model -library_name nrfe_camera_$corner $build_dir/views/nrfe_camera_$corner.lib

@@ -33,12 +33,18 @@ proc latency_groups {} {
 # HOLD REPAIR
 # The SRAM inputs want a wider hold margin than the other endpoints. A clock
 # uncertainty on the SRAM clock pins gives them the difference, for the
-# repair only.
-proc repair_hold {} {
+# repair only. With missed_only, the repair runs only where an end misses
+# its margin, because it otherwise pads ends that already meet it.
+proc repair_hold {{missed_only 0}} {
   global hold_margin sram_hold_margin hold_uncertainty
   set pins [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*"] -filter "name == A_CLK"]
   set_clock_uncertainty -hold [expr {$hold_uncertainty + $sram_hold_margin - $hold_margin}] $pins
-  repair_timing -hold -hold_margin $hold_margin
+  set worst [worst_slack -min]
+  if {!$missed_only || $worst < $hold_margin} {
+    repair_timing -hold -hold_margin $hold_margin
+  } else {
+    puts [format "repair: every end meets its hold margin (worst %.3f ns), no hold repair" $worst]
+  }
   set_clock_uncertainty -hold $hold_uncertainty $pins
 }
 

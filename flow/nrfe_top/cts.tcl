@@ -153,9 +153,9 @@ foreach group {early middle core ahead} {
 }
 
 # NON-DEFAULT RULE
-create_ndr -name clock_trunk -width *2 -spacing *2
+create_ndr -name $trunk_ndr -width *2 -spacing *2
 foreach net [concat [list $port_net $trunk] [lmap name [dict keys $partition_pins] {output_net [$block findInst clk_branch_$name]}]] {
-  assign_ndr -ndr clock_trunk -net [$net getName]
+  assign_ndr -ndr $trunk_ndr -net [$net getName]
 }
 global_connect
 

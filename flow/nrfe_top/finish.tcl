@@ -7,7 +7,7 @@ set build_dir $::env(BUILD_DIR)
 set reports $build_dir/reports
 file mkdir $reports
 
-read_top_stage routed
+read_top_stage repaired
 set block [ord::get_db_block]
 
 # CHECKS
@@ -17,10 +17,15 @@ check_power_grid -net VSS
 drt::check_drc -output_file $reports/final_drc.rpt
 check_antennas -report_file $reports/final_antenna.rpt
 
+# Sign-off reads the DEF and netlist from final/. They are written before
+# the extraction, which is free to drop the router's patches.
+write_db $build_dir/final.odb
+file mkdir $build_dir/final
+write_def $build_dir/final/nrfe_top.def
+write_verilog $build_dir/final/nrfe_top.v
+
 # EXTRACTED TIMING
-# One extraction serves both corners; sign-off takes the rules' own RC corners.
-set_extraction_rules_file $platform_dir/IHP_rcx_patterns.rules
-extract_parasitics -for_timing
+extract_corners {slow fast} $build_dir/parasitics final
 report_slack_by_corner $reports/final_slack.rpt
 report_checks -path_delay max -group_path_count 10 -digits 3 > $reports/final_paths.rpt
 report_checks -path_delay min -group_path_count 10 -digits 3 >> $reports/final_paths.rpt
@@ -52,9 +57,3 @@ foreach net {VDD VSS} {
   close $handle
   analyze_power_grid -net $net -corner slow -vsrc $sources -voltage_file $reports/final_ir_[string tolower $net].csv
 }
-
-# Sign-off reads the DEF and netlist from final/
-write_db $build_dir/final.odb
-file mkdir $build_dir/final
-write_def $build_dir/final/nrfe_top.def
-write_verilog $build_dir/final/nrfe_top.v

@@ -87,7 +87,9 @@ scan_stitch -flops [flops_of_clock pclk $scan_exclude] -not_last $scan_not_last 
   -scan_in {scan_in[8]} -scan_out {scan_out[8]}
 
 # REPAIR AND LEGALIZE
+# Every switching port meets a buffer of its own before any register or gate.
 estimate_parasitics -placement
+buffer_ports
 repair_design
 detailed_placement
 

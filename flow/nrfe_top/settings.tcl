@@ -61,6 +61,7 @@ set dont_use_cells     {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp
 set trunk_layer_min    Metal4
 set trunk_layer_max    Metal5
 set trunk_buffer       sg13g2_buf_16
+set trunk_ndr          clock_trunk  ;# twice width and spacing, from the pin to the partition clock pins
 set tree_buffers       {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set tree_cluster_size  8         ;# the kit's fanout limit binds the leaves too
 set tree_max_skew      0.05      ;# each group is balanced here, and the builder spends skew on timing unless bounded
