@@ -94,12 +94,6 @@ scheme = "qualified"
 from = ["u_config_bridge.response_error", "u_config_bridge.response_rdata"]
 reason = "response payload, loaded before the acknowledge rises and held until the request falls; the pclk side loads it on the synchronized acknowledge"
 
-[[crossing]]
-scheme = "static"
-from = ["scan_in*"]
-modes = ["func"]
-reason = "scan data reaches the partitions' chains directly; with scan_en held at 0 in func no flop takes it"
-
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
@@ -113,7 +107,7 @@ gds = "build/nrfe_camera/final/nrfe_camera.gds"
 lib = { slow = "build/nrfe_camera/views/nrfe_camera_slow.lib", typical = "build/nrfe_camera/views/nrfe_camera_typ.lib", fast = "build/nrfe_camera/views/nrfe_camera_fast.lib" }
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_camera*/scan_in" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and chains stitched after global placement"
