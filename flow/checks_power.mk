@@ -41,19 +41,23 @@ check-em:
 	@mkdir -p $(POWER_CHECKS_DIR)
 	@set -o pipefail; status=0; \
 	$(EM_TABLE) --level nrfe_camera --def $(POWER_CAMERA_DEF) --ir $(POWER_SIGNOFF_DIR)/nrfe_camera/ir \
-	  --report $(POWER_SIGNOFF_DIR)/nrfe_camera/report.json --lef $(POWER_SRAM_LEFS) \
+	  --report $(POWER_SIGNOFF_DIR)/nrfe_camera/report.json --lef $(POWER_CELL_LEF) $(POWER_SRAM_LEFS) \
 	  | tee $(POWER_CHECKS_DIR)/em_nrfe_camera.rst || status=1; \
 	$(EM_TABLE) --level nrfe_top --def $(POWER_TOP_DEF) --ir $(POWER_SIGNOFF_DIR)/nrfe_top/ir \
-	  --report $(POWER_SIGNOFF_DIR)/nrfe_top/report.json --lef $(POWER_SRAM_LEFS) $(POWER_CAMERA_LEF) \
+	  --report $(POWER_SIGNOFF_DIR)/nrfe_top/report.json --lef $(POWER_CELL_LEF) $(POWER_SRAM_LEFS) $(POWER_CAMERA_LEF) \
 	  | tee $(POWER_CHECKS_DIR)/em_nrfe_top.rst || status=1; \
 	exit $$status
 
-# One Metal5 segment carries 2 mA on a 2 um strap, 130% of the allowed density.
+# In the clean case, links of the rail run diagonally through two cells' pin fingers.
+# In the first fault, one Metal5 segment carries 2 mA on a 2 um strap (130% of the
+# allowed density). In the second, a link of the rail leaves a pin finger into bare field.
+EM_CASE = $(EM_TABLE) --level em_case --def $(POWER_CASES)/em_table/grid.def --report $(POWER_CASES)/em_table/report.json \
+          --lef $(POWER_CELL_LEF) --nets VDD
+
 check-em-bad:
-	$(EM_TABLE) --level em_case --def $(POWER_CASES)/em_table/grid.def --ir $(POWER_CASES)/em_table/good \
-	  --report $(POWER_CASES)/em_table/report.json --nets VDD
-	@$(call power_expect_failure,$(EM_TABLE) --level em_case --def $(POWER_CASES)/em_table/grid.def \
-	  --ir $(POWER_CASES)/em_table/bad --report $(POWER_CASES)/em_table/report.json --nets VDD,em_table,VDD Metal5)
+	$(EM_CASE) --ir $(POWER_CASES)/em_table/good
+	@$(call power_expect_failure,$(EM_CASE) --ir $(POWER_CASES)/em_table/bad,em_table,VDD Metal5)
+	@$(call power_expect_failure,$(EM_CASE) --ir $(POWER_CASES)/em_table/unattributed,em_table_unattributed,1 segment lies on no drawn wire)
 
 # IR DROP
 IR_TABLE = python3 scripts/ir_table.py

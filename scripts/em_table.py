@@ -25,9 +25,12 @@ class InputError(Exception):
 
 def number(text, what):
     try:
-        return float(text)
+        value = float(text)
     except ValueError:
         raise InputError("%s: '%s' is not a number" % (what, text))
+    if not math.isfinite(value):
+        raise InputError("%s: '%s' is not a finite number" % (what, text))
+    return value
 
 
 # TECHNOLOGY LEF
@@ -44,7 +47,7 @@ def read_tech_lef(path):
             if block is None:
                 if keyword in ("LAYER", "VIA", "VIARULE", "SITE", "MACRO", "NONDEFAULTRULE") and len(words) > 1:
                     block = (keyword, words[1])
-                    item = {"name": words[1], "type": None, "limit": None, "rects": defaultdict(list)}
+                    item = {"name": words[1], "type": None, "limit": None, "direction": None, "rects": defaultdict(list)}
                 elif keyword in ("PROPERTYDEFINITIONS", "UNITS", "SPACING"):
                     block = (keyword, keyword)
                 continue
@@ -57,6 +60,8 @@ def read_tech_lef(path):
                 block = None
             elif block[0] == "LAYER" and keyword == "TYPE":
                 item["type"] = words[1]
+            elif block[0] == "LAYER" and keyword == "DIRECTION":
+                item["direction"] = words[1]
             elif block[0] == "LAYER" and keyword == "DCCURRENTDENSITY" and words[1] == "AVERAGE":
                 if words[2] in ("WIDTH", "CUTAREA"):
                     raise InputError("%s: %s has a %s table, which is not read here" % (path, item["name"], words[2]))
@@ -72,7 +77,7 @@ def read_tech_lef(path):
 
 # MACRO LEFS
 def read_macro_lefs(paths):
-    """Size and supply pin shapes of every macro."""
+    """Size and supply pin shapes of every macro and cell."""
     macros = {}
     for path in paths:
         macro, pin, layer, supply = None, None, None, False
@@ -98,6 +103,8 @@ def read_macro_lefs(paths):
                     layer = words[1]
                 elif pin and supply and keyword == "RECT":
                     macro["pins"][pin].append((layer, tuple(number(word, name) for word in words[1:5])))
+                elif pin and supply and keyword == "POLYGON":
+                    raise InputError("%s: pin %s of %s is a polygon, which is not read here" % (path, pin, name))
                 elif keyword == "END" and len(words) > 1 and words[1] == pin:
                     pin = None
                 elif keyword == "OBS":
@@ -233,15 +240,16 @@ def read_def(path, nets, order, lef_vias, macros):
         if not wires[net]:
             raise InputError("%s: the net %s has no special wires" % (path, net))
 
-    # Macro supply pins on each net
+    # Supply pins of macros and cells on each net
     pins = {net: [] for net in nets}
     for net in nets:
-        for inst, pin in members[net]:
-            for name, (master, at, orientation) in placed.items():
-                if inst != "*" and inst != name:
-                    continue
-                for layer, box in macros[master]["pins"].get(pin, []):
-                    pins[net].append((layer, orient(box, orientation, macros[master]["size"], at), "pin of " + name))
+        everywhere = {pin for inst, pin in members[net] if inst == "*"}
+        named = {(inst, pin) for inst, pin in members[net] if inst != "*"}
+        for name, (master, at, orientation) in placed.items():
+            for pin, shapes in macros[master]["pins"].items():
+                if pin in everywhere or (name, pin) in named:
+                    for layer, box in shapes:
+                        pins[net].append((layer, orient(box, orientation, macros[master]["size"], at), "pin of " + name))
     for net in nets:
         for name, at in via_places[net]:
             if name not in vias and name not in lef_vias:
@@ -270,8 +278,13 @@ def read_pin(tokens, unit, wires):
             for layer, (x0, y0, x1, y1) in pending:
                 corners = [turn(px, py) for px, py in ((x0, y0), (x1, y1))]
                 xs, ys = [c[0] for c in corners], [c[1] for c in corners]
-                wires.append((layer, (x + min(xs), y + min(ys), x + max(xs), y + max(ys)), "pin"))
+                wires.append((layer, (x + min(xs), y + min(ys), x + max(xs), y + max(ys)), "block pin"))
             pending = []
+
+
+KIND_NAMES = {"rail": "rails", "strap": "straps", "ring": "rings", "patch": "via patches", "wire": "wires",
+              "pin": "macro and cell pins", "block pin": "block pins", "via": "vias"}
+SHAPE_KINDS = {"FOLLOWPIN": "rail", "STRIPE": "strap", "RING": "ring", "DRCFILL": "patch", "COREWIRE": "wire"}
 
 
 def read_special(net, tokens, unit, wires, via_places, members):
@@ -279,13 +292,13 @@ def read_special(net, tokens, unit, wires, via_places, members):
     while i < len(tokens) and tokens[i] == "(":
         members.append((tokens[i + 1], tokens[i + 2]))
         i += 4
-    layer, width, last = None, None, None
+    layer, width, last, kind = None, None, None, "wire"
     while i < len(tokens):
         token = tokens[i]
         if token in ("ROUTED", "FIXED", "COVER", "NEW", "SHIELD"):
             if token == "SHIELD":
                 i += 1
-            layer, width, last = tokens[i + 1], number(tokens[i + 2], net) / unit, None
+            layer, width, last, kind = tokens[i + 1], number(tokens[i + 2], net) / unit, None, "wire"
             i += 3
         elif token == "(":
             close = tokens.index(")", i)
@@ -301,16 +314,19 @@ def read_special(net, tokens, unit, wires, via_places, members):
                     box = (box[0], box[1] - half, box[2], box[3] + half)
                 else:
                     box = (box[0] - half, box[1], box[2] + half, box[3])
-                wires.append((layer, box, "wire"))
+                wires.append((layer, box, kind))
             last = (x, y)
             i = close + 1
         elif token == "RECT":
             values = [number(tokens[i + k], net) / unit for k in (3, 4, 7, 8)]
-            wires.append((tokens[i + 1], tuple(values), "rect"))
+            wires.append((tokens[i + 1], tuple(values), kind))
             i += 10
         elif token == "POLYGON":
             raise InputError("net %s: polygons are not read here" % net)
-        elif token == "SHAPE" or token == "MASK" or token == "STYLE":
+        elif token == "SHAPE":
+            kind = SHAPE_KINDS.get(tokens[i + 1], "wire")
+            i += 2
+        elif token == "MASK" or token == "STYLE":
             i += 2
         elif token in ("+", "USE", "POWER", "GROUND", "SIGNAL", "SOURCE", "DIST", "NETLIST", "USER", "TIMING"):
             i += 1
@@ -368,34 +384,60 @@ def read_currents(path):
     return segments
 
 
-def narrowest(shapes, layer, start, end):
-    """The narrowest width that the drawn shapes give along a segment, or None where they leave a part of it bare."""
-    along_x = abs(end[0] - start[0]) >= abs(end[1] - start[1])
-    axis, across = (0, 1) if along_x else (1, 0)
-    low, high = sorted((start[axis], end[axis]))
-    level = start[across]
+def clip(box, start, end):
+    """The part of a segment, as fractions of its length, that lies inside a box grown by TOLERANCE."""
+    low, high = 0.0, 1.0
+    for axis in (0, 1):
+        step = end[axis] - start[axis]
+        lower, upper = box[axis] - TOLERANCE, box[axis + 2] + TOLERANCE
+        if abs(step) < 1e-12:
+            if not lower <= start[axis] <= upper:
+                return None
+            continue
+        first, last = sorted(((lower - start[axis]) / step, (upper - start[axis]) / step))
+        low, high = max(low, first), min(high, last)
+        if low > high:
+            return None
+    return low, high
+
+
+def rank(piece):
+    """Widest first; between equals, a wire names the place better than a pin, and a pin better than a via."""
+    width, kind = piece
+    return width, 0 if kind == "via" else 1 if kind.startswith("pin of") else 2
+
+
+def narrowest(shapes, layer, start, end, along_x):
+    """The narrowest width, and the kind of shape that gives it, that the drawn shapes give along a segment,
+    or None where they leave a part of it bare. Width is taken across the direction of the current."""
+    across = 1 if along_x else 0
+    length = math.hypot(end[0] - start[0], end[1] - start[1])
     box = (min(start[0], end[0]), min(start[1], end[1]), max(start[0], end[0]), max(start[1], end[1]))
     pieces = []
     for shape, kind in shapes.over(layer, box):
-        if not shape[across] - TOLERANCE <= level <= shape[across + 2] + TOLERANCE:
-            continue
-        first, last = max(low, shape[axis]), min(high, shape[axis + 2])
-        if first <= last + TOLERANCE:
-            pieces.append((first, last, shape[across + 2] - shape[across]))
+        inside = clip(shape, start, end)
+        if inside is not None:
+            pieces.append((inside[0], inside[1], shape[across + 2] - shape[across], kind))
     if not pieces:
         return None
-    if high - low <= TOLERANCE:
-        return max(width for first, last, width in pieces)
-    cuts = sorted({low, high} | {value for first, last, width in pieces for value in (first, last) if low < value < high})
-    width = None
+    if length <= TOLERANCE:
+        return max(((width, kind) for first, last, width, kind in pieces), key=rank)
+    step = TOLERANCE / length
+    cuts = sorted({0.0, 1.0} | {value for first, last, width, kind in pieces for value in (first, last) if 0.0 < value < 1.0})
+    found = None
     for left, right in zip(cuts, cuts[1:]):
-        if right - left <= TOLERANCE:
+        if right - left <= step:
             continue
-        covering = [w for first, last, w in pieces if first <= left + TOLERANCE and last >= right - TOLERANCE]
+        covering = [(width, kind) for first, last, width, kind in pieces if first <= left + step and last >= right - step]
         if not covering:
             return None
-        width = max(covering) if width is None else min(width, max(covering))
-    return width
+        widest = max(covering, key=rank)
+        found = widest if found is None or widest[0] < found[0] else found
+    if found is None:
+        # Every stretch between cuts is shorter than the tolerance
+        covering = [(width, kind) for first, last, width, kind in pieces if first <= step and last >= 1.0 - step]
+        found = max(covering, key=rank) if covering else None
+    return found
 
 
 def gap(point, box):
@@ -403,7 +445,7 @@ def gap(point, box):
 
 
 def densities(net, segments, wires, pins, via_places, vias, lef_vias, layers, order):
-    """Worst current density of each layer: (value, where)."""
+    """Worst current density of each layer, as (value, where), and the count of segments on each kind of shape."""
     shapes = Index()
     for layer, box, kind in wires + pins:
         shapes.add(layer, box, kind)
@@ -426,15 +468,27 @@ def densities(net, segments, wires, pins, via_places, vias, lef_vias, layers, or
         if layer not in worst or value > worst[layer][0]:
             worst[layer] = (value, where)
 
-    unmatched = []
+    unmatched, kinds = [], defaultdict(int)
     for (layer0, x0, y0), (layer1, x1, y1), current in segments:
         middle = ((x0 + x1) / 2, (y0 + y1) / 2)
-        if layer0 == layer1:
-            width = narrowest(shapes, layer0, (x0, y0), (x1, y1))
-            if width is None:
+        if layer0 not in layers or layer1 not in layers:
+            unmatched.append("%s (%.3f, %.3f) to %s (%.3f, %.3f)" % (layer0, x0, y0, layer1, x1, y1))
+        elif layer0 == layer1:
+            # The solver slices a layer's metal along its routing direction and
+            # links the nodes in that order. Where a cell's supply pin joins a
+            # rail, a node can sit in the pin's finger, so the link runs diagonally
+            # but still carries rail current along the rail.
+            direction = layers[layer0]["direction"]
+            along_x = direction == "HORIZONTAL" if direction else abs(x1 - x0) >= abs(y1 - y0)
+            if abs(x1 - x0 if along_x else y1 - y0) <= TOLERANCE:
+                along_x = not along_x
+            found = narrowest(shapes, layer0, (x0, y0), (x1, y1), along_x)
+            if found is None:
                 unmatched.append("%s (%.3f, %.3f) to (%.3f, %.3f)" % (layer0, x0, y0, x1, y1))
                 continue
-            note(layer0, 1e3 * current / width, "(%.2f, %.2f)" % middle)
+            width, kind = found
+            kinds["pin" if kind.startswith("pin of") else kind] += 1
+            note(layer0, 1e3 * current / width, "(%.2f, %.2f), %s %.3g um wide" % (middle + (kind, width)))
         else:
             # The solver puts a via's nodes on the centre lines of the wires
             # that it joins, so they may lie outside the via's own metal.
@@ -449,9 +503,10 @@ def densities(net, segments, wires, pins, via_places, vias, lef_vias, layers, or
                 unmatched.append("%s to %s at (%.3f, %.3f)" % (layer0, layer1, x0, y0))
                 continue
             found["segments"].append((current, middle))
+            kinds["via"] += 1
     if unmatched:
-        raise InputError("%s: %d segments lie on no drawn wire, via or macro pin, such as %s"
-                         % (net, len(unmatched), unmatched[0]))
+        raise InputError("%s: %d segment%s on no drawn wire, via or pin, such as %s"
+                         % (net, len(unmatched), " lies" if len(unmatched) == 1 else "s lie", unmatched[0]))
 
     # The solver splits a via array into several resistors, each standing
     # for an equal share of the cuts.
@@ -463,7 +518,7 @@ def densities(net, segments, wires, pins, via_places, vias, lef_vias, layers, or
         share = via["cuts"] / len(record["segments"])
         count = "%d cut%s" % (via["cuts"], "" if via["cuts"] == 1 else "s")
         note(via["cut"], 1e3 * current / share, "(%.2f, %.2f), via of %s" % (x, y, count))
-    return worst
+    return worst, kinds
 
 
 # REPORT
@@ -517,9 +572,13 @@ def main():
             raise InputError("%s gives no power_mw and workload_ns" % args.report)
         macros = read_macro_lefs(args.lef)
         wires, via_places, pins, vias = read_def(args.def_file, args.nets, order, lef_vias, macros)
-        rows, failures = [], []
+        rows, failures, attributed, sources = [], [], [], set()
         for net, path in zip(args.nets, currents):
-            worst = densities(net, read_currents(path), wires[net], pins[net], via_places[net], vias, lef_vias, layers, order)
+            segments = read_currents(path)
+            worst, kinds = densities(net, segments, wires[net], pins[net], via_places[net], vias, lef_vias, layers, order)
+            attributed.append("%s %s segments: %s" % (net, "{:,}".format(len(segments)), ", ".join(
+                "%s on %s" % ("{:,}".format(kinds[kind]), KIND_NAMES.get(kind, kind + "s")) for kind in sorted(kinds, key=kinds.get, reverse=True))))
+            sources |= {layer for layer, box, kind in wires[net] if kind == "block pin"}
             for layer in order:
                 if layer not in worst:
                     continue
@@ -544,9 +603,17 @@ def main():
     print("-" * len(title))
     print()
     print("Currents of the sign-off IR run at %.4g mW, the power over its %.4g ns workload window. Limits are the" % (power_mw, window_ns))
-    print("technology LEF's DC average limits, allowed at %.0f %% of %.0f %% (%.1f %%)." % (100 * USE_LIMIT, 100 * LIFETIME_DERATE, 100 * ALLOWED))
+    print("technology LEF's DC average limits, allowed at %.0f %% of %.0f %% (%.1f %%). A cut layer's limit is read as mA" % (100 * USE_LIMIT, 100 * LIFETIME_DERATE, 100 * ALLOWED))
+    print("per cut, and each via's current is shared evenly among its cuts.")
+    if sources:
+        print("The run holds each net ideal over its block pins (%s), so no current is modelled along them." % ", ".join(sorted(sources, key=order.index)))
     print()
     print(rst_table(["net", "layer", "worst density", "at (um)", "LEF limit", "allowed", "of allowed", "result"], rows))
+    print()
+    print("Every segment of the run lies on a drawn shape of its net:")
+    print()
+    for line in attributed:
+        print("- %s" % line)
     print()
     if failures:
         print("FAIL  over %.1f %% of the LEF limit: %s" % (100 * ALLOWED, ", ".join(failures)))
