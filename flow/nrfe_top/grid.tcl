@@ -86,7 +86,9 @@ $tm2 setDirection HORIZONTAL
 # EDGE STRIPS
 # Each strip holds two TopMetal2 buses, the outer rail next to the die edge.
 # The outer rail's straps stop short of the inner bus and pass under it on
-# TopMetal1; the inner rail's taps pass under the outer bus the same way.
+# TopMetal1. The inner rail's taps run to their bus on TopMetal2 through gaps
+# in the outer bus, which continues under them on TopMetal1 along its whole
+# length. A jumper under the outer bus holds too few TopVia2 cuts for a tap.
 set die [$block getDieArea]
 set die_width [um [$die xMax]]
 set die_height [um [$die yMax]]
@@ -154,8 +156,11 @@ proc add_vias {net x1 y1 x2 y2} {
     $params setNumCutRows $rows
     $via setViaParams $params
   }
-  set x [dbu [expr {($x1 + $x2) / 2}]]
-  set y [dbu [expr {($y1 + $y2) / 2}]]
+  # Half a cut and half a cut spacing are whole grid steps, so an array
+  # centred on the manufacturing grid keeps every cut on it.
+  set grid [$tech getManufacturingGrid]
+  set x [expr {round([dbu [expr {($x1 + $x2) / 2}]] / double($grid)) * $grid}]
+  set y [expr {round([dbu [expr {($y1 + $y2) / 2}]] / double($grid)) * $grid}]
   odb::dbSBox_create [supply_wire $net] $via $x $y STRIPE
 }
 
@@ -173,21 +178,29 @@ proc add_tap {net x1 y1 x2 y2} {
   $pin setPlacementStatus FIRM
 }
 
-# TopMetal2 straps of a net, as x ranges with the y range they cover
-proc straps {net} {
+# TopMetal2 straps of a net, redrawn from the given depth in the south strip
+# to the same depth in the north strip
+proc stretch_straps {net depth} {
   global tm2
   set found {}
   foreach wire [[[ord::get_db_block] findNet $net] getSWires] {
     foreach box [$wire getWires] {
       if {![$box isVia] && [$box getTechLayer] eq $tm2 && [$box getDY] > [$box getDX]} {
-        lappend found [list [um [$box xMin]] [um [$box xMax]] [um [$box yMin]] [um [$box yMax]]]
+        lappend found [list $wire $box [$box xMin] [$box xMax]]
       }
     }
   }
-  return [lsort -real -index 0 $found]
+  set ranges {}
+  foreach strap $found {
+    lassign $strap wire box x1 x2
+    odb::dbSBox_destroy $box
+    odb::dbSBox_create $wire $tm2 $x1 [dbu $depth] $x2 [dbu [expr {$::die_height - $depth}]] STRIPE
+    lappend ranges [list [um $x1] [um $x2]]
+  }
+  return [lsort -real -index 0 $ranges]
 }
 
-set outer_bus [list [expr {$tap_depth + $tm2_end_spacing}] [expr {$tap_depth + $tm2_end_spacing + $bus_width}]]
+set outer_bus [list $edge_margin [expr {$edge_margin + $bus_width}]]
 set inner_bus [list [expr {[lindex $outer_bus 1] + $bus_spacing}] [expr {[lindex $outer_bus 1] + $bus_spacing + $bus_width}]]
 set strap_end [expr {[lindex $inner_bus 1] + $tm2_end_spacing}]
 if {$edge_strip_height - $tm1_spacing - $strap_end < $via_overlap} {
@@ -211,9 +224,6 @@ proc jumper_end {edge x1 x2} {
   return [expr {$edge_strip_height + 1.0}]
 }
 
-set outer_straps [straps $outer_rail]
-set inner_straps [straps $inner_rail]
-
 # Box from depth d1 to d2 below the edge
 proc strip_span {edge d1 d2} {
   if {$edge eq "south"} {
@@ -222,66 +232,92 @@ proc strip_span {edge d1 d2} {
   return [list [expr {$::die_height - $d2}] [expr {$::die_height - $d1}]]
 }
 
-# Depth of a strap's end in the core below the edge
-proc strap_depth {edge strap} {
-  lassign $strap x1 x2 y1 y2
-  if {$edge eq "south"} {
-    return $y1
-  }
-  return [expr {$::die_height - $y2}]
+# Inner rail straps run onto the inner bus, outer rail straps end short of it
+set inner_straps [stretch_straps $inner_rail [lindex $inner_bus 0]]
+set outer_straps [stretch_straps $outer_rail $strap_end]
+
+# Three taps per rail and edge. An inner rail tap sits one and a half pitches
+# east of an outer rail tap, on one of its own straps.
+set outer_lattice [expr {$outer_rail eq "VDD" ? $vdd_x : $vss_x}]
+set outer_taps {}
+set inner_taps {}
+foreach share {0.1667 0.5 0.8333} {
+  set outer_x [expr {$outer_lattice + round(($share * $die_width - $outer_lattice) / $pitch) * $pitch}]
+  lappend outer_taps $outer_x
+  lappend inner_taps [expr {$outer_x + 1.5 * $pitch}]
 }
 
-foreach edge {south north} {
-  # buses across the die
-  lassign [strip_span $edge {*}$outer_bus] y1 y2
-  add_box $outer_rail $tm2 1.0 $y1 [expr {$die_width - 1.0}] $y2
-  lassign [strip_span $edge {*}$inner_bus] y1 y2
-  add_box $inner_rail $tm2 1.0 $y1 [expr {$die_width - 1.0}] $y2
+# TopMetal2 pieces of the outer bus, between the inner rail's taps
+set outer_pieces {}
+set piece_start $edge_margin
+foreach inner_x [lsort -real $inner_taps] {
+  lappend outer_pieces [list $piece_start [expr {$inner_x - $tap_width / 2 - $tm2_end_spacing}]]
+  set piece_start [expr {$inner_x + $tap_width / 2 + $tm2_end_spacing}]
+}
+lappend outer_pieces [list $piece_start [expr {$die_width - $edge_margin}]]
 
-  # inner rail straps drop straight onto the inner bus
-  foreach strap $inner_straps {
-    lassign $strap x1 x2
-    lassign [strip_span $edge [lindex $inner_bus 0] [expr {[strap_depth $edge $strap] + 1.0}]] y1 y2
-    add_box $inner_rail $tm2 $x1 $y1 $x2 $y2
+# Stitching arrays along the outer bus stay about a pitch long, and half a cut
+# spacing short of each other so that cuts of neighbouring arrays keep theirs.
+set stitch_gap [expr {[um [$tv2 getSpacing]] / 2}]
+
+foreach edge {south north} {
+  # outer bus on both layers
+  lassign [strip_span $edge {*}$outer_bus] y1 y2
+  add_box $outer_rail $tm1 $edge_margin $y1 [expr {$die_width - $edge_margin}] $y2
+  foreach piece $outer_pieces {
+    lassign $piece x1 x2
+    add_box $outer_rail $tm2 $x1 $y1 $x2 $y2
+    set count [expr {int(ceil(($x2 - $x1) / $pitch))}]
+    set length [expr {($x2 - $x1) / $count}]
+    for {set i 0} {$i < $count} {incr i} {
+      set x [expr {$x1 + $i * $length}]
+      add_vias $outer_rail [expr {$x + $stitch_gap}] $y1 [expr {$x + $length - $stitch_gap}] $y2
+    }
   }
 
-  # outer rail straps end before the inner bus and jump under it
+  # inner bus
+  lassign [strip_span $edge {*}$inner_bus] y1 y2
+  add_box $inner_rail $tm2 $edge_margin $y1 [expr {$die_width - $edge_margin}] $y2
+
+  # outer rail straps jump under the inner bus
   foreach strap $outer_straps {
     lassign $strap x1 x2
-    lassign [strip_span $edge $strap_end [expr {[strap_depth $edge $strap] + 1.0}]] y1 y2
-    add_box $outer_rail $tm2 $x1 $y1 $x2 $y2
-    set jumper_top [expr {min([jumper_end $edge $x1 $x2], $edge_strip_height - $tm1_spacing)}]
-    lassign [strip_span $edge [lindex $outer_bus 0] [jumper_end $edge $x1 $x2]] y1 y2
+    set reach [jumper_end $edge $x1 $x2]
+    lassign [strip_span $edge [lindex $outer_bus 0] $reach] y1 y2
     add_box $outer_rail $tm1 $x1 $y1 $x2 $y2
-    lassign [strip_span $edge {*}$outer_bus] y1 y2
-    add_vias $outer_rail $x1 $y1 $x2 $y2
-    lassign [strip_span $edge $strap_end $jumper_top] y1 y2
+    lassign [strip_span $edge $strap_end [expr {min($reach, $edge_strip_height - $tm1_spacing)}]] y1 y2
     add_vias $outer_rail $x1 $y1 $x2 $y2
   }
 
-  # three taps per rail; an inner rail tap sits one and a half pitches east
-  # of an outer rail tap, on one of its own straps, between two jumpers
-  set outer_lattice [expr {$outer_rail eq "VDD" ? $vdd_x : $vss_x}]
-  foreach share {0.1667 0.5 0.8333} {
-    set outer_x [expr {$outer_lattice + round(($share * $die_width - $outer_lattice) / $pitch) * $pitch}]
+  # Inner rail straps also land on TopMetal1 under their bus through a
+  # TopVia2 array, as the outer rail's straps do. The sign-off IR solver does
+  # not join a TopMetal2 strap to a TopMetal2 bus at the strap's lower end,
+  # so without the arrays it cuts the south strip off the inner rail's straps.
+  foreach strap $inner_straps {
+    lassign $strap x1 x2
+    set reach [jumper_end $edge $x1 $x2]
+    lassign [strip_span $edge [lindex $inner_bus 0] $reach] y1 y2
+    add_box $inner_rail $tm1 $x1 $y1 $x2 $y2
+    lassign [strip_span $edge [lindex $inner_bus 0] [expr {min($reach, $edge_strip_height - $tm1_spacing)}]] y1 y2
+    add_vias $inner_rail $x1 $y1 $x2 $y2
+  }
+
+  # taps
+  foreach outer_x $outer_taps {
     set x1 [expr {$outer_x - $tap_width / 2}]
     set x2 [expr {$outer_x + $tap_width / 2}]
-    lassign [strip_span $edge 0 [lindex $outer_bus 0]] y1 y2
+    lassign [strip_span $edge 0 [lindex $outer_bus 1]] y1 y2
     add_box $outer_rail $tm2 $x1 $y1 $x2 $y2
     lassign [strip_span $edge 0 $tap_depth] y1 y2
     add_tap $outer_rail $x1 $y1 $x2 $y2
-
-    set inner_x [expr {$outer_x + 1.5 * $pitch}]
+  }
+  foreach inner_x $inner_taps {
     set x1 [expr {$inner_x - $tap_width / 2}]
     set x2 [expr {$inner_x + $tap_width / 2}]
-    lassign [strip_span $edge 0 $tap_depth] y1 y2
-    add_box $inner_rail $tm2 $x1 $y1 $x2 $y2
-    add_tap $inner_rail $x1 $y1 $x2 $y2
-    add_vias $inner_rail $x1 $y1 $x2 $y2
     lassign [strip_span $edge 0 [lindex $inner_bus 1]] y1 y2
-    add_box $inner_rail $tm1 $x1 $y1 $x2 $y2
-    lassign [strip_span $edge {*}$inner_bus] y1 y2
-    add_vias $inner_rail $x1 $y1 $x2 $y2
+    add_box $inner_rail $tm2 $x1 $y1 $x2 $y2
+    lassign [strip_span $edge 0 $tap_depth] y1 y2
+    add_tap $inner_rail $x1 $y1 $x2 $y2
   }
 }
 

@@ -43,9 +43,10 @@ set strap_width        6.0       ;# TopMetal2 north-south, over TopMetal1 partit
 set top_tm1_width      4.0       ;# TopMetal1 under the straps in the top's own areas, 27% of the layer
 set bus_width          12.0      ;# TopMetal2 east-west in each strip, one per rail
 set bus_spacing        5.0       ;# TM2.bR: lines over 5 um wide, side by side for over 50 um
-set tap_width          16.0      ;# between two jumpers of the other rail
+set edge_margin        1.0       ;# bus ends and the outer bus to the die edge
+set tap_width          16.0      ;# inner rail taps pass the outer bus through gaps this wide
 set tap_depth          4.0       ;# tap pad at the die edge
-set tm2_end_spacing    2.0       ;# strap or pad end to a bus, short parallel run
+set tm2_end_spacing    2.0       ;# strap end to a bus, or a tap to the outer bus, short parallel run
 set via_overlap        1.9       ;# one row of TopVia2
 set tm1_spacing        1.64
 set sram_m5_width      2.0
