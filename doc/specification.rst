@@ -475,8 +475,10 @@ where current needs them, and TopMetal1 straps north-south that are the
 partition's supply pins. Top grid: TopMetal2 straps north-south over the die,
 stacked over the partitions' TopMetal1 pins, TopMetal1 under them in the top's
 own areas, and in each edge strip two TopMetal2 buses east-west, one per rail,
-each at least 10.4 um wide and 5 um apart, with TopMetal1 jumpers under the
-other rail's bus. Straps wider than 5 um keep 5 um from TopMetal2 neighbours
+each at least 10.4 um wide and 5 um apart. The outer bus is VDD and the inner
+VSS. VDD straps reach the outer bus on TopMetal1 under the VSS bus, and VSS
+taps reach the inner bus on TopMetal2 through gaps in the VDD bus, which
+continues under the gaps on a TopMetal1 copy stitched to it along the strip. Straps wider than 5 um keep 5 um from TopMetal2 neighbours
 where they run side by side for over 50 um.
 
 The static IR-drop budget of 2% at 1.25 times peak power is shared as 0.6% in

@@ -27,7 +27,7 @@ nrfe_top,exceptions,26
 nrfe_top,hold_slack_ns,0.034553
 nrfe_top,max_delays_ns,46.45
 nrfe_top,period_ns,6.45
-nrfe_top,power_mw,415.102
+nrfe_top,power_mw,415.103
 nrfe_top,setup_slack_ns,0.288074
 nrfe_top,synth_cells,7833
 nrfe_top,timed_endpoints,17808
