@@ -30,8 +30,8 @@ runs of the top-level testbench.
      - high
      - Reset stages inside ``reset_sync``, not scanned, bypassed after them in test modes; ``test_mode``, ``scan_en``, clocks and
        resets never registered; ``scan_en`` gets a buffer tree.
-     - scan shift simulation through every chain of the routed netlist, with a capture cycle and chain lengths against the flop
-       count (not run yet: the levels are not routed)
+     - scan shift simulation through every chain of the routed netlists, with capture cycles and chain lengths against the
+       stitching (run R06: 2 partition chains, 9 top chains)
    * - DR-3
      - A one-cycle gap after pixel 100 makes its write-back meet the read of pixel 108; with both enables the macro writes through and
        corrupts the table.
@@ -67,22 +67,23 @@ runs of the top-level testbench.
      - 27,000 cells in 1.0 x 1.2 mm start at 68%, not 62%, since the partition holds 0.422 mm2 of SRAM.
      - medium
      - First estimate 1.0 x 1.27 mm a partition, die about 2.26 x 2.93 mm; the outline is set from trial synthesis.
-     - floorplan check at the first placement of each level (runs/)
+     - floorplan check at each placement; outline at freeze 1,080 x 1,270.08 um a partition at 61.8% (run R03)
    * - DR-9
      - East output registers balanced to the partitions' 2.65 ns insertion delay miss the 3.2 ns output budget by about 0.44 ns.
      - medium
      - Two latency groups at the top with a register stage between them.
-     - sign-off timing at the top, flat timing across the levels (not run yet)
+     - top sign-off timing and clocks, flat timing across the levels (run R06)
    * - DR-10
      - Both rails' edge buses and the straps on TopMetal2 can't cross, so each rail is fed from one edge (about 4% drop).
      - high
      - 40 um edge strips with two TopMetal2 buses each, 5 um apart, and TopMetal1 jumpers.
-     - sign-off IR at both levels, the IR and EM tables, the TM2.bR spacing check (not run yet)
+     - sign-off IR at both levels, the IR and EM tables, the TM2.bR spacing check (run R06: VSS at the top 1.61% before the
+       taps ran straight on TopMetal2, 0.65% after)
    * - DR-11
      - IR and EM taken at the run's average power, which includes blanking.
      - medium
      - Peak power over the 512 active cycles of a steady-state line with all cameras aligned, printed by the sustained run.
-     - bench ``sustained`` (power window figures); sign-off power and IR (not run yet)
+     - bench ``sustained`` (power window figures); sign-off power and IR over that window (run R06)
    * - R2-1
      - With 10 fraction bits and a shift of 12 + rate, a gain 2% low stays low (the step rounds to 0), and an error of -1 costs a
        whole step, so plate noise pulls gains down.

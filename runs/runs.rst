@@ -88,3 +88,53 @@ the row says sign-off. Area is standard-cell area without SRAMs.
      - 0
      - 
      - r03-outline-freeze.rst
+   * - R04
+     - partition
+     - sign-off (FAIL)
+     - -0.301
+     - -0.747
+     - +0.021
+     - 0
+     - 0
+     - 
+     - r04-first-signoff-partition.rst
+   * - R05
+     - partition
+     - sign-off
+     - +0.050
+     - 0
+     - +0.039
+     - 0
+     - 0
+     - 547,365
+     - r05-signoff-both-levels.rst
+   * - R05
+     - top
+     - sign-off
+     - +0.288
+     - 0
+     - +0.035
+     - 0
+     - 0
+     - 254,644
+     - r05-signoff-both-levels.rst
+   * - R06
+     - partition
+     - SIGNOFF PASS
+     - +0.050
+     - 0
+     - +0.039
+     - 0
+     - 0
+     - 547,365
+     - r06-signoff-pass.rst
+   * - R06
+     - top
+     - SIGNOFF PASS
+     - +0.288
+     - 0
+     - +0.035
+     - 0
+     - 0
+     - 254,644
+     - r06-signoff-pass.rst
