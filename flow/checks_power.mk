@@ -116,14 +116,41 @@ check-tm2-bad:
 LAYOUT_FIGURES = python3 scripts/layout_figures.py --corners slow fast \
                  --lef $(POWER_TECH_LEF) $(POWER_CELL_LEF) $(POWER_SRAM_LEFS)
 
+# EARLY PORT REGISTERS
+# The west and east port registers are measured on the final database with
+# the sign-off parasitics of each corner, at four threads.
+EARLY_PATTERNS    := g_camera_pipe*.u_camera_pipe.port_* u_stitcher_*.view_*
+EARLY_DB          := build/nrfe_top/final.odb
+EARLY_SPEF_slow   := $(POWER_SIGNOFF_DIR)/nrfe_top/parasitics/slow_1p08V_125C.spef
+EARLY_SPEF_fast   := $(POWER_SIGNOFF_DIR)/nrfe_top/parasitics/fast_1p32V_m40C.spef
+EARLY_CAMERA_VIEWS = $(or $(TOP_CAMERA_VIEWS),build/nrfe_camera/views)
+EARLY_ENV          = EARLY_PATTERNS='$(EARLY_PATTERNS)' EARLY_DB=$(EARLY_DB) EARLY_SDC=$(or $(TOP_SDC),constraints/nrfe_top/func.sdc) \
+                     EARLY_CAMERA_VIEWS=$(EARLY_CAMERA_VIEWS) EARLY_CAMERA_LEF=$(or $(TOP_CAMERA_LEF),$(EARLY_CAMERA_VIEWS)/nrfe_camera.lef)
+EARLY_PORTS        = python3 scripts/early_ports.py --corners slow fast --limit 0.300
+
+layout-figures: PNR_THREADS = 4
+
 layout-figures:
 	@mkdir -p $(POWER_CHECKS_DIR)
-	@set -o pipefail; \
+	@set -o pipefail; status=0; \
 	$(LAYOUT_FIGURES) $(POWER_CAMERA_LEF) --level nrfe_camera $(POWER_CAMERA_DEF) $(POWER_CAMERA_CLOCK) \
-	  --level nrfe_top $(POWER_TOP_DEF) $(POWER_TOP_CLOCK) | tee $(POWER_CHECKS_DIR)/layout_figures.rst
+	  --level nrfe_top $(POWER_TOP_DEF) $(POWER_TOP_CLOCK) | tee $(POWER_CHECKS_DIR)/layout_figures.rst || status=1; \
+	for corner in slow fast; do \
+	  spef=$(EARLY_SPEF_slow); test $$corner = fast && spef=$(EARLY_SPEF_fast); \
+	  table=$(POWER_CHECKS_DIR)/early_ports_$$corner.txt; rm -f $$table; \
+	  $(EARLY_ENV) EARLY_CORNER=$$corner EARLY_SPEF=$$spef EARLY_TABLE=$$table \
+	    $(PNR) -log $(POWER_CHECKS_DIR)/early_ports_$$corner.log scripts/early_ports.tcl > /dev/null \
+	    || { echo "FAIL  early port arrivals at the $$corner corner, see $(POWER_CHECKS_DIR)/early_ports_$$corner.log"; status=1; }; \
+	done; \
+	$(EARLY_PORTS) $(POWER_CHECKS_DIR)/early_ports_slow.txt $(POWER_CHECKS_DIR)/early_ports_fast.txt \
+	  | tee $(POWER_CHECKS_DIR)/early_ports.rst || status=1; \
+	exit $$status
 
-# The clock report stops after the slow corner.
+# The clock report stops after the slow corner. One register of the early
+# group arrives 0.4 ns after the others at the slow corner.
 layout-figures-bad:
 	$(LAYOUT_FIGURES) --level figures_case $(POWER_CASES)/layout_figures/level.def $(POWER_CASES)/layout_figures/clock.rpt
 	@$(call power_expect_failure,$(LAYOUT_FIGURES) --level figures_case $(POWER_CASES)/layout_figures/level.def \
 	  $(POWER_CASES)/layout_figures/clock_one_corner.rpt,layout_figures,holds 1 corners)
+	$(EARLY_PORTS) $(POWER_CASES)/layout_figures/early_arrivals.txt
+	@$(call power_expect_failure,$(EARLY_PORTS) $(POWER_CASES)/layout_figures/early_arrivals_bad.txt,early_ports,view_valid.* arrives +0.359 ns)

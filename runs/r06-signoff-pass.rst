@@ -57,5 +57,5 @@ Own checks on these runs
   capture at both corners, port paths left to each level's sign-off.
 - Trunk widths and TM2.bR spacing pass (closest wide TopMetal2 pair 5.000 um).
 
-Not measured: the spread of the top's early port registers about their own
-mean (listed in signoff/pending).
+- Early port registers (216, west camera and east view registers): within
+  0.060 ns of their own mean at slow and 0.034 ns at fast, against 0.300 ns.

@@ -16,10 +16,9 @@ tables over APB3.
 
 Both levels give SIGNOFF PASS and every project check passes in run R06
 (partition at commit 3db2bd7, top at commit e85aad3), built by the make
-targets of this repository. The early port-register group of the plan is not
-yet measured by a project check (`signoff/pending`), and `make signoff` has
-not yet completed as one run from a clean checkout, so the design is not
-declared signed off. RTL is frozen at the outline below.
+targets of this repository, with nothing pending. That run was made in steps
+between fixes, not as one `make signoff` from a clean checkout, so the design
+is not yet declared signed off. RTL is frozen at the outline below.
 
 ## Targets and results
 
@@ -41,6 +40,7 @@ declared signed off. RTL is frozen at the outline below.
 | DRC (no waiver), LVS, router violations | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | R06 sign-off |
 | coverage, lines and branches | 90% | 98.8%, 98.6% | 99.2%, 99.1% | R06 sign-off |
 | scan shift and capture through every chain | pass | 2 chains | 9 chains | R06 own check |
+| early port registers about their own mean | <= 0.300 ns | | 0.060 ns slow, 0.034 ns fast | R06 own check |
 
 Power in the workload window of the sustained run (the 512 active cycles of a
 line with all four cameras aligned, typical corner) is 97.1 mW a partition and
