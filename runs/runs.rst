@@ -138,3 +138,13 @@ the row says sign-off. Area is standard-cell area without SRAMs.
      - 0
      - 254,644
      - r06-signoff-pass.rst
+   * - R07
+     - both, clean checkout
+     - SIGNOFF PASS
+     - +0.050 / +0.288
+     - 0
+     - +0.039 / +0.035
+     - 0
+     - 0
+     - 
+     - r07-clean-signoff.rst

@@ -14,11 +14,11 @@ tables over APB3.
 
 ## Status
 
-Both levels give SIGNOFF PASS and every project check passes in run R06
-(partition at commit 3db2bd7, top at commit e85aad3), built by the make
-targets of this repository, with nothing pending. That run was made in steps
-between fixes, not as one `make signoff` from a clean checkout, so the design
-is not yet declared signed off. RTL is frozen at the outline below.
+Signed off. Run R07, one `make signoff` from a clean checkout of commit
+7f161fa, rebuilt both levels to GDS, gave SIGNOFF PASS at the partition (29
+checks) and the top (31 checks), and every project check passed. The check of
+the early port registers was added after that commit and passes on the same
+layout (R06). RTL is frozen at the outline below.
 
 ## Targets and results
 
