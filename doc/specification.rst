@@ -515,9 +515,20 @@ The reference model (model/) is bit-accurate at line level: it takes the input
 lines, tables and settings and gives every output line, the tables after each
 line, and the status counters. The self-checking testbench drives the top's
 ports, predicts with the model, and compares every output cycle, including the
-zeros that the ports carry between lines. Its sustained run drives all four
-cameras at one line per 1,024 cycles on random texture with every gain
-updating, and prints ``FIGURE line_cycles``, the longest interval between
-consecutive stitched line starts of either view, ``FIGURE writeback_cycles``,
-read from the status registers, and the power window, the 512 active cycles
-of a steady-state line with all four cameras aligned.
+zeros that the ports carry between lines.
+
+The sustained run drives all four cameras, aligned, at one line per 1,024
+cycles with updates enabled at rate 0 and a plate window of 4,095, so every
+slot updates its gains. It runs in two phases:
+
+- Six lines of a background plate, a steady level per pixel with 2 counts of
+  noise. The gain words, the counters and the settling of the plate gains on
+  their targets are checked before the next phase starts.
+- Six lines of random texture, every color of every pixel uniform over 0 to
+  4,095. A few gain words and the counters are checked again at the end.
+
+The run prints ``FIGURE line_cycles``, the longest interval between
+consecutive stitched line starts of either view within a phase,
+``FIGURE writeback_cycles``, read from the status registers after both
+phases, and the power window. The window is the 512 input cycles of the last
+random line but one, by which time every line delay holds random lines.
