@@ -31,7 +31,7 @@ set_propagated_clock [all_clocks]
 # TIMING REPAIR
 # Hold at the SRAM inputs wants a margin.
 estimate_parasitics -placement
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin 0.1
 detailed_placement
 check_placement

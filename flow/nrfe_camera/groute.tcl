@@ -46,7 +46,7 @@ global_route -congestion_report_file $reports/groute_congestion.rpt -verbose
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin 0.1
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/groute_congestion.rpt

@@ -20,6 +20,48 @@ scan_stitch -scan_in {scan_in[0] scan_in[1]} -scan_out {scan_out[0] scan_out[1]}
   -exclude $scan_exclude -not_last $scan_not_last
 global_placement -incremental -density $place_density
 
+# SRAM READ REGISTERS
+# A register loaded straight from an SRAM output goes next to that pin. The
+# read takes 5.5 ns of the 6.45 ns cycle at the slow corner, so the placer must
+# not pull such a register toward its loads; the wire to them is on the next cycle.
+set block [ord::get_db_block]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set moved 0
+foreach macro [$block getInsts] {
+  if {![[$macro getMaster] isBlock]} {
+    continue
+  }
+  set macro_box [$macro getBBox]
+  foreach output [$macro getITerms] {
+    set net [$output getNet]
+    if {$net eq "NULL" || ![$output isOutputSignal]} {
+      continue
+    }
+    set pin_box [$output getBBox]
+    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    if {[$pin_box yMin] - [$macro_box yMin] < [$macro_box yMax] - [$pin_box yMax]} {
+      set y [expr {[$macro_box yMin] - 3 * $row_height}]
+    } else {
+      set y [expr {[$macro_box yMax] + 2 * $row_height}]
+    }
+    # Synthesis leaves a buffer on some outputs; the register behind it moves too.
+    set sinks [$net getITerms]
+    while {[llength $sinks] > 0} {
+      set sink [lindex $sinks 0]
+      set sinks [lrange $sinks 1 end]
+      set cell [$sink getInst]
+      if {[[$sink getMTerm] getName] eq "D"} {
+        $cell setLocation $x $y
+        incr moved
+      } elseif {[string match sg13g2_buf_* [[$cell getMaster] getName]] && [$sink isInputSignal]} {
+        $cell setLocation $x $y
+        lappend sinks {*}[[[$cell findITerm X] getNet] getITerms]
+      }
+    }
+  }
+}
+puts "place: $moved SRAM read registers moved to their pins"
+
 # REPAIR
 # The repair leaves nets under case analysis alone. The scan enable and test
 # mode are let go for one round, so that they get buffer trees too.
@@ -30,7 +72,7 @@ repair_design
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 detailed_placement
 estimate_parasitics -placement
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 improve_placement
 check_placement

@@ -32,7 +32,7 @@ set pins [net_pins]
 set_dont_touch [$clock_net getName]
 global_route -start_incremental
 repair_design
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 repair_missed_hold $eco_hold_margin
 hold_unchanged_cells $states 1
 detailed_placement

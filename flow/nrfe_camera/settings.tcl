@@ -51,6 +51,11 @@ set layer_adjustments  {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set clock_ndr          clock_root_2w2s
 set fill_cells         {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}  ;# no decap cells, which break M1.b
 
+# TIMING REPAIR
+# Repair keeps setup slack in hand, so that the wide select nets of the tap
+# and read-back multiplexers are sized, not left on chains of small inverters.
+set setup_margin       0.2       ;# ns
+
 # POST-ROUTE REPAIR
 set eco_hold_margin    0.03      ;# ns, on extraction at each corner's own capacitance
 

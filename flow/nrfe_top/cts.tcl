@@ -424,7 +424,7 @@ read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 detailed_placement
 estimate_parasitics -placement
-repair_timing -setup -skip_last_gasp
+repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
 repair_hold
 detailed_placement
 check_placement -verbose

@@ -60,7 +60,7 @@ repair_antennas -ratio_margin 30
 # TIMING REPAIR
 global_route -start_incremental
 estimate_parasitics -global_routing
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 repair_hold
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/groute_congestion.rpt

@@ -94,7 +94,7 @@ repair_design
 detailed_placement
 
 estimate_parasitics -placement
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 check_placement -verbose
 

@@ -36,7 +36,7 @@ foreach net [$block getNets] {
 set_dont_touch $trunk_nets
 global_route -start_incremental
 repair_design
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 repair_hold 1
 hold_unchanged_cells $states 1
 detailed_placement

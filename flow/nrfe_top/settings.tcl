@@ -69,6 +69,7 @@ set tree_max_skew      0.05      ;# each group is balanced here, and the builder
 set clock_gate_cell    sg13g2_slgcp_1
 set latency_tolerance  0.03      ;# ns by which a group root's delay cells may pass the target
 set delay_cells        {sg13g2_dlygate4sd3_1 0.60 sg13g2_dlygate4sd1_1 0.30 sg13g2_buf_2 0.10}  ;# rough delays in ns, largest first
+set setup_margin       0.2       ;# ns of setup slack that repair keeps in hand
 set hold_margin        0.03      ;# ns of hold slack that repair keeps in hand
 set sram_hold_margin   0.1       ;# at the SRAM inputs, whose hold reads worse at sign-off
 set hold_uncertainty   0.05      ;# as in the constraints
