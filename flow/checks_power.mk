@@ -21,7 +21,7 @@ POWER_TOP_GDS      := build/nrfe_top/final/nrfe_top.gds
 POWER_CAMERA_CLOCK := build/nrfe_camera/reports/final_clock.rpt
 POWER_TOP_CLOCK    := build/nrfe_top/reports/final_clock.rpt
 
-POWER_TARGETS := power-checks power-checks-bad check-em check-ir check-trunk check-tm2 layout-figures \
+POWER_TARGETS := power-fast power-checks power-checks-bad check-em check-ir check-trunk check-tm2 layout-figures \
                  check-em-bad check-ir-bad check-trunk-bad check-tm2-bad layout-figures-bad
 .PHONY: $(POWER_TARGETS)
 
@@ -34,23 +34,56 @@ power_expect_failure = mkdir -p $(POWER_CHECKS_DIR)/cases && { $(1); } > $(POWER
                        status=$$?; cat $(POWER_CHECKS_DIR)/cases/$(2).log; \
                        test $$status -ne 0 && grep -q "$(3)" $(POWER_CHECKS_DIR)/cases/$(2).log
 
+# SIGN-OFF POWER AND IR
+# The tables read the power and IR runs of sign-off. Where no sign-off run is
+# newer than a level's layout, power and IR run alone for it. Supply current
+# is highest at the highest supply, the fast corner's 1.32 V, so both run again
+# there, each level in a folder of its own, and the top then counts each
+# partition at the partition's fast-corner power.
+POWER_FAST  := fast_1p32V_m40C
+POWER_CORES ?= 8
+POWER_RUN    = signoff run signoff/$(1).toml --only power,ir -j $(POWER_CORES) --out $(POWER_SIGNOFF_DIR)/$(2) $(3)
+POWER_REPORTS := $(foreach run,nrfe_camera nrfe_top nrfe_camera_fast nrfe_top_fast,$(POWER_SIGNOFF_DIR)/$(run)/report.json)
+
+power-fast: $(POWER_SIGNOFF_DIR)/nrfe_camera_fast/report.json $(POWER_SIGNOFF_DIR)/nrfe_top_fast/report.json
+
+$(POWER_SIGNOFF_DIR)/nrfe_camera/report.json: $(POWER_CAMERA_DEF)
+	$(call POWER_RUN,nrfe_camera,nrfe_camera)
+
+$(POWER_SIGNOFF_DIR)/nrfe_top/report.json: $(POWER_TOP_DEF) $(POWER_SIGNOFF_DIR)/nrfe_camera/report.json
+	$(call POWER_RUN,nrfe_top,nrfe_top)
+
+$(POWER_SIGNOFF_DIR)/nrfe_camera_fast/report.json: $(POWER_SIGNOFF_DIR)/nrfe_camera/report.json
+	$(call POWER_RUN,nrfe_camera,nrfe_camera_fast,-D power_corner=$(POWER_FAST))
+
+$(POWER_SIGNOFF_DIR)/nrfe_top_fast/report.json: $(POWER_SIGNOFF_DIR)/nrfe_top/report.json \
+                                                $(POWER_SIGNOFF_DIR)/nrfe_camera_fast/report.json
+	$(call POWER_RUN,nrfe_top,nrfe_top_fast,-D power_corner=$(POWER_FAST) \
+	  -D camera_report=$(POWER_SIGNOFF_DIR)/nrfe_camera_fast/report.json)
+
 # ELECTROMIGRATION
+# One table for each level at the typical corner and one at the fast corner.
 EM_TABLE = python3 scripts/em_table.py --tech-lef $(POWER_TECH_LEF) $(POWER_KIT_TECH_LEF)
 
 check-em:
 	@mkdir -p $(POWER_CHECKS_DIR)
 	@set -o pipefail; status=0; \
-	$(EM_TABLE) --level nrfe_camera --def $(POWER_CAMERA_DEF) --ir $(POWER_SIGNOFF_DIR)/nrfe_camera/ir \
-	  --report $(POWER_SIGNOFF_DIR)/nrfe_camera/report.json --lef $(POWER_CELL_LEF) $(POWER_SRAM_LEFS) \
-	  | tee $(POWER_CHECKS_DIR)/em_nrfe_camera.rst || status=1; \
-	$(EM_TABLE) --level nrfe_top --def $(POWER_TOP_DEF) --ir $(POWER_SIGNOFF_DIR)/nrfe_top/ir \
-	  --report $(POWER_SIGNOFF_DIR)/nrfe_top/report.json --lef $(POWER_CELL_LEF) $(POWER_SRAM_LEFS) $(POWER_CAMERA_LEF) \
-	  | tee $(POWER_CHECKS_DIR)/em_nrfe_top.rst || status=1; \
+	for run in nrfe_camera nrfe_camera_fast; do \
+	  $(EM_TABLE) --level nrfe_camera --def $(POWER_CAMERA_DEF) --ir $(POWER_SIGNOFF_DIR)/$$run/ir \
+	    --report $(POWER_SIGNOFF_DIR)/$$run/report.json --lef $(POWER_CELL_LEF) $(POWER_SRAM_LEFS) \
+	    | tee $(POWER_CHECKS_DIR)/em_$$run.rst || status=1; \
+	done; \
+	for run in nrfe_top nrfe_top_fast; do \
+	  $(EM_TABLE) --level nrfe_top --pin-currents --def $(POWER_TOP_DEF) --ir $(POWER_SIGNOFF_DIR)/$$run/ir \
+	    --report $(POWER_SIGNOFF_DIR)/$$run/report.json --lef $(POWER_CELL_LEF) $(POWER_SRAM_LEFS) $(POWER_CAMERA_LEF) \
+	    | tee $(POWER_CHECKS_DIR)/em_$$run.rst || status=1; \
+	done; \
 	exit $$status
 
 # In the clean case, links of the rail run diagonally through two cells' pin fingers.
 # In the first fault, one Metal5 segment carries 2 mA on a 2 um strap (130% of the
-# allowed density). In the second, a link of the rail leaves a pin finger into bare field.
+# allowed density). In the second, a link of the rail leaves a pin finger into bare field. In the
+# third, the report gives no corner for its power.
 EM_CASE = $(EM_TABLE) --level em_case --def $(POWER_CASES)/em_table/grid.def --report $(POWER_CASES)/em_table/report.json \
           --lef $(POWER_CELL_LEF) --nets VDD
 
@@ -58,6 +91,9 @@ check-em-bad:
 	$(EM_CASE) --ir $(POWER_CASES)/em_table/good
 	@$(call power_expect_failure,$(EM_CASE) --ir $(POWER_CASES)/em_table/bad,em_table,VDD Metal5)
 	@$(call power_expect_failure,$(EM_CASE) --ir $(POWER_CASES)/em_table/unattributed,em_table_unattributed,1 segment lies on no drawn wire)
+	@$(call power_expect_failure,$(EM_TABLE) --level em_case --def $(POWER_CASES)/em_table/grid.def \
+	  --report $(POWER_CASES)/em_table/report_no_corner.json --lef $(POWER_CELL_LEF) --nets VDD \
+	  --ir $(POWER_CASES)/em_table/good,em_table_no_corner,names no corner for its power)
 
 # IR DROP
 IR_TABLE = python3 scripts/ir_table.py
@@ -104,7 +140,7 @@ check-tm2:
 	@mkdir -p $(POWER_CHECKS_DIR)
 	@set -o pipefail; status=0; \
 	$(TM2_SPACING) --allow-none --def $(POWER_CAMERA_DEF) | tee $(POWER_CHECKS_DIR)/tm2_nrfe_camera.txt || status=1; \
-	$(TM2_SPACING) --def $(POWER_TOP_DEF) --gds $(POWER_TOP_GDS) | tee $(POWER_CHECKS_DIR)/tm2_nrfe_top.txt || status=1; \
+	$(TM2_SPACING) --pairs 5 --def $(POWER_TOP_DEF) --gds $(POWER_TOP_GDS) | tee $(POWER_CHECKS_DIR)/tm2_nrfe_top.txt || status=1; \
 	exit $$status
 
 # The VSS bus moved 1 um toward the VDD bus, 4 um apart along the whole edge strip.

@@ -529,6 +529,24 @@ def figure(report, check, name):
     return value
 
 
+def power_corner(report):
+    for item in report.get("checks", {}).get("power", {}).get("items", []):
+        found = re.search(r"\bcorner (\S+)", item.get("text", "")) if item.get("name") == "total" else None
+        if found:
+            return found.group(1).rstrip(",")
+    return None
+
+
+def pin_current(box, layer, segments):
+    """Current that the solver feeds in at a pin: the segments that meet at its node nearest the pin's centre."""
+    centre = ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
+    nodes = {node for segment in segments for node in segment[:2] if node[0] == layer}
+    if not nodes:
+        return 0.0
+    source = min(nodes, key=lambda node: (node[1] - centre[0]) ** 2 + (node[2] - centre[1]) ** 2)
+    return sum(current for first, second, current in segments if source in (first, second))
+
+
 def rst_table(header, rows):
     widths = [max(len(str(row[i])) for row in [header] + rows) for i in range(len(header))]
     rule = "  ".join("=" * width for width in widths)
@@ -548,6 +566,7 @@ def main():
     parser.add_argument("--tech-lef", nargs="+", required=True, help="the LEF that the layout uses first; others must agree")
     parser.add_argument("--lef", nargs="*", default=[], help="LEFs of the macros")
     parser.add_argument("--nets", nargs="+", default=["VDD", "VSS"])
+    parser.add_argument("--pin-currents", action="store_true", help="list the current through each supply pin")
     args = parser.parse_args()
 
     currents = [os.path.join(args.ir, "%s.current.csv" % net) for net in args.nets]
@@ -570,17 +589,26 @@ def main():
         window_ns = figure(report, "power", "workload_ns")
         if not isinstance(power_mw, (int, float)) or not isinstance(window_ns, (int, float)):
             raise InputError("%s gives no power_mw and workload_ns" % args.report)
+        corner = power_corner(report)
+        if corner is None:
+            raise InputError("%s names no corner for its power" % args.report)
         macros = read_macro_lefs(args.lef)
         wires, via_places, pins, vias = read_def(args.def_file, args.nets, order, lef_vias, macros)
-        rows, failures, attributed, sources = [], [], [], set()
+        rows, failures, attributed, sources, pin_rows = [], [], [], set(), []
         for net, path in zip(args.nets, currents):
             segments = read_currents(path)
             worst, kinds = densities(net, segments, wires[net], pins[net], via_places[net], vias, lef_vias, layers, order)
             attributed.append("%s %s segments: %s" % (net, "{:,}".format(len(segments)), ", ".join(
                 "%s on %s" % ("{:,}".format(kinds[kind]), KIND_NAMES.get(kind, kind + "s")) for kind in sorted(kinds, key=kinds.get, reverse=True))))
             sources |= {layer for layer, box, kind in wires[net] if kind == "block pin"}
+            for layer, box, kind in wires[net]:
+                if kind == "block pin":
+                    pin_rows.append([net, layer, "(%.2f, %.2f)" % ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2),
+                                     "%.2f x %.2f" % (box[2] - box[0], box[3] - box[1]), "%.2f" % (1e3 * pin_current(box, layer, segments))])
             for layer in order:
                 if layer not in worst:
+                    if layers[layer]["limit"] is not None:
+                        rows.append([net, layer, "no supply shape", "", "%.3g" % layers[layer]["limit"], "", "", "n/a"])
                     continue
                 limit = layers[layer]["limit"]
                 if limit is None:
@@ -592,24 +620,29 @@ def main():
                 if not ok:
                     failures.append("%s %s" % (net, layer))
                 unit = "mA/cut" if layers[layer]["type"] == "CUT" else "mA/um"
-                rows.append([net, layer, "%.3g %s" % (value, unit), where, "%.3g" % limit, "%.4g" % allowed,
+                rows.append([net, layer, "%.3g %s" % (value, unit), where, "%.3g" % limit, "%.1f %%" % (100 * value / limit),
                              "%.1f %%" % share, "ok" if ok else "FAIL"])
     except (InputError, OSError, json.JSONDecodeError, KeyError, StopIteration) as error:
         print("FAIL  %s" % error)
         return 1
 
-    title = "Supply current density of %s" % args.level
+    title = "Supply current density of %s at %s" % (args.level, corner)
     print(title)
     print("-" * len(title))
     print()
-    print("Currents of the sign-off IR run at %.4g mW, the power over its %.4g ns workload window. Limits are the" % (power_mw, window_ns))
-    print("technology LEF's DC average limits, allowed at %.0f %% of %.0f %% (%.1f %%). A cut layer's limit is read as mA" % (100 * USE_LIMIT, 100 * LIFETIME_DERATE, 100 * ALLOWED))
-    print("per cut, and each via's current is shared evenly among its cuts.")
+    print("Currents of the sign-off IR run at %.4g mW, the power at the %s corner over its %.4g ns workload window." % (power_mw, corner, window_ns))
+    print("Limits are the technology LEF's DC average limits, allowed at %.0f %% of %.0f %% (%.1f %%). A cut layer's" % (100 * USE_LIMIT, 100 * LIFETIME_DERATE, 100 * ALLOWED))
+    print("limit is read as mA per cut, and each via's current is shared evenly among its cuts.")
     if sources:
         print("The run holds each net ideal over its block pins (%s), so no current is modelled along them." % ", ".join(sorted(sources, key=order.index)))
     print()
-    print(rst_table(["net", "layer", "worst density", "at (um)", "LEF limit", "allowed", "of allowed", "result"], rows))
+    print(rst_table(["net", "layer", "worst density", "at (um)", "LEF limit", "of LEF limit", "of allowance", "result"], rows))
     print()
+    if args.pin_currents and pin_rows:
+        print("Current through each supply pin, summed over the segments that meet at its source node:")
+        print()
+        print(rst_table(["net", "layer", "centre (um)", "size (um)", "current (mA)"], pin_rows))
+        print()
     print("Every segment of the run lies on a drawn shape of its net:")
     print()
     for line in attributed:

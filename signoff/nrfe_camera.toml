@@ -1,6 +1,11 @@
 include = "signoff/nrfe_camera.limits.toml"
 design = "designs/nrfe_camera.json"
 
+# The power, IR and current-density figures are taken at the typical corner and,
+# for the current-density table, again at the fast corner (1.32 V), which draws the most current.
+[vars]
+power_corner = "typ_1p20V_25C"
+
 [files]
 synth = "build/nrfe_camera/synth/nrfe_camera.v"
 def = "build/nrfe_camera/final/nrfe_camera.def"
@@ -58,6 +63,7 @@ stage = "layout"
 reason = "scan flops are swapped in after the floorplan and chains stitched after global placement"
 
 [power]
+corner = "$power_corner"
 mode = "func"
 from_ns = "power_from_ns"
 to_ns = "power_to_ns"

@@ -2,6 +2,12 @@ include = "signoff/nrfe_top.limits.toml"
 design = "design.json"
 patience = 4
 
+# The power, IR and current-density figures are taken at the typical corner and,
+# for the current-density table, again at the fast corner (1.32 V), which draws the most current.
+[vars]
+power_corner = "typ_1p20V_25C"
+camera_report = "build/signoff/nrfe_camera/report.json"
+
 [files]
 synth = "build/nrfe_top/synth/nrfe_top.v"
 def = "build/nrfe_top/final/nrfe_top.def"
@@ -105,6 +111,7 @@ name = "nrfe_camera"
 lef = "build/nrfe_camera/views/nrfe_camera.lef"
 gds = "build/nrfe_camera/final/nrfe_camera.gds"
 lib = { slow = "build/nrfe_camera/views/nrfe_camera_slow.lib", typical = "build/nrfe_camera/views/nrfe_camera_typ.lib", fast = "build/nrfe_camera/views/nrfe_camera_fast.lib" }
+report = "$camera_report"
 
 [[inserted]]
 hold = { scan_en = 0, "u_camera*/scan_in" = 0 }
@@ -113,6 +120,7 @@ stage = "layout"
 reason = "scan flops are swapped in after the floorplan and chains stitched after global placement"
 
 [power]
+corner = "$power_corner"
 mode = "func"
 from_ns = "power_from_ns"
 to_ns = "power_to_ns"
