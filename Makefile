@@ -13,7 +13,7 @@ include tools/tools.mk
 -include flow/checks_sim.mk
 -include flow/checks_power.mk
 
-.PHONY: all ci lock bench early signoff clean
+.PHONY: all ci lock bench early signoff worst-paths clean
 
 all: handoff
 
@@ -40,8 +40,10 @@ lock:
 	signoff lock
 
 # FULL SIGN-OFF
-# Both levels to GDS, the sign-off of the partition and then of the top, and
-# the project's own checks. Every step runs; the target fails if any failed.
+# Both levels to GDS, the sign-off of the partition and then of the top, power
+# and IR again at the fast corner for the current-density table, and the
+# project's own checks, then the worst-path excerpts and the sign-off tables.
+# Every step runs; the target fails if any failed. SIGNOFF_RUN names the run.
 SIGNOFF_CORES ?= 8
 OWN_CHECKS = check-scan-camera check-scan-top check-xreset-top check-flat-timing power-checks
 OWN_CHECKS_BAD = check-scan-camera-bad check-scan-top-bad check-xreset-top-bad check-flat-timing-bad power-checks-bad
@@ -51,8 +53,17 @@ signoff:
 	status=0; \
 	signoff run signoff/nrfe_camera.toml -j $(SIGNOFF_CORES) || status=1; \
 	signoff run signoff/nrfe_top.toml -j $(SIGNOFF_CORES) || status=1; \
-	for check in $(OWN_CHECKS) $(OWN_CHECKS_BAD); do $(MAKE) $$check || { echo "FAILED $$check"; status=1; }; done; \
+	$(MAKE) power-fast || status=1; \
+	for check in $(OWN_CHECKS) $(OWN_CHECKS_BAD) worst-paths signoff-tables; do \
+	  $(MAKE) $$check || { echo "FAILED $$check"; status=1; }; \
+	done; \
 	exit $$status
+
+# Worst endpoints of each level's last sign-off, by class; SIGNOFF_RUN names the run
+worst-paths:
+	@mkdir -p build/checks_power
+	python3 scripts/worst_paths.py --run $(SIGNOFF_RUN) --level nrfe_camera build/signoff/nrfe_camera \
+	  --level nrfe_top build/signoff/nrfe_top > build/checks_power/worst_paths.rst
 
 bench:
 	signoff run signoff/nrfe_camera.toml --only lock,design,bench --out build/signoff/bench_camera

@@ -1,6 +1,6 @@
 # HAND-OFF VIEWS
 # GDS, abstract, Liberty and SPEF for each corner, netlist and an SDC for each
-# mode, for both levels, into build/handoff/LEVEL.
+# mode, for both levels, into build/handoff/LEVEL, and the sign-off tables.
 
 HANDOFF_DIR     := build/handoff
 HANDOFF_CORNERS := slow typ fast
@@ -10,9 +10,9 @@ HANDOFF_THREADS ?= 4
 handoff_views = $(addprefix $(HANDOFF_DIR)/$(1)/$(1),.gds .lef .v \
   $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc))
 
-.PHONY: handoff handoff-camera handoff-top
+.PHONY: handoff handoff-camera handoff-top signoff-tables
 
-handoff: handoff-camera handoff-top
+handoff: handoff-camera handoff-top signoff-tables
 handoff-camera: $(call handoff_views,nrfe_camera)
 handoff-top: $(call handoff_views,nrfe_top)
 
@@ -73,3 +73,16 @@ $(HANDOFF_TOP)/nrfe_top_%.sdc: $(TOP_DEF) constraints/nrfe_top/%.sdc $(HANDOFF_C
                                $(HANDOFF_CAMERA_VIEWS)/nrfe_camera_fast.lib flow/handoff/constraints.tcl
 	$(call handoff_run,$(HANDOFF_TOP_ENV) EXTRA_LIBS="$(call camera_view,slow) $(call camera_view,fast)" \
 	  SDC=constraints/nrfe_top/$*.sdc,constraints)
+
+# SIGN-OFF TABLES
+# Current density at both corners, IR drop, clock trunk and TopMetal2 spacing
+# of both levels, from the sign-off runs of the final layouts. SIGNOFF_RUN
+# names the run in the page.
+SIGNOFF_RUN    ?= unrecorded
+HANDOFF_TABLES := $(HANDOFF_DIR)/signoff_tables.rst
+
+signoff-tables: $(HANDOFF_TABLES)
+
+$(HANDOFF_TABLES): $(POWER_REPORTS) $(POWER_CAMERA_DEF) $(POWER_TOP_DEF) $(POWER_TOP_GDS) scripts/signoff_tables.py
+	-$(MAKE) -k check-em check-ir check-trunk check-tm2
+	python3 scripts/signoff_tables.py --checks $(POWER_CHECKS_DIR) --run $(SIGNOFF_RUN) --out $@ || { rm -f $@; exit 1; }

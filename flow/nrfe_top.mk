@@ -65,10 +65,12 @@ $(TOP_DIR)/placed.def: $(TOP_DIR)/placed.odb ;
 $(TOP_DIR)/final/nrfe_top.def $(TOP_DIR)/final/nrfe_top.v: $(TOP_DIR)/final.odb ;
 
 # PICTURE
-top-image: $(TOP_DIR)/placed.def
+top-image: $(TOP_DIR)/placed.def $(TOP_DEF)
 	mkdir -p doc/images
 	CAMERA_LEF=$(TOP_CAMERA_LEF) IMAGE_DEF=$(TOP_DIR)/placed.def IMAGE_PNG=doc/images/nrfe_top_placed.png \
 	QT_QPA_PLATFORM=offscreen $(VIEWER) -exit $(TOP_FLOW)/image.tcl > $(TOP_DIR)/logs/image.log 2>&1
+	CAMERA_LEF=$(TOP_CAMERA_LEF) IMAGE_DEF=$(TOP_DEF) IMAGE_PNG=doc/images/nrfe_top_routed.png IMAGE_WIDTH=700 \
+	QT_QPA_PLATFORM=offscreen $(VIEWER) -exit $(TOP_FLOW)/image.tcl > $(TOP_DIR)/logs/image_routed.log 2>&1
 
 # FLOORPLAN CHECK
 TOP_CHECK = python3 scripts/check_floorplan.py --top --settings $(TOP_FLOW)/settings.tcl \

@@ -9,7 +9,7 @@ import tomllib
 
 PEAK_FACTOR = 1.25         # the drop budget holds at 1.25 times peak power
 TOTAL_PCT = 2.0            # both levels together, per rail
-DROP_TEXT = re.compile(r"^([-+0-9.eE]+) % \(at most ([-+0-9.eE]+)\), ([-+0-9.eE]+) mV at (\S+)")
+DROP_TEXT = re.compile(r"^([-+0-9.eE]+) % \(at most ([-+0-9.eE]+)\), ([-+0-9.eE]+) mV at (\S+)(?: \(([-0-9.]+), ([-0-9.]+)\))?")
 
 
 class InputError(Exception):
@@ -41,7 +41,8 @@ def level_drops(name, report_path, limits_path, nets):
         match = DROP_TEXT.match(item.get("text", ""))
         if not match:
             raise InputError("%s: drop/%s reads '%s'" % (report_path, net, item.get("text", "")))
-        drops[net] = (float(match.group(1)), float(match.group(3)), match.group(4))
+        place = "(%s, %s)" % (match.group(5), match.group(6)) if match.group(5) else ""
+        drops[net] = (float(match.group(1)), float(match.group(3)), ("%s %s" % (match.group(4), place)).strip())
     return share, power, drops
 
 
@@ -82,14 +83,14 @@ def main():
             if not ok:
                 failures.append("%s %s" % (name, net))
             totals[net] += PEAK_FACTOR * percent
-            rows.append([name, net, "%.4g" % power, "%.3g" % millivolts, "%.3f" % percent, "%.2f" % share,
+            rows.append([name, net, "%.4g" % power, "%.3g" % millivolts, "%.3f" % percent, where, "%.2f" % share,
                          "%.3f" % (PEAK_FACTOR * percent), "ok" if ok else "FAIL"])
     if complete:
         for net in args.nets:
             ok = totals[net] <= TOTAL_PCT
             if not ok:
                 failures.append("sum of %s" % net)
-            rows.append(["sum", net, "", "", "", "", "%.3f" % totals[net], "ok" if ok else "FAIL (%.1f)" % TOTAL_PCT])
+            rows.append(["sum", net, "", "", "", "", "", "%.3f" % totals[net], "ok" if ok else "FAIL (%.1f)" % TOTAL_PCT])
 
     title = "Static IR drop"
     print(title)
@@ -99,7 +100,7 @@ def main():
     print("times that power. The levels' drops add, so each rail's sum must stay within %.1f %%." % TOTAL_PCT)
     print()
     if rows:
-        print(rst_table(["level", "net", "power (mW)", "drop (mV)", "drop (%)", "share (%)",
+        print(rst_table(["level", "net", "power (mW)", "drop (mV)", "drop (%)", "worst at (um)", "share (%)",
                          "at %.2fx (%%)" % PEAK_FACTOR, "result"], rows))
         print()
     if not complete:

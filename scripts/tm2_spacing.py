@@ -232,9 +232,9 @@ def describe(pair, unit):
     return pair.distance() / unit, (high - low) / unit, (centre.x / unit, centre.y / unit)
 
 
-def check(region, unit):
+def check(region, unit, count=1):
     """Stretches where a wide line runs closer than SPACING to another for over RUN, as (gap, run, centre) in um,
-    and the closest pair of edges over RUN with a wide line on one side, up to NEAR apart."""
+    and the count closest pairs of edges over RUN with a wide line on one side, up to NEAR apart."""
     region = region.merged()
     half = round(WIDE * unit / 2)
     wide = region.sized(-half).sized(half) & region
@@ -267,7 +267,7 @@ def check(region, unit):
             stretches.append((narrowest / unit, run / unit, (box.center().x / unit, box.center().y / unit)))
 
     near = [describe(pair, unit) for pair in pairs(NEAR, round(RUN * unit) + 1)]
-    return wide, sorted(stretches), min(near) if near else None
+    return wide, sorted(stretches), sorted(near)[:count]
 
 
 def main():
@@ -276,6 +276,7 @@ def main():
     parser.add_argument("--gds", nargs="*", default=[])
     parser.add_argument("--lef", nargs="*", default=[], help="LEFs with the fixed vias that the DEFs use")
     parser.add_argument("--allow-none", action="store_true", help="pass a layout that has no TopMetal2 at all")
+    parser.add_argument("--pairs", type=int, default=1, help="closest wide pairs to list")
     args = parser.parse_args()
 
     inputs = [(path, "def") for path in args.def_files] + [(path, "gds") for path in args.gds]
@@ -318,12 +319,11 @@ def main():
                 print("FAIL  %s: no %s shapes found" % (path, LAYER))
                 failures += 1
             continue
-        wide, violations, near = check(region, unit)
+        wide, violations, near = check(region, unit, args.pairs)
         print("%s: %d %s polygons, %d parts wider than %.1f um" % (path, region.merged().count(), LAYER, wide.count(), WIDE))
         for distance, run, (x, y) in violations:
             print("FAIL  %.3f um apart for %.1f um at (%.2f, %.2f)" % (distance, run, x, y))
-        if near:
-            distance, run, (x, y) = near
+        for distance, run, (x, y) in near:
             print("      closest wide pair over %.0f um: %.3f um apart for %.1f um at (%.2f, %.2f)" % (RUN, distance, run, x, y))
         if violations:
             failures += 1

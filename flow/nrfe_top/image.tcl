@@ -6,4 +6,4 @@ foreach lef [concat [library_lefs] [list $::env(CAMERA_LEF)]] {
 }
 read_def $::env(IMAGE_DEF)
 
-save_image -width 1400 $::env(IMAGE_PNG)
+save_image -width [env_or IMAGE_WIDTH 1400] $::env(IMAGE_PNG)
