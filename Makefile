@@ -43,7 +43,8 @@ lock:
 # Both levels to GDS, the sign-off of the partition and then of the top, power
 # and IR again at the fast corner for the current-density table, and the
 # project's own checks, then the worst-path excerpts and the sign-off tables.
-# Every step runs; the target fails if any failed. SIGNOFF_RUN names the run.
+# Every step runs; the target fails if any failed. SIGNOFF_RUN names the run,
+# and SIGNOFF_FLAGS passes --record or --release to both sign-offs.
 SIGNOFF_CORES ?= 8
 OWN_CHECKS = check-scan-camera check-scan-top check-xreset-top check-flat-timing power-checks
 OWN_CHECKS_BAD = check-scan-camera-bad check-scan-top-bad check-xreset-top-bad check-flat-timing-bad power-checks-bad
@@ -51,8 +52,8 @@ OWN_CHECKS_BAD = check-scan-camera-bad check-scan-top-bad check-xreset-top-bad c
 signoff:
 	$(MAKE) top-final camera-views gds
 	status=0; \
-	signoff run signoff/nrfe_camera.toml -j $(SIGNOFF_CORES) || status=1; \
-	signoff run signoff/nrfe_top.toml -j $(SIGNOFF_CORES) || status=1; \
+	signoff run signoff/nrfe_camera.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/nrfe_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) power-fast || status=1; \
 	for check in $(OWN_CHECKS) $(OWN_CHECKS_BAD) worst-paths signoff-tables; do \
 	  $(MAKE) $$check || { echo "FAILED $$check"; status=1; }; \
