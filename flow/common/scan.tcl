@@ -264,7 +264,13 @@ proc scan_stitch {args} {
     set through [lindex $opt(-through) $chain]
     set through_at -1
     if {$through ne {}} {
+      # At least one flop of the level comes first, so that no partition scan
+      # input hangs straight off the scan_in port, which functional mode leaves
+      # asynchronous.
       set through_at [through_position $block [lrange $order 0 [expr {max($lead, 1) - 1}]] $through]
+      if {$through_at == 0 && [llength $order] > 0} {
+        set through_at 1
+      }
     }
     set index 0
     foreach inst $order {
