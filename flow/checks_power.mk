@@ -42,19 +42,23 @@ power_expect_failure = mkdir -p $(POWER_CHECKS_DIR)/cases && { $(1); } > $(POWER
 # partition at the partition's fast-corner power.
 POWER_FAST  := fast_1p32V_m40C
 POWER_CORES ?= 8
-POWER_RUN    = signoff run signoff/$(1).toml --only power,ir -j $(POWER_CORES) --out $(POWER_SIGNOFF_DIR)/$(2) $(3)
+POWER_RUN    = signoff run signoff/$(1).toml --only power,ir$(4) -j $(POWER_CORES) --out $(POWER_SIGNOFF_DIR)/$(2) $(3)
+
+# The top counts a partition at the power of a run that read the partition's
+# GDS, so the partition's runs take LVS along.
+POWER_CAMERA_CHECKS := ,lvs
 POWER_REPORTS := $(foreach run,nrfe_camera nrfe_top nrfe_camera_fast nrfe_top_fast,$(POWER_SIGNOFF_DIR)/$(run)/report.json)
 
 power-fast: $(POWER_SIGNOFF_DIR)/nrfe_camera_fast/report.json $(POWER_SIGNOFF_DIR)/nrfe_top_fast/report.json
 
 $(POWER_SIGNOFF_DIR)/nrfe_camera/report.json: $(POWER_CAMERA_DEF)
-	$(call POWER_RUN,nrfe_camera,nrfe_camera)
+	$(call POWER_RUN,nrfe_camera,nrfe_camera,,$(POWER_CAMERA_CHECKS))
 
 $(POWER_SIGNOFF_DIR)/nrfe_top/report.json: $(POWER_TOP_DEF) $(POWER_SIGNOFF_DIR)/nrfe_camera/report.json
 	$(call POWER_RUN,nrfe_top,nrfe_top)
 
 $(POWER_SIGNOFF_DIR)/nrfe_camera_fast/report.json: $(POWER_SIGNOFF_DIR)/nrfe_camera/report.json
-	$(call POWER_RUN,nrfe_camera,nrfe_camera_fast,-D power_corner=$(POWER_FAST))
+	$(call POWER_RUN,nrfe_camera,nrfe_camera_fast,-D power_corner=$(POWER_FAST),$(POWER_CAMERA_CHECKS))
 
 $(POWER_SIGNOFF_DIR)/nrfe_top_fast/report.json: $(POWER_SIGNOFF_DIR)/nrfe_top/report.json \
                                                 $(POWER_SIGNOFF_DIR)/nrfe_camera_fast/report.json
