@@ -3,7 +3,7 @@ Whiting-NRFE interface
 
 This is what is seen at the ports and registers of ``nrfe_top`` and
 ``nrfe_camera``, in enough detail to verify the block from. The arithmetic
-and the schedules behind it are in the specification (doc/specification.rst).
+and the schedules behind it are in the Whiting-NRFE specification.
 
 Top ports
 ---------

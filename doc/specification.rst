@@ -10,8 +10,8 @@ offset and gain per pixel and color, learns the gain of background-plate
 pixels, aligns the three color lines and the two faces by whole-line delays,
 and resamples the line onto the registered output grid. The top stitches the
 two cameras of each view into one line and sends it east to the classifier.
-Ports, registers and the outcome of colliding requests are in the interface
-specification (doc/interface.rst).
+Ports, registers and the outcome of colliding requests are in the Whiting-NRFE
+interface.
 
 Levels and instances
 --------------------

@@ -194,3 +194,16 @@ layout-figures-bad:
 	  $(POWER_CASES)/layout_figures/clock_one_corner.rpt,layout_figures,holds 1 corners)
 	$(EARLY_PORTS) $(POWER_CASES)/layout_figures/early_arrivals.txt
 	@$(call power_expect_failure,$(EARLY_PORTS) $(POWER_CASES)/layout_figures/early_arrivals_bad.txt,early_ports,view_valid.* arrives +0.359 ns)
+
+# SIGN-OFF TABLES
+# Current density at both corners, IR drop, clock trunk and TopMetal2 spacing
+# of both levels, from the sign-off runs of the final layouts, for the
+# hand-off. SIGNOFF_RUN names the run in the page.
+SIGNOFF_RUN    ?= unrecorded
+HANDOFF_TABLES := $(HANDOFF_DIR)/signoff_tables.rst
+
+signoff-tables: $(HANDOFF_TABLES)
+
+$(HANDOFF_TABLES): $(POWER_REPORTS) $(POWER_CAMERA_DEF) $(POWER_TOP_DEF) $(POWER_TOP_GDS) scripts/signoff_tables.py
+	-$(MAKE) -k check-em check-ir check-trunk check-tm2
+	python3 scripts/signoff_tables.py --checks $(POWER_CHECKS_DIR) --run $(SIGNOFF_RUN) --out $@ || { rm -f $@; exit 1; }

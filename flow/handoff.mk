@@ -73,16 +73,3 @@ $(HANDOFF_TOP)/nrfe_top_%.sdc: $(TOP_DEF) constraints/nrfe_top/%.sdc $(HANDOFF_C
                                $(HANDOFF_CAMERA_VIEWS)/nrfe_camera_fast.lib flow/handoff/constraints.tcl
 	$(call handoff_run,$(HANDOFF_TOP_ENV) EXTRA_LIBS="$(call camera_view,slow) $(call camera_view,fast)" \
 	  SDC=constraints/nrfe_top/$*.sdc,constraints)
-
-# SIGN-OFF TABLES
-# Current density at both corners, IR drop, clock trunk and TopMetal2 spacing
-# of both levels, from the sign-off runs of the final layouts. SIGNOFF_RUN
-# names the run in the page.
-SIGNOFF_RUN    ?= unrecorded
-HANDOFF_TABLES := $(HANDOFF_DIR)/signoff_tables.rst
-
-signoff-tables: $(HANDOFF_TABLES)
-
-$(HANDOFF_TABLES): $(POWER_REPORTS) $(POWER_CAMERA_DEF) $(POWER_TOP_DEF) $(POWER_TOP_GDS) scripts/signoff_tables.py
-	-$(MAKE) -k check-em check-ir check-trunk check-tm2
-	python3 scripts/signoff_tables.py --checks $(POWER_CHECKS_DIR) --run $(SIGNOFF_RUN) --out $@ || { rm -f $@; exit 1; }
