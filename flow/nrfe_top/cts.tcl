@@ -152,6 +152,8 @@ foreach group {early middle core ahead} {
   dict set group_roots $group $group_root
 }
 
+pad_trunk_cells
+
 # NON-DEFAULT RULE
 create_ndr -name $trunk_ndr -width *2 -spacing *2
 foreach net [concat [list $port_net $trunk] [lmap name [dict keys $partition_pins] {output_net [$block findInst clk_branch_$name]}]] {

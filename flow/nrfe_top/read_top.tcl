@@ -15,5 +15,15 @@ proc read_top_stage {name} {
   read_sdc $::env(SDC)
   if {$::clock_tree_built} {
     set_propagated_clock [all_clocks]
+    pad_trunk_cells
+  }
+}
+
+# The trunk buffers keep free sites beside them, so that the trunk's wide
+# wires leave their pins without crowding the route of a neighbour's pin.
+proc pad_trunk_cells {} {
+  set cells [get_cells -quiet {clk_trunk_root clk_branch_*}]
+  if {[llength $cells] > 0} {
+    set_placement_padding -instances $cells -left $::trunk_padding -right $::trunk_padding
   }
 }

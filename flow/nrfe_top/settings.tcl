@@ -63,6 +63,7 @@ set trunk_layer_min    Metal4
 set trunk_layer_max    Metal5
 set trunk_buffer       sg13g2_buf_16
 set trunk_ndr          clock_trunk  ;# twice width and spacing, from the pin to the partition clock pins
+set trunk_padding      4         ;# sites kept free on each side of a trunk buffer
 set tree_buffers       {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set tree_cluster_size  8         ;# the kit's fanout limit binds the leaves too
 set tree_max_skew      0.05      ;# each group is balanced here, and the builder spends skew on timing unless bounded
