@@ -148,3 +148,43 @@ the row says sign-off. Area is standard-cell area without SRAMs.
      - 0
      - 
      - r07-clean-signoff.rst
+   * - R08
+     - partition
+     - sign-off, random-texture window
+     - +0.263
+     - 0
+     - +0.053
+     - 0
+     - 0
+     - 548,130
+     - r08-peak-load-closure.rst
+   * - R08
+     - top
+     - sign-off timing after the scan change
+     - +0.687
+     - 0
+     - +0.072
+     - 0
+     - 0
+     - 
+     - r08-peak-load-closure.rst
+   * - R09
+     - partition, clean checkout
+     - SIGNOFF PASS
+     - +0.263
+     - 0
+     - +0.053
+     - 0
+     - 0
+     - 548,132
+     - r09-clean-signoff-trunk-spacing.rst
+   * - R09
+     - top, clean checkout
+     - sign-off, routing failed, stopped
+     - 
+     - 
+     - 
+     - 0
+     - 1
+     - 
+     - r09-clean-signoff-trunk-spacing.rst
