@@ -188,3 +188,23 @@ the row says sign-off. Area is standard-cell area without SRAMs.
      - 1
      - 
      - r09-clean-signoff-trunk-spacing.rst
+   * - R10
+     - partition, clean checkout
+     - SIGNOFF PASS
+     - +0.263
+     - 0
+     - +0.053
+     - 0
+     - 0
+     - 548,132
+     - r10-clean-signoff-record.rst
+   * - R10
+     - top, clean checkout
+     - SIGNOFF PASS
+     - +0.617
+     - 0
+     - +0.069
+     - 0
+     - 0
+     - 253,510
+     - r10-clean-signoff-record.rst

@@ -1,34 +1,34 @@
 name,figure,value
 nrfe_camera,bench_line_cycles,1024
-nrfe_camera,bench_power_from_ns,849945
-nrfe_camera,bench_power_to_ns,853248
+nrfe_camera,bench_power_from_ns,909504
+nrfe_camera,bench_power_to_ns,912808
 nrfe_camera,bench_writeback_cycles,9
-nrfe_camera,cell_area_um2,547365
+nrfe_camera,cell_area_um2,548132
 nrfe_camera,core_area_um2,1.3421e+06
 nrfe_camera,die_area_um2,1.37169e+06
 nrfe_camera,excepted_endpoints,0
 nrfe_camera,exceptions,6
-nrfe_camera,hold_slack_ns,0.039292
+nrfe_camera,hold_slack_ns,0.052671
 nrfe_camera,period_ns,6.45
-nrfe_camera,power_mw,97.0973
-nrfe_camera,setup_slack_ns,0.049785
+nrfe_camera,power_mw,105.861
+nrfe_camera,setup_slack_ns,0.262891
 nrfe_camera,synth_cells,23940
 nrfe_camera,timed_endpoints,36036
-nrfe_camera,wire_length_um,1.86921e+06
+nrfe_camera,wire_length_um,1.87713e+06
 nrfe_top,bench_line_cycles,1024
-nrfe_top,bench_power_from_ns,849945
-nrfe_top,bench_power_to_ns,853248
+nrfe_top,bench_power_from_ns,909504
+nrfe_top,bench_power_to_ns,912808
 nrfe_top,bench_writeback_cycles,9
-nrfe_top,cell_area_um2,254644
+nrfe_top,cell_area_um2,253510
 nrfe_top,core_area_um2,3.51294e+06
 nrfe_top,die_area_um2,6.58357e+06
 nrfe_top,excepted_endpoints,2742
 nrfe_top,exceptions,26
-nrfe_top,hold_slack_ns,0.034553
+nrfe_top,hold_slack_ns,0.06892
 nrfe_top,max_delays_ns,46.45
 nrfe_top,period_ns,6.45
-nrfe_top,power_mw,415.103
-nrfe_top,setup_slack_ns,0.288074
-nrfe_top,synth_cells,7833
+nrfe_top,power_mw,454.4
+nrfe_top,setup_slack_ns,0.617488
+nrfe_top,synth_cells,7834
 nrfe_top,timed_endpoints,17808
-nrfe_top,wire_length_um,1.44354e+06
+nrfe_top,wire_length_um,1.41197e+06

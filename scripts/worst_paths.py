@@ -120,9 +120,11 @@ def path_note(figures, period):
         parts.append(f"wire only, arrival {figures['arrival']:.2f}")
     if figures["capture"] is not None:
         parts.append(f"capture clock {figures['capture'] - period:.2f}")
-    for label, short in (("library setup time", "setup"), ("library hold time", "hold")):
-        if label in figures:
-            parts.append(f"{short} {abs(figures[label]):.2f}")
+    # The report subtracts the setup time from the required time, and adds the hold time, which can be negative.
+    if "library setup time" in figures:
+        parts.append(f"setup {-figures['library setup time']:.2f}")
+    if "library hold time" in figures:
+        parts.append(f"hold {figures['library hold time']:+.2f}")
     return ", ".join(parts)
 
 

@@ -10,55 +10,64 @@ registered grid. The top, `nrfe_top`, stitches the two cameras of each view
 into one line, sends it east to the classifier, and takes its settings and
 tables over APB3.
 
-<img src="doc/images/nrfe_top_placed.png" alt="nrfe_top, placed" width="360">
+<img src="doc/images/nrfe_top_routed.png" alt="nrfe_top, routed" width="320">
 
 ## Status
 
-Signed off. Run R07, one `make signoff` from a clean checkout of commit
-7f161fa, rebuilt both levels to GDS, gave SIGNOFF PASS at the partition (29
-checks) and the top (31 checks), and every project check passed. The check of
-the early port registers was added after that commit and passes on the same
-layout (R06). RTL is frozen at the outline below.
+Release 1.0, signed off at commit 7eebaad. Run R10, one `make signoff` from a
+clean checkout of that commit (39 minutes), rebuilt both levels to GDS and gave
+SIGNOFF PASS at the partition (29 checks) and the top (30 checks), goals
+included, and every project check passed. Later commits change documents and
+run records only. Nothing is pending in signoff/ or tb/.
+
+Open, and not a target: the partition's control-mutant draw is exactly at its
+bar (14 of 20, the survivors unobservable at the ports, see the testbench
+notes); flat timing judges the paths off the ports, and port paths rest on
+each level's sign-off; power comes from a zero-delay simulation, so glitch
+power is not counted.
 
 ## Targets and results
 
+Figures are those of run R10 (commit 7eebaad), a `make signoff` from a clean
+checkout, unless the last column names another run.
+
 | target | limit | partition | top | run |
 |---|---|---|---|---|
-| setup slack, pix_clk 6.45 ns, slow corner, 5% OCV, 0.2 ns uncertainty | >= 0 | +0.050 ns | +0.288 ns | R06 sign-off |
-| hold slack, fast corner, 0.05 ns uncertainty | >= 0 | +0.039 ns | +0.035 ns | R06 sign-off |
-| flat timing across the levels, every mode, slow and fast | >= 0 | | setup +0.049 ns, hold +0.034 ns | R06 own check |
-| static IR drop at peak power | 0.6% / 1.0% | 0.20% VDD, 0.20% VSS | 0.55% VDD, 0.65% VSS | R06 sign-off |
-| IR drop of both levels at 1.25 x peak power | 2.0% | | 0.94% VDD, 1.06% VSS | R06 own check |
-| supply current density, every wire and via, at peak | 38.5% of the LEF DC limit | 44.6% of the allowance (Metal1 rails) | 75.3% of the allowance (Metal1 rails in the band) | R06 own check |
-| clock trunk width, pin to partition roots and first buffers | >= 2 x minimum | pass | pass | R06 own check |
-| TopMetal2 spacing where wider than 5 um over 50 um (TM2.bR) | >= 5 um | no TopMetal2 | 5.000 um closest | R06 own check |
+| setup slack, pix_clk 6.45 ns, slow corner, 5% OCV, 0.2 ns uncertainty | >= 0 | +0.263 ns | +0.617 ns | R10 sign-off |
+| hold slack, fast corner, 0.05 ns uncertainty | >= 0 | +0.053 ns | +0.069 ns | R10 sign-off |
+| flat timing across the levels, every mode, slow and fast | >= 0 | | setup +0.262 ns, hold +0.053 ns (paths off the ports) | R10 own check |
+| static IR drop at peak power, typical corner | 0.6% / 1.0% | 0.20% VDD, 0.22% VSS | 0.53% VDD, 0.76% VSS | R10 sign-off |
+| IR drop of both levels at 1.25 x peak power | 2.0% | | 0.922% VDD, 1.218% VSS | R10 own check |
+| supply current density, every wire and via, at peak | 38.5% of the LEF DC limit | 55.0% of the allowance (VDD Metal1, fast corner) | 69.0% of the allowance (VSS Metal1, fast corner) | R10 own check |
+| clock trunk width, pin to partition roots and first buffers | >= 2 x minimum | pass | pass | R10 own check |
+| TopMetal2 spacing where wider than 5 um over 50 um (TM2.bR) | >= 5 um | no TopMetal2 | 5.000 um closest | R10 own check |
 | stitched line interval, sustained run | <= 1,024 cycles | | 1,024 | bench `sustained` |
 | gain read to write-back | <= 10 cycles | 9 | | bench `sustained` |
-| cells (synthesized, ceiling) | 54,000 / 36,000 | 23,945 | 7,870 | R01 |
+| early port registers about their own mean | <= 0.300 ns | | 0.040 ns slow, 0.024 ns fast | R10 own check |
+| DRC (no waiver), LVS, router violations | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | R10 sign-off |
+| coverage, lines and branches | 90% | 98.8%, 98.6% | 99.2%, 99.1% | R10 sign-off |
+| scan shift and capture through every chain | pass | 2 chains | 9 chains | R10 own check |
+| cells (synthesized, ceiling) | 54,000 / 36,000 | 23,940 | 7,834 | R10 sign-off |
+| outline (goal at RTL freeze) | 1,371,700 / 6,583,600 um2 | 1,080.00 x 1,270.08 um | 2,250.24 x 2,925.72 um | R10 sign-off |
 | partition utilization at the floorplan | 62% | 61.8% | | R03 |
 | die aspect, height over width | 1.3 | | 1.3002 | R03 |
-| DRC (no waiver), LVS, router violations | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | R06 sign-off |
-| coverage, lines and branches | 90% | 98.8%, 98.6% | 99.2%, 99.1% | R06 sign-off |
-| scan shift and capture through every chain | pass | 2 chains | 9 chains | R06 own check |
-| early port registers about their own mean | <= 0.300 ns | | 0.060 ns slow, 0.034 ns fast | R06 own check |
 
-Power in the workload window of the sustained run (the 512 active cycles of a
-line with all four cameras aligned, typical corner) is 97.1 mW a partition and
-415.1 mW for the block. The EM figures are shares of the 38.5% allowance: the
-worst rails carry 17% (partition) and 29% (top) of the LEF limit.
+Peak power, with all four cameras at full rate on random texture and every
+gain updating, is 105.9 mW a partition and 454.4 mW for the block at the
+typical corner, and 131.9 and 565.4 mW at the fast corner (1.32 V),
+where the current is highest. The current-density figures above are the worse
+of the two corners; the tables of both are in the
+[sign-off tables](doc/signoff_tables.rst).
 
-## Layout
+## Size against the estimates
 
-| outline | width um | height um |
-|---|---|---|
-| partition `nrfe_camera` (x4) | 1,080.00 | 1,270.08 |
-| die `nrfe_top` | 2,250.24 | 2,925.72 |
-
-The outline is derived in the floorplan scripts from the synthesized cell area
-at 62% partition utilization and a die 1.3 times as tall as wide (run R03). It
-is fixed at RTL freeze, commit 05dfb02; later RTL changes need a reason from a
-report, a review finding or a failing test. The resampler is built with four
-taps, which comes nearest the partition's size estimate (run R01).
+| figure | estimate | as built | reason |
+|---|---|---|---|
+| cells as placed, partition | about 27,000 | 29,688 | TAPS = 4 is the top of the resampler's accepted range; scan and repair add about a quarter to the 23,940 synthesized cells |
+| cells as placed, top (own) | about 18,000 | 12,807 | the top's full function takes 7,834 synthesized cells; nothing is added to reach a size |
+| cells as placed, block | about 126,000 | 131,559 | four partitions and the top's own cells, SRAMs included in every row |
+| SRAMs | 22 | 22 | five a partition (two gain banks, two line buffers, the map) and two at the top |
+| die area | 5.7 mm2 | 6.58 mm2 | the estimate took 0.37 mm2 of SRAM a partition, without the map SRAM, and no edge strips for the supply buses |
 
 ## Using the repository
 
@@ -66,8 +75,8 @@ taps, which comes nearest the partition's size estimate (run R01).
 |---|---|
 | `make ci` | the landing checks, which `.ci/run` calls: sign-off of lock, design, bench, coverage and mutants at both levels; both levels through routing at full size; the flow gates, floorplan checks, equivalence of the final netlists and the early sign-off |
 | `make top-final` | synthesis and layout of the partition, its views, then the top |
-| `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC of both levels in `build/handoff/` |
-| `make signoff` | both levels from a clean checkout to GDS, the full sign-off of each, and the project's own checks |
+| `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC of both levels, and the sign-off tables, in `build/handoff/` |
+| `make signoff` | both levels from a clean checkout to GDS, the full sign-off of each, the fast-corner power runs, the project's own checks, the worst-path excerpts and the sign-off tables |
 
 `build/` is a scratch folder; every result is rebuilt from the committed
 files. The project needs the `signoff` sign-off command, the open-source tools
@@ -79,7 +88,8 @@ which gives their versions and the step each runs.
 
 - [Specification](doc/specification.rst): the plan with its arithmetic, schedules, floorplan, clocking and budgets
 - [Interface](doc/interface.rst): ports, registers and the outcome where requests meet
+- [Integration notes](doc/integration.rst): views, pins, supply taps, clock, budgets, resets, test and known limitations
+- [Sign-off tables](doc/signoff_tables.rst): current density, IR drop, clock trunk and TopMetal2 spacing of the release run
 - [Design review](doc/design_review.rst): the review findings and the test or run that covers each
-- [Integration notes](doc/integration.rst)
-- [Runs](runs/runs.rst): the run table and a record of each run that decided something
+- [Runs](runs/runs.rst): the run table, a record of each run that decided something, and the worst paths
 - [Testbench](tb/README.rst)
