@@ -484,8 +484,11 @@ where they run side by side for over 50 um.
 The static IR-drop budget of 2% at 1.25 times peak power is shared as 0.6% in
 a partition and 1.0% at the top, since their drops add: (0.6 + 1.0) x 1.25 =
 2.0. Peak power is the power over the 512 active cycles of a steady-state line
-with all four cameras aligned. Every supply wire and via stays under 70% of
-55% of the technology LEF's DC limit, 38.5% in all, at peak-load current.
+of random texture with all four cameras aligned and every gain updating. Every
+supply wire and via stays under 70% of 55% of the technology LEF's DC limit,
+38.5% in all, at peak-load current. Supply current is highest at the highest
+supply, so the current density is checked at the fast corner (1.32 V) as well
+as at the typical corner of the sign-off power.
 
 The ``pix_clk`` trunk runs from its west pin along the band to a centre point
 and branches to the four partition clock pins with equal lengths. Trunk nets,
