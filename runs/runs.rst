@@ -208,3 +208,13 @@ the row says sign-off. Area is standard-cell area without SRAMs.
      - 0
      - 253,510
      - r10-clean-signoff-record.rst
+   * - R11
+     - both, clean checkout, release bars
+     - SIGNOFF PASS
+     - +0.263 / +0.617
+     - 0
+     - +0.053 / +0.069
+     - 0
+     - 0
+     - 
+     - r11-release.rst

@@ -17,8 +17,15 @@ tables over APB3.
 Release 1.0, signed off at commit 7eebaad. Run R10, one `make signoff` from a
 clean checkout of that commit (39 minutes), rebuilt both levels to GDS and gave
 SIGNOFF PASS at the partition (29 checks) and the top (30 checks), goals
-included, and every project check passed. Later commits change documents and
-run records only. Nothing is pending in signoff/ or tb/.
+included, and every project check passed. Later commits change documents, run
+records and the worst-path report script only. Nothing is pending in signoff/ or tb/. The release run R11,
+`make signoff` with the release bars from a clean checkout of the release
+commit d22b393, gave the same figures, and every project check passed again:
+
+```
+SIGNOFF PASS nrfe_camera: 30 passed; not applicable: frozen, rebuilt, levels, faults
+SIGNOFF PASS nrfe_top: 31 passed; not applicable: frozen, rebuilt, faults
+```
 
 Open, and not a target: the partition's control-mutant draw is exactly at its
 bar (14 of 20, the survivors unobservable at the ports, see the testbench
