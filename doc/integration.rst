@@ -51,8 +51,8 @@ The Liberty models describe the ``func`` mode only: the scan ports are in
 them, but the test modes are not timed there, and shift and capture are
 judged in the block's own sign-off. They carry no power tables; peak power is
 given below. Paths from register to register inside the block are not in
-them. The LEF abstract carries no antenna figures for the pins, and leaves
-no layer free over the block.
+them. The LEF abstract gives the pins' antenna gate, diffusion and metal
+areas, and leaves no layer free over the block.
 
 Outline and pins
 ----------------
