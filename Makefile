@@ -12,6 +12,7 @@ include tools/tools.mk
 -include flow/gate.mk
 -include flow/checks_sim.mk
 -include flow/checks_power.mk
+-include flow/eco.mk
 
 .PHONY: all ci lock bench early signoff worst-paths clean
 

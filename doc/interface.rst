@@ -349,7 +349,7 @@ Where requests meet
    * - GAIN high write without a low write, or high read without a low read
      - uses the last staged low half or the last latched high half
    * - APPLY write and line starts
-     - each view arms at the write; the pair window opens at the view's first camera line start that reaches the pipeline after the write has crossed, and both cameras' line starts inside the 64-cycle window carry ``cam_apply``. A write while a view is armed keeps it armed once.
+     - each view arms at the write. The pair window opens only at the first line start of a pair, a line start of the view with no line start of the same view in the 64 cycles before it, and both cameras' line starts in that cycle and the 64 cycles after it carry ``cam_apply``. A write that crosses before the first line start of a pair applies at that pair. One that crosses in the cycle of either line start of a pair, or between them, applies at the next pair, so both cameras and the overlap change on the same output line. A write while a view is armed keeps it armed once.
    * - shadow write and line start with ``cam_apply`` in one cycle
      - the apply copies the shadow value from before the write
    * - OVERLAP write and the stitcher's output line start

@@ -339,12 +339,36 @@ read waits one cycle. The port sustains one view line every 1,024 cycles.
 Apply
 ~~~~~
 
-Settings change together. After a write of 1 to the top's APPLY register,
-each view is armed. The first camera line start of an armed view opens a
-64-cycle pair window; every line start of that view's two cameras in the
-window reaches its partition with ``cam_apply``, and the view is disarmed
-when the window closes. The stitcher loads its overlap from the shadow at its
-own output line start for the left camera's marked line.
+Settings change together: both cameras of a view and the view's stitcher
+take new settings on the same output line. After a write of 1 to the top's
+APPLY register, each view is armed. A view's pair window opens only at the
+first line start of a pair, which is a camera line start of that view with
+no line start of the same view in the 64 cycles before it. If the view is
+armed then, that line start and every line start of the view's two cameras
+in the 64 cycles after it reach their partitions with ``cam_apply``, and the
+view is disarmed when the window closes. The cycles are counted at the
+pipeline stage where the line starts are seen, one stage after the port
+registers. A write that crosses after the first line start of a pair
+therefore waits for the next pair. The stitcher loads its overlap from the
+shadow at its own output line start for the left camera's marked line, so
+it changes on the same output line as both cameras.
+
+.. list-table:: Outcome of an APPLY write by the cycle in which it crosses
+   :header-rows: 1
+
+   * - the write crosses
+     - the view applies at
+   * - before the pair's first line start
+     - this pair
+   * - in the cycle of the first line start, or between the two line starts
+     - the next pair
+   * - in the cycle of the second line start, or after it
+     - the next pair
+   * - while the window of an earlier write is open
+     - this pair; the write is absorbed
+
+Line starts of one view more than 64 cycles apart break the pair skew that
+the cameras must keep, and each of them then opens a window of its own.
 
 Configuration crossing
 ~~~~~~~~~~~~~~~~~~~~~~
