@@ -1,0 +1,153 @@
+#!/usr/bin/env python3
+"""Writes the logic cones of changed registers, taken from a new synthesized
+netlist, as Tcl lists that the layout's ECO stage builds into the routed
+database. A cone runs back from a register's data pin through combinational
+cells to register outputs, ports, constants and block outputs, which the ECO
+finds in the database by name."""
+
+import argparse
+import re
+import sys
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent / "scan_shift"))
+from netlist import Design, NetlistError, read_liberty, read_netlists  # noqa: E402
+
+REGISTER_SUFFIX = re.compile(r"\$_.*$")
+
+
+def base_name(instance_name):
+    return REGISTER_SUFFIX.sub("", instance_name)
+
+
+def pattern_regex(pattern):
+    return re.compile("^" + ".*".join(re.escape(part) for part in pattern.split("*")) + "$")
+
+
+def tcl_word(text):
+    return "{" + text + "}"
+
+
+class ConeWriter:
+    def __init__(self, design, registers):
+        self.design = design
+        self.top = design.module(design.top)
+        self.registers = registers
+        self.cells = []          # (name, master, [(pin, net)])
+        self.leaves = {}         # net -> (kind, reference, pin)
+        self.net_names = {}      # netlist net -> ECO net name
+        self.copied = {}         # netlist instance number -> ECO cell name
+
+    def is_register(self, instance):
+        cell = self.design.cells.get(instance.master)
+        return cell is not None and ("CLK" in cell.directions or cell.clock_gate)
+
+    def is_block(self, instance):
+        return instance.master not in self.design.cells or self.design.cells[instance.master].clock_gate
+
+    def eco_net(self, net):
+        if net not in self.net_names:
+            self.net_names[net] = f"eco_net_{len(self.net_names)}"
+        return self.net_names[net]
+
+    # Follows a net back to its driver: a leaf that the database has, or a
+    # combinational cell that is copied along with its own inputs
+    def visit(self, net):
+        net = self.top.find(net)
+        name = self.eco_net(net)
+        if net in self.visited_nets:
+            return name
+        self.visited_nets.add(net)
+        if net.startswith("<const"):
+            self.leaves[net] = ("constant", net[6], "")
+            return name
+        drivers = self.top.drivers.get(net, [])
+        if not drivers:
+            port = self.top.port_bit(net, "input")
+            if port is None:
+                raise NetlistError(f"net {net} has no driver and is no input port")
+            self.leaves[net] = ("port", port, "")
+            return name
+        if len(drivers) != 1:
+            raise NetlistError(f"net {net} has {len(drivers)} drivers")
+        number, pin, position = drivers[0]
+        instance = self.top.instances[number]
+        if self.is_register(instance):
+            self.leaves[net] = ("register", base_name(instance.name), pin)
+            return name
+        if self.is_block(instance):
+            width = len(instance.pins[pin])
+            bit = pin if width == 1 else f"{pin}[{width - 1 - position}]"
+            self.leaves[net] = ("instance", instance.name, bit)
+            return name
+        if number not in self.copied:
+            self.copied[number] = f"eco_cell_{len(self.copied)}"
+            connections = []
+            for cell_pin, bits in instance.pins.items():
+                if len(bits) != 1:
+                    raise NetlistError(f"{instance.name}: pin {cell_pin} is {len(bits)} bits")
+                if self.design.pin_direction(instance.master, cell_pin) == "output":
+                    connections.append((cell_pin, self.eco_net(self.top.find(bits[0]))))
+                else:
+                    connections.append((cell_pin, self.visit(bits[0])))
+            self.cells.append((self.copied[number], instance.master, connections))
+        return name
+
+    def write(self, handle):
+        self.visited_nets = set()
+        changed = []
+        for instance in self.top.instances:
+            base = base_name(instance.name)
+            if not any(regex.match(base) for regex in self.registers) or not self.is_register(instance):
+                continue
+            if "D" not in instance.pins or len(instance.pins["D"]) != 1:
+                raise NetlistError(f"register {instance.name} has no one-bit D pin")
+            outputs = [pin for pin in instance.pins if self.design.pin_direction(instance.master, pin) == "output"]
+            if outputs != ["Q"]:
+                raise NetlistError(f"register {instance.name} drives {outputs}, not Q alone")
+            data = self.visit(instance.pins["D"][0])
+            output = self.eco_net(self.top.find(instance.pins["Q"][0]))
+            reset = instance.pins.get("RESET_B", [""])[0]
+            changed.append((instance.name, instance.master, data, output, reset))
+        if not changed:
+            raise NetlistError("no register matches the patterns")
+        handle.write("# Generated by scripts/eco_cones.py from the synthesized netlist of the ECO\n")
+        handle.write("set eco_registers {\n")
+        for name, master, data, output, reset in changed:
+            reset_kind = "port" if self.top.port_bit(self.top.find(reset), "input") else "net"
+            handle.write(f"  {{{tcl_word(name)} {master} {data} {output} {reset_kind}}}\n")
+        handle.write("}\nset eco_leaves {\n")
+        for net, (kind, reference, pin) in sorted(self.leaves.items(), key=lambda item: self.net_names[item[0]]):
+            handle.write(f"  {{{self.net_names[net]} {kind} {tcl_word(reference)} {tcl_word(pin)}}}\n")
+        handle.write("}\nset eco_cells {\n")
+        for name, master, connections in self.cells:
+            pins = " ".join(f"{pin} {net}" for pin, net in connections)
+            handle.write(f"  {{{name} {master} {{{pins}}}}}\n")
+        handle.write("}\n")
+        return changed
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--top", required=True)
+    parser.add_argument("--liberty", action="append", required=True)
+    parser.add_argument("--register", action="append", required=True, help="base name pattern, * for any text")
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+    try:
+        design = Design(read_netlists([args.netlist]), read_liberty(args.liberty), args.top)
+        writer = ConeWriter(design, [pattern_regex(p) for p in args.register])
+        with open(args.out, "w") as handle:
+            changed = writer.write(handle)
+    except NetlistError as error:
+        print(f"ECO CONES ERROR: {error}", file=sys.stderr)
+        return 1
+    print(f"eco cones: {len(changed)} registers, {len(writer.cells)} cells, {len(writer.leaves)} leaves")
+    for name, master, *_ in changed:
+        print(f"  {name} ({master})")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
