@@ -1,5 +1,9 @@
 # POWER, CLOCK TRUNK AND SPACING CHECKS
-POWER_CHECKS_DIR  := build/checks_power
+# The top is the one of the release that TOP_RELEASE names (see the hand-off
+# views), as in make power-checks TOP_RELEASE=1.0. Each release's tables of both
+# levels go to build/checks_power/RELEASE, the -bad cases to build/checks_power/cases.
+POWER_CHECKS_DIR  := build/checks_power/$(TOP_RELEASE)
+POWER_CASES_DIR   := build/checks_power/cases
 POWER_CASES       := tests/cases
 POWER_SIGNOFF_DIR := build/signoff
 
@@ -16,10 +20,10 @@ POWER_CAMERA_LEF   ?= $(or $(TOP_CAMERA_LEF),build/nrfe_camera/abstract/nrfe_cam
 
 # Levels
 POWER_CAMERA_DEF   := build/nrfe_camera/final/nrfe_camera.def
-POWER_TOP_DEF      := build/nrfe_top/final/nrfe_top.def
-POWER_TOP_GDS      := build/nrfe_top/final/nrfe_top.gds
+POWER_TOP_DEF      := $(RELEASE_DIR)/final/nrfe_top.def
+POWER_TOP_GDS      := $(RELEASE_DIR)/final/nrfe_top.gds
 POWER_CAMERA_CLOCK := build/nrfe_camera/reports/final_clock.rpt
-POWER_TOP_CLOCK    := build/nrfe_top/reports/final_clock.rpt
+POWER_TOP_CLOCK    := $(RELEASE_DIR)/reports/final_clock.rpt
 
 POWER_TARGETS := power-fast power-checks power-checks-bad check-em check-ir check-trunk check-tm2 layout-figures \
                  check-em-bad check-ir-bad check-trunk-bad check-tm2-bad layout-figures-bad
@@ -30,16 +34,17 @@ power-checks-bad: check-em-bad check-ir-bad check-trunk-bad check-tm2-bad layout
 
 # Each -bad target first runs its check on a clean case, then on a planted
 # fault, and passes only when the check fails for that fault.
-power_expect_failure = mkdir -p $(POWER_CHECKS_DIR)/cases && { $(1); } > $(POWER_CHECKS_DIR)/cases/$(2).log 2>&1; \
-                       status=$$?; cat $(POWER_CHECKS_DIR)/cases/$(2).log; \
-                       test $$status -ne 0 && grep -q "$(3)" $(POWER_CHECKS_DIR)/cases/$(2).log
+power_expect_failure = mkdir -p $(POWER_CASES_DIR) && { $(1); } > $(POWER_CASES_DIR)/$(2).log 2>&1; \
+                       status=$$?; cat $(POWER_CASES_DIR)/$(2).log; \
+                       test $$status -ne 0 && grep -q "$(3)" $(POWER_CASES_DIR)/$(2).log
 
 # SIGN-OFF POWER AND IR
 # The tables read the power and IR runs of sign-off. Where no sign-off run is
 # newer than a level's layout, power and IR run alone for it. Supply current
 # is highest at the highest supply, the fast corner's 1.32 V, so both run again
 # there, each level in a folder of its own, and the top then counts each
-# partition at the partition's fast-corner power.
+# partition at the partition's fast-corner power. The top's runs are those of
+# the release: nrfe_top and nrfe_top_fast, or nrfe_top_eco and nrfe_top_eco_fast.
 POWER_FAST  := fast_1p32V_m40C
 POWER_CORES ?= 8
 POWER_RUN    = signoff run signoff/$(1).toml --only power,ir$(4) -j $(POWER_CORES) --out $(POWER_SIGNOFF_DIR)/$(2) $(3)
@@ -47,22 +52,23 @@ POWER_RUN    = signoff run signoff/$(1).toml --only power,ir$(4) -j $(POWER_CORE
 # The top counts a partition at the power of a run that read the partition's
 # GDS, so the partition's runs take LVS along.
 POWER_CAMERA_CHECKS := ,lvs
-POWER_REPORTS := $(foreach run,nrfe_camera nrfe_top nrfe_camera_fast nrfe_top_fast,$(POWER_SIGNOFF_DIR)/$(run)/report.json)
 
-power-fast: $(POWER_SIGNOFF_DIR)/nrfe_camera_fast/report.json $(POWER_SIGNOFF_DIR)/nrfe_top_fast/report.json
+POWER_TOP_SIGNOFF := $(POWER_SIGNOFF_DIR)/$(RELEASE_TOP)
+POWER_REPORTS := $(foreach run,nrfe_camera $(RELEASE_TOP) nrfe_camera_fast $(RELEASE_TOP)_fast,$(POWER_SIGNOFF_DIR)/$(run)/report.json)
+
+power-fast: $(POWER_SIGNOFF_DIR)/nrfe_camera_fast/report.json $(POWER_TOP_SIGNOFF)_fast/report.json
 
 $(POWER_SIGNOFF_DIR)/nrfe_camera/report.json: $(POWER_CAMERA_DEF)
 	$(call POWER_RUN,nrfe_camera,nrfe_camera,,$(POWER_CAMERA_CHECKS))
 
-$(POWER_SIGNOFF_DIR)/nrfe_top/report.json: $(POWER_TOP_DEF) $(POWER_SIGNOFF_DIR)/nrfe_camera/report.json
-	$(call POWER_RUN,nrfe_top,nrfe_top)
+$(POWER_TOP_SIGNOFF)/report.json: $(POWER_TOP_DEF) $(POWER_SIGNOFF_DIR)/nrfe_camera/report.json
+	$(call POWER_RUN,$(RELEASE_TOP),$(RELEASE_TOP))
 
 $(POWER_SIGNOFF_DIR)/nrfe_camera_fast/report.json: $(POWER_SIGNOFF_DIR)/nrfe_camera/report.json
 	$(call POWER_RUN,nrfe_camera,nrfe_camera_fast,-D power_corner=$(POWER_FAST),$(POWER_CAMERA_CHECKS))
 
-$(POWER_SIGNOFF_DIR)/nrfe_top_fast/report.json: $(POWER_SIGNOFF_DIR)/nrfe_top/report.json \
-                                                $(POWER_SIGNOFF_DIR)/nrfe_camera_fast/report.json
-	$(call POWER_RUN,nrfe_top,nrfe_top_fast,-D power_corner=$(POWER_FAST) \
+$(POWER_TOP_SIGNOFF)_fast/report.json: $(POWER_TOP_SIGNOFF)/report.json $(POWER_SIGNOFF_DIR)/nrfe_camera_fast/report.json
+	$(call POWER_RUN,$(RELEASE_TOP),$(RELEASE_TOP)_fast,-D power_corner=$(POWER_FAST) \
 	  -D camera_report=$(POWER_SIGNOFF_DIR)/nrfe_camera_fast/report.json)
 
 # ELECTROMIGRATION
@@ -77,10 +83,10 @@ check-em:
 	    --report $(POWER_SIGNOFF_DIR)/$$run/report.json --lef $(POWER_CELL_LEF) $(POWER_SRAM_LEFS) \
 	    | tee $(POWER_CHECKS_DIR)/em_$$run.rst || status=1; \
 	done; \
-	for run in nrfe_top nrfe_top_fast; do \
-	  $(EM_TABLE) --level nrfe_top --pin-currents --def $(POWER_TOP_DEF) --ir $(POWER_SIGNOFF_DIR)/$$run/ir \
-	    --report $(POWER_SIGNOFF_DIR)/$$run/report.json --lef $(POWER_CELL_LEF) $(POWER_SRAM_LEFS) $(POWER_CAMERA_LEF) \
-	    | tee $(POWER_CHECKS_DIR)/em_$$run.rst || status=1; \
+	for corner in "" _fast; do \
+	  $(EM_TABLE) --level nrfe_top --pin-currents --def $(POWER_TOP_DEF) --ir $(POWER_TOP_SIGNOFF)$$corner/ir \
+	    --report $(POWER_TOP_SIGNOFF)$$corner/report.json --lef $(POWER_CELL_LEF) $(POWER_SRAM_LEFS) $(POWER_CAMERA_LEF) \
+	    | tee $(POWER_CHECKS_DIR)/em_nrfe_top$$corner.rst || status=1; \
 	done; \
 	exit $$status
 
@@ -106,7 +112,7 @@ check-ir:
 	@mkdir -p $(POWER_CHECKS_DIR)
 	@set -o pipefail; \
 	$(IR_TABLE) --level nrfe_camera $(POWER_SIGNOFF_DIR)/nrfe_camera/report.json signoff/nrfe_camera.limits.toml \
-	  --level nrfe_top $(POWER_SIGNOFF_DIR)/nrfe_top/report.json signoff/nrfe_top.limits.toml \
+	  --level nrfe_top $(POWER_TOP_SIGNOFF)/report.json signoff/nrfe_top.limits.toml \
 	  | tee $(POWER_CHECKS_DIR)/ir.rst
 
 # The top's VDD drops 1.12% at peak power, over its 1.0% share.
@@ -160,9 +166,9 @@ LAYOUT_FIGURES = python3 scripts/layout_figures.py --corners slow fast \
 # The west and east port registers are measured on the final database with
 # the sign-off parasitics of each corner, at four threads.
 EARLY_PATTERNS    := g_camera_pipe*.u_camera_pipe.port_* u_stitcher_*.view_*
-EARLY_DB          := build/nrfe_top/final.odb
-EARLY_SPEF_slow   := $(POWER_SIGNOFF_DIR)/nrfe_top/parasitics/slow_1p08V_125C.spef
-EARLY_SPEF_fast   := $(POWER_SIGNOFF_DIR)/nrfe_top/parasitics/fast_1p32V_m40C.spef
+EARLY_DB          := $(RELEASE_DIR)/final.odb
+EARLY_SPEF_slow   := $(POWER_TOP_SIGNOFF)/parasitics/slow_1p08V_125C.spef
+EARLY_SPEF_fast   := $(POWER_TOP_SIGNOFF)/parasitics/fast_1p32V_m40C.spef
 EARLY_CAMERA_VIEWS = $(or $(TOP_CAMERA_VIEWS),build/nrfe_camera/views)
 EARLY_ENV          = EARLY_PATTERNS='$(EARLY_PATTERNS)' EARLY_DB=$(EARLY_DB) EARLY_SDC=$(or $(TOP_SDC),constraints/nrfe_top/func.sdc) \
                      EARLY_CAMERA_VIEWS=$(EARLY_CAMERA_VIEWS) EARLY_CAMERA_LEF=$(or $(TOP_CAMERA_LEF),$(EARLY_CAMERA_VIEWS)/nrfe_camera.lef)
@@ -198,7 +204,7 @@ layout-figures-bad:
 # SIGN-OFF TABLES
 # Current density at both corners, IR drop, clock trunk and TopMetal2 spacing
 # of both levels, from the sign-off runs of the final layouts, for the
-# hand-off. SIGNOFF_RUN names the run in the page.
+# hand-off of the release. SIGNOFF_RUN names the run in the page.
 SIGNOFF_RUN    ?= unrecorded
 HANDOFF_TABLES := $(HANDOFF_DIR)/signoff_tables.rst
 
@@ -206,4 +212,5 @@ signoff-tables: $(HANDOFF_TABLES)
 
 $(HANDOFF_TABLES): $(POWER_REPORTS) $(POWER_CAMERA_DEF) $(POWER_TOP_DEF) $(POWER_TOP_GDS) scripts/signoff_tables.py
 	-$(MAKE) -k check-em check-ir check-trunk check-tm2
-	python3 scripts/signoff_tables.py --checks $(POWER_CHECKS_DIR) --run $(SIGNOFF_RUN) --out $@ || { rm -f $@; exit 1; }
+	python3 scripts/signoff_tables.py --checks $(POWER_CHECKS_DIR) --run $(SIGNOFF_RUN) --release $(TOP_RELEASE) \
+	  --out $@ || { rm -f $@; exit 1; }

@@ -1,13 +1,16 @@
 # SIMULATION AND TIMING CHECKS
 # Scan shift, four-state reset and flat timing on the routed netlists. Each
 # -bad target runs its check on a planted fault in tests/cases and passes only
-# when the check fails for that fault.
+# when the check fails for that fault. The top's checks run on the release that
+# TOP_RELEASE names (see the hand-off views), for example
+# make check-scan-top TOP_RELEASE=1.0, and write into build/checks_sim/RELEASE.
 
 SIM_CHECKS_DIR    := build/checks_sim
 SIM_CHECK_KIT     := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SIM_CHECK_SRAMS   := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
 SIM_CHECK_CAMERA  := build/nrfe_camera/final/nrfe_camera.v
-SIM_CHECK_TOP     := build/nrfe_top/final/nrfe_top.v
+SIM_CHECK_TOP      = $(RELEASE_DIR)/final/nrfe_top.v
+SIM_RELEASE_DIR    = $(SIM_CHECKS_DIR)/$(TOP_RELEASE)
 SIM_CHECK_CASES   := tests/cases
 
 # Cell functions for tracing, and the kit's cell models for simulation
@@ -38,10 +41,14 @@ check-scan-camera:
 	$(SCAN_RUN) --top nrfe_camera --netlist $(SIM_CHECK_CAMERA) --report build/nrfe_camera/logs/place.log \
 	  --reset-low pix_rst_n --set test_mode=1 --chains 2 --work $(SIM_CHECKS_DIR)/scan_camera
 
+# The ECO lists the chains of its database in its own log.
+SCAN_TOP_REPORT_1.0 := build/nrfe_top/logs/place.log
+SCAN_TOP_REPORT_1.1 := build/nrfe_top_eco/logs/eco.log
+
 check-scan-top:
 	$(SCAN_RUN) --top nrfe_top --netlist $(SIM_CHECK_TOP) --netlist $(SIM_CHECK_CAMERA) \
-	  --report build/nrfe_top/logs/place.log --block-report nrfe_camera=build/nrfe_camera/logs/place.log \
-	  --reset-low pix_rst_n --reset-low presetn --set test_mode=1 --chains 9 --work $(SIM_CHECKS_DIR)/scan_top
+	  --report $(SCAN_TOP_REPORT_$(TOP_RELEASE)) --block-report nrfe_camera=build/nrfe_camera/logs/place.log \
+	  --reset-low pix_rst_n --reset-low presetn --set test_mode=1 --chains 9 --work $(SIM_RELEASE_DIR)/scan_top
 
 # A scanned flop drives the reset of the second chain, so shifting clears it.
 check-scan-camera-bad:
@@ -58,7 +65,8 @@ check-scan-top-bad:
 	  --reset-low pix_rst_n --set test_mode=1 --work $(SIM_CHECKS_DIR)/scan_top_bad,$(SIM_CHECKS_DIR)/scan_top_bad,unloads)
 
 # FOUR-STATE RESET
-# The top is checked once it is routed; until then the partition stands in.
+# Release 1.0 is checked once it is routed; until then the partition stands in.
+# Release 1.1 fails while the ECO's netlist is missing.
 XRESET_RUN = python3 scripts/reset_xcheck.py --simulator "$(SIM_NETLIST)" $(foreach file,$(SIM_CHECK_MODELS),--model $(file)) \
              --set test_mode=0 --set scan_en=0
 
@@ -68,7 +76,9 @@ check-xreset-top:
 	    --clock pix_clk=6.45 --clock pclk=20 --reset-low pix_rst_n --reset-low presetn \
 	    --control 'view_*_valid' --control 'view_*_line_start' --control pready --control pslverr \
 	    --line cam0_ --line cam1_ --line cam2_ --line cam3_ --apb-read 0x0 --apb-read 0x2000 \
-	    --work $(SIM_CHECKS_DIR)/xreset_top; \
+	    --work $(SIM_RELEASE_DIR)/xreset_top; \
+	elif [ $(TOP_RELEASE) != 1.0 ]; then \
+	  echo "FAIL  xreset: $(SIM_CHECK_TOP) is not built"; exit 1; \
 	else \
 	  echo "xreset: $(SIM_CHECK_TOP) is not built, so the partition stands in"; \
 	  $(XRESET_RUN) --top nrfe_camera --netlist $(SIM_CHECK_CAMERA) \
@@ -98,13 +108,13 @@ FLAT_CORNERS = --liberty $(FLAT_SLOW)=$(call flat_library,sg13g2_stdcell_slow_1p
                $(foreach sram,$(SIM_CHECK_SRAMS),--liberty $(FLAT_FAST)=$(call flat_library,$(sram)_fast_1p32V_m55C.lib,sg13g2_sram))
 FLAT_RUN = python3 scripts/flat_timing.py --pnr "$(PNR)" $(FLAT_CORNERS)
 FLAT_MODES = func shift capture
-FLAT_TOP_SIGNOFF ?= build/signoff/nrfe_top
+FLAT_TOP_SIGNOFF ?= build/signoff/$(RELEASE_TOP)
 FLAT_CAMERA_SIGNOFF ?= build/signoff/nrfe_camera
 
 check-flat-timing:
 	$(FLAT_RUN) --top nrfe_top --netlist $(SIM_CHECK_TOP) --spef-dir $(FLAT_TOP_SIGNOFF)/parasitics \
 	  --block nrfe_camera=$(SIM_CHECK_CAMERA) --block-spef-dir nrfe_camera=$(FLAT_CAMERA_SIGNOFF)/parasitics \
-	  $(foreach mode,$(FLAT_MODES),--sdc $(mode)=constraints/nrfe_top/$(mode).sdc) --work $(SIM_CHECKS_DIR)/flat_top
+	  $(foreach mode,$(FLAT_MODES),--sdc $(mode)=constraints/nrfe_top/$(mode).sdc) --work $(SIM_RELEASE_DIR)/flat_top
 
 # The partition alone, by the same script
 check-flat-timing-camera:
