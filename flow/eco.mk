@@ -20,7 +20,7 @@ ECO_DIR   := build/nrfe_top_eco
 ECO_SYNTH := $(ECO_DIR)/synth
 ECO_RTL    = $(call design_files,eco/design.json)
 
-.PHONY: eco-synth eco-cones eco-layout eco-final eco-gds equiv-eco
+.PHONY: eco-synth eco-cones eco-layout eco-final eco-gds equiv-eco release-compare
 
 eco-synth: $(ECO_SYNTH)/nrfe_top.v
 
@@ -87,3 +87,35 @@ $(ECO_DIR)/equiv/passed: $(EQUIV_ECO_NETLIST) $(ECO_SRC)/patched tools/equiv.py
 	    --const scan_en=0 --remove-port scan_out --tie-box-pin nrfe_camera.scan_in=2 --work $(@D)
 	cd "$$(realpath $(@D))" && $(EQUIV) --config job.yaml > run.log 2>&1; status=$$?; tail -1 run.log; exit $$status
 	touch $@
+
+# NEW CASES ON RELEASE 1.0
+# The bench of release 1.1 runs its apply_pair cases on the RTL and model of
+# release 1.0, with only the bench patches applied. The target passes only
+# when that run fails and the bench's other runs are left out.
+ECO_BENCH_1.0 := build/eco/bench_1.0
+ECO_BENCH_PATCHES := $(sort $(wildcard eco/tb-*.patch))
+
+.PHONY: eco-bench-1.0
+
+$(ECO_BENCH_1.0)/patched: $(ECO_BENCH_PATCHES) $(ECO_FROZEN)
+	rm -rf $(ECO_BENCH_1.0) && mkdir -p $(ECO_BENCH_1.0)
+	cp -r tb $(ECO_BENCH_1.0)/
+	for patch in $(ECO_BENCH_PATCHES); do patch -p1 -s -d $(ECO_BENCH_1.0) < $$patch || exit 1; done
+	touch $@
+
+eco-bench-1.0: $(ECO_BENCH_1.0)/patched
+	test -n "$(ECO_BENCH_PATCHES)" || { echo "no bench patch in eco/"; exit 1; }
+	signoff run signoff/nrfe_top_eco.toml --only design,bench -D design=eco/bench_release_1.0.json \
+	  --out build/signoff/eco_bench_1.0 | tee $(ECO_BENCH_1.0)/signoff.log; \
+	python3 -c 'import json, sys; bench = json.load(open(sys.argv[1]))["checks"]["bench"]; \
+	  failed = [item["name"] for item in bench["items"] if item["status"] != "pass"]; \
+	  print("release 1.0 fails", failed or "nothing"); sys.exit(0 if [name.split("/")[-1] for name in failed] == ["test=apply_pair"] else 1)' \
+	  build/signoff/eco_bench_1.0/report.json
+
+# RELEASES SIDE BY SIDE
+# Slack in every mode at every corner, power, drop and the ECO's figures of
+# the top's two sign-off runs, for the run record
+release-compare:
+	@mkdir -p build/checks_power
+	python3 scripts/release_compare.py --before build/signoff/nrfe_top/report.json \
+	  --after build/signoff/nrfe_top_eco/report.json > build/checks_power/release_compare.rst
