@@ -3,9 +3,18 @@ Integration notes
 
 ``nrfe_top`` is handed over as a hard block. The four ``nrfe_camera``
 partitions are merged into its GDS, and the block has no pads. ``make
-handoff`` builds every view below into ``build/handoff/`` from a checkout,
-running the layout and the sign-off power and IR runs that are missing. The
-figures on this page come from run R10 unless a line names another run.
+handoff`` builds every view below into ``build/handoff/1.1/`` from a
+checkout, running the layout, the ECO and the sign-off power and IR runs that
+are missing. The figures on this page come from run R10 unless a line names
+another run.
+
+Release 1.1 changes only the APPLY pair window (see the specification's Apply
+paragraph). It is a functional ECO on the routed top of release 1.0: the
+ports, pins, pin order, outline and the place of every 1.0 cell are kept, and
+the partition and its views are unchanged. New cells took free sites, so the
+base layers differ from 1.0 and the GDS must be taken again. ``make handoff
+TOP_RELEASE=1.0`` still builds the views of release 1.0, into
+``build/handoff/1.0/``.
 
 Views
 -----
