@@ -5,8 +5,9 @@ Integration notes
 partitions are merged into its GDS, and the block has no pads. ``make
 handoff`` builds every view below into ``build/handoff/1.1/`` from a
 checkout, running the layout, the ECO and the sign-off power and IR runs that
-are missing. The figures on this page come from run R10 unless a line names
-another run.
+are missing. The figures on this page come from run R10 (release 1.0) unless
+a line names another run; run R12 gave release 1.1 the same figures within
+0.1 mW, 0.001 percentage points of drop and 0.1 points of current density.
 
 Release 1.1 changes only the APPLY pair window (see the specification's Apply
 paragraph). It is a functional ECO on the routed top of release 1.0: the

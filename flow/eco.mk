@@ -20,7 +20,7 @@ ECO_DIR   := build/nrfe_top_eco
 ECO_SYNTH := $(ECO_DIR)/synth
 ECO_RTL    = $(call design_files,eco/design.json)
 
-.PHONY: eco-synth eco-cones eco-layout eco-final eco-gds equiv-eco release-compare
+.PHONY: eco-synth eco-cones eco-layout eco-final eco-gds equiv-eco release-compare eco-image
 
 eco-synth: $(ECO_SYNTH)/nrfe_top.v
 
@@ -119,3 +119,9 @@ release-compare:
 	@mkdir -p build/checks_power
 	python3 scripts/release_compare.py --before build/signoff/nrfe_top/report.json \
 	  --after build/signoff/nrfe_top_eco/report.json > build/checks_power/release_compare.rst
+
+# PICTURE OF RELEASE 1.1
+eco-image: $(ECO_DIR)/final/nrfe_top.def
+	mkdir -p doc/images
+	CAMERA_LEF=$(TOP_CAMERA_LEF) IMAGE_DEF=$< IMAGE_PNG=doc/images/nrfe_top_1.1_routed.png IMAGE_WIDTH=700 \
+	QT_QPA_PLATFORM=offscreen $(VIEWER) -exit $(TOP_FLOW)/image.tcl > $(ECO_DIR)/logs/image.log 2>&1

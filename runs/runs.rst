@@ -218,3 +218,23 @@ the row says sign-off. Area is standard-cell area without SRAMs.
      - 0
      - 
      - r11-release.rst
+   * - R12
+     - top, release 1.1 ECO on 1.0's routed top
+     - SIGNOFF PASS
+     - +0.619
+     - 0
+     - +0.069
+     - 0
+     - 0
+     - 254,992
+     - r12-eco-release-1.1.rst
+   * - R12
+     - partition and top 1.0, clean checkout
+     - SIGNOFF PASS
+     - +0.263 / +0.617
+     - 0
+     - +0.053 / +0.069
+     - 0
+     - 0
+     - 
+     - r12-eco-release-1.1.rst

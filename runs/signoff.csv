@@ -32,3 +32,20 @@ nrfe_top,setup_slack_ns,0.617488
 nrfe_top,synth_cells,7834
 nrfe_top,timed_endpoints,17808
 nrfe_top,wire_length_um,1.41197e+06
+nrfe_top_eco,bench_line_cycles,1024
+nrfe_top_eco,bench_power_from_ns,909504
+nrfe_top_eco,bench_power_to_ns,912808
+nrfe_top_eco,bench_writeback_cycles,9
+nrfe_top_eco,cell_area_um2,254992
+nrfe_top_eco,core_area_um2,3.51294e+06
+nrfe_top_eco,die_area_um2,6.58357e+06
+nrfe_top_eco,excepted_endpoints,2798
+nrfe_top_eco,exceptions,26
+nrfe_top_eco,hold_slack_ns,0.06892
+nrfe_top_eco,max_delays_ns,46.45
+nrfe_top_eco,period_ns,6.45
+nrfe_top_eco,power_mw,454.525
+nrfe_top_eco,setup_slack_ns,0.619311
+nrfe_top_eco,synth_cells,7887
+nrfe_top_eco,timed_endpoints,17934
+nrfe_top_eco,wire_length_um,1.41614e+06
