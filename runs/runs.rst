@@ -238,3 +238,13 @@ the row says sign-off. Area is standard-cell area without SRAMs.
      - 0
      - 
      - r12-eco-release-1.1.rst
+   * - R13
+     - partition and both releases of the top, clean checkout, release bars
+     - SIGNOFF PASS
+     - +0.263 / +0.617 / +0.619
+     - 0
+     - +0.053 / +0.069 / +0.069
+     - 0
+     - 0
+     - 
+     - r13-release-1.1.rst

@@ -27,6 +27,16 @@ SIGNOFF PASS nrfe_top: 30 passed; not applicable: frozen, rebuilt, faults, recor
 SIGNOFF PASS nrfe_top_eco: 31 passed; not applicable: rebuilt, faults, record
 ```
 
+The release run R13, `make signoff` with the release bars from a clean
+checkout of the release commit 8458bf7 (43 minutes), gave the same figures,
+and every project check passed again for both releases:
+
+```
+SIGNOFF PASS nrfe_camera: 30 passed; not applicable: frozen, rebuilt, levels, faults
+SIGNOFF PASS nrfe_top: 31 passed; not applicable: frozen, rebuilt, faults
+SIGNOFF PASS nrfe_top_eco: 32 passed; not applicable: rebuilt, faults
+```
+
 Release 1.1 fixes one functional fault of release 1.0 (design review RV1-1):
 an APPLY write that crossed to the pixel side between the two line starts of
 a view's camera pair applied to one camera only. The pair window now opens
@@ -38,8 +48,8 @@ routed again, with the ports, pins, outline and every 1.0 cell kept, as the
 sign-off's frozen table checks. The partition and its views are unchanged.
 rtl/, tb/ and model/ stay as released in 1.0; the RTL, model and testbench
 changes are patches in eco/. Release 1.0 was signed off at commit 7eebaad
-(runs R10 and R11) and stays buildable (`TOP_RELEASE=1.0`). The run record is
-[R12](runs/r12-eco-release-1.1.rst).
+(runs R10 and R11) and stays buildable (`TOP_RELEASE=1.0`). The run records are
+[R12](runs/r12-eco-release-1.1.rst) and [R13](runs/r13-release-1.1.rst).
 
 Open, and not a target: the partition's control-mutant draw is exactly at its
 bar (14 of 20, the survivors unobservable at the ports, see the testbench
