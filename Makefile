@@ -13,6 +13,7 @@ include tools/tools.mk
 -include flow/checks_sim.mk
 -include flow/checks_power.mk
 -include flow/eco.mk
+-include flow/release2.mk
 
 .PHONY: all ci lock bench early signoff worst-paths clean
 

@@ -1,5 +1,6 @@
 # Modes, port budgets, crossings, macros and power of the top, shared by
-# release 1.0 (nrfe_top.toml) and the ECO of release 1.1 (nrfe_top_eco.toml)
+# release 1.0 (nrfe_top.toml), the ECO of release 1.1 (nrfe_top_eco.toml)
+# and release 2.0 (nrfe_top_r2.toml)
 patience = 4
 
 [[mode]]
@@ -97,9 +98,9 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
 [[macro]]
 name = "nrfe_camera"
-lef = "build/nrfe_camera/views/nrfe_camera.lef"
-gds = "build/nrfe_camera/final/nrfe_camera.gds"
-lib = { slow = "build/nrfe_camera/views/nrfe_camera_slow.lib", typical = "build/nrfe_camera/views/nrfe_camera_typ.lib", fast = "build/nrfe_camera/views/nrfe_camera_fast.lib" }
+lef = "$camera_dir/views/nrfe_camera.lef"
+gds = "$camera_dir/final/nrfe_camera.gds"
+lib = { slow = "$camera_dir/views/nrfe_camera_slow.lib", typical = "$camera_dir/views/nrfe_camera_typ.lib", fast = "$camera_dir/views/nrfe_camera_fast.lib" }
 report = "$camera_report"
 
 [[inserted]]

@@ -6,6 +6,7 @@ design = "design.json"
 [vars]
 power_corner = "typ_1p20V_25C"
 camera_report = "build/signoff/nrfe_camera/report.json"
+camera_dir = "build/nrfe_camera"
 
 [files]
 synth = "build/nrfe_top/synth/nrfe_top.v"

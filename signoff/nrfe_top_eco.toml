@@ -6,6 +6,7 @@ design = "$design"
 design = "eco/design.json"       # eco/bench_release_1.0.json runs the new bench on the RTL of release 1.0
 power_corner = "typ_1p20V_25C"
 camera_report = "build/signoff/nrfe_camera/report.json"
+camera_dir = "build/nrfe_camera"
 
 [files]
 synth = "build/nrfe_top_eco/synth/nrfe_top.v"
