@@ -13,3 +13,171 @@ $(R2_SRC)/patched: $(R2_PATCHES) $(ECO_FROZEN)
 	cp -r rtl tb model $(R2_SRC)/
 	for patch in $(R2_PATCHES); do patch -p1 -s -d $(R2_SRC) < $$patch || exit 1; done
 	touch $@
+
+# SYNTHESIS OF RELEASE 2.0
+# Both levels from release 2.0's sources; the top against the slow view of
+# release 2.0's partition.
+CAMERA2_DIR   := build/nrfe_camera_r2
+TOP2_DIR      := build/nrfe_top_r2
+CAMERA2_RTL    = $(call design_files,eco/2.0/nrfe_camera.json)
+TOP2_RTL       = $(call design_files,eco/2.0/design.json)
+CAMERA2_VIEWS := $(CAMERA2_DIR)/views
+TOP2_SYNTH_LIBS = $(SYNTH_LIBS) $(CAMERA2_VIEWS)/nrfe_camera_slow.lib
+
+.PHONY: r2-synth r2-camera r2-camera-views r2-top r2-gds r2-equiv r2-camera-place r2-top-place
+
+r2-synth: $(CAMERA2_DIR)/synth/nrfe_camera.v $(TOP2_DIR)/synth/nrfe_top.v
+
+$(CAMERA2_DIR)/synth/nrfe_camera.v: $(R2_SRC)/patched constraints/nrfe_camera/func.sdc tools/synth.tcl
+	mkdir -p $(@D)
+	TOP=nrfe_camera RTL_FILES="$(CAMERA2_RTL)" \
+	LIB_FILES="$(SYNTH_LIBS)" LEF_FILES="$(SYNTH_LEFS)" WIRE_RC_FILE=$(WIRE_RC) \
+	SDC_FILE=constraints/nrfe_camera/func.sdc OUT_DIR=$(@D) THREADS=$(SYNTH_THREADS) \
+	$(SYNTH) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	$(SYNTH_SUMMARY) $(@D)/synth.log
+	python3 scripts/cell_count.py $@ --top nrfe_camera --lib $(SYNTH_LIBS) | tee $(@D)/cell_count.txt
+
+$(TOP2_DIR)/synth/nrfe_top.v: $(R2_SRC)/patched constraints/nrfe_top/func.sdc tools/synth.tcl $(CAMERA2_VIEWS)/nrfe_camera_slow.lib
+	mkdir -p $(@D)
+	TOP=nrfe_top RTL_FILES="$(TOP2_RTL)" BLACKBOXES=nrfe_camera \
+	LIB_FILES="$(TOP2_SYNTH_LIBS)" LEF_FILES="$(SYNTH_LEFS)" WIRE_RC_FILE=$(WIRE_RC) \
+	SDC_FILE=constraints/nrfe_top/func.sdc OUT_DIR=$(@D) THREADS=$(SYNTH_THREADS) \
+	$(SYNTH) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	$(SYNTH_SUMMARY) $(@D)/synth.log
+	python3 scripts/cell_count.py $@ --top nrfe_top --lib $(TOP2_SYNTH_LIBS) | tee $(@D)/cell_count.txt
+
+# PARTITION LAYOUT OF RELEASE 2.0
+# The partition's own stage scripts, with the spare stage between placement
+# and the clock tree. Floorplan, grid and placement run in base/, the spare
+# stage writes the placed database that the clock tree starts from.
+CAMERA2_BASE := $(CAMERA2_DIR)/base
+CAMERA2_ENV   = NETLIST=$(CAMERA2_DIR)/synth/nrfe_camera.v SDC=$(CAMERA_SDC)
+CAMERA2_RUN   = mkdir -p $(1)/logs $(1)/reports && $(CAMERA2_ENV) BUILD_DIR=$(1) $(2) $(PNR)
+
+$(CAMERA2_DIR)/%.odb $(CAMERA2_BASE)/%.odb $(CAMERA2_VIEWS)/%: PNR_THREADS = $(CAMERA_THREADS)
+
+r2-camera-place: $(CAMERA2_DIR)/placed.odb
+r2-camera: $(CAMERA2_DIR)/final.odb
+r2-camera-views: $(foreach corner,slow typ fast,$(CAMERA2_VIEWS)/nrfe_camera_$(corner).lib) $(CAMERA2_VIEWS)/insertion.tcl \
+                 $(CAMERA2_VIEWS)/nrfe_camera.lef
+
+$(CAMERA2_BASE)/floorplan.odb: $(CAMERA2_DIR)/synth/nrfe_camera.v $(CAMERA_SDC) $(CAMERA_FLOW)/floorplan.tcl $(CAMERA_SCRIPTS)
+	$(call CAMERA2_RUN,$(CAMERA2_BASE)) -log $(CAMERA2_BASE)/logs/floorplan.log $(CAMERA_FLOW)/floorplan.tcl
+
+$(CAMERA2_BASE)/grid.odb: $(CAMERA2_BASE)/floorplan.odb $(CAMERA_FLOW)/grid.tcl
+	$(call CAMERA2_RUN,$(CAMERA2_BASE)) -log $(CAMERA2_BASE)/logs/grid.log $(CAMERA_FLOW)/grid.tcl
+
+$(CAMERA2_BASE)/placed.odb: $(CAMERA2_BASE)/grid.odb $(CAMERA_FLOW)/place.tcl
+	$(call CAMERA2_RUN,$(CAMERA2_BASE)) -log $(CAMERA2_BASE)/logs/place.log $(CAMERA_FLOW)/place.tcl
+
+$(CAMERA2_DIR)/placed.odb: $(CAMERA2_BASE)/placed.odb flow/common/spares.tcl $(CAMERA_FLOW)/spares.tcl scripts/spare_sites.py
+	$(call CAMERA2_RUN,$(CAMERA2_DIR),LEVEL=nrfe_camera START_DB=$< FLOORPLAN_DEF=$(CAMERA2_BASE)/floorplan.def) \
+	  -log $(CAMERA2_DIR)/logs/spares.log flow/common/spares.tcl
+
+$(CAMERA2_DIR)/placed.def: $(CAMERA2_DIR)/placed.odb ;
+
+$(CAMERA2_DIR)/cts.odb: $(CAMERA2_DIR)/placed.odb $(CAMERA_FLOW)/cts.tcl
+	$(call CAMERA2_RUN,$(CAMERA2_DIR)) -log $(CAMERA2_DIR)/logs/cts.log $(CAMERA_FLOW)/cts.tcl
+
+$(CAMERA2_DIR)/groute.odb: $(CAMERA2_DIR)/cts.odb $(CAMERA_FLOW)/groute.tcl
+	$(call CAMERA2_RUN,$(CAMERA2_DIR)) -log $(CAMERA2_DIR)/logs/groute.log $(CAMERA_FLOW)/groute.tcl
+
+$(CAMERA2_DIR)/routed.odb: $(CAMERA2_DIR)/groute.odb $(CAMERA_FLOW)/droute.tcl
+	$(call CAMERA2_RUN,$(CAMERA2_DIR)) -log $(CAMERA2_DIR)/logs/droute.log $(CAMERA_FLOW)/droute.tcl
+
+$(CAMERA2_DIR)/repaired.odb: $(CAMERA2_DIR)/routed.odb $(CAMERA_FLOW)/repair.tcl
+	$(call CAMERA2_RUN,$(CAMERA2_DIR)) -log $(CAMERA2_DIR)/logs/repair.log $(CAMERA_FLOW)/repair.tcl
+
+$(CAMERA2_DIR)/final.odb: $(CAMERA2_DIR)/repaired.odb $(CAMERA_FLOW)/finish.tcl
+	$(call CAMERA2_RUN,$(CAMERA2_DIR)) -log $(CAMERA2_DIR)/logs/finish.log $(CAMERA_FLOW)/finish.tcl
+
+$(CAMERA2_DIR)/final/nrfe_camera.def $(CAMERA2_DIR)/final/nrfe_camera.v: $(CAMERA2_DIR)/final.odb ;
+
+$(CAMERA2_VIEWS)/nrfe_camera.lef: $(CAMERA2_DIR)/final.odb $(CAMERA_FLOW)/abstract.tcl
+	$(call CAMERA2_RUN,$(CAMERA2_DIR),STAGE_DB=$<) -log $(CAMERA2_DIR)/logs/abstract.log $(CAMERA_FLOW)/abstract.tcl
+
+# Timing views, one session a corner
+CAMERA2_VIEW_RUN = $(call CAMERA2_RUN,$(CAMERA2_DIR),CORNER=$(1)) -log $(CAMERA2_DIR)/logs/views_$(1).log $(CAMERA_FLOW)/views.tcl
+
+$(CAMERA2_VIEWS)/nrfe_camera_slow.lib $(CAMERA2_VIEWS)/insertion.tcl &: $(CAMERA2_DIR)/final.odb $(CAMERA_FLOW)/views.tcl
+	$(call CAMERA2_VIEW_RUN,slow)
+
+$(CAMERA2_VIEWS)/nrfe_camera_%.lib: $(CAMERA2_DIR)/final.odb $(CAMERA_FLOW)/views.tcl
+	$(call CAMERA2_VIEW_RUN,$*)
+
+# RELEASED BUILDS
+# SHA-256 of each released level's final DEF and GDS, against the sums taken
+# at the pinned thread counts before release 2.0's flow was added
+RELEASE_HASH_FILES := build/nrfe_camera/final/nrfe_camera.def build/nrfe_camera/final/nrfe_camera.gds \
+                      build/nrfe_top/final/nrfe_top.def build/nrfe_top/final/nrfe_top.gds \
+                      build/nrfe_top_eco/final/nrfe_top.def build/nrfe_top_eco/final/nrfe_top.gds
+
+.PHONY: release-hashes release-hashes-bad
+
+release-hashes: $(RELEASE_HASH_FILES)
+	mkdir -p build/checks
+	sha256sum $(RELEASE_HASH_FILES) > build/checks/release_hashes.txt
+	diff runs/release_hashes.txt build/checks/release_hashes.txt
+	@echo "release-hashes: every released DEF and GDS as recorded"
+
+release-hashes-bad: build/checks/release_hashes.txt
+	! diff <(sed '1s/^./x/' runs/release_hashes.txt) build/checks/release_hashes.txt
+
+# TOP LAYOUT OF RELEASE 2.0
+# The top's own stage scripts around release 2.0's partition, with the spare
+# stage between placement and the clock tree
+TOP2_BASE := $(TOP2_DIR)/base
+TOP2_ENV   = NETLIST=$(TOP2_DIR)/synth/nrfe_top.v SDC=$(TOP_SDC) CAMERA_LEF=$(CAMERA2_VIEWS)/nrfe_camera.lef \
+             CAMERA_VIEWS=$(CAMERA2_VIEWS)
+TOP2_RUN   = mkdir -p $(1)/logs $(1)/reports && $(TOP2_ENV) BUILD_DIR=$(1) $(2) $(PNR)
+TOP2_CAMERA := $(CAMERA2_VIEWS)/nrfe_camera.lef $(foreach corner,slow fast,$(CAMERA2_VIEWS)/nrfe_camera_$(corner).lib) \
+               $(CAMERA2_VIEWS)/insertion.tcl
+
+$(TOP2_DIR)/%.odb $(TOP2_BASE)/%.odb: PNR_THREADS = $(TOP_THREADS)
+
+r2-top-place: $(TOP2_DIR)/placed.odb
+r2-top: $(TOP2_DIR)/final.odb
+
+$(TOP2_BASE)/floorplan.odb: $(TOP2_DIR)/synth/nrfe_top.v $(TOP_SDC) $(TOP2_CAMERA) $(TOP_FLOW)/floorplan.tcl $(TOP_SCRIPTS)
+	$(call TOP2_RUN,$(TOP2_BASE)) -log $(TOP2_BASE)/logs/floorplan.log $(TOP_FLOW)/floorplan.tcl
+
+$(TOP2_BASE)/grid.odb: $(TOP2_BASE)/floorplan.odb $(TOP_FLOW)/grid.tcl
+	$(call TOP2_RUN,$(TOP2_BASE)) -log $(TOP2_BASE)/logs/grid.log $(TOP_FLOW)/grid.tcl
+
+$(TOP2_BASE)/placed.odb: $(TOP2_BASE)/grid.odb $(TOP_FLOW)/place.tcl $(TOP_FLOW)/clock_groups.tcl
+	$(call TOP2_RUN,$(TOP2_BASE)) -log $(TOP2_BASE)/logs/place.log $(TOP_FLOW)/place.tcl
+
+$(TOP2_DIR)/placed.odb: $(TOP2_BASE)/placed.odb flow/common/spares.tcl $(TOP_FLOW)/spares.tcl scripts/spare_sites.py
+	$(call TOP2_RUN,$(TOP2_DIR),LEVEL=nrfe_top START_DB=$< FLOORPLAN_DEF=$(TOP2_BASE)/floorplan.def) \
+	  -log $(TOP2_DIR)/logs/spares.log flow/common/spares.tcl
+
+$(TOP2_DIR)/placed.def: $(TOP2_DIR)/placed.odb ;
+
+$(TOP2_DIR)/cts.odb: $(TOP2_DIR)/placed.odb $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/clock_groups.tcl
+	$(call TOP2_RUN,$(TOP2_DIR)) -log $(TOP2_DIR)/logs/cts.log $(TOP_FLOW)/cts.tcl
+
+$(TOP2_DIR)/groute.odb: $(TOP2_DIR)/cts.odb $(TOP_FLOW)/groute.tcl
+	$(call TOP2_RUN,$(TOP2_DIR)) -log $(TOP2_DIR)/logs/groute.log $(TOP_FLOW)/groute.tcl
+
+$(TOP2_DIR)/routed.odb: $(TOP2_DIR)/groute.odb $(TOP_FLOW)/droute.tcl
+	$(call TOP2_RUN,$(TOP2_DIR)) -log $(TOP2_DIR)/logs/droute.log $(TOP_FLOW)/droute.tcl
+
+$(TOP2_DIR)/repaired.odb: $(TOP2_DIR)/routed.odb $(TOP_FLOW)/repair.tcl $(TOP_FLOW)/clock_groups.tcl
+	$(call TOP2_RUN,$(TOP2_DIR)) -log $(TOP2_DIR)/logs/repair.log $(TOP_FLOW)/repair.tcl
+
+$(TOP2_DIR)/final.odb: $(TOP2_DIR)/repaired.odb $(TOP_FLOW)/finish.tcl
+	$(call TOP2_RUN,$(TOP2_DIR)) -log $(TOP2_DIR)/logs/finish.log $(TOP_FLOW)/finish.tcl
+
+$(TOP2_DIR)/final/nrfe_top.def $(TOP2_DIR)/final/nrfe_top.v: $(TOP2_DIR)/final.odb ;
+
+# GDS OF RELEASE 2.0
+CAMERA2_GDS := $(CAMERA2_DIR)/final/nrfe_camera.gds
+TOP2_GDS    := $(TOP2_DIR)/final/nrfe_top.gds
+
+r2-gds: $(CAMERA2_GDS) $(TOP2_GDS)
+
+$(CAMERA2_GDS): $(CAMERA2_DIR)/final/nrfe_camera.def flow/gds/stream.py
+	$(call gds_stream,nrfe_camera,$<,$@)
+
+$(TOP2_GDS): $(TOP2_DIR)/final/nrfe_top.def $(CAMERA2_GDS) $(CAMERA2_VIEWS)/nrfe_camera.lef flow/gds/stream.py
+	$(call gds_stream,nrfe_top,$<,$@,$(CAMERA2_VIEWS)/nrfe_camera.lef,nrfe_camera=$(CAMERA2_GDS))

@@ -1,0 +1,39 @@
+# SPARE CELLS
+# Every register lies within this Manhattan distance of a cluster's centre;
+# make spare-distance derives it from the slow corner at 6.45 ns.
+set spare_distance         400.0
+
+# Mix of one cluster, master and count; tie cells come on top, one for
+# every eight inputs, since the kit's fanout limit holds on tie nets too.
+set spare_cluster {
+  sg13g2_sdfrbpq_1 4
+  sg13g2_nand2_1   3
+  sg13g2_nor2_1    3
+  sg13g2_and2_1    2
+  sg13g2_or2_1     2
+  sg13g2_xor2_1    2
+  sg13g2_mux2_1    2
+  sg13g2_inv_1     2
+  sg13g2_inv_4     1
+  sg13g2_buf_1     1
+  sg13g2_buf_4     1
+}
+set spare_tie_fanout       8
+
+# Input ties, first match wins. A spare flop is held out of reset with its
+# clock low, so it never takes an edge and draws no clock power.
+set spare_ties {
+  sg13g2_sdfrbpq_1/RESET_B 1
+  */* 0
+}
+
+set spare_rows             2
+set spare_register_masters {^sg13g2_s?dfr}
+set spare_gap              4.0       ;# between clusters
+set spare_keepout          20.0      ;# halo and pin keepout of the stitcher SRAMs, and beside each partition
+
+# Room near the configuration registers and pair windows for a fix the size
+# of release 1.1's: pattern, flops, gates
+set spare_groups {
+  {u_top_config.* 14 59}
+}
