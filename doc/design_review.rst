@@ -7,8 +7,10 @@ through it and reported only faults they could show. A second review of the
 plan added the cases R2-1 to R2-5, and a review of the sign-off evidence
 added R3-1 to R3-3. A reading of the release 1.0 RTL against the
 specification and the interface added RV1-1, which release 1.1 fixes by a
-functional ECO. Every finding changed the plan, and each
-has the test or run named in its last column. Bench runs are the ``+test=``
+functional ECO. A reading of release 2.0's spare-cell plan against the design,
+by a reader who had no part in the plan, added SP-1 to SP-9 before the layout
+was signed off. Every finding but SP-9 changed the plan, and each has the test
+or run named in its last column. Bench runs are the ``+test=``
 runs of the top-level testbench.
 
 .. list-table::
@@ -151,6 +153,65 @@ runs of the top-level testbench.
        paragraph and the interface's row for APPLY and line starts. Release 1.1 patches the RTL, model and bench in eco/ and
        builds the change into the routed top of release 1.0 by a functional ECO.
      - bench ``apply_pair`` (fails on release 1.0 by ``make eco-bench-1.0``); sign-off of release 1.1 (run R12)
+   * - SP-1
+     - No cluster fits the top's spine: its rows are 69.6 um wide, the 20 um keepout beside each partition leaves 50 um, and a
+       two-row cluster is 67 um wide. The spine's 222 registers (configuration bridge, APB slave, reset synchronizers) are out of
+       reach and the top's spare stage stops.
+     - high
+     - Clusters take four rows at the top (35 um wide).
+     - top spare stage (``make r2-top-place``, reports/spares.rpt); spare check of the top
+   * - SP-2
+     - The spares counted for a repeat of release 1.1's fix lay within reach of the centroid of all ``u_top_config`` registers,
+       which spread over 1,300 um, so three of the four counted clusters were 282 to 709 um from the fix's registers; the camera
+       pipes' ``partition_apply`` registers were left out.
+     - high
+     - The group is the fix's registers (``u_top_config.g_window*`` and ``partition_apply``), and a cluster counts only when it
+       reaches every one of them.
+     - top spare stage; spare check of the top (group demand)
+   * - SP-3
+     - Four clusters of 4 flops and 19 gates cannot hold release 1.1's fix: its 59 gates rebuilt from the mix take 26 NOR2 and 17
+       inverters among others, and it needed 19 buffers, 16 of them for hold, where a cluster had two buffers and no delay cell.
+     - high
+     - Mix weighted to the netlists (4 NOR2, A21OI and O21AI, 4 inverters, 2 delay cells); the demand is counted per cell type,
+       which makes seven clusters within reach of the fix.
+     - top spare stage; spare check of the top
+   * - SP-4
+     - The scan check takes any flop with scan pins to be a scan flop and fails on one that is on no chain, which every spare flop
+       is; equivalence and the other checks had no 2.0 targets, and the plan did not say how timing sees unclocked spare flops.
+     - high
+     - The scan check counts spare flops apart; 2.0 targets for equivalence, scan, reset, gate and floorplan checks; the plan says
+       how each check treats spares.
+     - ``make check-scan-camera check-scan-top TOP_RELEASE=2.0``; ``make r2-equiv``; sign-off of both 2.0 levels
+   * - SP-5
+     - *D* = 400 um was typed into the settings, and ``make spare-distance`` did not exist.
+     - medium
+     - The derivation is a script; the specification states its inputs and result.
+     - ``make spare-distance``
+   * - SP-6
+     - Distance was measured straight across SRAM strips, which no wire crosses north-south; 14 partition registers were beyond
+       400 um by any real route (worst 459 um).
+     - medium
+     - Reach is measured along wire paths, round SRAMs north-south and round partitions, in the stage and in the spare check.
+     - partition spare stage; spare check of the partition
+   * - SP-7
+     - The plan's hook-up of a spare flop could take a gated clock leaf, left the latency group open where launch and capture
+       differ, ignored the fanout limit on reset and scan enable, and did not require a chain of the flop's own clock.
+     - medium
+     - The plan names an ungated leaf or the fixed RTL's gate, the capture side's group with delay cells for hold, a buf_4 branch
+       of a full reset or scan-enable leaf, a chain of the same clock and a new chain report.
+     - none until a fix uses a spare
+   * - SP-8
+     - The ECO script set and then cleared don't-touch on every cell of its start database, spares included.
+     - medium
+     - Cells already don't-touch are left out of the held list and keep the flag. The plan states the metal-only rule: no new
+       or resized cell, each gate mapped to a free spare in reach.
+     - ``make release-hashes`` (release 1.1's ECO unchanged); no ECO of release 2.0 yet
+   * - SP-9
+     - Spare flops tied out of reset hold an unknown state; tying ``RESET_B`` low would hold Q at 0.
+     - low
+     - Not changed: every control of a spare flop is tied inactive, as the release requires, and an open output shows no state.
+       A fix joins ``RESET_B`` to the domain's reset, so the flop starts known.
+     - none
    * - plan
      - The plan said Metal5 crossed the SRAM strips north-south.
      - 

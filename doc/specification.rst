@@ -463,9 +463,9 @@ From release 2.0 both levels carry spare cells, so that a later functional fix
 can be made in the metal layers alone. Spares are placed in clusters. Every
 cluster holds the same mix, chosen for the fixes this design needs: scan flops
 of the type that every register of the design uses, the two-input gates from
-which any small cone can be rebuilt, a multiplexer for a new select, and
-inverters and buffers of two strengths to restore polarity or drive a long
-wire.
+which any small cone can be rebuilt, the and-or-invert and or-and-invert gates
+that the netlists use most after the flops, a multiplexer for a new select,
+inverters and buffers of two strengths, and delay cells for hold.
 
 .. list-table::
    :header-rows: 1
@@ -477,57 +477,74 @@ wire.
      - 4
      - a new register, scan flop with asynchronous reset as all others
    * - sg13g2_nand2_1, sg13g2_nor2_1
-     - 3 each
+     - 3 and 4
      - any two-input function with the inverters
    * - sg13g2_and2_1, sg13g2_or2_1, sg13g2_xor2_1
      - 2 each
      - enables, flags, compare and count bits
+   * - sg13g2_a21oi_1, sg13g2_o21ai_1
+     - 2 each
+     - the netlists' most common gates, a three-input term in one cell
    * - sg13g2_mux2_1
      - 2
      - a new select or a load enable
    * - sg13g2_inv_1, sg13g2_inv_4
-     - 2 and 1
+     - 4 and 1
      - polarity, a stronger inverted drive
    * - sg13g2_buf_1, sg13g2_buf_4
-     - 1 each
-     - a fanout split or a long wire
+     - 2 and 1
+     - a fanout split, a long wire, a branch of a full reset or scan-enable net
+   * - sg13g2_dlygate4sd3_1
+     - 2
+     - hold on a new path
    * - sg13g2_tielo, sg13g2_tiehi
-     - 7 and 1
+     - 9 and 1
      - the cluster's own input ties, eight inputs at most each
 
-A cluster therefore holds 4 flops and 19 gates besides its 8 tie cells, 31
-cells and 501 um2 in two rows. A complex gate of a fix (an and-or-invert, a
-three-input gate) takes two or three of the simple gates, so a cluster serves
-a cone of about eight to ten synthesized gates.
+A cluster holds 4 flops and 29 gates besides its 10 tie cells, 43 cells and
+610 um2. It takes two rows in the partition and four at the top, where it must
+fit the 70 um wide spine.
 
-Distance. Every register of a level lies within a Manhattan distance *D* of
-the centre of a cluster, so that the register and any register it exchanges
-data with (also within *D*) are at most 2 *D* apart through the cluster. *D*
-follows from the wire that a metal-only fix can afford at the 6.45 ns period
-at the slow corner (``make spare-distance``). A fix's path runs from a
-register's clock to Q over a wire of *D* to the cluster, through a cone as deep
-as release 1.1's deepest new cone, built of the weakest spare gates, and over a
-wire of 2 *D* to the capturing register. What is left of the period after the
-setup uncertainty, the 0.2 ns that the flow keeps in hand at repair, clock to
-Q, setup and the cone pays for the two wires (the weakest spare gate's delay
-per unit of wire load, the slew penalty on the next gate and the wire's own
-delay). That gives *D* = 400 um at both levels.
+Distance. Every register of a level lies within a wire distance *D* of the
+centre of a cluster. Distance is Manhattan along the paths that wires can
+take: nothing crosses an SRAM north-south, since the SRAMs close Metal1 to
+Metal4 and Metal5 runs east-west over them, and the top's wires do not cross a
+partition. A register in one partition band is therefore measured round
+through the logic column to a cluster in the next band. *D* follows from the
+wire that a metal-only fix can afford at the 6.45 ns period at the slow corner
+(``make spare-distance``). A fix's path runs from a register's clock to Q over
+a wire of *D* to the cluster, through a cone as deep as release 1.1's deepest
+new cone, built of the weakest spare gates, and over a wire of up to 2 *D* to
+the capturing register, which may be covered by a neighbouring cluster. What
+is left of the period after the setup uncertainty, the 0.2 ns that the flow
+keeps in hand at repair, clock to Q, setup and the cone pays for the two wires
+(the weakest spare gate's delay per unit of wire load, the slew penalty on the
+next gate and the wire's own delay). That gives *D* = 400 um at both levels.
 
 Count and placement. A layout stage after placement and before the clock tree
 reads the level's logic regions from the database: the placement rows, less
 every placement blockage and every macro with a 20 um keepout (the SRAM halos
 and the partitions' edges at the top). Spares therefore never sit in an SRAM
 strip, a halo or a channel. In the partition the rows left are the logic bands
-and the column, at the top the band and the spine. Cluster sites are then
-chosen greedily from the free row positions until every register lies within
-*D* of a cluster. At the top, more clusters are placed next to the
-configuration registers (``u_top_config``, which holds the pair windows) until
-the clusters within *D* of their centroid hold at least 14 flops and 59 gates,
-the size of release 1.1's fix. The partition has no such demand, since no fix
-has yet been needed there. Clusters are fixed and don't-touch, so repair, the
-clock tree, fill and any ECO leave them alone, and the placed cells under a
-cluster move aside once. The stage reports the count by type, the area, and
-the utilization at the floorplan with and without spares.
+and the column, at the top the band and the spine. Cluster sites are chosen
+greedily from the free row positions until every register lies within *D* of
+a cluster, so the clusters follow the logic: in the partition's bands and
+column, and at the top by the camera pipelines, the stitchers, the
+configuration and the APB logic in the spine.
+
+At the top, clusters are then added until those within *D* of every register
+of release 1.1's fix (the pair windows ``u_top_config.g_window*`` and the
+camera pipes' ``partition_apply``) can hold that fix again. Its cone of 59
+gates, rebuilt from the mix's cells, takes 26 NOR2, 14 NAND2, 12 A21OI, 10 OR2,
+2 AND2, 1 XOR2 and 17 inverters, besides its 14 flops and the 19 buffers that
+repair added (3 for fanout, 16 for hold). The NOR2 gates bind, at four a
+cluster, so seven clusters must reach every register of the fix. The partition
+has no such demand, since no fix has yet been needed there.
+
+Clusters are fixed and don't-touch. Repair, the clock tree, fill and the ECO
+scripts leave them alone, and the placed cells under a cluster move aside once.
+The stage reports the count by type, the area, and the utilization over the
+level's rows at the floorplan with and without spares.
 
 .. list-table::
    :header-rows: 1
@@ -538,34 +555,46 @@ the utilization at the floorplan with and without spares.
      - spare area um2
      - utilization at the floorplan
    * - partition
-     - 11
-     - 341
-     - 5,509
-     - 61.8% without, 62.5% with
+     - 10
+     - 430
+     - 6,096
+     - 61.8% without, 62.6% with
    * - top
-     - TBD
-     - TBD
-     - TBD
-     - TBD
+     - 15 (10 for reach, 5 for the fix)
+     - 645
+     - 9,145
+     - 42.2% without, 44.1% with
 
 Connection. Every input of a spare is tied through its cluster's tie cells,
 and every output is left open. Gate inputs are tied low. A spare flop has
 its clock, data, scan data and scan enable tied low and its reset
-(``RESET_B``) tied high, so it is out of reset and never sees a clock edge.
-It then draws no clock power, holds whatever it powered up with, and has no
-output to pass that on. Spare flops are outside the clock tree and the scan
-chains. A fix that uses one cuts its ties and, in metal:
+(``RESET_B``) tied high, so every control is inactive: it is out of reset,
+never sees a clock edge, draws no clock power and is never selected for scan.
+Its state is unknown, and it has no output to pass that on. Spare flops are
+outside the clock tree and the scan chains. A metal-only fix adds no cell and
+resizes none; each cell of its cone is mapped to a free spare of a cluster in
+reach. For a spare flop the fix cuts its ties and, in metal:
 
-- joins its clock pin to a leaf net of the clock tree within reach that
-  drives fewer than eight sinks, of the latency group of the registers that it
-  exchanges data with (at the top, the group that the clock groups give those
-  registers),
-- joins ``RESET_B`` to the released reset of its clock domain, the same net as
-  its neighbours' resets,
-- joins ``SCE`` to the scan enable net and inserts the flop into the nearest
-  chain between two neighbouring scan flops: ``SCD`` from the first one's Q,
-  and the second one's ``SCD`` from the spare's Q. The chain grows by one flop
-  and the scan check and test patterns are regenerated.
+- joins its clock pin to an ungated leaf of the clock tree with fewer than
+  eight sinks, or to a leaf behind the clock gate whose enable the fixed RTL
+  gives the register, in the latency group of the register that captures its
+  output (at the top, the group that the clock groups give that register).
+  Paths from another group are budgeted for hold with the cluster's delay
+  cells.
+- joins ``RESET_B`` to the released reset of its clock domain, and ``SCE`` to
+  the scan enable. Where the nearest leaf of either net already drives eight
+  loads, the cluster's buf_4 branches it.
+- inserts the flop into a chain of its own clock between two neighbouring scan
+  flops: ``SCD`` from the first one's Q, and the second one's ``SCD`` from the
+  spare's Q. The chain grows by one flop, the chain report that the scan check
+  reads is written again, and the test patterns are regenerated.
+
+The project's checks see the spares as follows. The scan check counts spare
+flops apart and requires them off every chain with their scan inputs tied. The
+spare check (``make spare-check-camera``, ``make spare-check-top``) finds every
+planned spare with its inputs tied and output open, and every register within
+*D* of a full cluster. Sign-off times the spare flops as unclocked registers
+whose inputs are constant.
 
 Pins per edge
 ~~~~~~~~~~~~~

@@ -138,8 +138,12 @@ $(TOP2_DIR)/%.odb $(TOP2_BASE)/%.odb: PNR_THREADS = $(TOP_THREADS)
 r2-top-place: $(TOP2_DIR)/placed.odb
 r2-top: $(TOP2_DIR)/final.odb
 
-$(TOP2_BASE)/floorplan.odb: $(TOP2_DIR)/synth/nrfe_top.v $(TOP_SDC) $(TOP2_CAMERA) $(TOP_FLOW)/floorplan.tcl $(TOP_SCRIPTS)
-	$(call TOP2_RUN,$(TOP2_BASE)) -log $(TOP2_BASE)/logs/floorplan.log $(TOP_FLOW)/floorplan.tcl
+# Pins as release 1.1 has them, from its routed DEF:
+#   python3 scripts/pin_placement.py --def build/nrfe_top_eco/final/nrfe_top.def --skip pix_clk \
+#     --source "the routed top of release 1.1 (make eco-final)" > flow/nrfe_top/pins_1.x.tcl
+$(TOP2_BASE)/floorplan.odb: $(TOP2_DIR)/synth/nrfe_top.v $(TOP_SDC) $(TOP2_CAMERA) $(TOP_FLOW)/floorplan.tcl $(TOP_SCRIPTS) \
+                            $(TOP_FLOW)/pins_1.x.tcl
+	$(call TOP2_RUN,$(TOP2_BASE),PIN_PLACEMENT=$(TOP_FLOW)/pins_1.x.tcl) -log $(TOP2_BASE)/logs/floorplan.log $(TOP_FLOW)/floorplan.tcl
 
 $(TOP2_BASE)/grid.odb: $(TOP2_BASE)/floorplan.odb $(TOP_FLOW)/grid.tcl
 	$(call TOP2_RUN,$(TOP2_BASE)) -log $(TOP2_BASE)/logs/grid.log $(TOP_FLOW)/grid.tcl
@@ -181,3 +185,26 @@ $(CAMERA2_GDS): $(CAMERA2_DIR)/final/nrfe_camera.def flow/gds/stream.py
 
 $(TOP2_GDS): $(TOP2_DIR)/final/nrfe_top.def $(CAMERA2_GDS) $(CAMERA2_VIEWS)/nrfe_camera.lef flow/gds/stream.py
 	$(call gds_stream,nrfe_top,$<,$@,$(CAMERA2_VIEWS)/nrfe_camera.lef,nrfe_camera=$(CAMERA2_GDS))
+
+# EQUIVALENCE OF RELEASE 2.0
+# Each level's final netlist, spares included, against release 2.0's RTL
+equiv2_job = $(EQUIV_JOB) --top $(1) --netlist $(2) --rtl $(3) --lib $(SYNTH_LIBS) --hints $(4) \
+             --const scan_en=0 --remove-port scan_out --work $(@D)
+equiv2_run = cd "$$(realpath $(@D))" && $(EQUIV) --config job.yaml > run.log 2>&1; status=$$?; tail -1 run.log; exit $$status
+
+r2-equiv: $(CAMERA2_DIR)/equiv/passed $(TOP2_DIR)/equiv/passed
+
+$(CAMERA2_DIR)/equiv/passed: $(CAMERA2_DIR)/final/nrfe_camera.v $(R2_SRC)/patched tools/equiv.py
+	rm -f $@
+	mkdir -p $(@D)
+	$(call equiv2_job,nrfe_camera,$<,$(CAMERA2_RTL),$(CAMERA2_DIR)/synth/stages) --clock pix_clk
+	$(equiv2_run)
+	touch $@
+
+$(TOP2_DIR)/equiv/passed: $(TOP2_DIR)/final/nrfe_top.v $(R2_SRC)/patched tools/equiv.py
+	rm -f $@
+	mkdir -p $(@D)
+	$(call equiv2_job,nrfe_top,$<,$(TOP2_RTL),$(TOP2_DIR)/synth/stages) --blackbox nrfe_camera --clock pix_clk pclk \
+	  --tie-box-pin nrfe_camera.scan_in=2
+	$(equiv2_run)
+	touch $@

@@ -1,19 +1,27 @@
 #!/usr/bin/env python3
 """Pick the lower-left corners of the spare-cell clusters of one level.
 
-Reads the query that the spare stage writes (rows, keepouts, registers,
-groups, the cluster's footprint and capacity, the planned distance) and
-writes one 'cluster X Y' line a cluster. Clusters are chosen greedily until
-every register lies within the distance of a cluster's centre, then added
-next to each group's registers until the group's demand is met.
+Reads the query that the spare stage writes (rows, keepouts, macros,
+registers, the cluster's footprint and mix, groups, the planned distance)
+and writes one 'cluster X Y' line a cluster. Clusters are chosen greedily
+until every register lies within the distance of a cluster's centre, by the
+paths that wires can take, then added beside each group until the clusters
+within reach of every register of the group hold the group's demand.
 """
 import argparse
 import fnmatch
+import math
+import os
 import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from spare_reach import Floor  # noqa: E402
 
 
 def read_query(path):
-    query = {"rows": [], "keepouts": [], "registers": [], "groups": []}
+    query = {"rows": [], "keepouts": [], "blocks": [], "vertical_blocks": [], "registers": [], "groups": [],
+             "mix": {}}
+    boxes = {"keepout": "keepouts", "block": "blocks", "vblock": "vertical_blocks"}
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
             fields = line.split()
@@ -23,13 +31,18 @@ def read_query(path):
             try:
                 if kind == "row":
                     query["rows"].append(tuple(float(v) for v in values[:4]))
-                elif kind == "keepout":
-                    query["keepouts"].append(tuple(float(v) for v in values[:4]))
+                elif kind in boxes:
+                    query[boxes[kind]].append(tuple(float(v) for v in values[:4]))
                 elif kind == "register":
                     query["registers"].append((values[0], float(values[1]), float(values[2])))
+                elif kind == "mix":
+                    query["mix"][values[0]] = int(values[1])
                 elif kind == "group":
-                    query["groups"].append((values[0], int(values[1]), int(values[2])))
-                elif kind in ("footprint", "capacity"):
+                    # group PATTERN... demand KEY COUNT ...; a key is patterns joined by |
+                    split = values.index("demand")
+                    demand = [(values[i].split("|"), int(values[i + 1])) for i in range(split + 1, len(values), 2)]
+                    query["groups"].append((values[:split], demand))
+                elif kind == "footprint":
                     query[kind] = tuple(float(v) for v in values[:2])
                 elif kind in ("distance", "gap", "step"):
                     query[kind] = float(values[0])
@@ -37,11 +50,11 @@ def read_query(path):
                     raise ValueError(kind)
             except (ValueError, IndexError):
                 sys.exit(f"spare_sites: line {number} of {path} not understood: {line.rstrip()}")
-    for key in ("footprint", "capacity", "distance", "gap", "step"):
+    for key in ("footprint", "distance", "gap", "step"):
         if key not in query:
             sys.exit(f"spare_sites: {path} gives no {key}")
-    if not query["rows"] or not query["registers"]:
-        sys.exit(f"spare_sites: {path} gives no rows or no registers")
+    if not query["rows"] or not query["registers"] or not query["mix"]:
+        sys.exit(f"spare_sites: {path} gives no rows, registers or mix")
     return query
 
 
@@ -68,7 +81,11 @@ def candidates(query):
         return not any(overlaps(box, keepout) for keepout in query["keepouts"])
 
     sites = []
+    last_y = None
     for y in sorted(spans):
+        if last_y is not None and y - last_y < step / 2:
+            continue
+        last_y = y
         for x0, x1 in sorted(spans[y]):
             x = x0
             while x + width <= x1:
@@ -89,18 +106,22 @@ def main():
     distance = query["distance"]
     gap = query["gap"]
     registers = query["registers"]
+    points = [(x, y) for _, x, y in registers]
     sites = candidates(query)
     if not sites:
         sys.exit("spare_sites: no row has room for a cluster")
+
+    xs = [row[1] for row in query["rows"]] + [row[2] for row in query["rows"]]
+    ys = [row[0] for row in query["rows"]] + [row[0] + row[3] for row in query["rows"]]
+    floor = Floor(query["blocks"], query["vertical_blocks"], (min(xs), min(ys), max(xs), max(ys)))
 
     def centre(site):
         return site[0] + width / 2, site[1] + height / 2
 
     def reach(site):
-        cx, cy = centre(site)
         mask = 0
-        for index, (_, x, y) in enumerate(registers):
-            if abs(x - cx) + abs(y - cy) <= distance:
+        for index, value in enumerate(floor.distances(*centre(site), points, distance)):
+            if value is not None:
                 mask |= 1 << index
         return mask
 
@@ -127,34 +148,44 @@ def main():
     covered = len(chosen)
 
     # GROUP DEMANDS
-    flops, gates = query["capacity"]
-    for pattern, need_flops, need_gates in query["groups"]:
-        members = [(x, y) for name, x, y in registers if fnmatch.fnmatchcase(name, pattern)]
+    # A cluster counts for a group when it reaches every register of it.
+    mix = query["mix"]
+    for patterns, demand in query["groups"]:
+        members = 0
+        for index, (name, _, _) in enumerate(registers):
+            if any(fnmatch.fnmatchcase(name, pattern) for pattern in patterns):
+                members |= 1 << index
         if not members:
-            sys.exit(f"spare_sites: no register matches the group {pattern}")
-        gx = sum(x for x, _ in members) / len(members)
-        gy = sum(y for _, y in members) / len(members)
-
-        def near(site):
-            cx, cy = centre(site)
-            return abs(cx - gx) + abs(cy - gy)
-
-        while True:
-            count = sum(1 for site in chosen if near(site) <= distance)
-            if count * flops >= need_flops and count * gates >= need_gates:
-                break
-            options = [site for site in sites if free(site) and near(site) <= distance]
+            sys.exit(f"spare_sites: no register matches the group {' '.join(patterns)}")
+        needed = 0
+        for keys, count in demand:
+            held = sum(number for master, number in mix.items() if any(fnmatch.fnmatchcase(master, k) for k in keys))
+            if held == 0:
+                sys.exit(f"spare_sites: the mix holds no {'|'.join(keys)}")
+            needed = max(needed, math.ceil(count / held))
+        serving = [index for index, site in enumerate(sites) if masks[index] & members == members]
+        chosen_set = set(chosen)
+        count = sum(1 for index in serving if sites[index] in chosen_set)
+        while count < needed:
+            options = [index for index in serving if sites[index] not in chosen_set and free(sites[index])]
             if not options:
-                sys.exit(f"spare_sites: no free site within {distance} um of the group {pattern}")
-            chosen.append(min(options, key=near))
-        print(f"spare_sites: group {pattern}: {len(members)} registers, centroid ({gx:.1f}, {gy:.1f}), "
-              f"{count} clusters within {distance:.0f} um")
+                sys.exit(f"spare_sites: {count} of {needed} clusters fit within reach of the group {' '.join(patterns)}")
+            best = max(options, key=lambda index: bin(masks[index]).count("1"))
+            chosen.append(sites[best])
+            chosen_set.add(sites[best])
+            count += 1
+        print(f"spare_sites: group {' '.join(patterns)}: {bin(members).count('1')} registers, "
+              f"{count} clusters within reach of all, {needed} needed")
 
     worst = 0.0
-    for _, x, y in registers:
-        worst = max(worst, min(abs(x - centre(site)[0]) + abs(y - centre(site)[1]) for site in chosen))
+    reached = [floor.distances(*centre(site), points, distance) for site in chosen]
+    for index, (name, _, _) in enumerate(registers):
+        values = [row[index] for row in reached if row[index] is not None]
+        if not values:
+            sys.exit(f"spare_sites: {name} is out of reach")
+        worst = max(worst, min(values))
     print(f"spare_sites: {len(sites)} free sites, {covered} clusters cover {len(registers)} registers, "
-          f"{len(chosen) - covered} more for groups, worst distance {worst:.1f} um")
+          f"{len(chosen) - covered} more for groups, worst wire distance {worst:.1f} um")
     with open(args.clusters, "w") as handle:
         for x, y in chosen:
             handle.write(f"cluster {x:.3f} {y:.3f}\n")

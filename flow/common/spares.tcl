@@ -39,8 +39,6 @@ proc tie_value {master pin} {
 
 set cluster_cells {}
 set tie_loads [dict create 0 0 1 0]
-set flop_count 0
-set gate_count 0
 foreach {master count} $spare_cluster {
   set cell [$db findMaster $master]
   if {$cell eq "NULL"} {
@@ -53,11 +51,6 @@ foreach {master count} $spare_cluster {
     if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] in {SIGNAL CLOCK}} {
       dict incr tie_loads [tie_value $master [$mterm getName]] $count
     }
-  }
-  if {[regexp $spare_register_masters $master]} {
-    incr flop_count $count
-  } else {
-    incr gate_count $count
   }
 }
 set tie_master(0) sg13g2_tielo
@@ -98,10 +91,12 @@ while {1} {
 set query_file $reports/spare_query.txt
 set query [open $query_file w]
 puts $query "footprint [um $row_width] [um [expr {$spare_rows * $row_height}]]"
-puts $query "capacity $flop_count $gate_count"
 puts $query "distance $spare_distance"
 puts $query "gap $spare_gap"
 puts $query "step [um [expr {$site_width * 25}]]"
+foreach {master count} $spare_cluster {
+  puts $query "mix $master $count"
+}
 foreach row [$block getRows] {
   set box [$row getBBox]
   puts $query "row [um [$box yMin]] [um [$box xMin]] [um [$box xMax]] [um [$box dy]]"
@@ -110,6 +105,9 @@ foreach blockage [$block getBlockages] {
   set box [$blockage getBBox]
   puts $query "keepout [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]"
 }
+
+# An SRAM closes Metal1 to Metal4, so wires pass it only east-west; a
+# partition closes every layer that the top routes on.
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set box [$inst getBBox]
@@ -117,13 +115,20 @@ foreach inst [$block getInsts] {
     puts $query [format "keepout %.3f %.3f %.3f %.3f" [expr {[um [$box xMin]] - $spare_keepout}] \
       [expr {[um [$box yMin]] - $spare_keepout}] [expr {[um [$box xMax]] + $spare_keepout}] \
       [expr {[um [$box yMax]] + $spare_keepout}]]
+    set kind [expr {[$master getName] in $sram_masters ? "vblock" : "block"}]
+    puts $query "$kind [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]"
   } elseif {[regexp $spare_register_masters [$master getName]]} {
     puts $query [format "register %s %.3f %.3f" [$inst getName] \
       [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
   }
 }
 foreach group $spare_groups {
-  puts $query "group [join $group]"
+  lassign $group patterns demand
+  set line "group [join $patterns] demand"
+  foreach {key count} $demand {
+    append line " [join $key |] $count"
+  }
+  puts $query $line
 }
 close $query
 

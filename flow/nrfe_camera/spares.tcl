@@ -3,20 +3,24 @@
 # make spare-distance derives it from the slow corner at 6.45 ns.
 set spare_distance         400.0
 
-# Mix of one cluster, master and count; tie cells come on top, one for
-# every eight inputs, since the kit's fanout limit holds on tie nets too.
+# Mix of one cluster, master and count, weighted to the gates that the
+# netlists use most. Tie cells come on top, one for every eight inputs,
+# since the kit's fanout limit holds on tie nets too.
 set spare_cluster {
-  sg13g2_sdfrbpq_1 4
-  sg13g2_nand2_1   3
-  sg13g2_nor2_1    3
-  sg13g2_and2_1    2
-  sg13g2_or2_1     2
-  sg13g2_xor2_1    2
-  sg13g2_mux2_1    2
-  sg13g2_inv_1     2
-  sg13g2_inv_4     1
-  sg13g2_buf_1     1
-  sg13g2_buf_4     1
+  sg13g2_sdfrbpq_1      4
+  sg13g2_nand2_1        3
+  sg13g2_nor2_1         4
+  sg13g2_and2_1         2
+  sg13g2_or2_1          2
+  sg13g2_xor2_1         2
+  sg13g2_mux2_1         2
+  sg13g2_a21oi_1        2
+  sg13g2_o21ai_1        2
+  sg13g2_inv_1          4
+  sg13g2_inv_4          1
+  sg13g2_buf_1          2
+  sg13g2_buf_4          1
+  sg13g2_dlygate4sd3_1  2
 }
 set spare_tie_fanout       8
 

@@ -199,13 +199,18 @@ set south_span [list [expr {$spine_centre - $south_pin_span / 2}] [expr {$spine_
 
 place_pin -pin_name $clock_port -layer $clock_pin_layer -location [list 0 $centre_y] -pin_size {0.4 1.0} -force_to_die_boundary
 
-set_io_pin_constraint -pin_names [get_ports {cam0_* cam1_*}] -region left:[join $band_upper -]
-set_io_pin_constraint -pin_names [get_ports {cam2_* cam3_*}] -region left:[join $band_lower -]
-set_io_pin_constraint -pin_names [get_ports {view_a_*}] -region right:[join $band_upper -]
-set_io_pin_constraint -pin_names [get_ports {view_b_*}] -region right:[join $band_lower -]
-set_io_pin_constraint -pin_names [get_ports {pclk presetn psel penable pwrite paddr* pwdata* prdata* pready pslverr
-  test_mode scan_en scan_in* scan_out* pix_rst_n}] -region bottom:[join $south_span -]
-place_pins -hor_layers $pin_hor_layers -ver_layers $pin_ver_layers -min_distance 2 -min_distance_in_tracks
+# A later release keeps the pins of the one it replaces (PIN_PLACEMENT).
+if {[info exists ::env(PIN_PLACEMENT)]} {
+  source $::env(PIN_PLACEMENT)
+} else {
+  set_io_pin_constraint -pin_names [get_ports {cam0_* cam1_*}] -region left:[join $band_upper -]
+  set_io_pin_constraint -pin_names [get_ports {cam2_* cam3_*}] -region left:[join $band_lower -]
+  set_io_pin_constraint -pin_names [get_ports {view_a_*}] -region right:[join $band_upper -]
+  set_io_pin_constraint -pin_names [get_ports {view_b_*}] -region right:[join $band_lower -]
+  set_io_pin_constraint -pin_names [get_ports {pclk presetn psel penable pwrite paddr* pwdata* prdata* pready pslverr
+    test_mode scan_en scan_in* scan_out* pix_rst_n}] -region bottom:[join $south_span -]
+  place_pins -hor_layers $pin_hor_layers -ver_layers $pin_ver_layers -min_distance 2 -min_distance_in_tracks
+}
 
 # SCAN SWAP
 scan_swap $scan_enable $scan_exclude

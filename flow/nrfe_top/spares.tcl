@@ -3,20 +3,24 @@
 # make spare-distance derives it from the slow corner at 6.45 ns.
 set spare_distance         400.0
 
-# Mix of one cluster, master and count; tie cells come on top, one for
-# every eight inputs, since the kit's fanout limit holds on tie nets too.
+# Mix of one cluster, master and count, weighted to the gates that the
+# netlists use most. Tie cells come on top, one for every eight inputs,
+# since the kit's fanout limit holds on tie nets too.
 set spare_cluster {
-  sg13g2_sdfrbpq_1 4
-  sg13g2_nand2_1   3
-  sg13g2_nor2_1    3
-  sg13g2_and2_1    2
-  sg13g2_or2_1     2
-  sg13g2_xor2_1    2
-  sg13g2_mux2_1    2
-  sg13g2_inv_1     2
-  sg13g2_inv_4     1
-  sg13g2_buf_1     1
-  sg13g2_buf_4     1
+  sg13g2_sdfrbpq_1      4
+  sg13g2_nand2_1        3
+  sg13g2_nor2_1         4
+  sg13g2_and2_1         2
+  sg13g2_or2_1          2
+  sg13g2_xor2_1         2
+  sg13g2_mux2_1         2
+  sg13g2_a21oi_1        2
+  sg13g2_o21ai_1        2
+  sg13g2_inv_1          4
+  sg13g2_inv_4          1
+  sg13g2_buf_1          2
+  sg13g2_buf_4          1
+  sg13g2_dlygate4sd3_1  2
 }
 set spare_tie_fanout       8
 
@@ -27,13 +31,27 @@ set spare_ties {
   */* 0
 }
 
-set spare_rows             2
+set spare_rows             4         ;# narrow enough for the spine between the partitions
 set spare_register_masters {^sg13g2_s?dfr}
 set spare_gap              4.0       ;# between clusters
 set spare_keepout          20.0      ;# halo and pin keepout of the stitcher SRAMs, and beside each partition
 
-# Room near the configuration registers and pair windows for a fix the size
-# of release 1.1's: pattern, flops, gates
+# Room by the pair windows for a fix the size of release 1.1's: its 14 flops,
+# its 59 gates rebuilt from the mix, and its 19 buffers. Every cluster that
+# counts lies within the distance of each register of the group.
 set spare_groups {
-  {u_top_config.* 14 59}
+  {
+    {u_top_config.g_window* g_camera_pipe*.u_camera_pipe.partition_apply}
+    {
+      sg13g2_sdfrbpq_1                 14
+      sg13g2_nor2_1                    26
+      sg13g2_a21oi_1                   12
+      sg13g2_nand2_1                   14
+      sg13g2_inv_*                     17
+      sg13g2_or2_1                     10
+      sg13g2_and2_1                     2
+      sg13g2_xor2_1                     1
+      {sg13g2_buf_* sg13g2_dlygate*}   19
+    }
+  }
 }

@@ -458,10 +458,11 @@ proc held_nets {patch_nets} {
   return [get_nets $held]
 }
 
+# Cells that are don't-touch already, such as spares, keep the flag after repair.
 proc held_cells {states} {
   set held {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[dict exists $states [$inst getName]] && [[$inst getMaster] getType] eq "CORE"} {
+    if {[dict exists $states [$inst getName]] && [[$inst getMaster] getType] eq "CORE" && ![$inst isDoNotTouch]} {
       lappend held [$inst getName]
     }
   }
