@@ -14,74 +14,85 @@ include tools/tools.mk
 -include flow/checks_power.mk
 -include flow/eco.mk
 -include flow/release2.mk
+-include flow/spares.mk
 
 .PHONY: all ci lock bench early signoff worst-paths clean
 
 all: handoff
 
 # CHECKS RUN ON EVERY LANDING
-# Sources first (lock, design, bench, coverage, mutants) for release 1.0 and
-# release 1.1, then both levels at full size through the layout, the gate on
-# each last database, equivalence of the last netlist, the early sign-off of
-# each placed level and the floorplan checks, and the ECO of release 1.1 on
-# the routed top through detailed routing with its equivalence proof.
+# Sources first (lock, design, bench, coverage, mutants) for every release,
+# and the new bench cases of release 1.1 failing on release 1.0. Then release
+# 2.0 at full size: both levels through the layout with their spares, the gate
+# on each last database, the floorplan and spare checks, equivalence of the
+# final netlists with release 2.0's RTL, and the early sign-off of each placed
+# level. The released 1.x layouts are not built here (see the README).
 CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 CI_CORES ?= 8
+CI_CONFIGS = nrfe_camera nrfe_top nrfe_top_eco nrfe_camera_r2 nrfe_top_r2
 
 ci:
 	signoff lock
-	$(MAKE) eco-sources
-	signoff run signoff/nrfe_camera.toml -j $(CI_CORES) --only $(CI_FUNCTION_CHECKS) --out build/signoff/ci_camera
-	signoff run signoff/nrfe_top.toml -j $(CI_CORES) --only $(CI_FUNCTION_CHECKS) --out build/signoff/ci_top
-	signoff run signoff/nrfe_top_eco.toml -j $(CI_CORES) --only $(CI_FUNCTION_CHECKS) --out build/signoff/ci_top_eco
+	$(MAKE) eco-sources r2-sources
+	for config in $(CI_CONFIGS); do \
+	  signoff run signoff/$$config.toml -j $(CI_CORES) --only $(CI_FUNCTION_CHECKS) --out build/signoff/ci_$$config || exit 1; \
+	done
 	$(MAKE) eco-bench-1.0
-	$(MAKE) top-final camera-views
-	$(MAKE) gate-camera gate-top gate-camera-bad
-	$(MAKE) camera-check top-check camera-check-bad top-check-bad
-	$(MAKE) equiv-camera EQUIV_CAMERA_NETLIST=build/nrfe_camera/final/nrfe_camera.v
-	$(MAKE) equiv-top EQUIV_TOP_NETLIST=build/nrfe_top/final/nrfe_top.v
-	signoff run signoff/nrfe_camera.toml --early build/nrfe_camera/placed.def --out build/signoff/ci_camera_early
-	signoff run signoff/nrfe_top.toml --early build/nrfe_top/placed.def --out build/signoff/ci_top_early
-	$(MAKE) eco-final
-	$(MAKE) equiv-eco
+	$(MAKE) r2-camera-views r2-top
+	$(MAKE) TOP_RELEASE=2.0 gate-camera gate-top gate-camera-bad
+	$(MAKE) TOP_RELEASE=2.0 check-floorplan-camera check-floorplan-top camera-check-bad top-check-bad
+	$(MAKE) spare-check-camera spare-check-top spare-check-camera-bad spare-check-top-bad
+	$(MAKE) r2-equiv
+	signoff run signoff/nrfe_camera_r2.toml --early build/nrfe_camera_r2/placed.def --out build/signoff/ci_camera_r2_early
+	signoff run signoff/nrfe_top_r2.toml --early build/nrfe_top_r2/placed.def --out build/signoff/ci_top_r2_early
 
 lock:
 	signoff lock
 
 # FULL SIGN-OFF
-# Both levels to GDS and the ECO of release 1.1, the sign-off of the
-# partition, of the top of release 1.0 and of release 1.1, then for each
-# release power and IR again at the fast corner for the current-density
-# table, the project's own checks, the worst-path excerpts and the sign-off
-# tables. Every step runs; the target fails if any failed. SIGNOFF_RUN names
+# Every release's levels to GDS: the partition and top of release 1.0, the
+# ECO of release 1.1, and both levels of release 2.0. Then the sign-off of
+# each, the SHA-256 of the released 1.x layouts, the equivalence of release
+# 2.0's netlists, and for each release power and IR again at the fast corner
+# for the current-density table, the project's own checks, the worst-path
+# excerpts and the sign-off tables; release 2.0 adds its floorplan and spare
+# checks. Every step runs; the target fails if any failed. SIGNOFF_RUN names
 # the run, and SIGNOFF_FLAGS passes --record or --release to every sign-off.
 SIGNOFF_CORES ?= 8
-RELEASES = 1.0 1.1
+SIGNOFF_CONFIGS = nrfe_camera nrfe_top nrfe_top_eco nrfe_camera_r2 nrfe_top_r2
+RELEASES = 1.0 1.1 2.0
 OWN_CHECKS = check-scan-camera check-scan-top check-xreset-top check-flat-timing power-checks
-OWN_CHECKS_BAD = check-scan-camera-bad check-scan-top-bad check-xreset-top-bad check-flat-timing-bad power-checks-bad
+OWN_CHECKS_2.0 = check-floorplan-camera check-floorplan-top spare-check-camera spare-check-top spare-distance
+OWN_CHECKS_BAD = check-scan-camera-bad check-scan-top-bad check-xreset-top-bad check-flat-timing-bad power-checks-bad \
+                 camera-check-bad top-check-bad spare-check-camera-bad spare-check-top-bad release-hashes-bad
 
 signoff:
-	$(MAKE) top-final camera-views gds eco-final eco-gds
+	$(MAKE) top-final camera-views gds eco-final eco-gds r2-camera-views r2-top r2-gds
 	status=0; \
-	signoff run signoff/nrfe_camera.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
-	signoff run signoff/nrfe_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
-	signoff run signoff/nrfe_top_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	  signoff run signoff/$$config.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	done; \
+	$(MAKE) release-hashes || status=1; \
+	$(MAKE) r2-equiv || status=1; \
 	for release in $(RELEASES); do \
 	  $(MAKE) TOP_RELEASE=$$release power-fast || status=1; \
 	  for check in $(OWN_CHECKS) worst-paths signoff-tables; do \
 	    $(MAKE) TOP_RELEASE=$$release $$check || { echo "FAILED $$check of release $$release"; status=1; }; \
 	  done; \
 	done; \
+	for check in $(OWN_CHECKS_2.0); do \
+	  $(MAKE) TOP_RELEASE=2.0 $$check || { echo "FAILED $$check of release 2.0"; status=1; }; \
+	done; \
 	$(MAKE) release-compare || status=1; \
 	for check in $(OWN_CHECKS_BAD); do \
-	  $(MAKE) $$check || { echo "FAILED $$check"; status=1; }; \
+	  $(MAKE) TOP_RELEASE=2.0 $$check || { echo "FAILED $$check"; status=1; }; \
 	done; \
 	exit $$status
 
 # Worst endpoints of each level's last sign-off, by class; SIGNOFF_RUN names the run
 worst-paths:
 	@mkdir -p build/checks_power/$(TOP_RELEASE)
-	python3 scripts/worst_paths.py --run $(SIGNOFF_RUN) --level nrfe_camera build/signoff/nrfe_camera \
+	python3 scripts/worst_paths.py --run $(SIGNOFF_RUN) --level nrfe_camera build/signoff/$(RELEASE_CAMERA) \
 	  --level nrfe_top build/signoff/$(RELEASE_TOP) > build/checks_power/$(TOP_RELEASE)/worst_paths.rst
 
 bench:

@@ -502,8 +502,8 @@ inverters and buffers of two strengths, and delay cells for hold.
      - the cluster's own input ties, eight inputs at most each
 
 A cluster holds 4 flops and 29 gates besides its 10 tie cells, 43 cells and
-610 um2. It takes two rows in the partition and four at the top, where it must
-fit the 70 um wide spine.
+610 um2 in four rows, 35 um wide, so that it also fits the top's 70 um wide
+spine.
 
 Distance. Every register of a level lies within a wire distance *D* of the
 centre of a cluster. Distance is Manhattan along the paths that wires can
@@ -519,7 +519,29 @@ the capturing register, which may be covered by a neighbouring cluster. What
 is left of the period after the setup uncertainty, the 0.2 ns that the flow
 keeps in hand at repair, clock to Q, setup and the cone pays for the two wires
 (the weakest spare gate's delay per unit of wire load, the slew penalty on the
-next gate and the wire's own delay). That gives *D* = 400 um at both levels.
+next gate and the wire's own delay).
+
+.. list-table::
+   :header-rows: 1
+
+   * - input
+     - value
+   * - budget
+     - 6.45 ns less 0.2 ns uncertainty and 0.2 ns repair margin, 6.05 ns
+   * - cone
+     - 9 two-input gates, release 1.1's ``g_window[0].recent[1]`` rebuilt from the mix
+   * - weakest spare gate
+     - sg13g2_xor2_1 (D would be 630 um with NOR2, 819 um with NAND2)
+   * - wire
+     - 2.07 ohm/um and 0.173 fF/um, the flow's signal estimate
+   * - local nets in the cluster
+     - 50.6 um, the half perimeter of a cluster
+   * - result
+     - *D* = 460 um (469.6 um solved); the wires take 2.54 ns, and the slew at
+       the capturing pin is 2.08 ns against the 2.51 ns limit
+
+The stage places clusters for 440 um, 20 um inside *D*, because the clock
+tree and repair move registers after it.
 
 Count and placement. A layout stage after placement and before the clock tree
 reads the level's logic regions from the database: the placement rows, less
@@ -560,10 +582,10 @@ level's rows at the floorplan with and without spares.
      - 6,096
      - 61.8% without, 62.6% with
    * - top
-     - 15 (10 for reach, 5 for the fix)
-     - 645
-     - 9,145
-     - 42.2% without, 44.1% with
+     - 13 (9 for reach, 4 more for the fix)
+     - 559
+     - 7,925
+     - 42.3% without, 43.9% with
 
 Connection. Every input of a spare is tied through its cluster's tie cells,
 and every output is left open. Gate inputs are tied low. A spare flop has

@@ -1,11 +1,11 @@
 # POWER, CLOCK TRUNK AND SPACING CHECKS
-# The top is the one of the release that TOP_RELEASE names (see the hand-off
+# Both levels are those of the release that TOP_RELEASE names (see the hand-off
 # views), as in make power-checks TOP_RELEASE=1.0. Each release's tables of both
 # levels go to build/checks_power/RELEASE, the -bad cases to build/checks_power/cases.
 POWER_CHECKS_DIR  := build/checks_power/$(TOP_RELEASE)
 POWER_CASES_DIR   := build/checks_power/cases
 POWER_CASES       := tests/cases
-POWER_SIGNOFF_DIR := build/signoff
+POWER_SIGNOFF_DIR ?= build/signoff
 
 # The layout and sign-off read the flow platform's technology LEF. The kit's
 # copy is read beside it, so that a difference in current limits stops the table.
@@ -16,13 +16,13 @@ POWER_KIT_TECH_LEF := $(POWER_KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
 POWER_CELL_LEF     := $(POWER_PLATFORM_LEF)/sg13g2_stdcell.lef
 power_view         = $(firstword $(wildcard $(POWER_PLATFORM_LEF)/$(1).lef) $(POWER_KIT)/sg13g2_sram/lef/$(1).lef)
 POWER_SRAM_LEFS    := $(foreach sram,RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist,$(call power_view,$(sram)))
-POWER_CAMERA_LEF   ?= $(or $(TOP_CAMERA_LEF),build/nrfe_camera/abstract/nrfe_camera.lef)
+POWER_CAMERA_LEF   ?= $(or $(RELEASE_CAMERA_LEF),build/nrfe_camera/abstract/nrfe_camera.lef)
 
 # Levels
-POWER_CAMERA_DEF   := build/nrfe_camera/final/nrfe_camera.def
+POWER_CAMERA_DEF   := $(RELEASE_CAMERA_DIR)/final/nrfe_camera.def
 POWER_TOP_DEF      := $(RELEASE_DIR)/final/nrfe_top.def
 POWER_TOP_GDS      := $(RELEASE_DIR)/final/nrfe_top.gds
-POWER_CAMERA_CLOCK := build/nrfe_camera/reports/final_clock.rpt
+POWER_CAMERA_CLOCK := $(RELEASE_CAMERA_DIR)/reports/final_clock.rpt
 POWER_TOP_CLOCK    := $(RELEASE_DIR)/reports/final_clock.rpt
 
 POWER_TARGETS := power-fast power-checks power-checks-bad check-em check-ir check-trunk check-tm2 layout-figures \
@@ -43,8 +43,9 @@ power_expect_failure = mkdir -p $(POWER_CASES_DIR) && { $(1); } > $(POWER_CASES_
 # newer than a level's layout, power and IR run alone for it. Supply current
 # is highest at the highest supply, the fast corner's 1.32 V, so both run again
 # there, each level in a folder of its own, and the top then counts each
-# partition at the partition's fast-corner power. The top's runs are those of
-# the release: nrfe_top and nrfe_top_fast, or nrfe_top_eco and nrfe_top_eco_fast.
+# partition at the partition's fast-corner power. Each level's runs are named
+# like its folder, with _fast at the fast corner, as in nrfe_top_eco_fast or
+# nrfe_camera_r2_fast. POWER_SIGNOFF_DIR moves them all.
 POWER_FAST  := fast_1p32V_m40C
 POWER_CORES ?= 8
 POWER_RUN    = signoff run signoff/$(1).toml --only power,ir$(4) -j $(POWER_CORES) --out $(POWER_SIGNOFF_DIR)/$(2) $(3)
@@ -53,35 +54,43 @@ POWER_RUN    = signoff run signoff/$(1).toml --only power,ir$(4) -j $(POWER_CORE
 # GDS, so the partition's runs take LVS along.
 POWER_CAMERA_CHECKS := ,lvs
 
+POWER_CAMERA_SIGNOFF := $(POWER_SIGNOFF_DIR)/$(RELEASE_CAMERA)
 POWER_TOP_SIGNOFF := $(POWER_SIGNOFF_DIR)/$(RELEASE_TOP)
-POWER_REPORTS := $(foreach run,nrfe_camera $(RELEASE_TOP) nrfe_camera_fast $(RELEASE_TOP)_fast,$(POWER_SIGNOFF_DIR)/$(run)/report.json)
+POWER_REPORTS := $(foreach run,$(RELEASE_CAMERA) $(RELEASE_TOP) $(RELEASE_CAMERA)_fast $(RELEASE_TOP)_fast,$(POWER_SIGNOFF_DIR)/$(run)/report.json)
 
-power-fast: $(POWER_SIGNOFF_DIR)/nrfe_camera_fast/report.json $(POWER_TOP_SIGNOFF)_fast/report.json
+# The top's configuration finds the partition's report under build/signoff,
+# so runs kept elsewhere name it.
+POWER_CAMERA_REPORT = $(if $(filter-out build/signoff,$(POWER_SIGNOFF_DIR)),-D camera_report=$(POWER_CAMERA_SIGNOFF)/report.json)
 
-$(POWER_SIGNOFF_DIR)/nrfe_camera/report.json: $(POWER_CAMERA_DEF)
-	$(call POWER_RUN,nrfe_camera,nrfe_camera,,$(POWER_CAMERA_CHECKS))
+power-fast: $(POWER_CAMERA_SIGNOFF)_fast/report.json $(POWER_TOP_SIGNOFF)_fast/report.json
 
-$(POWER_TOP_SIGNOFF)/report.json: $(POWER_TOP_DEF) $(POWER_SIGNOFF_DIR)/nrfe_camera/report.json
-	$(call POWER_RUN,$(RELEASE_TOP),$(RELEASE_TOP))
+$(POWER_CAMERA_SIGNOFF)/report.json: $(POWER_CAMERA_DEF)
+	$(call POWER_RUN,$(RELEASE_CAMERA),$(RELEASE_CAMERA),,$(POWER_CAMERA_CHECKS))
 
-$(POWER_SIGNOFF_DIR)/nrfe_camera_fast/report.json: $(POWER_SIGNOFF_DIR)/nrfe_camera/report.json
-	$(call POWER_RUN,nrfe_camera,nrfe_camera_fast,-D power_corner=$(POWER_FAST),$(POWER_CAMERA_CHECKS))
+$(POWER_TOP_SIGNOFF)/report.json: $(POWER_TOP_DEF) $(POWER_CAMERA_SIGNOFF)/report.json
+	$(call POWER_RUN,$(RELEASE_TOP),$(RELEASE_TOP),$(POWER_CAMERA_REPORT))
 
-$(POWER_TOP_SIGNOFF)_fast/report.json: $(POWER_TOP_SIGNOFF)/report.json $(POWER_SIGNOFF_DIR)/nrfe_camera_fast/report.json
+$(POWER_CAMERA_SIGNOFF)_fast/report.json: $(POWER_CAMERA_SIGNOFF)/report.json
+	$(call POWER_RUN,$(RELEASE_CAMERA),$(RELEASE_CAMERA)_fast,-D power_corner=$(POWER_FAST),$(POWER_CAMERA_CHECKS))
+
+$(POWER_TOP_SIGNOFF)_fast/report.json: $(POWER_TOP_SIGNOFF)/report.json $(POWER_CAMERA_SIGNOFF)_fast/report.json
 	$(call POWER_RUN,$(RELEASE_TOP),$(RELEASE_TOP)_fast,-D power_corner=$(POWER_FAST) \
-	  -D camera_report=$(POWER_SIGNOFF_DIR)/nrfe_camera_fast/report.json)
+	  -D camera_report=$(POWER_CAMERA_SIGNOFF)_fast/report.json)
 
 # ELECTROMIGRATION
 # One table for each level at the typical corner and one at the fast corner.
+# The partition's tables keep the level's name whatever the release calls its runs.
 EM_TABLE = python3 scripts/em_table.py --tech-lef $(POWER_TECH_LEF) $(POWER_KIT_TECH_LEF)
+EM_CAMERA_RUNS  = $(RELEASE_CAMERA) $(RELEASE_CAMERA)_fast
+em_camera_table = $(if $(filter nrfe_camera,$(RELEASE_CAMERA)),$$run,nrfe_camera$${run#$(RELEASE_CAMERA)})
 
 check-em:
 	@mkdir -p $(POWER_CHECKS_DIR)
 	@set -o pipefail; status=0; \
-	for run in nrfe_camera nrfe_camera_fast; do \
+	for run in $(EM_CAMERA_RUNS); do \
 	  $(EM_TABLE) --level nrfe_camera --def $(POWER_CAMERA_DEF) --ir $(POWER_SIGNOFF_DIR)/$$run/ir \
 	    --report $(POWER_SIGNOFF_DIR)/$$run/report.json --lef $(POWER_CELL_LEF) $(POWER_SRAM_LEFS) \
-	    | tee $(POWER_CHECKS_DIR)/em_$$run.rst || status=1; \
+	    | tee $(POWER_CHECKS_DIR)/em_$(em_camera_table).rst || status=1; \
 	done; \
 	for corner in "" _fast; do \
 	  $(EM_TABLE) --level nrfe_top --pin-currents --def $(POWER_TOP_DEF) --ir $(POWER_TOP_SIGNOFF)$$corner/ir \
@@ -111,7 +120,7 @@ IR_TABLE = python3 scripts/ir_table.py
 check-ir:
 	@mkdir -p $(POWER_CHECKS_DIR)
 	@set -o pipefail; \
-	$(IR_TABLE) --level nrfe_camera $(POWER_SIGNOFF_DIR)/nrfe_camera/report.json signoff/nrfe_camera.limits.toml \
+	$(IR_TABLE) --level nrfe_camera $(POWER_CAMERA_SIGNOFF)/report.json signoff/nrfe_camera.limits.toml \
 	  --level nrfe_top $(POWER_TOP_SIGNOFF)/report.json signoff/nrfe_top.limits.toml \
 	  | tee $(POWER_CHECKS_DIR)/ir.rst
 
@@ -169,9 +178,9 @@ EARLY_PATTERNS    := g_camera_pipe*.u_camera_pipe.port_* u_stitcher_*.view_*
 EARLY_DB          := $(RELEASE_DIR)/final.odb
 EARLY_SPEF_slow   := $(POWER_TOP_SIGNOFF)/parasitics/slow_1p08V_125C.spef
 EARLY_SPEF_fast   := $(POWER_TOP_SIGNOFF)/parasitics/fast_1p32V_m40C.spef
-EARLY_CAMERA_VIEWS = $(or $(TOP_CAMERA_VIEWS),build/nrfe_camera/views)
+EARLY_CAMERA_VIEWS = $(or $(RELEASE_CAMERA_VIEWS),build/nrfe_camera/views)
 EARLY_ENV          = EARLY_PATTERNS='$(EARLY_PATTERNS)' EARLY_DB=$(EARLY_DB) EARLY_SDC=$(or $(TOP_SDC),constraints/nrfe_top/func.sdc) \
-                     EARLY_CAMERA_VIEWS=$(EARLY_CAMERA_VIEWS) EARLY_CAMERA_LEF=$(or $(TOP_CAMERA_LEF),$(EARLY_CAMERA_VIEWS)/nrfe_camera.lef)
+                     EARLY_CAMERA_VIEWS=$(EARLY_CAMERA_VIEWS) EARLY_CAMERA_LEF=$(or $(RELEASE_CAMERA_LEF),$(EARLY_CAMERA_VIEWS)/nrfe_camera.lef)
 EARLY_PORTS        = python3 scripts/early_ports.py --corners slow fast --limit 0.300
 
 layout-figures: PNR_THREADS = 4

@@ -1,16 +1,20 @@
 # SIMULATION AND TIMING CHECKS
 # Scan shift, four-state reset and flat timing on the routed netlists. Each
 # -bad target runs its check on a planted fault in tests/cases and passes only
-# when the check fails for that fault. The top's checks run on the release that
-# TOP_RELEASE names (see the hand-off views), for example
-# make check-scan-top TOP_RELEASE=1.0, and write into build/checks_sim/RELEASE.
+# when the check fails for that fault. The checks run on the levels of the
+# release that TOP_RELEASE names (see the hand-off views), for example
+# make check-scan-top TOP_RELEASE=1.0, and the top's write into
+# build/checks_sim/RELEASE. Releases 1.0 and 1.1 share one partition, whose
+# checks write into build/checks_sim, and those of 2.0's partition go to
+# build/checks_sim/2.0.
 
 SIM_CHECKS_DIR    := build/checks_sim
 SIM_CHECK_KIT     := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SIM_CHECK_SRAMS   := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
-SIM_CHECK_CAMERA  := build/nrfe_camera/final/nrfe_camera.v
+SIM_CHECK_CAMERA  := $(RELEASE_CAMERA_DIR)/final/nrfe_camera.v
 SIM_CHECK_TOP      = $(RELEASE_DIR)/final/nrfe_top.v
 SIM_RELEASE_DIR    = $(SIM_CHECKS_DIR)/$(TOP_RELEASE)
+SIM_CAMERA_DIR     = $(if $(filter nrfe_camera,$(RELEASE_CAMERA)),$(SIM_CHECKS_DIR),$(SIM_RELEASE_DIR))
 SIM_CHECK_CASES   := tests/cases
 
 # Cell functions for tracing, and the kit's cell models for simulation
@@ -34,20 +38,27 @@ sim_expect_failure = mkdir -p $(2) && { $(1); } > $(2)/check.log 2>&1; status=$$
                      test $$status -ne 0 && grep -q "$(3)" $(2)/check.log
 
 # SCAN SHIFT
+# The script knows spare flops by name (spare_*) and asks for none on a chain.
 SCAN_RUN = python3 scripts/scan_shift/scan_shift.py --simulator "$(SIM_NETLIST)" \
            $(foreach file,$(SIM_CHECK_LIBERTY),--liberty $(file)) $(foreach file,$(SIM_CHECK_MODELS),--model $(file))
 
-check-scan-camera:
-	$(SCAN_RUN) --top nrfe_camera --netlist $(SIM_CHECK_CAMERA) --report build/nrfe_camera/logs/place.log \
-	  --reset-low pix_rst_n --set test_mode=1 --chains 2 --work $(SIM_CHECKS_DIR)/scan_camera
+# Chains are listed in the log of the stage that stitches them. The ECO lists
+# those of its database in its own log, and release 2.0 places in base/.
+SCAN_CAMERA_REPORT_1.0 := build/nrfe_camera/logs/place.log
+SCAN_CAMERA_REPORT_1.1 := build/nrfe_camera/logs/place.log
+SCAN_CAMERA_REPORT_2.0 := build/nrfe_camera_r2/base/logs/place.log
+SCAN_TOP_REPORT_1.0    := build/nrfe_top/logs/place.log
+SCAN_TOP_REPORT_1.1    := build/nrfe_top_eco/logs/eco.log
+SCAN_TOP_REPORT_2.0    := build/nrfe_top_r2/base/logs/place.log
+SCAN_CAMERA_REPORT     := $(SCAN_CAMERA_REPORT_$(TOP_RELEASE))
 
-# The ECO lists the chains of its database in its own log.
-SCAN_TOP_REPORT_1.0 := build/nrfe_top/logs/place.log
-SCAN_TOP_REPORT_1.1 := build/nrfe_top_eco/logs/eco.log
+check-scan-camera:
+	$(SCAN_RUN) --top nrfe_camera --netlist $(SIM_CHECK_CAMERA) --report $(SCAN_CAMERA_REPORT) \
+	  --reset-low pix_rst_n --set test_mode=1 --chains 2 --work $(SIM_CAMERA_DIR)/scan_camera
 
 check-scan-top:
 	$(SCAN_RUN) --top nrfe_top --netlist $(SIM_CHECK_TOP) --netlist $(SIM_CHECK_CAMERA) \
-	  --report $(SCAN_TOP_REPORT_$(TOP_RELEASE)) --block-report nrfe_camera=build/nrfe_camera/logs/place.log \
+	  --report $(SCAN_TOP_REPORT_$(TOP_RELEASE)) --block-report nrfe_camera=$(SCAN_CAMERA_REPORT) \
 	  --reset-low pix_rst_n --reset-low presetn --set test_mode=1 --chains 9 --work $(SIM_RELEASE_DIR)/scan_top
 
 # A scanned flop drives the reset of the second chain, so shifting clears it.
@@ -66,7 +77,7 @@ check-scan-top-bad:
 
 # FOUR-STATE RESET
 # Release 1.0 is checked once it is routed; until then the partition stands in.
-# Release 1.1 fails while the ECO's netlist is missing.
+# Later releases fail while their top's netlist is missing.
 XRESET_RUN = python3 scripts/reset_xcheck.py --simulator "$(SIM_NETLIST)" $(foreach file,$(SIM_CHECK_MODELS),--model $(file)) \
              --set test_mode=0 --set scan_en=0
 
@@ -109,7 +120,7 @@ FLAT_CORNERS = --liberty $(FLAT_SLOW)=$(call flat_library,sg13g2_stdcell_slow_1p
 FLAT_RUN = python3 scripts/flat_timing.py --pnr "$(PNR)" $(FLAT_CORNERS)
 FLAT_MODES = func shift capture
 FLAT_TOP_SIGNOFF ?= build/signoff/$(RELEASE_TOP)
-FLAT_CAMERA_SIGNOFF ?= build/signoff/nrfe_camera
+FLAT_CAMERA_SIGNOFF ?= build/signoff/$(RELEASE_CAMERA)
 
 check-flat-timing:
 	$(FLAT_RUN) --top nrfe_top --netlist $(SIM_CHECK_TOP) --spef-dir $(FLAT_TOP_SIGNOFF)/parasitics \
@@ -119,7 +130,7 @@ check-flat-timing:
 # The partition alone, by the same script
 check-flat-timing-camera:
 	$(FLAT_RUN) --top nrfe_camera --netlist $(SIM_CHECK_CAMERA) --spef-dir $(FLAT_CAMERA_SIGNOFF)/parasitics \
-	  $(foreach mode,$(FLAT_MODES),--sdc $(mode)=constraints/nrfe_camera/$(mode).sdc) --work $(SIM_CHECKS_DIR)/flat_camera
+	  $(foreach mode,$(FLAT_MODES),--sdc $(mode)=constraints/nrfe_camera/$(mode).sdc) --work $(SIM_CAMERA_DIR)/flat_camera
 
 # The block clocks its capture register behind three delay cells, so the top's
 # direct path into both copies misses hold.

@@ -114,11 +114,16 @@ eco-bench-1.0: $(ECO_BENCH_1.0)/patched
 
 # RELEASES SIDE BY SIDE
 # Slack in every mode at every corner, power, drop and the ECO's figures of
-# the top's two sign-off runs, for the run record
+# the top's sign-off runs of releases 1.0 and 1.1, and of both levels of
+# releases 1.1 and 2.0, for the run records
 release-compare:
 	@mkdir -p build/checks_power
 	python3 scripts/release_compare.py --before build/signoff/nrfe_top/report.json \
 	  --after build/signoff/nrfe_top_eco/report.json > build/checks_power/release_compare.rst
+	python3 scripts/release_compare.py --names 1.1 2.0 --before build/signoff/nrfe_top_eco/report.json \
+	  --after build/signoff/nrfe_top_r2/report.json > build/checks_power/release_compare_2.0_top.rst
+	python3 scripts/release_compare.py --names 1.1 2.0 --before build/signoff/nrfe_camera/report.json \
+	  --after build/signoff/nrfe_camera_r2/report.json > build/checks_power/release_compare_2.0_camera.rst
 
 # PICTURE OF RELEASE 1.1
 eco-image: $(ECO_DIR)/final/nrfe_top.def

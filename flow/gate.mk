@@ -5,14 +5,26 @@
 GATE_THREADS ?= 4
 GATE_RUN = GATE_DIR=$(1) $(PNR) -log $(1)/logs/gate.log flow/common/flow_gate.tcl
 
-.PHONY: gate-camera gate-camera-bad gate-top
+# Levels of the release that TOP_RELEASE names. Releases 1.0 and 1.1 gate the
+# partition and the top of 1.0, which the ECO starts from. The gate writes its
+# log and extraction into the level's folder unless GATE_CAMERA_WORK or
+# GATE_TOP_WORK names another.
+GATE_TOP_DIR_1.0 := build/nrfe_top
+GATE_TOP_DIR_1.1 := build/nrfe_top
+GATE_TOP_DIR_2.0 := build/nrfe_top_r2
+GATE_CAMERA_DIR  := $(RELEASE_CAMERA_DIR)
+GATE_TOP_DIR     := $(GATE_TOP_DIR_$(TOP_RELEASE))
+GATE_CAMERA_WORK ?= $(GATE_CAMERA_DIR)
+GATE_TOP_WORK    ?= $(GATE_TOP_DIR)
+
+.PHONY: gate-camera gate-camera-bad gate-top check-floorplan-camera check-floorplan-top
 
 gate-camera gate-camera-bad gate-top: PNR_THREADS = $(GATE_THREADS)
 
-gate-camera: build/nrfe_camera/final.odb
-	mkdir -p build/nrfe_camera/logs
+gate-camera: $(GATE_CAMERA_DIR)/final.odb
+	mkdir -p $(GATE_CAMERA_WORK)/logs
 	LEVEL=nrfe_camera STAGE_DB=$< SDC=constraints/nrfe_camera/func.sdc \
-	  DRC_REPORT=build/nrfe_camera/reports/repair_drc.rpt $(call GATE_RUN,build/nrfe_camera)
+	  DRC_REPORT=$(GATE_CAMERA_DIR)/reports/repair_drc.rpt $(call GATE_RUN,$(GATE_CAMERA_WORK))
 
 # A router report with markers must fail the gate.
 gate-camera-bad: build/nrfe_camera/final.odb
@@ -21,8 +33,17 @@ gate-camera-bad: build/nrfe_camera/final.odb
 	  DRC_REPORT=tests/cases/flow_gate/router_markers.rpt $(call GATE_RUN,build/gate_bad)
 
 # The top reads the partition by its abstract and its slow and fast views.
-gate-top: build/nrfe_top/final.odb
-	mkdir -p build/nrfe_top/logs
-	LEVEL=nrfe_top STAGE_DB=$< SDC=constraints/nrfe_top/func.sdc EXTRA_LEFS=$(TOP_CAMERA_LEF) \
-	  EXTRA_LIBS="slow $(TOP_CAMERA_VIEWS)/nrfe_camera_slow.lib fast $(TOP_CAMERA_VIEWS)/nrfe_camera_fast.lib" \
-	  DRC_REPORT=build/nrfe_top/reports/repair_drc.rpt $(call GATE_RUN,build/nrfe_top)
+gate-top: $(GATE_TOP_DIR)/final.odb
+	mkdir -p $(GATE_TOP_WORK)/logs
+	LEVEL=nrfe_top STAGE_DB=$< SDC=constraints/nrfe_top/func.sdc EXTRA_LEFS=$(RELEASE_CAMERA_LEF) \
+	  EXTRA_LIBS="slow $(RELEASE_CAMERA_VIEWS)/nrfe_camera_slow.lib fast $(RELEASE_CAMERA_VIEWS)/nrfe_camera_fast.lib" \
+	  DRC_REPORT=$(GATE_TOP_DIR)/reports/repair_drc.rpt $(call GATE_RUN,$(GATE_TOP_WORK))
+
+# FLOORPLAN CHECKS OF THE RELEASE
+# camera-check and top-check on the placed DEFs of the release's levels, the
+# same commands for 1.0 and 1.1
+check-floorplan-camera: $(GATE_CAMERA_DIR)/placed.def
+	python3 scripts/check_floorplan.py --def $< --settings $(CAMERA_FLOW)/settings.tcl
+
+check-floorplan-top: $(GATE_TOP_DIR)/placed.def
+	python3 scripts/check_floorplan.py --top --settings $(TOP_FLOW)/settings.tcl --lef $(RELEASE_CAMERA_LEF) --def $<

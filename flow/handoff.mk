@@ -3,27 +3,52 @@
 # mode, for both levels, into build/handoff/RELEASE/LEVEL, and the sign-off
 # tables beside them.
 
-# RELEASE OF THE TOP
-# TOP_RELEASE picks the top's database for the hand-off and the top's own
-# checks: 1.1 (the default) is the ECO in build/nrfe_top_eco, 1.0 the signed-off
-# layout in build/nrfe_top, as in make handoff TOP_RELEASE=1.0. Each release's
-# sign-off run is named like its folder. The partition is the same in both.
-TOP_RELEASE     ?= 1.1
+# RELEASE
+# TOP_RELEASE picks the databases of both levels for the hand-off and the own
+# checks, as in make handoff TOP_RELEASE=1.1. Release 2.0 (the default) lays
+# out both levels again with spare cells, in build/nrfe_camera_r2 and
+# build/nrfe_top_r2. The top of 1.1 is the ECO in build/nrfe_top_eco, that of
+# 1.0 the signed-off layout in build/nrfe_top, both around the partition in
+# build/nrfe_camera. Each level's sign-off run is named like its folder.
+TOP_RELEASE     ?= 2.0
 RELEASE_TOP_1.0 := nrfe_top
 RELEASE_TOP_1.1 := nrfe_top_eco
+RELEASE_TOP_2.0 := nrfe_top_r2
 RELEASE_TOP     := $(RELEASE_TOP_$(TOP_RELEASE))
 ifeq ($(RELEASE_TOP),)
-$(error TOP_RELEASE is 1.0 or 1.1, not '$(TOP_RELEASE)')
+$(error TOP_RELEASE is 1.0, 1.1 or 2.0, not '$(TOP_RELEASE)')
 endif
 RELEASE_DIR     := build/$(RELEASE_TOP)
+
+RELEASE_CAMERA_1.0 := nrfe_camera
+RELEASE_CAMERA_1.1 := nrfe_camera
+RELEASE_CAMERA_2.0 := nrfe_camera_r2
+RELEASE_CAMERA     := $(RELEASE_CAMERA_$(TOP_RELEASE))
+RELEASE_CAMERA_DIR := build/$(RELEASE_CAMERA)
+
+# Partition abstract and timing views that the release's top was laid out with
+ifeq ($(TOP_RELEASE),2.0)
+RELEASE_CAMERA_VIEWS := $(RELEASE_CAMERA_DIR)/views
+RELEASE_CAMERA_LEF   := $(RELEASE_CAMERA_VIEWS)/nrfe_camera.lef
+else
+RELEASE_CAMERA_VIEWS  = $(TOP_CAMERA_VIEWS)
+RELEASE_CAMERA_LEF    = $(TOP_CAMERA_LEF)
+endif
 
 HANDOFF_DIR     := build/handoff/$(TOP_RELEASE)
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_MODES   := func shift capture
 HANDOFF_THREADS ?= 4
 
+# Release 2.0 adds timing models of the test modes, for chip-level scan timing.
+HANDOFF_MODEL_MODES_2.0 := shift capture
+HANDOFF_MODEL_MODES     := $(HANDOFF_MODEL_MODES_$(TOP_RELEASE))
+handoff_models = $(foreach mode,$(HANDOFF_MODEL_MODES),\
+                   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(1)/$(1)_$(mode)_$(corner).lib))
+
 handoff_views = $(addprefix $(HANDOFF_DIR)/$(1)/$(1),.gds .lef .v \
-  $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc))
+  $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc)) \
+  $(call handoff_models,$(1))
 
 .PHONY: handoff handoff-camera handoff-top signoff-tables
 
@@ -36,14 +61,15 @@ $(HANDOFF_DIR)/%: PNR_THREADS = $(HANDOFF_THREADS)
 handoff_run = mkdir -p $(@D)/logs && $(1) OUT=$@ $(PNR) -log $(@D)/logs/$(@F).log flow/handoff/$(2).tcl
 
 # PARTITION
-HANDOFF_CAMERA_VIEWS := build/nrfe_camera/views
+HANDOFF_CAMERA_VIEWS := $(RELEASE_CAMERA_DIR)/views
+HANDOFF_CAMERA_DEF   := $(RELEASE_CAMERA_DIR)/final/nrfe_camera.def
 HANDOFF_CAMERA := $(HANDOFF_DIR)/nrfe_camera
-HANDOFF_CAMERA_ENV = LEVEL=nrfe_camera DEF=$(CAMERA_DEF)
+HANDOFF_CAMERA_ENV = LEVEL=nrfe_camera DEF=$(HANDOFF_CAMERA_DEF)
 
-$(HANDOFF_CAMERA)/nrfe_camera.gds: $(CAMERA_GDS)
+$(HANDOFF_CAMERA)/nrfe_camera.gds: $(RELEASE_CAMERA_DIR)/final/nrfe_camera.gds
 	mkdir -p $(@D) && cp $< $@
 
-$(HANDOFF_CAMERA)/nrfe_camera.v: $(CAMERA_DEF)
+$(HANDOFF_CAMERA)/nrfe_camera.v: $(HANDOFF_CAMERA_DEF)
 	mkdir -p $(@D) && cp $(<D)/nrfe_camera.v $@
 
 # The partition's own abstract and timing views, which the top is built and
@@ -54,10 +80,10 @@ $(HANDOFF_CAMERA)/nrfe_camera.lef: $(HANDOFF_CAMERA_VIEWS)/nrfe_camera.lef
 $(HANDOFF_CAMERA)/nrfe_camera_%.lib: $(HANDOFF_CAMERA_VIEWS)/nrfe_camera_%.lib
 	mkdir -p $(@D) && cp $< $@
 
-$(HANDOFF_CAMERA)/nrfe_camera_%.spef: $(CAMERA_DEF) flow/handoff/parasitics.tcl
+$(HANDOFF_CAMERA)/nrfe_camera_%.spef: $(HANDOFF_CAMERA_DEF) flow/handoff/parasitics.tcl
 	$(call handoff_run,$(HANDOFF_CAMERA_ENV) CORNER=$*,parasitics)
 
-$(HANDOFF_CAMERA)/nrfe_camera_%.sdc: $(CAMERA_DEF) constraints/nrfe_camera/%.sdc flow/handoff/constraints.tcl
+$(HANDOFF_CAMERA)/nrfe_camera_%.sdc: $(HANDOFF_CAMERA_DEF) constraints/nrfe_camera/%.sdc flow/handoff/constraints.tcl
 	$(call handoff_run,$(HANDOFF_CAMERA_ENV) SDC=constraints/nrfe_camera/$*.sdc,constraints)
 
 # TOP
@@ -65,7 +91,8 @@ $(HANDOFF_CAMERA)/nrfe_camera_%.sdc: $(CAMERA_DEF) constraints/nrfe_camera/%.sdc
 # its timing view at each corner.
 HANDOFF_TOP := $(HANDOFF_DIR)/nrfe_top
 HANDOFF_TOP_DEF := $(RELEASE_DIR)/final/nrfe_top.def
-HANDOFF_TOP_ENV = LEVEL=nrfe_top DEF=$(HANDOFF_TOP_DEF) EXTRA_LEFS=$(GDS_CAMERA_LEF)
+HANDOFF_CAMERA_LEF = $(or $(RELEASE_CAMERA_LEF),$(HANDOFF_CAMERA_VIEWS)/nrfe_camera.lef)
+HANDOFF_TOP_ENV = LEVEL=nrfe_top DEF=$(HANDOFF_TOP_DEF) EXTRA_LEFS=$(HANDOFF_CAMERA_LEF)
 camera_view = $(1) $(HANDOFF_CAMERA_VIEWS)/nrfe_camera_$(1).lib
 
 $(HANDOFF_TOP)/nrfe_top.gds: $(RELEASE_DIR)/final/nrfe_top.gds
@@ -89,3 +116,22 @@ $(HANDOFF_TOP)/nrfe_top_%.sdc: $(HANDOFF_TOP_DEF) constraints/nrfe_top/%.sdc $(H
                                $(HANDOFF_CAMERA_VIEWS)/nrfe_camera_fast.lib flow/handoff/constraints.tcl
 	$(call handoff_run,$(HANDOFF_TOP_ENV) EXTRA_LIBS="$(call camera_view,slow) $(call camera_view,fast)" \
 	  SDC=constraints/nrfe_top/$*.sdc,constraints)
+
+# TEST-MODE MODELS
+# Each is written in a session of its own, for one mode at one corner, from
+# the level's routed DEF. The top reads the partition's model of the same
+# mode and corner.
+HANDOFF_CAMERA_MODELS := $(call handoff_models,nrfe_camera)
+HANDOFF_TOP_MODELS    := $(call handoff_models,nrfe_top)
+model_mode   = $(firstword $(subst _, ,$*))
+model_corner = $(lastword $(subst _, ,$*))
+
+$(HANDOFF_CAMERA_MODELS): $(HANDOFF_CAMERA)/nrfe_camera_%.lib: $(HANDOFF_CAMERA_DEF) \
+                          $(foreach mode,$(HANDOFF_MODEL_MODES),constraints/nrfe_camera/$(mode).sdc) flow/handoff/views.tcl
+	$(call handoff_run,$(HANDOFF_CAMERA_ENV) CORNER=$(model_corner) MODE=$(model_mode) \
+	  SDC=constraints/nrfe_camera/$(model_mode).sdc,views)
+
+$(HANDOFF_TOP_MODELS): $(HANDOFF_TOP)/nrfe_top_%.lib: $(HANDOFF_TOP_DEF) $(HANDOFF_CAMERA)/nrfe_camera_%.lib \
+                       $(foreach mode,$(HANDOFF_MODEL_MODES),constraints/nrfe_top/$(mode).sdc) flow/handoff/views.tcl
+	$(call handoff_run,$(HANDOFF_TOP_ENV) CORNER=$(model_corner) MODE=$(model_mode) \
+	  EXTRA_LIBS="$(model_corner) $(HANDOFF_CAMERA)/nrfe_camera_$*.lib" SDC=constraints/nrfe_top/$(model_mode).sdc,views)

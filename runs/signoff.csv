@@ -15,6 +15,22 @@ nrfe_camera,setup_slack_ns,0.262891
 nrfe_camera,synth_cells,23940
 nrfe_camera,timed_endpoints,36036
 nrfe_camera,wire_length_um,1.87713e+06
+nrfe_camera_r2,bench_line_cycles,1024
+nrfe_camera_r2,bench_power_from_ns,909504
+nrfe_camera_r2,bench_power_to_ns,912808
+nrfe_camera_r2,bench_writeback_cycles,9
+nrfe_camera_r2,cell_area_um2,553913
+nrfe_camera_r2,core_area_um2,1.3421e+06
+nrfe_camera_r2,die_area_um2,1.37169e+06
+nrfe_camera_r2,excepted_endpoints,0
+nrfe_camera_r2,exceptions,6
+nrfe_camera_r2,hold_slack_ns,0.054357
+nrfe_camera_r2,period_ns,6.45
+nrfe_camera_r2,power_mw,105.578
+nrfe_camera_r2,setup_slack_ns,0.252962
+nrfe_camera_r2,synth_cells,23940
+nrfe_camera_r2,timed_endpoints,36036
+nrfe_camera_r2,wire_length_um,1.88727e+06
 nrfe_top,bench_line_cycles,1024
 nrfe_top,bench_power_from_ns,909504
 nrfe_top,bench_power_to_ns,912808
@@ -49,3 +65,20 @@ nrfe_top_eco,setup_slack_ns,0.619311
 nrfe_top_eco,synth_cells,7887
 nrfe_top_eco,timed_endpoints,17934
 nrfe_top_eco,wire_length_um,1.41614e+06
+nrfe_top_r2,bench_line_cycles,1024
+nrfe_top_r2,bench_power_from_ns,909504
+nrfe_top_r2,bench_power_to_ns,912808
+nrfe_top_r2,bench_writeback_cycles,9
+nrfe_top_r2,cell_area_um2,266960
+nrfe_top_r2,core_area_um2,3.51294e+06
+nrfe_top_r2,die_area_um2,6.58357e+06
+nrfe_top_r2,excepted_endpoints,2798
+nrfe_top_r2,exceptions,26
+nrfe_top_r2,hold_slack_ns,0.051373
+nrfe_top_r2,max_delays_ns,46.45
+nrfe_top_r2,period_ns,6.45
+nrfe_top_r2,power_mw,454.343
+nrfe_top_r2,setup_slack_ns,0.511885
+nrfe_top_r2,synth_cells,7894
+nrfe_top_r2,timed_endpoints,17934
+nrfe_top_r2,wire_length_um,1.44879e+06

@@ -156,6 +156,7 @@ def main():
     parser.add_argument("--settings", required=True)
     parser.add_argument("--lef", nargs="*", default=[], help="views beyond the kit's, such as a partition abstract")
     parser.add_argument("--top", action="store_true", help="check the top level")
+    parser.add_argument("--spares", default="spare_*", help="instance names of spare flops, which stay off the chains")
     args = parser.parse_args()
 
     # The flow's views: the kit's flow platform first, then the kit
@@ -182,15 +183,15 @@ def main():
     unknown = sorted({master for master, place in design["components"].values() if master not in sizes})
     report.check(not unknown, "every master has a LEF size%s" % (": missing " + " ".join(unknown[:5]) if unknown else ""))
     if args.top:
-        check_top(design, sizes, setting, split, report)
+        check_top(design, sizes, setting, split, report, args.spares)
     else:
-        check_partition(design, sizes, bottom_pins, setting, split, report)
+        check_partition(design, sizes, bottom_pins, setting, split, report, args.spares)
 
     print("%s: %d check(s) failed" % (args.def_file, report.failures) if report.failures else "%s: all checks passed" % args.def_file)
     return 1 if report.failures else 0
 
 
-def check_partition(design, sizes, bottom_pins, setting, split, report):
+def check_partition(design, sizes, bottom_pins, setting, split, report, spares):
     die = design["die"]
     die_width, die_height = die[2] - die[0], die[3] - die[1]
     components = design["components"]
@@ -330,10 +331,10 @@ def check_partition(design, sizes, bottom_pins, setting, split, report):
 
     # SCAN CHAINS
     chains = int(setting("scan_chains"))
-    check_chains(design, setting, split, report, [{"clock": setting("clock_port")} for index in range(chains)])
+    check_chains(design, setting, split, report, [{"clock": setting("clock_port")} for index in range(chains)], spares)
 
 
-def check_top(design, sizes, setting, split, report):
+def check_top(design, sizes, setting, split, report, spares):
     die = design["die"]
     die_width, die_height = die[2] - die[0], die[3] - die[1]
     components = design["components"]
@@ -474,7 +475,7 @@ def check_top(design, sizes, setting, split, report):
     names = split(setting("partitions"))[0::4]
     expected = [{"clock": setting("clock_port"), "through": (names[index // 2], index % 2)} for index in range(2 * len(names))]
     expected += [{"clock": setting("apb_clock_port")} for index in range(int(setting("scan_chains")) - 2 * len(names))]
-    check_chains(design, setting, split, report, expected)
+    check_chains(design, setting, split, report, expected, spares)
 
 
 def flop_clocks(design, ports):
@@ -504,12 +505,13 @@ def flop_clocks(design, ports):
     return clocks
 
 
-def check_chains(design, setting, split, report, expected):
+def check_chains(design, setting, split, report, expected, spares):
     """Walks every chain from scan_in[i] to scan_out[i]. Each entry of expected
     gives the chain's clock and, for a chain through a block, the block's
-    instance and chain number."""
+    instance and chain number. Spare flops must stay off every chain."""
     components, nets = design["components"], design["nets"]
     scan = {name for name, (master, place) in components.items() if re.match(r"sg13g2_sdf", master)}
+    spare_flops = {name for name in scan if fnmatch.fnmatchcase(name.replace("\\", ""), spares)}
     by_pin = {}
     for net, terms in nets.items():
         for inst, pin in terms:
@@ -597,9 +599,14 @@ def check_chains(design, setting, split, report, expected):
             last = chain[-1].replace("\\", "")
             report.check(not any(fnmatch.fnmatch(last, p) for p in not_last),
                          "chain %d does not end on %s" % (index, " ".join(not_last)))
-    missing = sorted(scan - set(on_chain))
+    if spare_flops:
+        stitched = sorted(spare_flops & set(on_chain))
+        report.check(not stitched, "%d spare flops (%s) off the chains%s"
+                     % (len(spare_flops), spares, ", not " + stitched[0] if stitched else ""))
+    needed = scan - spare_flops
+    missing = sorted(needed - set(on_chain))
     report.check(not missing, "every scan flop on a chain (%d of %d%s)"
-                 % (len(scan) - len(missing), len(scan), ", not " + missing[0] if missing else ""))
+                 % (len(needed) - len(missing), len(needed), ", not " + missing[0] if missing else ""))
     scanned_excluded = sorted(name for name in scan if any(fnmatch.fnmatch(name.replace("\\", ""), p) for p in exclude))
     report.check(not scanned_excluded, "no excluded flop is scanned")
 

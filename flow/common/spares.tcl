@@ -91,7 +91,7 @@ while {1} {
 set query_file $reports/spare_query.txt
 set query [open $query_file w]
 puts $query "footprint [um $row_width] [um [expr {$spare_rows * $row_height}]]"
-puts $query "distance $spare_distance"
+puts $query "distance [expr {$spare_distance - $spare_margin}]"
 puts $query "gap $spare_gap"
 puts $query "step [um [expr {$site_width * 25}]]"
 foreach {master count} $spare_cluster {
@@ -280,7 +280,7 @@ close $def
 set placed_area [cell_area $block]
 
 set report [open $reports/spares.rpt w]
-puts $report "spare cells of $level: [llength $corners] clusters, planned distance $spare_distance um"
+puts $report "spare cells of $level: [llength $corners] clusters, planned distance $spare_distance um, covered at [expr {$spare_distance - $spare_margin}] um"
 puts $report [format "%-20s %6s" master count]
 set total 0
 foreach master [lsort [dict keys $spare_count]] {

@@ -13,4 +13,10 @@ set_propagated_clock [all_clocks]
 set prefix [file dirname $::env(OUT)]/logs/[file rootname [file tail $::env(OUT)]]
 extract_corners $corner [file dirname $prefix] [file tail $prefix]
 
-write_timing_model -library_name $::env(LEVEL)_$corner $::env(OUT)
+# Test-mode models carry their mode in the library name
+set mode [env_or MODE func]
+set library $::env(LEVEL)_$corner
+if {$mode ne "func"} {
+  set library $::env(LEVEL)_${mode}_$corner
+}
+write_timing_model -library_name $library $::env(OUT)

@@ -1,7 +1,10 @@
 # SPARE CELLS
-# Every register lies within this Manhattan distance of a cluster's centre;
-# make spare-distance derives it from the slow corner at 6.45 ns.
-set spare_distance         400.0
+# Every register lies within this wire distance of a cluster's centre;
+# make spare-distance derives it from the slow corner at 6.45 ns. The stage
+# covers the registers with a margin, since the clock tree and repair move
+# them after it.
+set spare_distance         460.0
+set spare_margin           20.0
 
 # Mix of one cluster, master and count, weighted to the gates that the
 # netlists use most. Tie cells come on top, one for every eight inputs,
@@ -31,7 +34,7 @@ set spare_ties {
   */* 0
 }
 
-set spare_rows             2
+set spare_rows             4
 set spare_register_masters {^sg13g2_s?dfr}
 set spare_gap              4.0       ;# between clusters
 set spare_keepout          20.0      ;# around every SRAM, its halo at the pin edge

@@ -1,7 +1,10 @@
 # SPARE CELLS
-# Every register lies within this Manhattan distance of a cluster's centre;
-# make spare-distance derives it from the slow corner at 6.45 ns.
-set spare_distance         400.0
+# Every register lies within this wire distance of a cluster's centre;
+# make spare-distance derives it from the slow corner at 6.45 ns. The stage
+# covers the registers with a margin, since the clock tree and repair move
+# them after it.
+set spare_distance         460.0
+set spare_margin           20.0
 
 # Mix of one cluster, master and count, weighted to the gates that the
 # netlists use most. Tie cells come on top, one for every eight inputs,

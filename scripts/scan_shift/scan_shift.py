@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import fnmatch
 import re
 import shlex
 import subprocess
@@ -453,6 +454,7 @@ def main():
     parser.add_argument("--scan-out", default="scan_out")
     parser.add_argument("--scan-enable", default="scan_en")
     parser.add_argument("--chains", type=int, help="number of chains the top must have")
+    parser.add_argument("--spares", default="spare_*", help="instance names of spare flops, which stay off the chains")
     parser.add_argument("--reset-low", action="append", default=[])
     parser.add_argument("--set", action="append", default=[], help="PORT=VALUE held through the run")
     parser.add_argument("--period", type=float, default=40.0)
@@ -478,18 +480,29 @@ def main():
     failures += annotate_clocks(design, chains)
 
     flops = set()
+    spares = set()
     for frames, number in scan_flops(design):
         module = design.module(frames_module(design, frames))
-        flops.add("/".join(frames_scope(design, frames) + (module.instances[number].name,)))
+        name = module.instances[number].name
+        path = "/".join(frames_scope(design, frames) + (name,))
+        if fnmatch.fnmatchcase(name, args.spares):
+            spares.add(path)
+        else:
+            flops.add(path)
     chained = {"/".join(element.scope + (element.name,)) for chain in chains for element in chain["elements"]}
     if flops - chained:
         left = sorted(flops - chained)
         failures.append(f"{len(left)} scan flops are on no chain, such as {left[0]}")
+    if spares & chained:
+        stitched = sorted(spares & chained)
+        failures.append(f"{len(stitched)} spare flops are on a chain, such as {stitched[0]}")
 
     for chain in chains:
         print(f"scan: {chain['in']} -> {chain['out']}: {len(chain['elements'])} flops on {chain['clock']}"
               + (", inverted" if chain["parity"] else ""))
     print(f"scan: {len(chained)} flops on {len(chains)} chains, {len(flops)} scan flops in the netlist")
+    if spares:
+        print(f"scan: {len(spares - chained)} spare flops ({args.spares}) left off the chains")
     if failures:
         for failure in failures:
             print("scan: FAIL " + failure)
