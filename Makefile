@@ -40,7 +40,7 @@ ci:
 	$(MAKE) eco-bench-1.0
 	$(MAKE) r2-camera-views r2-top
 	$(MAKE) TOP_RELEASE=2.0 gate-camera gate-top gate-camera-bad
-	$(MAKE) TOP_RELEASE=2.0 check-floorplan-camera check-floorplan-top camera-check-bad top-check-bad
+	$(MAKE) TOP_RELEASE=2.0 check-floorplan-camera check-floorplan-top camera-check-bad top-check-bad check-floorplan-spares-bad
 	$(MAKE) spare-check-camera spare-check-top spare-check-camera-bad spare-check-top-bad
 	$(MAKE) r2-equiv
 	signoff run signoff/nrfe_camera_r2.toml --early build/nrfe_camera_r2/placed.def --out build/signoff/ci_camera_r2_early
@@ -64,7 +64,8 @@ RELEASES = 1.0 1.1 2.0
 OWN_CHECKS = check-scan-camera check-scan-top check-xreset-top check-flat-timing power-checks
 OWN_CHECKS_2.0 = check-floorplan-camera check-floorplan-top spare-check-camera spare-check-top spare-distance
 OWN_CHECKS_BAD = check-scan-camera-bad check-scan-top-bad check-xreset-top-bad check-flat-timing-bad power-checks-bad \
-                 camera-check-bad top-check-bad spare-check-camera-bad spare-check-top-bad release-hashes-bad
+                 camera-check-bad top-check-bad check-floorplan-spares-bad spare-check-camera-bad spare-check-top-bad \
+                 release-hashes-bad
 
 signoff:
 	$(MAKE) top-final camera-views gds eco-final eco-gds r2-camera-views r2-top r2-gds

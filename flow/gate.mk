@@ -17,7 +17,7 @@ GATE_TOP_DIR     := $(GATE_TOP_DIR_$(TOP_RELEASE))
 GATE_CAMERA_WORK ?= $(GATE_CAMERA_DIR)
 GATE_TOP_WORK    ?= $(GATE_TOP_DIR)
 
-.PHONY: gate-camera gate-camera-bad gate-top check-floorplan-camera check-floorplan-top
+.PHONY: gate-camera gate-camera-bad gate-top check-floorplan-camera check-floorplan-top check-floorplan-spares-bad
 
 gate-camera gate-camera-bad gate-top: PNR_THREADS = $(GATE_THREADS)
 
@@ -47,3 +47,14 @@ check-floorplan-camera: $(GATE_CAMERA_DIR)/placed.def
 
 check-floorplan-top: $(GATE_TOP_DIR)/placed.def
 	python3 scripts/check_floorplan.py --top --settings $(TOP_FLOW)/settings.tcl --lef $(RELEASE_CAMERA_LEF) --def $<
+
+# A scan flop of the placed partition renamed as a spare, so that a spare sits
+# on a chain, must fail the floorplan check.
+check-floorplan-spares-bad: build/nrfe_camera_r2/placed.def
+	mkdir -p build/checks
+	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
+	  name = next(m.group(1) for m in re.finditer(r"^\s*- (\S+) sg13g2_sdfrbpq_1 ", text, re.M) if not m.group(1).startswith("spare_")); \
+	  open(sys.argv[2], "w").write(text.replace(name + " ", "spare_planted "))' $< build/checks/spare_on_chain.def
+	! python3 scripts/check_floorplan.py --def build/checks/spare_on_chain.def --settings $(CAMERA_FLOW)/settings.tcl \
+	  > build/checks/spare_on_chain.log
+	grep "spare flops (spare_\*) off the chains, not spare_planted" build/checks/spare_on_chain.log
