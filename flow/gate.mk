@@ -14,6 +14,10 @@ GATE_TOP_DIR_1.1 := build/nrfe_top
 GATE_TOP_DIR_2.0 := build/nrfe_top_r2
 GATE_CAMERA_DIR  := $(RELEASE_CAMERA_DIR)
 GATE_TOP_DIR     := $(GATE_TOP_DIR_$(TOP_RELEASE))
+GATE_TOP_DRC_1.0 := repair_drc.rpt
+GATE_TOP_DRC_1.1 := repair_drc.rpt
+GATE_TOP_DRC_2.0 := drc_eco.rpt
+GATE_TOP_DRC     := $(GATE_TOP_DIR)/reports/$(GATE_TOP_DRC_$(TOP_RELEASE))
 GATE_CAMERA_WORK ?= $(GATE_CAMERA_DIR)
 GATE_TOP_WORK    ?= $(GATE_TOP_DIR)
 
@@ -37,7 +41,7 @@ gate-top: $(GATE_TOP_DIR)/final.odb
 	mkdir -p $(GATE_TOP_WORK)/logs
 	LEVEL=nrfe_top STAGE_DB=$< SDC=constraints/nrfe_top/func.sdc EXTRA_LEFS=$(RELEASE_CAMERA_LEF) \
 	  EXTRA_LIBS="slow $(RELEASE_CAMERA_VIEWS)/nrfe_camera_slow.lib fast $(RELEASE_CAMERA_VIEWS)/nrfe_camera_fast.lib" \
-	  DRC_REPORT=$(GATE_TOP_DIR)/reports/repair_drc.rpt $(call GATE_RUN,$(GATE_TOP_WORK))
+	  DRC_REPORT=$(GATE_TOP_DRC) $(call GATE_RUN,$(GATE_TOP_WORK))
 
 # FLOORPLAN CHECKS OF THE RELEASE
 # camera-check and top-check on the placed DEFs of the release's levels, the

@@ -169,8 +169,13 @@ $(TOP2_DIR)/routed.odb: $(TOP2_DIR)/groute.odb $(TOP_FLOW)/droute.tcl
 $(TOP2_DIR)/repaired.odb: $(TOP2_DIR)/routed.odb $(TOP_FLOW)/repair.tcl $(TOP_FLOW)/clock_groups.tcl
 	$(call TOP2_RUN,$(TOP2_DIR)) -log $(TOP2_DIR)/logs/repair.log $(TOP_FLOW)/repair.tcl
 
-$(TOP2_DIR)/final.odb: $(TOP2_DIR)/repaired.odb $(TOP_FLOW)/finish.tcl
-	$(call TOP2_RUN,$(TOP2_DIR)) -log $(TOP2_DIR)/logs/finish.log $(TOP_FLOW)/finish.tcl
+# Route ECO: nets left too close to the widened trunk by the repair stage
+# are routed again with the trunk's wiring held.
+$(TOP2_DIR)/fixed.odb: $(TOP2_DIR)/repaired.odb $(TOP_FLOW)/drc_eco.tcl
+	$(call TOP2_RUN,$(TOP2_DIR)) -log $(TOP2_DIR)/logs/drc_eco.log $(TOP_FLOW)/drc_eco.tcl
+
+$(TOP2_DIR)/final.odb: $(TOP2_DIR)/fixed.odb $(TOP_FLOW)/finish.tcl
+	$(call TOP2_RUN,$(TOP2_DIR),FINISH_STAGE=fixed) -log $(TOP2_DIR)/logs/finish.log $(TOP_FLOW)/finish.tcl
 
 $(TOP2_DIR)/final/nrfe_top.def $(TOP2_DIR)/final/nrfe_top.v: $(TOP2_DIR)/final.odb ;
 

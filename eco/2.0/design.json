@@ -63,6 +63,7 @@
       "+test=edges",
       "+test=apply",
       "+test=apply_pair",
+      "+test=delays",
       "+test=reset_pix",
       "+test=reset_apb",
       "+test=reset_both",

@@ -52,6 +52,7 @@
       "+test=edges",
       "+test=apply",
       "+test=apply_pair",
+      "+test=delays",
       "+test=reset_pix",
       "+test=reset_apb",
       "+test=reset_both",

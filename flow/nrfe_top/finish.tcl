@@ -7,7 +7,8 @@ set build_dir $::env(BUILD_DIR)
 set reports $build_dir/reports
 file mkdir $reports
 
-read_top_stage repaired
+# Release 2.0 finishes from the stage after its route ECO (FINISH_STAGE).
+read_top_stage [env_or FINISH_STAGE repaired]
 set block [ord::get_db_block]
 
 # CHECKS
