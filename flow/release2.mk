@@ -213,3 +213,16 @@ $(TOP2_DIR)/equiv/passed: $(TOP2_DIR)/final/nrfe_top.v $(R2_SRC)/patched tools/e
 	  --tie-box-pin nrfe_camera.scan_in=2
 	$(equiv2_run)
 	touch $@
+
+# PICTURES OF RELEASE 2.0
+# The routed top, and each level's placement with its spare cells marked
+.PHONY: r2-images
+
+r2-images: $(TOP2_DIR)/final/nrfe_top.def $(CAMERA2_DIR)/placed.def $(TOP2_DIR)/placed.def
+	mkdir -p doc/images
+	CAMERA_LEF=$(CAMERA2_VIEWS)/nrfe_camera.lef IMAGE_DEF=$(TOP2_DIR)/final/nrfe_top.def IMAGE_PNG=doc/images/nrfe_top_2.0_routed.png \
+	IMAGE_WIDTH=700 QT_QPA_PLATFORM=offscreen $(VIEWER) -exit $(TOP_FLOW)/image.tcl > $(TOP2_DIR)/logs/image.log 2>&1
+	IMAGE_DEF=$(CAMERA2_DIR)/placed.def IMAGE_PNG=doc/images/nrfe_camera_2.0_spares.png QT_QPA_PLATFORM=offscreen \
+	  $(VIEWER) -exit flow/common/spare_image.tcl > $(CAMERA2_DIR)/logs/spare_image.log 2>&1
+	EXTRA_LEFS=$(CAMERA2_VIEWS)/nrfe_camera.lef IMAGE_DEF=$(TOP2_DIR)/placed.def IMAGE_PNG=doc/images/nrfe_top_2.0_spares.png \
+	  QT_QPA_PLATFORM=offscreen $(VIEWER) -exit flow/common/spare_image.tcl > $(TOP2_DIR)/logs/spare_image.log 2>&1
