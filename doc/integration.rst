@@ -3,19 +3,21 @@ Integration notes
 
 ``nrfe_top`` is handed over as a hard block. The four ``nrfe_camera``
 partitions are merged into its GDS, and the block has no pads. ``make
-handoff`` builds every view below into ``build/handoff/1.1/`` from a
-checkout, running the layout, the ECO and the sign-off power and IR runs that
-are missing. The figures on this page come from run R10 (release 1.0) unless
-a line names another run; run R12 gave release 1.1 the same figures within
-0.1 mW, 0.001 percentage points of drop and 0.1 points of current density.
+handoff`` builds every view below for release 2.0 into ``build/handoff/2.0/``
+from a checkout, running the layout and the sign-off power and IR runs that
+are missing. The figures on this page come from run R14 (release 2.0) unless
+a line names another run.
 
-Release 1.1 changes only the APPLY pair window (see the specification's Apply
-paragraph). It is a functional ECO on the routed top of release 1.0: the
-ports, pins, pin order, outline and the place of every 1.0 cell are kept, and
-the partition and its views are unchanged. New cells took free sites, so the
-base layers differ from 1.0 and the GDS must be taken again. ``make handoff
-TOP_RELEASE=1.0`` still builds the views of release 1.0, into
-``build/handoff/1.0/``.
+Release 2.0 is a base-layer revision with the function of release 1.1: both
+levels are placed and routed again with spare cells, so that the next
+functional fix can be made in the metal layers alone (see Spare cells below).
+It drops into the chip floorplan in place of release 1.1: the outline, the
+ports, every pin's layer, place and size, the pin order and the supply taps
+are those of release 1.1, which the sign-off's frozen tables check against
+release 1.1's routed top and release 1.0's routed partition. Every layer of
+the GDS changes, and the timing and power views must be taken again.
+``make handoff TOP_RELEASE=1.1`` and ``TOP_RELEASE=1.0`` still build the views
+of the earlier releases, into ``build/handoff/1.1/`` and ``build/handoff/1.0/``.
 
 Views
 -----
@@ -40,6 +42,11 @@ Views
      - slow_1p08V_125C, typ_1p20V_25C, fast_1p32V_m40C
      - a timing model of the routed top, one session for each corner, with that corner's extraction, the func
        constraints and the partitions' own models
+   * - Liberty, test modes
+     - ``nrfe_top_shift_slow.lib``, ``nrfe_top_capture_slow.lib``, and ``_typ``, ``_fast`` of each
+     - shift and capture at each corner
+     - as above, one session for each mode and corner, with that mode's constraints and the partitions' models
+       of the same mode and corner
    * - netlist
      - ``nrfe_top.v``, ``nrfe_camera.v``
      - 
@@ -57,10 +64,10 @@ Views
      - typical and fast
      - current density, IR drop, clock trunk and TopMetal2 spacing (the sign-off tables)
 
-The Liberty models describe the ``func`` mode only: the scan ports are in
-them, but the test modes are not timed there, and shift and capture are
-judged in the block's own sign-off. They carry no power tables; peak power is
-given below. Paths from register to register inside the block are not in
+Each Liberty model describes one mode. Chip-level scan timing reads the
+``shift`` and ``capture`` models, whose scan ports are timed at the 25 MHz
+test clocks; the ``func`` models leave the scan data ports untimed. The
+models carry no power tables; peak power is given below. Paths from register to register inside the block are not in
 them. The LEF abstract gives the pins' antenna gate, diffusion and metal
 areas, and leaves no layer free over the block.
 
@@ -110,58 +117,58 @@ reach all twelve. Currents are those of the sign-off IR runs at peak power.
    * - VDD
      - 367.50
      - 59.0
-     - 67.1
-     - 66.8
-     - 75.9
+     - 67.0
+     - 66.7
+     - 75.8
    * - VDD
      - 1,117.50
      - 51.4
-     - 63.5
-     - 58.2
-     - 71.8
+     - 63.4
+     - 58.1
+     - 71.7
    * - VDD
      - 1,867.50
-     - 65.2
+     - 65.3
      - 72.4
-     - 73.8
+     - 73.9
      - 81.9
    * - VSS
      - 412.50
      - 58.5
-     - 81.5
-     - 66.2
-     - 92.2
+     - 81.4
+     - 66.1
+     - 92.0
    * - VSS
      - 1,162.50
      - 48.9
-     - 69.9
+     - 69.8
      - 55.3
      - 79.0
    * - VSS
      - 1,912.50
      - 50.8
      - 69.1
-     - 57.4
+     - 57.5
      - 78.2
 
-Peak power is 454.4 mW at the typical corner and 565.4 mW at the fast corner
+Peak power is 454.1 mW at the typical corner and 565.0 mW at the fast corner
 (1.32 V), with all four cameras at full rate on random texture and every gain
-updating. The block's own static drop is at most 0.76% at the top and
+updating. The block's own static drop is at most 0.63% at the top and
 0.22% in a partition. Of the 2% that the requirements allow at 1.25 times
-peak power, the block uses 1.22% on its worse rail and leaves the rest to
+peak power, the block uses 1.06% on its worse rail and leaves the rest to
 the chip's grid up to the taps.
 
 Clock
 -----
 
 ``pix_clk`` enters on the west edge on Metal5 and runs on a trunk of twice
-minimum width and spacing to the four partition roots. The mean clock arrival
-at the top's registers, from the pin, is 2.18 ns at the slow corner and
-1.01 ns at the fast corner; at the slow corner the arrivals spread from 0.49
-to 2.60 ns, the early port registers first. The west and east port registers
-are clocked straight off the trunk: at the slow corner they lie within
-0.040 ns of their own mean arrival of 1.298 ns, which the port budgets below
-count from. The block is signed off with 0.2 ns of setup and 0.05 ns of hold
+minimum width and spacing to the four partition roots. At the slow corner
+the clock arrivals at the top's registers and SRAMs, from the pin, spread
+from 0.47 to 2.44 ns (0.25 to 1.12 ns at the fast corner), the early port
+registers first. The west and east port registers are clocked straight off
+the trunk: at the slow corner they lie within 0.034 ns of their own mean
+arrival of 1.259 ns, which the port budgets below count from. The block is
+signed off with 0.2 ns of setup and 0.05 ns of hold
 uncertainty on every clock; the chip's jitter and skew at the pin must stay
 within them. ``pclk`` enters on the south edge and is asynchronous to
 ``pix_clk``.
@@ -212,7 +219,7 @@ nine chains, ``scan_in[i]`` to ``scan_out[i]``:
      - flops
    * - 0 to 7
      - ``pix_clk``
-     - 2,751 to 2,753, each a share of the top's flops and one partition chain
+     - 2,752 to 2,755, each a share of the top's flops and one partition chain
    * - 8
      - ``pclk``
      - 87
@@ -227,6 +234,25 @@ Whiting-NRFE interface. The latency from a left camera's line start to its
 view line start is constant for a configuration and can be read in
 VIEW_LATENCY.
 
+Spare cells
+-----------
+
+Both levels of release 2.0 hold clusters of spare cells: 10 in each partition
+and 13 in the top's band and spine, 4 scan flops and 29 gates each, with
+their own tie cells. Their placement, mix and the distance that they cover
+are in the specification's Spare cells section. Every spare input is tied
+through its cluster's tie cells and every output is open, so the spares are
+invisible at the block's ports. The spare flops are unclocked, out of reset
+and off the scan chains; timing sees them as registers with constant inputs.
+Spares are named ``spare_cNN_TYPE_K`` in the netlist and the DEF.
+
+A functional fix of release 2.0 is made in the metal layers: each cell of the
+fixed logic is mapped to a free spare of a cluster within reach, the ties of
+the spares it uses are cut, and new registers join a clock leaf, the domain's
+reset and a scan chain of their own clock as the specification describes.
+Such a fix keeps the base layers, and the chip takes only the changed metal
+and via layers of the block's GDS again.
+
 Known limitations
 -----------------
 
@@ -239,6 +265,7 @@ Known limitations
   controller.
 - Flat timing across the levels judges the paths that do not touch a port;
   port paths rest on each level's sign-off with its budgets.
-- The Liberty models are timing only, for ``func``; see Views.
+- The Liberty models are timing only, one for each mode and corner; release
+  1.x's cover ``func`` alone. See Views.
 - Power and IR come from a zero-delay simulation, so glitch power is not
   counted.

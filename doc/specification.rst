@@ -580,12 +580,12 @@ level's rows at the floorplan with and without spares.
      - 10
      - 430
      - 6,096
-     - 61.8% without, 62.6% with
+     - 61.81% without, 62.57% with
    * - top
      - 13 (9 for reach, 4 more for the fix)
      - 559
      - 7,925
-     - 42.3% without, 43.9% with
+     - 42.25% without, 43.88% with
 
 Connection. Every input of a spare is tied through its cluster's tie cells,
 and every output is left open. Gate inputs are tied low. A spare flop has

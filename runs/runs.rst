@@ -248,3 +248,23 @@ the row says sign-off. Area is standard-cell area without SRAMs.
      - 0
      - 
      - r13-release-1.1.rst
+   * - R14
+     - partition, release 2.0 with spares
+     - SIGNOFF PASS
+     - +0.246
+     - 0
+     - +0.048
+     - 0
+     - 0
+     - 553,762
+     - r14-release-2.0-spares.rst
+   * - R14
+     - top, release 2.0 with spares
+     - SIGNOFF PASS
+     - +0.814
+     - 0
+     - +0.072
+     - 0
+     - 0
+     - 262,867
+     - r14-release-2.0-spares.rst

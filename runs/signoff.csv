@@ -19,18 +19,18 @@ nrfe_camera_r2,bench_line_cycles,1024
 nrfe_camera_r2,bench_power_from_ns,909504
 nrfe_camera_r2,bench_power_to_ns,912808
 nrfe_camera_r2,bench_writeback_cycles,9
-nrfe_camera_r2,cell_area_um2,553913
+nrfe_camera_r2,cell_area_um2,553762
 nrfe_camera_r2,core_area_um2,1.3421e+06
 nrfe_camera_r2,die_area_um2,1.37169e+06
 nrfe_camera_r2,excepted_endpoints,0
 nrfe_camera_r2,exceptions,6
-nrfe_camera_r2,hold_slack_ns,0.054357
+nrfe_camera_r2,hold_slack_ns,0.048467
 nrfe_camera_r2,period_ns,6.45
-nrfe_camera_r2,power_mw,105.578
-nrfe_camera_r2,setup_slack_ns,0.252962
+nrfe_camera_r2,power_mw,105.614
+nrfe_camera_r2,setup_slack_ns,0.245583
 nrfe_camera_r2,synth_cells,23940
 nrfe_camera_r2,timed_endpoints,36036
-nrfe_camera_r2,wire_length_um,1.88727e+06
+nrfe_camera_r2,wire_length_um,1.89349e+06
 nrfe_top,bench_line_cycles,1024
 nrfe_top,bench_power_from_ns,909504
 nrfe_top,bench_power_to_ns,912808
@@ -69,16 +69,16 @@ nrfe_top_r2,bench_line_cycles,1024
 nrfe_top_r2,bench_power_from_ns,909504
 nrfe_top_r2,bench_power_to_ns,912808
 nrfe_top_r2,bench_writeback_cycles,9
-nrfe_top_r2,cell_area_um2,266960
+nrfe_top_r2,cell_area_um2,262867
 nrfe_top_r2,core_area_um2,3.51294e+06
 nrfe_top_r2,die_area_um2,6.58357e+06
 nrfe_top_r2,excepted_endpoints,2798
 nrfe_top_r2,exceptions,26
-nrfe_top_r2,hold_slack_ns,0.051373
+nrfe_top_r2,hold_slack_ns,0.071862
 nrfe_top_r2,max_delays_ns,46.45
 nrfe_top_r2,period_ns,6.45
-nrfe_top_r2,power_mw,454.343
-nrfe_top_r2,setup_slack_ns,0.511885
-nrfe_top_r2,synth_cells,7894
+nrfe_top_r2,power_mw,454.14
+nrfe_top_r2,setup_slack_ns,0.814407
+nrfe_top_r2,synth_cells,7899
 nrfe_top_r2,timed_endpoints,17934
-nrfe_top_r2,wire_length_um,1.44879e+06
+nrfe_top_r2,wire_length_um,1.37594e+06
