@@ -268,3 +268,13 @@ the row says sign-off. Area is standard-cell area without SRAMs.
      - 0
      - 262,867
      - r14-release-2.0-spares.rst
+   * - R15
+     - partition and top 1.0, top 1.1, partition and top 2.0, clean checkout, release bars
+     - SIGNOFF PASS
+     - +0.263 / +0.617 / +0.619 / +0.246 / +0.814
+     - 0
+     - +0.053 / +0.069 / +0.069 / +0.048 / +0.072
+     - 0
+     - 0
+     - 
+     - r15-release-2.0.rst

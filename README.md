@@ -34,11 +34,22 @@ SIGNOFF PASS nrfe_camera_r2: 30 passed; not applicable: rebuilt, levels, faults,
 SIGNOFF PASS nrfe_top_r2: 31 passed; not applicable: rebuilt, faults, record
 ```
 
-`make signoff` from a clean checkout rebuilds and signs off every supported
-release: the partition and top of release 1.0, the top of release 1.1 and
-both levels of release 2.0, and runs every project check for each. The
-release run is `make signoff` with `--release` from a clean checkout of the
-release commit.
+The release run R15, `make signoff` with the release bars from a clean
+checkout of the release commit e5bb3a2 (76 minutes on 8 cores), rebuilt and
+signed off every supported release, the partition and top of release 1.0,
+the top of release 1.1 and both levels of release 2.0, with R14's figures for
+2.0, and every project check passed for each release:
+
+```
+SIGNOFF PASS nrfe_camera: 30 passed; not applicable: frozen, rebuilt, levels, faults
+SIGNOFF PASS nrfe_top: 31 passed; not applicable: frozen, rebuilt, faults
+SIGNOFF PASS nrfe_top_eco: 32 passed; not applicable: rebuilt, faults
+SIGNOFF PASS nrfe_camera_r2: 31 passed; not applicable: rebuilt, levels, faults
+SIGNOFF PASS nrfe_top_r2: 32 passed; not applicable: rebuilt, faults
+```
+
+The run records are [R14](runs/r14-release-2.0-spares.rst) and
+[R15](runs/r15-release-2.0.rst).
 
 Releases 1.0 and 1.1 stay as released: the SHA-256 of each of their final
 DEFs and GDS files, taken before release 2.0's flow was added, is checked by
@@ -117,14 +128,14 @@ the two corners; the tables of both are in the
 | `make r2-top` | release 2.0: its sources, the synthesis and layout of the partition with spares, its views, then the top |
 | `make top-final`, `make eco-final` | releases 1.0 and 1.1, as released |
 | `make handoff` | GDS, LEF, Liberty per corner and, for release 2.0, per test mode, netlist, SPEF and SDC of both levels, and the sign-off tables, in `build/handoff/2.0/`; `TOP_RELEASE=1.1` or `1.0` gives an earlier release's |
-| `make signoff` | every release's levels from a clean checkout to GDS, the full sign-off of the partition and top of 1.0, the top of 1.1 and both levels of 2.0, the released builds' SHA-256, equivalence of 2.0's netlists, the fast-corner power runs and the project's own checks for each release, the spare and floorplan checks of 2.0, the worst-path excerpts and the sign-off tables (about two hours on 8 cores) |
+| `make signoff` | every release's levels from a clean checkout to GDS, the full sign-off of the partition and top of 1.0, the top of 1.1 and both levels of 2.0, the released builds' SHA-256, equivalence of 2.0's netlists, the fast-corner power runs and the project's own checks for each release, the spare and floorplan checks of 2.0, the worst-path excerpts and the sign-off tables (76 minutes on 8 cores in run R15) |
 
 The released 1.x layouts left `make ci` with release 2.0, to keep it near 30
 minutes: the 1.x partition and top flows, the ECO of 1.1 and their gates,
 equivalence proofs and early sign-off now run only in `make signoff`, where
 their SHA-256 are also checked. Their source checks (lock, design, bench,
 coverage, mutants) stay in `make ci`. A clean-clone run of `.ci/run` took
-24 minutes on a loaded machine.
+24 minutes at e5bb3a2, beside the release run.
 
 `build/` is a scratch folder; every result is rebuilt from the committed
 files. The project needs the `signoff` sign-off command, the open-source tools
@@ -137,7 +148,7 @@ which gives their versions and the step each runs.
 - [Specification](doc/specification.rst): the plan with its arithmetic, schedules, floorplan, clocking and budgets
 - [Interface](doc/interface.rst): ports, registers and the outcome where requests meet
 - [Integration notes](doc/integration.rst): views, pins, supply taps, clock, budgets, resets, test and known limitations
-- [Sign-off tables](doc/signoff_tables.rst): current density, IR drop, clock trunk and TopMetal2 spacing of release 2.0 in run R14
+- [Sign-off tables](doc/signoff_tables.rst): current density, IR drop, clock trunk and TopMetal2 spacing of release 2.0 in run R15
 - Spare cells as placed: [partition](doc/images/nrfe_camera_2.0_spares.png) and [top](doc/images/nrfe_top_2.0_spares.png), spares marked
 - [Design review](doc/design_review.rst): the review findings and the test or run that covers each
 - [Runs](runs/runs.rst): the run table, a record of each run that decided something, and the worst paths
