@@ -107,10 +107,13 @@ $(CAMERA2_VIEWS)/nrfe_camera_%.lib: $(CAMERA2_DIR)/final.odb $(CAMERA_FLOW)/view
 
 # RELEASED BUILDS
 # SHA-256 of each released level's final DEF and GDS, against the sums taken
-# at the pinned thread counts before release 2.0's flow was added
+# at the pinned thread counts: those of releases 1.0 and 1.1 before release
+# 2.0's flow was added, those of release 2.0 before release 2.1's
 RELEASE_HASH_FILES := build/nrfe_camera/final/nrfe_camera.def build/nrfe_camera/final/nrfe_camera.gds \
                       build/nrfe_top/final/nrfe_top.def build/nrfe_top/final/nrfe_top.gds \
-                      build/nrfe_top_eco/final/nrfe_top.def build/nrfe_top_eco/final/nrfe_top.gds
+                      build/nrfe_top_eco/final/nrfe_top.def build/nrfe_top_eco/final/nrfe_top.gds \
+                      build/nrfe_camera_r2/final/nrfe_camera.def build/nrfe_camera_r2/final/nrfe_camera.gds \
+                      build/nrfe_top_r2/final/nrfe_top.def build/nrfe_top_r2/final/nrfe_top.gds
 
 .PHONY: release-hashes release-hashes-bad
 
