@@ -15,6 +15,8 @@ include tools/tools.mk
 -include flow/eco.mk
 -include flow/release2.mk
 -include flow/spares.mk
+-include flow/release21.mk
+-include flow/release21_bench.mk
 
 .PHONY: all ci lock bench early signoff worst-paths clean
 
