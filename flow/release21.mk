@@ -13,3 +13,84 @@ $(R21_SRC)/patched: $(R21_PATCHES) $(ECO_FROZEN)
 	cp -r rtl tb model $(R21_SRC)/
 	for patch in $(R21_PATCHES); do patch -p1 -s -d $(R21_SRC) < $$patch || exit 1; done
 	touch $@
+
+# SYNTHESIS OF RELEASE 2.1
+# The top from release 2.1's sources against the slow view of release 2.0's
+# partition, with the settings of release 2.0's synthesis. Its netlist is the
+# reference of the ECO and of the equivalence proof.
+TOP21_DIR := build/nrfe_top_r21
+TOP21_RTL  = $(call design_files,eco/2.1/design.json)
+
+.PHONY: r21-synth
+
+r21-synth: $(TOP21_DIR)/synth/nrfe_top.v
+
+$(TOP21_DIR)/synth/nrfe_top.v: $(R21_SRC)/patched constraints/nrfe_top/func.sdc tools/synth.tcl $(CAMERA2_VIEWS)/nrfe_camera_slow.lib
+	mkdir -p $(@D)
+	TOP=nrfe_top RTL_FILES="$(TOP21_RTL)" BLACKBOXES=nrfe_camera \
+	LIB_FILES="$(TOP2_SYNTH_LIBS)" LEF_FILES="$(SYNTH_LEFS)" WIRE_RC_FILE=$(WIRE_RC) \
+	SDC_FILE=constraints/nrfe_top/func.sdc OUT_DIR=$(@D) THREADS=$(SYNTH_THREADS) \
+	$(SYNTH) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	$(SYNTH_SUMMARY) $(@D)/synth.log
+	python3 scripts/cell_count.py $@ --top nrfe_top --lib $(TOP2_SYNTH_LIBS) | tee $(@D)/cell_count.txt
+
+# THE FIX REBUILT FROM THE SPARE MIX
+# The same RTL synthesized with only the cells that a spare cluster holds,
+# from which the ECO takes its cone.
+MIX_DONT_USE := sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dlygate* sg13g2_dlh* sg13g2_dll* sg13g2_ebufn* \
+                sg13g2_einvn* sg13g2_a21o_* sg13g2_a21oi_2 sg13g2_a221oi_1 sg13g2_a22oi_1 sg13g2_and2_2 sg13g2_and3_* \
+                sg13g2_and4_* sg13g2_buf_2 sg13g2_buf_8 sg13g2_buf_16 sg13g2_inv_2 sg13g2_inv_8 sg13g2_inv_16 \
+                sg13g2_mux2_2 sg13g2_mux4_1 sg13g2_nand2_2 sg13g2_nand2b_* sg13g2_nand3* sg13g2_nand4_1 sg13g2_nor2_2 \
+                sg13g2_nor2b_* sg13g2_nor3_* sg13g2_nor4_* sg13g2_or2_2 sg13g2_or3_* sg13g2_or4_* sg13g2_xnor2_1
+
+$(TOP21_DIR)/mix/nrfe_top.v: $(R21_SRC)/patched constraints/nrfe_top/func.sdc tools/synth.tcl $(CAMERA2_VIEWS)/nrfe_camera_slow.lib
+	mkdir -p $(@D)
+	TOP=nrfe_top RTL_FILES="$(TOP21_RTL)" BLACKBOXES=nrfe_camera DONT_USE="$(MIX_DONT_USE)" \
+	LIB_FILES="$(TOP2_SYNTH_LIBS)" LEF_FILES="$(SYNTH_LEFS)" WIRE_RC_FILE=$(WIRE_RC) \
+	SDC_FILE=constraints/nrfe_top/func.sdc OUT_DIR=$(@D) THREADS=$(SYNTH_THREADS) \
+	$(SYNTH) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	$(SYNTH_SUMMARY) $(@D)/synth.log
+
+# CONE OF THE FIX
+# The ends whose function differs between the syntheses of releases 2.0 and
+# 2.1, and their cone from the mix netlist down to nets that release 2.0's
+# routed netlist already has
+TOP21_ECO := $(TOP21_DIR)/eco
+ECO21_LIBERTY = $(foreach lib,$(TOP2_SYNTH_LIBS),--liberty $(lib))
+
+.PHONY: r21-cone r21-plan r21-patch r21-route r21-final r21-gds
+
+r21-cone: $(TOP21_ECO)/cone.json
+
+$(TOP21_ECO)/cone.json: $(TOP2_DIR)/synth/nrfe_top.v $(TOP21_DIR)/synth/nrfe_top.v $(TOP21_DIR)/mix/nrfe_top.v \
+                        $(TOP2_DIR)/final/nrfe_top.v scripts/eco_diff.py
+	mkdir -p $(@D)
+	python3 scripts/eco_diff.py --before $(TOP2_DIR)/synth/nrfe_top.v --after $(TOP21_DIR)/synth/nrfe_top.v \
+	  --mapped $(TOP21_DIR)/mix/nrfe_top.v --routed $(TOP2_DIR)/final/nrfe_top.v --top nrfe_top $(ECO21_LIBERTY) \
+	  --out $@ | tee $(@D)/cone.txt
+
+# SPARES FOR THE CONE
+r21-plan: $(TOP21_ECO)/edits.tcl
+
+$(TOP21_ECO)/edits.tcl: $(TOP21_ECO)/cone.json $(TOP2_DIR)/final/nrfe_top.def $(CAMERA2_VIEWS)/nrfe_camera.lef \
+                        scripts/eco_spares.py scripts/spare_reach.py flow/nrfe_top_r21/settings.tcl
+	OMP_NUM_THREADS=1 OPENBLAS_NUM_THREADS=1 python3 scripts/eco_spares.py --cone $< --def $(TOP2_DIR)/final/nrfe_top.def \
+	  --lef $(GDS_LEFS) $(CAMERA2_VIEWS)/nrfe_camera.lef --settings flow/nrfe_top_r21/settings.tcl \
+	  --out $@ --report $(@D)/spares.rpt > /dev/null
+	cat $(@D)/spares.rpt
+
+# THE PATCH ON RELEASE 2.0'S ROUTED TOP
+TOP21_FLOW := flow/nrfe_top_r21
+TOP21_ENV   = NETLIST=$(TOP2_DIR)/final/nrfe_top.v SDC=$(TOP_SDC) CAMERA_LEF=$(CAMERA2_VIEWS)/nrfe_camera.lef \
+              CAMERA_VIEWS=$(CAMERA2_VIEWS) BUILD_DIR=$(TOP21_DIR)
+TOP21_RUN   = mkdir -p $(TOP21_DIR)/logs $(TOP21_DIR)/reports && $(TOP21_ENV) $(1) $(PNR)
+
+$(TOP21_DIR)/%.odb: PNR_THREADS = $(TOP_THREADS)
+
+r21-patch: $(TOP21_DIR)/patched.odb
+
+$(TOP21_DIR)/patched.odb $(TOP21_DIR)/patched.def $(TOP21_DIR)/touched_nets.txt &: $(TOP2_DIR)/final.odb \
+                        $(TOP21_ECO)/edits.tcl $(TOP21_FLOW)/eco.tcl flow/common/eco.tcl flow/nrfe_top_eco/patch.tcl
+	$(call TOP21_RUN,START_DB=$(TOP2_DIR)/final.odb ECO_EDITS=$(TOP21_ECO)/edits.tcl \
+	  START_CHAIN_REPORT=$(TOP2_BASE)/logs/place.log CHAIN_REPORT=$(TOP21_DIR)/reports/scan_chains.rpt) \
+	  -log $(TOP21_DIR)/logs/eco.log $(TOP21_FLOW)/eco.tcl

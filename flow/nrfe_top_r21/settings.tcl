@@ -1,0 +1,21 @@
+# NEW FLOPS
+# Each view's applied flags capture the stitcher's input line starts, far
+# from the pair windows, so each sits in the cluster nearest its source and
+# sends the registered flag back instead.
+set eco_anchors {
+  u_top_config.g_window[0].applied_left  {u_stitcher_a.input_left_line_start$_DFF_PP0_}
+  u_top_config.g_window[0].applied_right {u_stitcher_a.input_right_line_start$_DFF_PP0_}
+  u_top_config.g_window[1].applied_left  {u_stitcher_b.input_left_line_start$_DFF_PP0_}
+  u_top_config.g_window[1].applied_right {u_stitcher_b.input_right_line_start$_DFF_PP0_}
+}
+
+# Ungated leaves of the clock group balanced to the partitions
+set eco_clock_leaf {^clknet_leaf_\d+_clk_core_root_out$}
+set eco_max_fanout 8          ;# the kit's Liberty limit, tie nets included
+set eco_keep_masters {}
+
+# A reused net farther than this from its new load is taken from a near
+# complement through an inverter, and loads farther than the buffer distance
+# from their driver hang on a spare buffer by the driver.
+set eco_local_distance  200.0
+set eco_buffer_distance 300.0
