@@ -17,6 +17,7 @@ include tools/tools.mk
 -include flow/spares.mk
 -include flow/release21.mk
 -include flow/release21_bench.mk
+-include flow/release21_checks.mk
 
 .PHONY: all ci lock bench early signoff worst-paths clean
 

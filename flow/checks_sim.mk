@@ -27,7 +27,8 @@ SIM_CHECK_MODELS  := $(SIM_CHECK_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
 
 # Checks keep to four threads.
 SIM_CHECK_TARGETS := check-scan-camera check-scan-top check-xreset-top check-flat-timing check-flat-timing-camera \
-                     check-scan-camera-bad check-scan-top-bad check-xreset-top-bad check-flat-timing-bad
+                     check-scan-camera-bad check-scan-top-bad check-scan-top-spares-bad check-xreset-top-bad \
+                     check-flat-timing-bad
 $(SIM_CHECK_TARGETS): SIM_THREADS = 4
 $(SIM_CHECK_TARGETS): PNR_THREADS = 4
 
@@ -38,7 +39,9 @@ sim_expect_failure = mkdir -p $(2) && { $(1); } > $(2)/check.log 2>&1; status=$$
                      test $$status -ne 0 && grep -q "$(3)" $(2)/check.log
 
 # SCAN SHIFT
-# The script knows spare flops by name (spare_*) and asks for none on a chain.
+# The script knows spare flops by name (spare_*). An unused one, with its
+# clock tied, must be off every chain, and one that a fix has clocked must be
+# on a chain of its own clock.
 SCAN_RUN = python3 scripts/scan_shift/scan_shift.py --simulator "$(SIM_NETLIST)" \
            $(foreach file,$(SIM_CHECK_LIBERTY),--liberty $(file)) $(foreach file,$(SIM_CHECK_MODELS),--model $(file))
 
@@ -74,6 +77,12 @@ check-scan-top-bad:
 	  --report $(SIM_CHECK_CASES)/scan_shift/registered_enable_top.log \
 	  --block-report scan_block=$(SIM_CHECK_CASES)/scan_shift/registered_enable_block.log \
 	  --reset-low pix_rst_n --set test_mode=1 --work $(SIM_CHECKS_DIR)/scan_top_bad,$(SIM_CHECKS_DIR)/scan_top_bad,unloads)
+
+# An unused spare flop, its clock tied low, is stitched between two scan flops.
+check-scan-top-spares-bad:
+	$(call sim_expect_failure,$(SCAN_RUN) --top spare_block --netlist $(SIM_CHECK_CASES)/scan_shift/spare_on_chain.v \
+	  --report $(SIM_CHECK_CASES)/scan_shift/spare_on_chain.log --reset-low pix_rst_n --set test_mode=1 \
+	  --work $(SIM_CHECKS_DIR)/scan_spares_bad,$(SIM_CHECKS_DIR)/scan_spares_bad,1 unused spare flops are on a chain)
 
 # FOUR-STATE RESET
 # Release 1.0 is checked once it is routed; until then the partition stands in.

@@ -11,7 +11,7 @@ SPARE_DIR             := build/spares
 SPARE_PYTHON           = OMP_NUM_THREADS=1 OPENBLAS_NUM_THREADS=1 python3
 SPARE_CHECK            = $(SPARE_PYTHON) scripts/check_spares.py
 
-.PHONY: spare-distance spare-check-camera spare-check-top spare-check-camera-bad spare-check-top-bad
+.PHONY: spare-distance spare-check-camera spare-check-top spare-check-camera-bad spare-check-top-bad spare-check-top-used
 
 # PLANNED DISTANCE
 # Derived from release 1.1's deepest new cone at the slow corner, for the
@@ -34,17 +34,22 @@ spare-check-top: $(SPARE_TOP_DEF) $(SPARE_CAMERA_LEF)
 	$(SPARE_CHECK) --def $< --lef $(GDS_LEFS) $(SPARE_CAMERA_LEF) --settings $(SPARE_TOP_SETTINGS)
 
 # BAD INPUTS
-# Each good DEF is spoiled twice, once with a spare gate removed and once
-# with a cluster moved away from its registers, and the check must fail on
-# that fault. Exit status 2 means that the check could not run.
+# Each good DEF is spoiled three times, with a spare gate removed, with a
+# cluster moved away from its registers, and with a spare gate's input cut
+# from its tie and left open, and the check must fail on that fault. Exit
+# status 2 means that the check could not run.
 # level, DEF, LEF files, settings
 spare_check_bad = mkdir -p $(SPARE_DIR) && \
-  for fault in removed moved; do \
+  for fault in removed moved floating; do \
     $(SPARE_PYTHON) scripts/spare_bad_def.py --def $(2) --lef $(3) --settings $(4) --fault $$fault \
       --out $(SPARE_DIR)/$(1)_$$fault.def || exit 1; \
     $(SPARE_CHECK) --def $(SPARE_DIR)/$(1)_$$fault.def --lef $(3) --settings $(4) > $(SPARE_DIR)/$(1)_$$fault.log; \
     status=$$?; grep FAIL $(SPARE_DIR)/$(1)_$$fault.log; \
-    expected=$$([ $$fault = removed ] && echo 'FAIL  cluster [0-9]* holds the planned mix' || echo 'FAIL  every register within'); \
+    case $$fault in \
+      removed) expected='FAIL  cluster [0-9]* holds the planned mix' ;; \
+      moved) expected='FAIL  every register within' ;; \
+      floating) expected='FAIL  used spare spare_c[0-9]*_[a-z0-9_]*: input [A-Z0-9_]* is on no net' ;; \
+    esac; \
     if [ $$status -ne 1 ] || ! grep -q "$$expected" $(SPARE_DIR)/$(1)_$$fault.log; then \
       echo "spare check of the $(1) with the $$fault fault: expected a failure on it, got exit status $$status"; exit 1; \
     fi; \
@@ -56,3 +61,16 @@ spare-check-camera-bad: $(SPARE_CAMERA_DEF)
 
 spare-check-top-bad: $(SPARE_TOP_DEF) $(SPARE_CAMERA_LEF)
 	$(call spare_check_bad,top,$<,$(GDS_LEFS) $(SPARE_CAMERA_LEF),$(SPARE_TOP_SETTINGS))
+
+# USED SPARE
+# A logic inverter of the top replaced by a spare inverter, and retired onto
+# the tie that the spare leaves, is a sound fix and must pass.
+spare-check-top-used: $(SPARE_TOP_DEF) $(SPARE_CAMERA_LEF)
+	mkdir -p $(SPARE_DIR)
+	$(SPARE_PYTHON) scripts/spare_bad_def.py --def $< --lef $(GDS_LEFS) $(SPARE_CAMERA_LEF) --settings $(SPARE_TOP_SETTINGS) \
+	  --use-spare --out $(SPARE_DIR)/top_used.def
+	$(SPARE_CHECK) --def $(SPARE_DIR)/top_used.def --lef $(GDS_LEFS) $(SPARE_CAMERA_LEF) --settings $(SPARE_TOP_SETTINGS) \
+	  > $(SPARE_DIR)/top_used.log; status=$$?; cat $(SPARE_DIR)/top_used.log; \
+	  if [ $$status -ne 0 ] || ! grep -q "(1 used, 1 retired cells on spare ties)" $(SPARE_DIR)/top_used.log; then \
+	    echo "spare check of the top with one spare used: expected a pass, got exit status $$status"; exit 1; \
+	  fi

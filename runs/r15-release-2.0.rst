@@ -20,7 +20,7 @@ cores and ended with exit 0.
    SIGNOFF PASS nrfe_camera_r2: 31 passed; not applicable: rebuilt, levels, faults
    SIGNOFF PASS nrfe_top_r2: 32 passed; not applicable: rebuilt, faults
    release-hashes: every released DEF and GDS as recorded
-   Verdict: EQUIVALENT                                                             (partition and top of 2.0 against 2.0's RTL)
+   equivalence proof passed (exit status 0) at both levels                         (partition and top of 2.0 against 2.0's RTL)
    scan: 4 rounds of a 2817-cycle load, a capture and an unload; 9 of 9 chains pass   (1.0)
    scan: 4 rounds of a 2822-cycle load, a capture and an unload; 9 of 9 chains pass   (1.1)
    scan: 4 rounds of a 2819-cycle load, a capture and an unload; 9 of 9 chains pass   (2.0)

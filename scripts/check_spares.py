@@ -6,7 +6,7 @@ import os
 import re
 import sys
 import tkinter
-from collections import Counter
+from collections import Counter, defaultdict
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
@@ -15,11 +15,12 @@ from spare_reach import Floor  # noqa: E402
 SPARE = re.compile(r"spare_c(\d+)_(.+)$")
 TIE_NET = re.compile(r"spare_c(\d+)_(hi|lo)_\d+$")
 TIES = {"sg13g2_tiehi": 1, "sg13g2_tielo": 0}
+CLOCK_PINS = {"CLK"}  # the kit's flops
 SRAM = re.compile(r"RM_IHPSG13_")  # the kit's SRAM macros, which wires cross east-west only
 ORIENTS = {"N", "S", "E", "W", "FN", "FS", "FE", "FW"}
 HEADER = {"VERSION", "DIVIDERCHAR", "BUSBITCHARS", "DESIGN", "UNITS", "DIEAREA", "ROW", "TRACKS", "GCELLGRID",
           "TECHNOLOGY", "HISTORY", "NAMESCASESENSITIVE"}
-SKIPPED = {"PROPERTYDEFINITIONS", "NONDEFAULTRULES", "REGIONS", "PINS", "PINPROPERTIES", "BLOCKAGES", "SPECIALNETS",
+SKIPPED = {"PROPERTYDEFINITIONS", "NONDEFAULTRULES", "REGIONS", "PINPROPERTIES", "BLOCKAGES", "SPECIALNETS",
            "SCANCHAINS", "GROUPS", "FILLS", "STYLES", "SLOTS", "BEGINEXT"}
 NET_USES = {"SIGNAL", "POWER", "GROUND", "CLOCK", "TIEOFF", "ANALOG", "SCAN", "RESET"}
 
@@ -254,8 +255,15 @@ def parse_net(words, lef, vias):
     return words[1], terms
 
 
+def parse_pin(words):
+    if len(words) < 2 or words[0] != "-":
+        raise InputError("no '- name'")
+    direction = words[words.index("DIRECTION") + 1] if "DIRECTION" in words[:-1] else None
+    return words[1], direction
+
+
 def read_def(path, lef):
-    design = {"unit": None, "components": {}, "nets": {}, "rows": []}
+    design = {"unit": None, "components": {}, "nets": {}, "rows": [], "pins": {}}
     vias, number, seen = set(), [0], set()
     with open(path) as handle:
         for line in handle:
@@ -268,7 +276,7 @@ def read_def(path, lef):
                 break
             section, at = words[0], number[0]
             try:
-                if section in ("COMPONENTS", "NETS", "VIAS"):
+                if section in ("COMPONENTS", "NETS", "VIAS", "PINS"):
                     count, found = integer(words[1]), 0
                     for at, statement in statements(handle, number):
                         if section == "COMPONENTS":
@@ -277,6 +285,9 @@ def read_def(path, lef):
                         elif section == "NETS":
                             name, terms = parse_net(statement, lef, vias)
                             design["nets"][name] = terms
+                        elif section == "PINS":
+                            name, direction = parse_pin(statement)
+                            design["pins"][name] = direction
                         elif statement[:1] == ["-"] and len(statement) > 1:
                             vias.add(statement[1])
                         else:
@@ -364,7 +375,47 @@ def check(design, lef, settings, report):
         return None
     rects = {name: box(c, lef, unit) for name, c in spares.items()}
 
+    # CONNECTIONS
+    # A spare is used once any input leaves its own cluster's tie nets. A
+    # retired cell is a placed cell that a fix replaced, left with every input
+    # on a tie net and every output open.
+    pin_net, faults, duplicates = {}, [], []
+    for net, terms in design["nets"].items():
+        for term in terms:
+            if term in pin_net:
+                duplicates.append(f"{term[0]}/{term[1]} on nets {pin_net[term]} and {net}")
+            pin_net[term] = net
+
+    def drivers(net):
+        return [(inst, pin) for inst, pin in design["nets"][net] if direction(inst, pin) in ("INPUT_PORT", "OUTPUT", "INOUT")]
+
+    def loads(net):
+        return [(inst, pin) for inst, pin in design["nets"][net] if direction(inst, pin) in ("OUTPUT_PORT", "INPUT", "INOUT")]
+
+    def direction(inst, pin):
+        if inst == "PIN":
+            return {"INPUT": "INPUT_PORT", "OUTPUT": "OUTPUT_PORT"}.get(design["pins"].get(pin), "INOUT")
+        return lef["macros"][components[inst]["master"]]["pins"].get(pin, {}).get("direction")
+
+    cluster_of = {name: int(SPARE.match(name).group(1)) for name in spares}
+    tied = {net: TIES[components[inst]["master"]] for net, terms in design["nets"].items() for inst, pin in terms
+            if inst != "PIN" and components[inst]["master"] in TIES}
+    spare_ties = {net: inst for net, terms in design["nets"].items() for inst, pin in terms
+                  if inst in spares and spares[inst]["master"] in TIES}
+    gates = {name: c for name, c in spares.items() if c["master"] not in TIES}
+    used = {name for name, c in gates.items()
+            if any(cluster_of.get(spare_ties.get(pin_net.get((name, pin))), -1) != cluster_of[name]
+                   for pin in signal_pins(lef["macros"][c["master"]], "INPUT"))}
+
+    def retired(inst):
+        macro = lef["macros"][components[inst]["master"]]
+        inputs = signal_pins(macro, "INPUT")
+        return inst not in spares and inputs and all(pin_net.get((inst, pin)) in tied for pin in inputs) \
+            and not any(pin_net.get((inst, pin)) and loads(pin_net[(inst, pin)]) for pin in signal_pins(macro, "OUTPUT"))
+
     # MIX AND TIES
+    # A full cluster holds the planned mix and its ties, and keeps at least
+    # one unused cell of every type.
     inputs = Counter()
     for master, count in settings["mix"].items():
         for pin in signal_pins(lef["macros"][master], "INPUT"):
@@ -373,10 +424,11 @@ def check(design, lef, settings, report):
                 raise InputError(f"no tie value for {master}/{pin}")
             inputs[value] += count
     needed = {value: math.ceil(inputs[value] / settings["fanout"]) for value in (0, 1)}
-    full, centres = set(), {}
+    stocked, full, centres, left = set(), set(), {}, {}
     for number, names in sorted(clusters.items()):
         held = Counter(spares[name]["master"] for name in names)
         ties = {value: held.pop(master, 0) for master, value in TIES.items()}
+        left[number] = Counter(spares[name]["master"] for name in names if name in gates and name not in used)
         rect = [min(rects[n][0] for n in names), min(rects[n][1] for n in names),
                 max(rects[n][2] for n in names), max(rects[n][3] for n in names)]
         centres[number] = centre(rect)
@@ -389,54 +441,75 @@ def check(design, lef, settings, report):
         if not ties_ok:
             report.check(False, f"cluster {number:02d} has {ties[1]} tiehi and {ties[0]} tielo, needs {needed[1]} and {needed[0]}")
         if mix_ok and ties_ok:
-            full.add(number)
-    report.check(len(full) == len(clusters), f"{len(full)} of {len(clusters)} clusters hold the planned mix "
+            stocked.add(number)
+            if all(left[number][master] for master in settings["mix"]):
+                full.add(number)
+    report.check(len(stocked) == len(clusters), f"{len(stocked)} of {len(clusters)} clusters hold the planned mix "
                  f"and at least {needed[1]} tiehi and {needed[0]} tielo")
 
-    # CONNECTIONS
-    pin_net, faults = {}, []
-    for net, terms in design["nets"].items():
-        for term in terms:
-            if term in pin_net:
-                faults.append(f"{term[0]}/{term[1]} on nets {pin_net[term]} and {net}")
-            pin_net[term] = net
-    cluster_of = {name: int(SPARE.match(name).group(1)) for name in spares}
-    tie_nets = sorted({net for net, terms in design["nets"].items() if any(inst in spares for inst, pin in terms)})
-    for net in tie_nets:
-        terms = design["nets"][net]
-        drivers = [(inst, pin) for inst, pin in terms if inst in spares and spares[inst]["master"] in TIES
-                   and pin in signal_pins(lef["macros"][spares[inst]["master"]], "OUTPUT")]
-        if len(drivers) != 1:
-            faults.append(f"net {net} is driven by {len(drivers)} spare tie cells")
-            continue
-        tie, value = drivers[0][0], TIES[spares[drivers[0][0]]["master"]]
+    # Tie nets of the spares
+    for net, tie in sorted(spare_ties.items()):
+        value, sources = TIES[spares[tie]["master"]], drivers(net)
+        if len(sources) != 1:
+            faults.append(f"tie net {net} of {tie} has {len(sources)} drivers")
         named = TIE_NET.match(net)
         if not named or int(named.group(1)) != cluster_of[tie] or named.group(2) != ("hi", "lo")[1 - value]:
             faults.append(f"tie net {net} of {tie} is not named spare_c{cluster_of[tie]:02d}_{('lo', 'hi')[value]}_K")
-        loads = [term for term in terms if term != drivers[0]]
-        if len(loads) > settings["fanout"]:
-            faults.append(f"tie net {net} has {len(loads)} loads, more than {settings['fanout']}")
-        for inst, pin in loads:
-            master = spares[inst]["master"] if inst in spares else None
-            if master is None or master in TIES or cluster_of[inst] != cluster_of[tie] \
-                    or pin not in signal_pins(lef["macros"][master], "INPUT"):
-                faults.append(f"tie net {net} reaches {inst}/{pin}, no spare input of cluster {cluster_of[tie]:02d}")
-            elif tie_value(settings, master, pin) != value:
-                faults.append(f"{inst}/{pin} is tied to {value}, planned {tie_value(settings, master, pin)}")
-    for name, component in sorted(spares.items()):
-        if component["master"] in TIES:
-            continue
-        macro = lef["macros"][component["master"]]
-        for pin in signal_pins(macro, "INPUT"):
-            if (name, pin) not in pin_net:
-                faults.append(f"input {name}/{pin} is on no net")
+        reached = [term for term in design["nets"][net] if term not in sources]
+        if len(reached) > settings["fanout"]:
+            faults.append(f"tie net {net} has {len(reached)} loads, more than {settings['fanout']}")
+        for inst, pin in reached:
+            if inst == "PIN" or direction(inst, pin) != "INPUT":
+                faults.append(f"tie net {net} reaches {inst}/{pin}, which is no input")
+            elif inst in used:
+                continue
+            elif inst in gates:
+                if tie_value(settings, gates[inst]["master"], pin) != value:
+                    faults.append(f"{inst}/{pin} is tied to {value}, planned {tie_value(settings, gates[inst]['master'], pin)}")
+            elif not retired(inst):
+                faults.append(f"tie net {net} reaches {inst}/{pin}, which is no spare of cluster {cluster_of[tie]:02d} "
+                              "and no retired cell")
+
+    # Unused spares
+    for name in sorted(set(gates) - used):
+        macro = lef["macros"][gates[name]["master"]]
         for pin in signal_pins(macro, "OUTPUT") + signal_pins(macro, "INOUT"):
             if (name, pin) in pin_net:
                 faults.append(f"output {name}/{pin} is on net {pin_net[(name, pin)]}")
-    for fault in faults:
+    for fault in duplicates + faults:
         report.check(False, fault)
-    report.check(not faults, f"every spare input is tied in its own cluster at the planned value, every output open "
-                 f"({len(tie_nets)} tie nets)")
+    report.check(not duplicates and not faults, f"every unused spare input is tied in its own cluster at the planned "
+                 f"value, every output open, and the spare ties reach no other cell than a used spare or a retired one "
+                 f"({len(spare_ties)} tie nets)")
+
+    # Used spares
+    # Each input is driven, by logic or by an intentional tie, and an output
+    # drives a load. A used flop must take a clock.
+    wrong = []
+    for name in sorted(used):
+        master = gates[name]["master"]
+        macro = lef["macros"][master]
+        for pin in signal_pins(macro, "INPUT"):
+            net = pin_net.get((name, pin))
+            sources = drivers(net) if net else []
+            if net is None:
+                wrong.append(f"used spare {name}: input {pin} is on no net")
+            elif len(sources) != 1:
+                wrong.append(f"used spare {name}: input {pin} is on net {net} with {len(sources)} drivers")
+            elif pin in CLOCK_PINS and settings["registers"].search(master) and net in tied:
+                wrong.append(f"used spare {name}: clock {pin} is tied")
+        outputs = [(pin, pin_net[(name, pin)]) for pin in signal_pins(macro, "OUTPUT") if (name, pin) in pin_net]
+        for pin, net in outputs:
+            if len(drivers(net)) != 1:
+                wrong.append(f"used spare {name}: output {pin} is on net {net} with {len(drivers(net))} drivers")
+        if not any(loads(net) for pin, net in outputs):
+            wrong.append(f"used spare {name}: no output drives a load")
+    for fault in wrong:
+        report.check(False, fault)
+    retirees = sorted({inst for net in spare_ties for inst, pin in design["nets"][net]
+                       if inst != "PIN" and inst not in spares and retired(inst)})
+    report.check(not wrong, f"every used spare has each input driven or tied and an output with a load "
+                 f"({len(used)} used, {len(retirees)} retired cells on spare ties)")
 
     # KEEPOUTS
     keepout = settings["keepout"]
@@ -453,7 +526,8 @@ def check(design, lef, settings, report):
     # the paths that wires can take as the spare stage measures it: nothing
     # crosses an SRAM north-south, and no wire of the top crosses a partition.
     registers = {name: centre(box(c, lef, unit)) for name, c in components.items()
-                 if name not in spares and settings["registers"].search(c["master"]) and c["at"] is not None}
+                 if name not in spares and settings["registers"].search(c["master"]) and c["at"] is not None
+                 and not retired(name)}
     if not registers:
         raise InputError("no register matches spare_register_masters")
     if not design["rows"]:
@@ -467,17 +541,40 @@ def check(design, lef, settings, report):
     points = [registers[name] for name in names]
     reach = {number: [math.inf if value is None else value
                       for value in floor.distances(*centres[number], points, 2 * settings["distance"])]
-             for number in full}
-    nearest = {"Manhattan": [min((manhattan(point, centres[n]) for n in full), default=math.inf) for point in points],
-               "wire": [min((reach[n][index] for n in full), default=math.inf) for index in range(len(names))]}
+             for number in stocked}
+
+    # Before any fix, every register lies within D of a full cluster. Once
+    # a fix has used spares, it lies within D of an unused cell of every
+    # type of the mix, which may sit in different clusters.
+    # Strengths of one function (inv_1 and inv_4, buf_1 and buf_4) count as
+    # one type here.
+    if used:
+        kinds = defaultdict(list)
+        for master in settings["mix"]:
+            kinds[re.sub(r"_\d+$", "", master)].append(master)
+        holders = {kind: [n for n in stocked if any(left[n][m] for m in masters)] for kind, masters in kinds.items()}
+        target = "an unused spare of every type"
+        by_kind = {"Manhattan": {k: [min((manhattan(point, centres[n]) for n in holders[k]), default=math.inf)
+                                     for point in points] for k in kinds},
+                   "wire": {k: [min((reach[n][index] for n in holders[k]), default=math.inf)
+                                for index in range(len(names))] for k in kinds}}
+        nearest = {label: [max(values[k][index] for k in kinds) for index in range(len(names))]
+                   for label, values in by_kind.items()}
+        farthest = {label: [max(kinds, key=lambda k: values[k][index]) for index in range(len(names))]
+                    for label, values in by_kind.items()}
+    else:
+        target = "a full cluster"
+        nearest = {"Manhattan": [min((manhattan(point, centres[n]) for n in full), default=math.inf) for point in points],
+                   "wire": [min((reach[n][index] for n in full), default=math.inf) for index in range(len(names))]}
     worst = {}
     for label, values in nearest.items():
         ranked = sorted(zip(values, names), reverse=True)
         worst[label] = ranked[0]
         far = [(value, name) for value, name in ranked if value > settings["distance"] + 1e-6]
         for value, name in far[:10]:
-            report.check(False, f"register {plain(name)} is {value:.1f} um ({label}) from the nearest full cluster")
-        report.check(not far, f"every register within {settings['distance']:g} um ({label}) of a full cluster "
+            kind = f", the farthest type {farthest[label][names.index(name)]}" if used else ""
+            report.check(False, f"register {plain(name)} is {value:.1f} um ({label}) from {target}{kind}")
+        report.check(not far, f"every register within {settings['distance']:g} um ({label}) of {target} "
                      f"({len(far)} of {len(registers)} beyond)")
 
     # GROUPS
@@ -500,22 +597,36 @@ def check(design, lef, settings, report):
             near = [number for number in sorted(full) if manhattan(centres[number], middle) <= settings["distance"] + 1e-6]
         else:
             near = [number for number in sorted(full) if all(reach[number][i] <= settings["distance"] + 1e-6 for i in members)]
-        masters = [spares[name]["master"] for number in near for name in clusters[number]]
+        masters = [spares[name]["master"] for number in near for name in clusters[number] if name not in used]
+        # The demand places the clusters; a fix spends it, so after one it is
+        # reported against what is left.
         for key, count in group["demand"]:
             held = sum(1 for master in masters if kind_of(master, key))
-            report.check(held >= count, f"group {label} ({len(members)} registers): the {len(near)} full clusters within "
-                         f"{settings['distance']:g} um of {'its centroid' if group['centroid'] else 'every one by wire'} hold "
-                         f"{held} {key if isinstance(key, str) else '|'.join(key)}, needs {count}")
+            text = (f"group {label} ({len(members)} registers): the {len(near)} full clusters within "
+                    f"{settings['distance']:g} um of {'its centroid' if group['centroid'] else 'every one by wire'} hold "
+                    f"{held} {key if isinstance(key, str) else '|'.join(key)}, needs {count}")
+            if used:
+                print(f"note  {text} before the fix")
+            else:
+                report.check(held >= count, text)
 
     # SUMMARY
     by_master = Counter(c["master"] for c in spares.values())
     area = sum((r[2] - r[0]) * (r[3] - r[1]) for r in rects.values())
     print(f"clusters {len(clusters)} ({len(full)} full), spares {len(spares)}, area {area:.1f} um2")
+    spent = Counter(gates[name]["master"] for name in used)
+    print(f"  {'type':<20} {'placed':>6} {'used':>5} {'left':>5}")
     for master, count in sorted(by_master.items()):
-        print(f"  {master:<20} {count:5d}")
+        print(f"  {master:<20} {count:6d}" + ("" if master in TIES else f" {spent[master]:5d} {count - spent[master]:5d}"))
+    print(f"  {'cluster':<20} {'used':>6} {'left':>5}  types left")
+    for number, names in sorted(clusters.items()):
+        print(f"  {number:02d}{'':<18} {sum(1 for n in names if n in used):6d} {sum(left[number].values()):5d}  "
+              f"{sum(1 for master in settings['mix'] if left[number][master])} of {len(settings['mix'])}"
+              + ("" if number in full else ", not full"))
     for label, (value, name) in worst.items():
         print(f"worst {label} distance {value:.1f} um ({plain(name)}), planned {settings['distance']:g} um")
-    return {"clusters": clusters, "full": full, "centres": centres, "registers": registers, "spares": spares}
+    return {"clusters": clusters, "full": full, "centres": centres, "registers": registers, "spares": spares,
+            "used": used}
 
 
 def main():

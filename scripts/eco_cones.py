@@ -1,10 +1,4 @@
 #!/usr/bin/env python3
-"""Writes the logic cones of changed registers, taken from a new synthesized
-netlist, as Tcl lists that the layout's ECO stage builds into the routed
-database. A cone runs back from a register's data pin through combinational
-cells to register outputs, ports, constants and block outputs, which the ECO
-finds in the database by name."""
-
 import argparse
 import re
 import sys

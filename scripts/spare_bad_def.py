@@ -7,14 +7,13 @@ import sys
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from check_spares import TIES, InputError, Report, check, manhattan, read_def, read_lef, read_settings  # noqa: E402
+from check_spares import (TIES, InputError, Report, box, centre, check, manhattan, read_def, read_lef,  # noqa: E402
+                          read_settings, signal_pins)
 
 
 def removed(lines, design, settings):
     """Drops one spare gate of the first cluster with its connections, as a repair would"""
-    gates = sorted(name for name, c in design["components"].items() if name.startswith("spare_c")
-                   and c["master"] not in TIES and not settings["registers"].search(c["master"]))
-    victim = gates[0]
+    victim = spare_gates(design, settings)[0]
     statement = re.compile(r"^\s*- %s\s" % re.escape(victim))
     connection = re.compile(r"\( %s \S+ \) ?" % re.escape(victim))
     section, out = None, []
@@ -62,12 +61,74 @@ def moved(lines, design, settings, result):
     return out, f"cluster {cluster:02d}, the only one near {alone[cluster]} registers, moved onto cluster {target:02d}"
 
 
+def rewire(lines, swaps):
+    """Moves pins between nets. Each connection '( instance pin )' that swaps
+    names becomes the connection that it maps to, or is dropped for None."""
+    pattern = re.compile("|".join(re.escape(f"( {inst} {pin} )") for inst, pin in swaps))
+    text = {f"( {inst} {pin} )": f"( {new[0]} {new[1]} )" if new else "" for (inst, pin), new in swaps.items()}
+    section, out, found = None, [], 0
+    for line in lines:
+        words = line.split()
+        if words[:1] == ["NETS"]:
+            section = "NETS"
+        elif words[:1] == ["END"]:
+            section = None
+        elif section == "NETS":
+            line, count = pattern.subn(lambda match: text[match.group(0)], line)
+            found += count
+        out.append(line)
+    if found != len(swaps):
+        raise InputError(f"found {found} of the {len(swaps)} connections to move")
+    return out
+
+
+def spare_gates(design, settings):
+    return sorted(name for name, c in design["components"].items() if name.startswith("spare_c")
+                  and c["master"] not in TIES and not settings["registers"].search(c["master"]))
+
+
+def floating(lines, design, lef, settings):
+    """Cuts one input of a spare gate from its tie and leaves it open, a fix that stopped halfway"""
+    victim = spare_gates(design, settings)[0]
+    pin = signal_pins(lef["macros"][design["components"][victim]["master"]], "INPUT")[0]
+    return rewire(lines, {(victim, pin): None}), f"{victim}/{pin} cut from its tie and left open"
+
+
+def replaced(lines, design, lef, result):
+    """Replaces the logic inverter nearest to a full cluster by that cluster's
+    first spare inverter, a sound fix. The logic inverter is retired onto the
+    tie that the spare leaves."""
+    pins = {term: net for net, terms in design["nets"].items() for term in terms}
+    drivers = {net: [(inst, pin) for inst, pin in terms if inst != "PIN" and pin in signal_pins(
+        lef["macros"][design["components"][inst]["master"]], "OUTPUT")] for net, terms in design["nets"].items()}
+    full, centres, unit = sorted(result["full"]), result["centres"], design["unit"]
+    candidates = []
+    for name, component in design["components"].items():
+        if name.startswith("spare_c") or component["master"] != "sg13g2_inv_1" or component["at"] is None:
+            continue
+        source, sink = pins.get((name, "A")), pins.get((name, "Y"))
+        if source and sink and len(drivers[source]) == 1 and len(design["nets"][sink]) > 1:
+            place = centre(box(component, lef, unit))
+            candidates.append((min(manhattan(place, centres[n]) for n in full), name, source, sink))
+    if not candidates or not full:
+        raise InputError("no logic inverter with a driven input and a loaded output")
+    distance, logic, source, sink = min(candidates)
+    cluster = min(full, key=lambda n: manhattan(centre(box(design["components"][logic], lef, unit)), centres[n]))
+    spare = sorted(name for name in result["clusters"][cluster] if design["components"][name]["master"] == "sg13g2_inv_1")[0]
+    tie = pins[(spare, "A")]
+    lines = rewire(lines, {(spare, "A"): (logic, "A"), (logic, "A"): (spare, "A"), (logic, "Y"): (spare, "Y")})
+    return lines, (f"{logic} ({source} to {sink}) replaced by {spare}, {distance:.0f} um away, "
+                   f"and retired onto {tie}")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--settings", required=True)
-    parser.add_argument("--fault", choices=("removed", "moved"), required=True)
+    change = parser.add_mutually_exclusive_group(required=True)
+    change.add_argument("--fault", choices=("removed", "moved", "floating"))
+    change.add_argument("--use-spare", action="store_true", help="a sound fix with one spare inverter instead")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -78,12 +139,17 @@ def main():
         lines = open(args.def_file).readlines()
         if args.fault == "removed":
             lines, what = removed(lines, design, settings)
+        elif args.fault == "floating":
+            lines, what = floating(lines, design, lef, settings)
         else:
             with contextlib.redirect_stdout(io.StringIO()):
                 result = check(design, lef, settings, Report())
             if result is None:
                 raise InputError("the good DEF has loose spares")
-            lines, what = moved(lines, design, settings, result)
+            if args.fault == "moved":
+                lines, what = moved(lines, design, settings, result)
+            else:
+                lines, what = replaced(lines, design, lef, result)
     except (InputError, OSError) as error:
         print(f"spare_bad_def: {error}")
         return 1

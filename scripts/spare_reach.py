@@ -1,14 +1,11 @@
-"""Wire reach over a level's floor, for the spare-cell plan.
-
-Distance is Manhattan along the paths that wires can take: a partition at
-the top closes every layer the top routes on, and an SRAM closes Metal1 to
-Metal4, so wires cross it only east-west on Metal5 and never north-south.
-The floor is cut into square cells; a distance is counted from cell centre
-to cell centre and two cells are added, so that it never reads short.
-"""
 import numpy
 
 
+# Distance is Manhattan along the paths that wires can take: a partition at
+# the top closes every layer the top routes on, and an SRAM closes Metal1 to
+# Metal4, so wires cross it only east-west on Metal5. A distance counts from
+# cell centre to cell centre of a square grid, plus two cells, so that it
+# never reads short.
 class Floor:
     def __init__(self, blocks, vertical_blocks, extent, cell=10.0):
         self.cell = cell

@@ -1,13 +1,4 @@
 #!/usr/bin/env python3
-"""Pick the lower-left corners of the spare-cell clusters of one level.
-
-Reads the query that the spare stage writes (rows, keepouts, macros,
-registers, the cluster's footprint and mix, groups, the planned distance)
-and writes one 'cluster X Y' line a cluster. Clusters are chosen greedily
-until every register lies within the distance of a cluster's centre, by the
-paths that wires can take, then added beside each group until the clusters
-within reach of every register of the group hold the group's demand.
-"""
 import argparse
 import fnmatch
 import math

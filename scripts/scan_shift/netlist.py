@@ -569,6 +569,18 @@ def clock_path(design, frames, net, memo):
     return result
 
 
+def tied(design, frames, net):
+    """Whether a net is a constant or the output of a tie cell"""
+    if net.startswith("<const"):
+        return True
+    module = design.module(frames_module(design, frames))
+    drivers = module.drivers.get(net, [])
+    if len(drivers) != 1 or module.instances[drivers[0][0]].master in design.modules:
+        return False
+    cell = design.cells[module.instances[drivers[0][0]].master]
+    return not cell.inputs() and cell.functions.get(drivers[0][1], "").strip() in ("0", "1")
+
+
 def scan_flops(design, frames=()):
     """Every scan flop in the hierarchy, with its frames."""
     module_name = frames_module(design, frames)

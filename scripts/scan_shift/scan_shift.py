@@ -8,7 +8,7 @@ import sys
 from pathlib import Path
 
 from netlist import (Design, NetlistError, clock_path, frames_module, frames_scope, read_liberty, read_netlists,
-                     scan_flops, trace_chain)
+                     scan_flops, tied, trace_chain)
 
 
 class CheckError(Exception):
@@ -130,12 +130,15 @@ def scope_frames(design, scope):
     return frames, module
 
 
-def annotate_clocks(design, chains):
+def annotate_clocks(design, chains, unclocked):
     memo = {}
     failures = []
     for chain in chains:
         ports = set()
         for element in chain["elements"]:
+            if "/".join(element.scope + (element.name,)) in unclocked:
+                element.clock, element.gates = None, ()
+                continue
             frames, module = scope_frames(design, element.scope)
             instance = module.instances[module.by_name[element.name]]
             port, gates = clock_path(design, frames, module.find(instance.pins["CLK"][0]), memo)
@@ -454,7 +457,7 @@ def main():
     parser.add_argument("--scan-out", default="scan_out")
     parser.add_argument("--scan-enable", default="scan_en")
     parser.add_argument("--chains", type=int, help="number of chains the top must have")
-    parser.add_argument("--spares", default="spare_*", help="instance names of spare flops, which stay off the chains")
+    parser.add_argument("--spares", default="spare_*", help="instance names of spare flops")
     parser.add_argument("--reset-low", action="append", default=[])
     parser.add_argument("--set", action="append", default=[], help="PORT=VALUE held through the run")
     parser.add_argument("--period", type=float, default=40.0)
@@ -477,32 +480,55 @@ def main():
     if args.chains is not None and len(chains) != args.chains:
         raise CheckError(f"{args.top} has {len(chains)} scan inputs, not {args.chains}")
     failures = check_against_reports(design, chains, args, cells)
-    failures += annotate_clocks(design, chains)
 
+    # SPARE FLOPS
+    # A spare flop whose clock is tied is unused and must stay off every
+    # chain. One that a fix has clocked is used and must sit on a chain of
+    # its own clock.
     flops = set()
-    spares = set()
+    unused = set()
+    used = {}
     for frames, number in scan_flops(design):
         module = design.module(frames_module(design, frames))
-        name = module.instances[number].name
-        path = "/".join(frames_scope(design, frames) + (name,))
-        if fnmatch.fnmatchcase(name, args.spares):
-            spares.add(path)
-        else:
+        instance = module.instances[number]
+        path = "/".join(frames_scope(design, frames) + (instance.name,))
+        clock = instance.pins.get("CLK") or []
+        if not fnmatch.fnmatchcase(instance.name, args.spares):
             flops.add(path)
-    chained = {"/".join(element.scope + (element.name,)) for chain in chains for element in chain["elements"]}
-    if flops - chained:
-        left = sorted(flops - chained)
+        elif not clock:
+            failures.append(f"spare flop {path} has no clock connection")
+        elif tied(design, frames, module.find(clock[0])):
+            unused.add(path)
+        else:
+            used[path] = (frames, module.find(clock[0]))
+    failures += annotate_clocks(design, chains, unused)
+
+    chained = {"/".join(element.scope + (element.name,)): chain for chain in chains for element in chain["elements"]}
+    if flops - set(chained):
+        left = sorted(flops - set(chained))
         failures.append(f"{len(left)} scan flops are on no chain, such as {left[0]}")
-    if spares & chained:
-        stitched = sorted(spares & chained)
-        failures.append(f"{len(stitched)} spare flops are on a chain, such as {stitched[0]}")
+    if unused & set(chained):
+        stitched = sorted(unused & set(chained))
+        failures.append(f"{len(stitched)} unused spare flops are on a chain, such as {stitched[0]}")
+    memo = {}
+    for path, (frames, clock_net) in sorted(used.items()):
+        clock = clock_path(design, frames, clock_net, memo)[0]
+        chain = chained.get(path)
+        others = set() if chain is None else \
+            {element.clock for element in chain["elements"] if "/".join(element.scope + (element.name,)) not in used}
+        if chain is None:
+            failures.append(f"used spare flop {path} on {clock} is on no chain")
+        elif others != {clock}:
+            failures.append(f"used spare flop {path} on {clock} sits on chain {chain['in']} of "
+                            f"{', '.join(sorted(map(str, others))) or 'spare flops alone'}")
 
     for chain in chains:
         print(f"scan: {chain['in']} -> {chain['out']}: {len(chain['elements'])} flops on {chain['clock']}"
               + (", inverted" if chain["parity"] else ""))
     print(f"scan: {len(chained)} flops on {len(chains)} chains, {len(flops)} scan flops in the netlist")
-    if spares:
-        print(f"scan: {len(spares - chained)} spare flops ({args.spares}) left off the chains")
+    if unused or used:
+        print(f"scan: {len(unused - set(chained))} unused spare flops ({args.spares}) left off the chains, "
+              f"{len(set(used) & set(chained))} used ones on a chain")
     if failures:
         for failure in failures:
             print("scan: FAIL " + failure)
