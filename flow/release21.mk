@@ -89,8 +89,50 @@ $(TOP21_DIR)/%.odb: PNR_THREADS = $(TOP_THREADS)
 
 r21-patch: $(TOP21_DIR)/patched.odb
 
-$(TOP21_DIR)/patched.odb $(TOP21_DIR)/patched.def $(TOP21_DIR)/touched_nets.txt &: $(TOP2_DIR)/final.odb \
+$(TOP21_DIR)/patched.odb $(TOP21_DIR)/patched.def $(TOP21_DIR)/touched_nets.txt $(TOP21_DIR)/changed_nets.txt &: $(TOP2_DIR)/final.odb \
                         $(TOP21_ECO)/edits.tcl $(TOP21_FLOW)/eco.tcl flow/common/eco.tcl flow/nrfe_top_eco/patch.tcl
 	$(call TOP21_RUN,START_DB=$(TOP2_DIR)/final.odb ECO_EDITS=$(TOP21_ECO)/edits.tcl \
 	  START_CHAIN_REPORT=$(TOP2_BASE)/logs/place.log CHAIN_REPORT=$(TOP21_DIR)/reports/scan_chains.rpt) \
 	  -log $(TOP21_DIR)/logs/eco.log $(TOP21_FLOW)/eco.tcl
+
+# EQUIVALENCE OF RELEASE 2.1
+# The final netlist of the ECO against release 2.1's RTL. Most of it is
+# release 2.0's synthesis, whose register hints serve it.
+EQUIV21_NETLIST ?= $(TOP21_DIR)/final/nrfe_top.v
+
+.PHONY: r21-equiv
+
+r21-equiv: $(TOP21_DIR)/equiv/passed
+
+$(TOP21_DIR)/equiv/passed: $(EQUIV21_NETLIST) $(R21_SRC)/patched tools/equiv.py
+	rm -f $@
+	mkdir -p $(@D)
+	$(call equiv2_job,nrfe_top,$<,$(TOP21_RTL),$(TOP2_DIR)/synth/stages) --blackbox nrfe_camera --clock pix_clk pclk \
+	  --tie-box-pin nrfe_camera.scan_in=2
+	$(equiv2_run)
+	touch $@
+
+# ROUTE OF THE TOUCHED NETS
+# Every other net is held as special wiring while the router builds the
+# touched ones, and their wiring is spliced into the patched DEF. Only the
+# listed nets may differ from release 2.0's final DEF.
+r21-route: $(TOP21_DIR)/eco_routed.odb
+
+$(TOP21_DIR)/eco_routed.odb $(TOP21_DIR)/eco_routed.def &: $(TOP21_DIR)/patched.def $(TOP21_DIR)/touched_nets.txt \
+                        flow/common/eco_route.tcl scripts/eco_route_splice.py scripts/net_diff.py
+	$(call TOP21_RUN,ECO_DEF=$(TOP21_DIR)/patched.def ECO_NETS=$(TOP21_DIR)/touched_nets.txt) \
+	  -log $(TOP21_DIR)/logs/eco_route.log flow/common/eco_route.tcl
+	python3 scripts/net_diff.py $(TOP2_DIR)/final/nrfe_top.def $(TOP21_DIR)/eco_routed.def \
+	  --expect $(TOP21_DIR)/changed_nets.txt | tee $(TOP21_DIR)/reports/net_diff.txt
+
+# FINISH AND GDS
+r21-final: $(TOP21_DIR)/final.odb
+r21-gds: $(TOP21_DIR)/final/nrfe_top.gds
+
+$(TOP21_DIR)/final.odb: $(TOP21_DIR)/eco_routed.odb $(TOP_FLOW)/finish.tcl
+	$(call TOP21_RUN,FINISH_STAGE=eco_routed) -log $(TOP21_DIR)/logs/finish.log $(TOP_FLOW)/finish.tcl
+
+$(TOP21_DIR)/final/nrfe_top.def $(TOP21_DIR)/final/nrfe_top.v: $(TOP21_DIR)/final.odb ;
+
+$(TOP21_DIR)/final/nrfe_top.gds: $(TOP21_DIR)/final/nrfe_top.def $(CAMERA2_GDS) $(CAMERA2_VIEWS)/nrfe_camera.lef flow/gds/stream.py
+	$(call gds_stream,nrfe_top,$<,$@,$(CAMERA2_VIEWS)/nrfe_camera.lef,nrfe_camera=$(CAMERA2_GDS))

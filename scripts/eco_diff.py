@@ -135,8 +135,10 @@ def tree_pins(tree):
 # SIGNATURES
 # Every net of a flat netlist is simulated on the same random patterns. The
 # sources are register states by base name, input ports and block outputs,
-# so the same source has the same pattern in every netlist; scan and test
-# inputs are held at 0, the functional mode.
+# so the same source has the same pattern in every netlist. The scan enable
+# is held at 0, since the layout's chains differ from the syntheses'; test
+# mode stays free, so that a net behind a test-mode reset bypass never
+# stands in for one before it.
 class Signatures:
     def __init__(self, design, held_low):
         self.design = design
@@ -359,7 +361,7 @@ def main():
     parser.add_argument("--routed", required=True, help="final netlist of the released layout")
     parser.add_argument("--top", required=True)
     parser.add_argument("--liberty", action="append", required=True)
-    parser.add_argument("--held-low", nargs="*", default=["scan_en", "test_mode"])
+    parser.add_argument("--held-low", nargs="*", default=["scan_en"])
     parser.add_argument("--inverter", default="sg13g2_inv_1")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()

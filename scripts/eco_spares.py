@@ -339,12 +339,21 @@ class Plan:
             if free:
                 yield stand_in, free
 
+    # Taking the last unused cell of a type from a cluster costs reach for
+    # the next fix, so it counts as a longer wire.
+    def kind_left(self, cluster, master):
+        kind = re.sub(r"_\d+$", "", master)
+        return sum(1 for spare in self.clusters[cluster] if spare not in self.used
+                   and re.sub(r"_\d+$", "", self.layout.components[spare]["master"]) == kind)
+
     def best_spare(self, name):
         target = self.targets[name]
         best = None
         for _, free in self.candidates(self.nodes[name]["master"]):
             for spare in free:
                 distance = self.layout.wire(target, self.layout.location(spare))
+                if self.kind_left(self.cluster_of(spare), self.layout.components[spare]["master"]) <= 1:
+                    distance += self.settings["last_penalty"]
                 if best is None or distance < best[0]:
                     best = (distance, spare)
             if best is not None:
@@ -746,7 +755,8 @@ def main():
                     "max_fanout": int(setting(interpreter, "eco_max_fanout")),
                     "keep_masters": set(setting_list(interpreter, "eco_keep_masters")),
                     "local_distance": float(setting(interpreter, "eco_local_distance")),
-                    "buffer_distance": float(setting(interpreter, "eco_buffer_distance"))}
+                    "buffer_distance": float(setting(interpreter, "eco_buffer_distance")),
+                    "last_penalty": float(setting(interpreter, "eco_last_penalty"))}
         cone = json.load(open(args.cone))
         layout = Layout(read_def(args.def_path), read_lef_sizes(args.lef))
         plan = Plan(layout, read_directions(args.lef), cone, settings)

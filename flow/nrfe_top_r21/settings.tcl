@@ -19,3 +19,14 @@ set eco_keep_masters {}
 # from their driver hang on a spare buffer by the driver.
 set eco_local_distance  200.0
 set eco_buffer_distance 300.0
+
+# PIN ACCESS
+# Wires within this margin of a used spare's pin, on the layers that reach
+# it, are routed again with the touched nets: one Metal2 pitch and a half.
+set pin_access_margin 0.7
+set pin_access_layers {Metal1 Via1 Metal2}
+
+# The last unused cell of a type in a cluster is taken only when no other
+# lies within this much more wire, so that every register keeps each type
+# of spare within reach for the next fix.
+set eco_last_penalty 250.0
