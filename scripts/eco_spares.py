@@ -72,8 +72,25 @@ def read_lef_sizes(paths):
     return sizes
 
 
+# Routed length of a net from its DEF wiring, in database units
+POINT = re.compile(r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)(?:\s+-?\d+)?\s*\)")
+
+
+def wire_length(text):
+    total = 0
+    for piece in re.split(r"\bNEW\b", text):
+        last = None
+        for x, y in POINT.findall(piece):
+            x = last[0] if x == "*" else int(x)
+            y = last[1] if y == "*" else int(y)
+            if last is not None:
+                total += abs(x - last[0]) + abs(y - last[1])
+            last = (x, y)
+    return total
+
+
 def read_def(path):
-    design = {"components": {}, "nets": {}, "uses": {}, "pins": {}, "unit": 1000.0, "die": None}
+    design = {"components": {}, "nets": {}, "lengths": {}, "uses": {}, "pins": {}, "unit": 1000.0, "die": None}
     section = None
     statement = ""
     with open(path) as handle:
@@ -109,6 +126,7 @@ def read_def(path):
                 name = plain(head.split()[1])
                 pins = [(plain(instance), pin) for instance, pin in CONNECTION.findall(head)]
                 design["nets"][name] = pins
+                design["lengths"][name] = wire_length(tail) / design["unit"]
                 use = re.search(r"\+\s*USE\s+(\w+)", text)
                 design["uses"][name] = use.group(1) if use else "SIGNAL"
             elif section == "PINS":
@@ -233,6 +251,11 @@ class Plan:
         self.reconnect = []                     # (instance, pin, net)
         self.loads_added = defaultdict(int)
         self.anchors = dict(zip(*[iter(settings["anchors"])] * 2))
+        self.shut_in = {}
+        for line in open(settings["access"]):
+            name, length, net = line.split()
+            if float(length) > settings["release_length"]:
+                self.shut_in[name] = (float(length), net)
 
     def direction(self, instance, pin):
         master = self.layout.components[instance]["master"]
@@ -335,7 +358,8 @@ class Plan:
 
     def candidates(self, master):
         for stand_in in STAND_INS.get(master, [master]):
-            free = [spare for spare in self.spares.get(stand_in, []) if spare not in self.used]
+            free = [spare for spare in self.spares.get(stand_in, []) if spare not in self.used
+                    and spare not in self.shut_in]
             if free:
                 yield stand_in, free
 
@@ -466,11 +490,13 @@ class Plan:
             name = self.used[spare]
             reference = self.nodes[name]["pins"][pin]
             point = self.layout.location(spare)
-            found = self.nearest_net({"nets": reference.get("complements", [])}, point, self.settings["max_fanout"])
+            short = [net for net in reference.get("complements", [])
+                     if self.layout.design["lengths"].get(plain(net), 0) <= self.settings["long_net"]]
+            found = self.nearest_net({"nets": short}, point, self.settings["max_fanout"])
             if found is None or found[0] > distance - far:
                 continue
             inverter = self.free_spare("sg13g2_inv_1", point)
-            if inverter is None:
+            if inverter is None or self.layout.wire(point, self.layout.location(inverter)) > far:
                 continue
             self.loads_added[net] -= 1
             self.loads_added[found[1]] += 1
@@ -494,16 +520,16 @@ class Plan:
                 self.cut[net] += 1
                 self.ties_cut.append((spare, pin, net))
 
-    def free_spare(self, master, point, masters=None):
+    def free_spare(self, master, point, masters=None, reach=None):
         best = None
         for candidate in masters or [master]:
             for spare in self.spares.get(candidate, []):
-                if spare in self.used:
+                if spare in self.used or spare in self.shut_in:
                     continue
                 distance = self.layout.wire(point, self.layout.location(spare))
                 if best is None or distance < best[0]:
                     best = (distance, spare)
-            if best is not None and best[0] <= self.settings["local_distance"]:
+            if best is not None and best[0] <= (reach or self.settings["local_distance"]):
                 break
         return best[1] if best else None
 
@@ -533,12 +559,16 @@ class Plan:
                 if driver is None or TIE_NET.match(net) or net in self.clock_like:
                     continue
                 source = self.layout.location(driver[0], driver[1])
+            # A long net of release 2.0 keeps its driver's load: every load
+            # that the fix adds to it beyond the driver's own spot goes on
+            # the buffer.
+            long_net = net not in drivers and self.layout.design["lengths"].get(net, 0) > self.settings["long_net"]
             far = [(spare, pin) for spare, pin in users
-                   if self.layout.wire(source, self.layout.location(spare)) > far_limit]
+                   if self.layout.wire(source, self.layout.location(spare)) > (self.floor_cell() if long_net else far_limit)]
             if not far:
                 continue
-            buffer = self.free_spare("sg13g2_buf_4", source, ["sg13g2_buf_4", "sg13g2_buf_1"])
-            if buffer is None or self.layout.wire(source, self.layout.location(buffer)) > self.settings["local_distance"]:
+            buffer = self.free_spare("sg13g2_buf_4", source, self.settings["buffers"], self.settings["buffer_reach"])
+            if buffer is None or self.layout.wire(source, self.layout.location(buffer)) > self.settings["buffer_reach"]:
                 self.unbuffered.append((net, len(far)))
                 continue
             branch = f"eco_branch_{len(self.buffers)}"
@@ -552,6 +582,9 @@ class Plan:
                     self.reconnect = [(i, p, branch if (i, p) == (spare, pin) else n) for i, p, n in self.reconnect]
             length = max(self.layout.wire(self.layout.location(buffer), self.layout.location(spare)) for spare, _ in far)
             self.buffers.append((net, buffer, len(far), length))
+
+    def floor_cell(self):
+        return 2 * self.layout.floor.cell
 
     # Flops: clock, reset and scan enable from nets with room under the
     # fanout limit, nearest first; the reset from the released reset that
@@ -709,6 +742,8 @@ class Plan:
         for number in sorted(by_cluster):
             items = ", ".join(f"{master.replace('sg13g2_', '')} {count}" for master, count in sorted(by_cluster[number].items()))
             handle.write(f"  cluster {number}: {items}\n")
+        handle.write(f"spares left out, an output under a net longer than {self.settings['release_length']:g} um: "
+                     f"{len(self.shut_in)}\n")
         handle.write(f"ties cut: {len(self.ties_cut)}\n")
         handle.write(f"ends reconnected: {len(self.reconnect)}\n")
         for instance, pin, net in self.reconnect:
@@ -745,6 +780,7 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--settings", required=True, help="the ECO's settings")
+    parser.add_argument("--access", required=True, help="the longest net over each spare's outputs")
     parser.add_argument("--out", required=True)
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
@@ -756,7 +792,12 @@ def main():
                     "keep_masters": set(setting_list(interpreter, "eco_keep_masters")),
                     "local_distance": float(setting(interpreter, "eco_local_distance")),
                     "buffer_distance": float(setting(interpreter, "eco_buffer_distance")),
-                    "last_penalty": float(setting(interpreter, "eco_last_penalty"))}
+                    "last_penalty": float(setting(interpreter, "eco_last_penalty")),
+                    "release_length": float(setting(interpreter, "eco_release_length")),
+                    "long_net": float(setting(interpreter, "eco_long_net")),
+                    "buffers": setting_list(interpreter, "eco_buffers"),
+                    "buffer_reach": float(setting(interpreter, "eco_buffer_reach")),
+                    "access": args.access}
         cone = json.load(open(args.cone))
         layout = Layout(read_def(args.def_path), read_lef_sizes(args.lef))
         plan = Plan(layout, read_directions(args.lef), cone, settings)

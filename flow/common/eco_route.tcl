@@ -146,6 +146,9 @@ puts "eco_route: [dict size $touched] nets to route, [llength $held] held as spe
 
 # ROUTE
 set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $trunk_layer_min-$trunk_layer_max
+# Held wiring already takes its tracks from the global router, so an ECO
+# may give it smaller adjustments than the full route (ECO_LAYER_ADJUSTMENTS).
+set layer_adjustments [env_or ECO_LAYER_ADJUSTMENTS $layer_adjustments]
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }

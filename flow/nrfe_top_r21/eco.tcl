@@ -6,6 +6,7 @@ source $flow_dir/nrfe_top/read_top.tcl
 source $flow_dir/nrfe_top/clock_groups.tcl
 source $flow_dir/nrfe_top_eco/patch.tcl
 source $flow_dir/nrfe_top_r21/settings.tcl
+source $flow_dir/nrfe_top_r21/pins.tcl
 set build_dir $::env(BUILD_DIR)
 set reports $build_dir/reports
 file mkdir $reports
@@ -152,62 +153,8 @@ set touched [touched_nets $states $pins]
 
 # A spare's output was open in release 2.0, so wires of other nets may run
 # over it on Metal1 and Metal2 and shut it in once they are held. Nets with
-# a wire that close to a pin of a used spare are routed again too.
-proc box_overlaps {a b} {
-  lassign $a ax1 ay1 ax2 ay2
-  lassign $b bx1 by1 bx2 by2
-  expr {$ax1 < $bx2 && $bx1 < $ax2 && $ay1 < $by2 && $by1 < $ay2}
-}
-
-proc pin_blockers {insts margin layers} {
-  set boxes {}
-  foreach inst $insts {
-    foreach iterm [$inst getITerms] {
-      if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} {
-        continue
-      }
-      set box [$iterm getBBox]
-      lappend boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
-        [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
-    }
-  }
-  set blockers [dict create]
-  set shape [odb::dbShape]
-  foreach net [[ord::get_db_block] getNets] {
-    set wire [$net getWire]
-    if {$wire eq "NULL" || [$net getSigType] in {POWER GROUND}} {
-      continue
-    }
-    set iterator [odb::dbWireShapeItr]
-    $iterator begin $wire
-    while {[$iterator next $shape]} {
-      if {[$shape isVia]} {
-        set via [$shape getTechVia]
-        if {$via eq "NULL"} {
-          set via [$shape getVia]
-        }
-        lassign [$shape getViaXY] x y
-        set bbox [$via getBBox]
-        set rect [list [expr {$x + [$bbox xMin]}] [expr {$y + [$bbox yMin]}] [expr {$x + [$bbox xMax]}] [expr {$y + [$bbox yMax]}]]
-        set names [lmap box [$via getBoxes] {expr {[$box getTechLayer] eq "NULL" ? [continue] : [[$box getTechLayer] getName]}}]
-      } else {
-        set rect [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-        set names [list [[$shape getTechLayer] getName]]
-      }
-      if {![llength [lmap name $names {expr {$name in $layers ? 1 : [continue]}}]]} {
-        continue
-      }
-      foreach box $boxes {
-        if {[box_overlaps $rect $box]} {
-          dict set blockers [$net getName] $net
-          break
-        }
-      }
-    }
-  }
-  return [dict values $blockers]
-}
-
+# a wire that close to an output of a used spare are routed again too; the
+# plan takes no spare whose output a long net covers.
 set used_spares [lmap entry $eco_spares {find_inst [lindex $entry 0]}]
 set margin [expr {int($pin_access_margin * [$block getDbUnitsPerMicron])}]
 set touched_names [dict create]
@@ -215,7 +162,7 @@ foreach net $touched {
   dict set touched_names [$net getName] 1
 }
 set released 0
-foreach net [pin_blockers $used_spares $margin $pin_access_layers] {
+foreach net [dict keys [pin_blockers $used_spares $margin $pin_access_layers]] {
   if {![dict exists $touched_names [$net getName]]} {
     lappend touched $net
     incr released

@@ -20,6 +20,16 @@ set eco_keep_masters {}
 set eco_local_distance  200.0
 set eco_buffer_distance 300.0
 
+# A net of release 2.0 longer than this passes its new loads through a
+# spare buffer beside its driver, so that its own paths keep their slew.
+set eco_long_net        300.0
+
+# Spares that may drive far loads, strongest first. A delay cell serves as a
+# buffer where the buffers near a driver are spent, on paths with slack for
+# its delay.
+set eco_buffers {sg13g2_buf_4 sg13g2_buf_1 sg13g2_dlygate4sd3_1}
+set eco_buffer_reach 350.0    ;# from the driver, well inside the distance D
+
 # PIN ACCESS
 # Wires within this margin of a used spare's pin, on the layers that reach
 # it, are routed again with the touched nets: one Metal2 pitch and a half.
@@ -30,3 +40,7 @@ set pin_access_layers {Metal1 Via1 Metal2}
 # lies within this much more wire, so that every register keeps each type
 # of spare within reach for the next fix.
 set eco_last_penalty 250.0
+
+# A spare whose output lies under a wire of a net longer than this is left
+# out, since that net would have to be routed again around the held ones.
+set eco_release_length 200.0
