@@ -612,11 +612,117 @@ reach. For a spare flop the fix cuts its ties and, in metal:
   reads is written again, and the test patterns are regenerated.
 
 The project's checks see the spares as follows. The scan check counts spare
-flops apart and requires them off every chain with their scan inputs tied. The
-spare check (``make spare-check-camera``, ``make spare-check-top``) finds every
-planned spare with its inputs tied and output open, and every register within
-*D* of a full cluster. Sign-off times the spare flops as unclocked registers
-whose inputs are constant.
+flops apart, requires every unused one (clock tied) off the chains and every
+used one (clock on the tree) on a chain of that clock. The spare check
+(``make spare-check-camera``, ``make spare-check-top``) finds every planned
+spare with its inputs tied and output open, and every register within *D* of
+a full cluster. Sign-off times the spare flops as unclocked registers whose
+inputs are constant.
+
+Spares after a fix. A fix leaves each cell that it replaces in place, with
+every input on a spare tie-low net and every output open (a retired cell).
+The spare check then reads the fixed layout as follows:
+
+- A spare is used when any of its inputs is on a net other than its own
+  cluster's tie nets. An unused spare keeps every input on its cluster's tie
+  nets at the planned value and every output open.
+- Every input of a used spare is on a net with one driver, and one of its
+  outputs drives a load. The clock of a used spare flop is never tied.
+- A spare tie net is driven by its tie cell alone and has at most eight
+  loads: inputs of unused spares of its cluster, of used spares and of
+  retired cells, never live logic or a port.
+- Reach. Every register lies within *D* by wire of an unused spare of every
+  type of the mix, where the two strengths of the inverter and of the buffer
+  count as one type. The spares of one type may sit in different clusters.
+  Before any fix this is the full-cluster rule above.
+- The top's group demand places the clusters. A fix spends it, so after a
+  fix it is reported against what is left and not required.
+
+The check reports the spares used and left by type and by cluster, and the
+retired cells on spare ties.
+
+Fix in metal
+~~~~~~~~~~~~
+
+Release 2.1 (the APPLY verdict) is the first fix made in metal: a script on
+release 2.0's routed top that adds, removes, resizes and moves no cell, so
+only the metal and via masks change. The partition stays release 2.0's. The
+fix is built in five steps, each a make target (``make r21-cone``,
+``r21-plan``, ``r21-patch``, ``r21-route``, ``r21-final``).
+
+1. Cone. The top is synthesized from release 2.0's and release 2.1's RTL, and
+   both netlists are simulated on the same 131,072 random patterns, with
+   register states by name, input ports and block outputs as sources and the
+   scan enable held low (test mode stays free, so that nets behind the
+   test-mode reset bypass are told apart). Every register whose next state or
+   reset differs, and every new register, is an end of the fix. Release 2.1's
+   RTL is synthesized once more from the spare mix's cells alone, and each
+   end's cone is taken from that netlist back to nets whose function release
+   2.0's routed netlist already has, or its complement through one inverter.
+   Those nets are reused and the rest of the cone is new. The equivalence
+   proof of the final netlist with release 2.1's RTL checks the outcome.
+2. Plan. Each new cell takes a free spare of its type, where the other
+   strength of an inverter or buffer may stand in, nearest by wire distance
+   (the spare check's measure) to the mean of what it connects to. A new flop
+   that captures a stitcher input goes to the cluster nearest that input
+   register, with the gates that feed it alone, and sends its registered flag
+   back. Three rules keep the layout whole:
+
+   - The last unused cell of a type in a cluster counts 250 um further away,
+     so that every register keeps each type within reach.
+   - A spare whose output lies under a wire of a net longer than 200 um is
+     left out (``make r21-plan`` lists the longest such net for every spare),
+     because that net would have to be routed again round the held wiring.
+   - A load more than 300 um from its driver, and any new load on a release
+     2.0 net longer than 300 um, hangs on a spare buffer (buf_4, then buf_1,
+     then a delay cell) within 350 um of the driver. A reused net 200 um
+     nearer as its complement is taken through a spare inverter beside the
+     load, when that complement's own net is short.
+
+3. Patch. The plan's connections are made in the routed database with the
+   spares' don't-touch flags lifted for each edit. A register whose next state
+   changes takes the new cone at its data pin, or at the first cell of the
+   hold-buffer chain ahead of it. Gates left with no load, back to registers,
+   blocks and ports, become retired cells: inputs on the nearest spare tie-low
+   net with room, outputs open, and their output nets removed. New flops are
+   hooked up by the rules of the connection paragraph above: the clock on the
+   nearest ungated leaf of the group balanced to the partitions
+   (``clk_core``) with fewer than eight sinks; ``RESET_B`` on the nearest net
+   that the comparison finds equal to the register's own reset, and ``SCE``
+   on the nearest scan-enable net, each through the cluster's buffer from the
+   leaf buffer's input where the nearest leaf is full; ``SCD`` and ``Q``
+   ahead of the nearest scan flop of the same clock group, with the chain
+   report written again.
+4. Route. Every net whose pins changed, and every net with a wire within
+   0.7 um of a used spare's output on Metal1, Via1 or Metal2 (those outputs
+   were open in release 2.0, so other wires may cover them), is routed again.
+   Every other net, the clock trunk included, is held as special wiring, with
+   obstructions that keep the clock nets' non-default spacing, and the
+   touched nets' wiring is spliced into the patched DEF. Because the held
+   wiring already takes its tracks, the global router's layer adjustments are
+   0.1 on Metal2 and Metal3 and 0.05 above. ``net_diff`` then requires that
+   no other net's wiring differs from release 2.0's.
+5. Finish. The top's finishing stage checks the layout, writes the final
+   database, DEF and netlist and extracts it, and the GDS is streamed with
+   release 2.0's partition.
+
+Timing is judged at global route before the detailed route, with a report of
+the worst setup and hold path through every new flop and every changed end
+in each corner (``reports/eco_groute_*.rpt``). Timing repair may only hang
+loads on spare buffers and delay cells. Release 2.1 needed no delay cell for
+hold.
+
+Bound on rerouted nets. Sign-off counts the nets whose wiring differs from
+release 2.0's. For a fix in metal that is at most the nets that the patch
+names plus those it frees for pin access: one new net for each used spare's
+output, the existing nets whose pins the patch changes (reused nets, the
+spare tie nets whose loads move, the ends' old nets, the retired cells'
+input nets, and the clock, reset, scan-enable and chain nets of the new
+flops), the retired cells' removed output nets, and the nets within the pin
+access margin of a used spare's output. The make target ``r21-patch``
+writes that list (``changed_nets.txt``), and ``net_diff`` fails when any
+other net differs. Release 2.1's figures are given in its run record; the
+sign-off goal is set to that list's size.
 
 Pins per edge
 ~~~~~~~~~~~~~

@@ -45,14 +45,17 @@ sim_expect_failure = mkdir -p $(2) && { $(1); } > $(2)/check.log 2>&1; status=$$
 SCAN_RUN = python3 scripts/scan_shift/scan_shift.py --simulator "$(SIM_NETLIST)" \
            $(foreach file,$(SIM_CHECK_LIBERTY),--liberty $(file)) $(foreach file,$(SIM_CHECK_MODELS),--model $(file))
 
-# Chains are listed in the log of the stage that stitches them. The ECO lists
-# those of its database in its own log, and release 2.0 places in base/.
+# Chains are listed in the log of the stage that stitches them. The ECO of
+# release 1.1 lists those of its database in its own log, release 2.0
+# places in base/, and the ECO of release 2.1 writes a chain report.
 SCAN_CAMERA_REPORT_1.0 := build/nrfe_camera/logs/place.log
 SCAN_CAMERA_REPORT_1.1 := build/nrfe_camera/logs/place.log
 SCAN_CAMERA_REPORT_2.0 := build/nrfe_camera_r2/base/logs/place.log
+SCAN_CAMERA_REPORT_2.1 := build/nrfe_camera_r2/base/logs/place.log
 SCAN_TOP_REPORT_1.0    := build/nrfe_top/logs/place.log
 SCAN_TOP_REPORT_1.1    := build/nrfe_top_eco/logs/eco.log
 SCAN_TOP_REPORT_2.0    := build/nrfe_top_r2/base/logs/place.log
+SCAN_TOP_REPORT_2.1    := build/nrfe_top_r21/reports/scan_chains.rpt
 SCAN_CAMERA_REPORT     := $(SCAN_CAMERA_REPORT_$(TOP_RELEASE))
 
 check-scan-camera:

@@ -6,17 +6,20 @@ GATE_THREADS ?= 4
 GATE_RUN = GATE_DIR=$(1) $(PNR) -log $(1)/logs/gate.log flow/common/flow_gate.tcl
 
 # Levels of the release that TOP_RELEASE names. Releases 1.0 and 1.1 gate the
-# partition and the top of 1.0, which the ECO starts from. The gate writes its
+# partition and the top of 1.0, which the ECO starts from; release 2.1 gates
+# its ECO's top with the router check of the touched nets. The gate writes its
 # log and extraction into the level's folder unless GATE_CAMERA_WORK or
 # GATE_TOP_WORK names another.
 GATE_TOP_DIR_1.0 := build/nrfe_top
 GATE_TOP_DIR_1.1 := build/nrfe_top
 GATE_TOP_DIR_2.0 := build/nrfe_top_r2
+GATE_TOP_DIR_2.1 := build/nrfe_top_r21
 GATE_CAMERA_DIR  := $(RELEASE_CAMERA_DIR)
 GATE_TOP_DIR     := $(GATE_TOP_DIR_$(TOP_RELEASE))
 GATE_TOP_DRC_1.0 := repair_drc.rpt
 GATE_TOP_DRC_1.1 := repair_drc.rpt
 GATE_TOP_DRC_2.0 := drc_eco.rpt
+GATE_TOP_DRC_2.1 := eco_route_drc.rpt
 GATE_TOP_DRC     := $(GATE_TOP_DIR)/reports/$(GATE_TOP_DRC_$(TOP_RELEASE))
 GATE_CAMERA_WORK ?= $(GATE_CAMERA_DIR)
 GATE_TOP_WORK    ?= $(GATE_TOP_DIR)

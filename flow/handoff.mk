@@ -5,29 +5,33 @@
 
 # RELEASE
 # TOP_RELEASE picks the databases of both levels for the hand-off and the own
-# checks, as in make handoff TOP_RELEASE=1.1. Release 2.0 (the default) lays
-# out both levels again with spare cells, in build/nrfe_camera_r2 and
-# build/nrfe_top_r2. The top of 1.1 is the ECO in build/nrfe_top_eco, that of
-# 1.0 the signed-off layout in build/nrfe_top, both around the partition in
-# build/nrfe_camera. Each level's sign-off run is named like its folder.
-TOP_RELEASE     ?= 2.0
+# checks, as in make handoff TOP_RELEASE=1.1. Release 2.1 (the default) is
+# the metal-only ECO of release 2.0's top in build/nrfe_top_r21, around
+# release 2.0's partition. Release 2.0 lays out both levels again with spare
+# cells, in build/nrfe_camera_r2 and build/nrfe_top_r2. The top of 1.1 is the
+# ECO in build/nrfe_top_eco, that of 1.0 the signed-off layout in
+# build/nrfe_top, both around the partition in build/nrfe_camera. Each
+# level's sign-off run is named like its folder.
+TOP_RELEASE     ?= 2.1
 RELEASE_TOP_1.0 := nrfe_top
 RELEASE_TOP_1.1 := nrfe_top_eco
 RELEASE_TOP_2.0 := nrfe_top_r2
+RELEASE_TOP_2.1 := nrfe_top_r21
 RELEASE_TOP     := $(RELEASE_TOP_$(TOP_RELEASE))
 ifeq ($(RELEASE_TOP),)
-$(error TOP_RELEASE is 1.0, 1.1 or 2.0, not '$(TOP_RELEASE)')
+$(error TOP_RELEASE is 1.0, 1.1, 2.0 or 2.1, not '$(TOP_RELEASE)')
 endif
 RELEASE_DIR     := build/$(RELEASE_TOP)
 
 RELEASE_CAMERA_1.0 := nrfe_camera
 RELEASE_CAMERA_1.1 := nrfe_camera
 RELEASE_CAMERA_2.0 := nrfe_camera_r2
+RELEASE_CAMERA_2.1 := nrfe_camera_r2
 RELEASE_CAMERA     := $(RELEASE_CAMERA_$(TOP_RELEASE))
 RELEASE_CAMERA_DIR := build/$(RELEASE_CAMERA)
 
 # Partition abstract and timing views that the release's top was laid out with
-ifeq ($(TOP_RELEASE),2.0)
+ifneq ($(filter 2.0 2.1,$(TOP_RELEASE)),)
 RELEASE_CAMERA_VIEWS := $(RELEASE_CAMERA_DIR)/views
 RELEASE_CAMERA_LEF   := $(RELEASE_CAMERA_VIEWS)/nrfe_camera.lef
 else
@@ -42,6 +46,7 @@ HANDOFF_THREADS ?= 4
 
 # Release 2.0 adds timing models of the test modes, for chip-level scan timing.
 HANDOFF_MODEL_MODES_2.0 := shift capture
+HANDOFF_MODEL_MODES_2.1 := shift capture
 HANDOFF_MODEL_MODES     := $(HANDOFF_MODEL_MODES_$(TOP_RELEASE))
 handoff_models = $(foreach mode,$(HANDOFF_MODEL_MODES),\
                    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(1)/$(1)_$(mode)_$(corner).lib))

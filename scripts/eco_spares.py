@@ -598,6 +598,7 @@ class Plan:
                               and (instance, "SCE") in self.layout.net_of})
         self.flop_hookup = []
         self.clock_like = set()
+        self.branches = []
         for name, spare in sorted(self.used_by_node.items()):
             node = self.nodes[name]
             if not node["flop"]:
@@ -606,6 +607,11 @@ class Plan:
             for pin, reference in (("CLK", {"nets": clock_nets}), ("RESET_B", node["pins"]["RESET_B"]),
                                    ("SCE", {"nets": enable_nets})):
                 found = self.nearest_net(reference, point, fanout)
+                nearest = self.nearest_net(reference, point)
+                if pin != "CLK" and nearest and nearest[1] != (found or (0, None))[1]:
+                    branch = self.branch(nearest[1], point, pin)
+                    if branch is not None:
+                        found = (self.layout.wire(point, self.layout.location(branch[0])), branch[1])
                 if found is None:
                     raise EcoError(f"no {pin} net with room for {name}")
                 distance, net = found
@@ -613,6 +619,29 @@ class Plan:
                 self.connections[spare][pin] = net
                 self.clock_like.add(net)
                 self.flop_hookup.append((name, spare, pin, net, distance))
+
+    # Where the nearest reset or scan-enable leaf is full, a spare buffer of
+    # the flop's cluster branches it from the leaf buffer's own input.
+    def branch(self, leaf, point, pin):
+        driver = self.layout.driver(leaf, self.direction)
+        if driver is None or driver[0] == "PIN":
+            return None
+        if not re.match(r"^sg13g2_buf_", self.layout.components[driver[0]]["master"]):
+            return None
+        parent = self.layout.net_of.get((driver[0], "A"))
+        if parent is None or len(self.layout.nets[parent]) - 1 + self.loads_added[parent] >= self.settings["max_fanout"]:
+            return None
+        buffer = self.free_spare("sg13g2_buf_4", point, ["sg13g2_buf_4", "sg13g2_buf_1"])
+        if buffer is None or self.layout.wire(point, self.layout.location(buffer)) > self.settings["local_distance"]:
+            return None
+        net = f"eco_{pin.lower()}_branch_{len(self.branches)}"
+        self.take(buffer, f"eco_{pin.lower()}_buffer_{len(self.branches)}")
+        self.connections[buffer] = {"A": parent, "X": net}
+        self.new_nets.add(net)
+        self.loads_added[parent] += 1
+        self.clock_like.update({parent, net})
+        self.branches.append((pin, leaf, parent, buffer, net))
+        return buffer, net
 
     # Chains: each new flop goes ahead of the nearest scan flop of its clock
     # group on a chain.
@@ -754,6 +783,8 @@ class Plan:
         handle.write("new flops:\n")
         for name, spare, pin, net, distance in self.flop_hookup:
             handle.write(f"  {name} = {spare}: {pin} on {net}, {distance:.0f} um\n")
+        for pin, leaf, parent, buffer, net in self.branches:
+            handle.write(f"  {pin}: {leaf} is full, {buffer} branches {parent} into {net}\n")
         for name, spare, before, distance in self.chain_hops:
             handle.write(f"  {name} = {spare}: chain ahead of {before}, {distance:.0f} um\n")
         for spare, pin, net, distance, inverter, complement, near in self.inverted:
