@@ -82,10 +82,12 @@ $(TOP21_ECO)/spare_access.txt: $(TOP2_DIR)/final.odb flow/nrfe_top_r21/access.tc
 	  flow/nrfe_top_r21/access.tcl
 
 $(TOP21_ECO)/edits.tcl: $(TOP21_ECO)/cone.json $(TOP21_ECO)/spare_access.txt $(TOP2_DIR)/final/nrfe_top.def \
-                        $(CAMERA2_VIEWS)/nrfe_camera.lef scripts/eco_spares.py scripts/spare_reach.py flow/nrfe_top_r21/settings.tcl
+                        $(CAMERA2_VIEWS)/nrfe_camera.lef scripts/eco_spares.py scripts/spare_reach.py flow/nrfe_top_r21/settings.tcl \
+                        $(TOP_FLOW)/spares.tcl
 	OMP_NUM_THREADS=1 OPENBLAS_NUM_THREADS=1 python3 scripts/eco_spares.py --cone $< --def $(TOP2_DIR)/final/nrfe_top.def \
 	  --lef $(GDS_LEFS) $(CAMERA2_VIEWS)/nrfe_camera.lef --settings flow/nrfe_top_r21/settings.tcl \
-	  --access $(TOP21_ECO)/spare_access.txt --out $@ --report $(@D)/spares.rpt > /dev/null
+	  --spare-settings $(TOP_FLOW)/spares.tcl --access $(TOP21_ECO)/spare_access.txt --out $@ --report $(@D)/spares.rpt \
+	  > /dev/null
 	cat $(@D)/spares.rpt
 
 # THE PATCH ON RELEASE 2.0'S ROUTED TOP
@@ -98,7 +100,8 @@ $(TOP21_DIR)/%.odb: PNR_THREADS = $(TOP_THREADS)
 
 r21-patch: $(TOP21_DIR)/patched.odb
 
-$(TOP21_DIR)/patched.odb $(TOP21_DIR)/patched.def $(TOP21_DIR)/touched_nets.txt $(TOP21_DIR)/changed_nets.txt &: $(TOP2_DIR)/final.odb \
+$(TOP21_DIR)/patched.odb $(TOP21_DIR)/patched.def $(TOP21_DIR)/touched_nets.txt $(TOP21_DIR)/changed_nets.txt \
+  $(TOP21_DIR)/core_area.txt &: $(TOP2_DIR)/final.odb \
                         $(TOP21_ECO)/edits.tcl $(TOP21_FLOW)/eco.tcl $(TOP21_FLOW)/pins.tcl flow/common/eco.tcl flow/nrfe_top_eco/patch.tcl
 	$(call TOP21_RUN,START_DB=$(TOP2_DIR)/final.odb ECO_EDITS=$(TOP21_ECO)/edits.tcl \
 	  START_CHAIN_REPORT=$(TOP2_BASE)/logs/place.log CHAIN_REPORT=$(TOP21_DIR)/reports/scan_chains.rpt) \
@@ -134,7 +137,7 @@ ECO21_LAYER_ADJUSTMENTS ?= Metal2 0.1 Metal3 0.1 Metal4 0.05 Metal5 0.05
 $(TOP21_DIR)/eco_routed.odb $(TOP21_DIR)/eco_routed.def &: $(TOP21_DIR)/patched.def $(TOP21_DIR)/touched_nets.txt \
                         flow/common/eco_route.tcl scripts/eco_route_splice.py scripts/net_diff.py
 	$(call TOP21_RUN,ECO_DEF=$(TOP21_DIR)/patched.def ECO_NETS=$(TOP21_DIR)/touched_nets.txt \
-	  ECO_LAYER_ADJUSTMENTS="$(ECO21_LAYER_ADJUSTMENTS)") \
+	  ECO_LAYER_ADJUSTMENTS="$(ECO21_LAYER_ADJUSTMENTS)" ECO_CORE_AREA_FILE=$(TOP21_DIR)/core_area.txt) \
 	  -log $(TOP21_DIR)/logs/eco_route.log flow/common/eco_route.tcl
 	python3 scripts/net_diff.py $(TOP2_DIR)/final/nrfe_top.def $(TOP21_DIR)/eco_routed.def \
 	  --expect $(TOP21_DIR)/changed_nets.txt | tee $(TOP21_DIR)/reports/net_diff.txt

@@ -13,6 +13,7 @@ REGISTER_SUFFIX = re.compile(r"\$_.*$")
 REGISTER_MASTER = re.compile(r"^sg13g2_s?dfr")
 PATTERNS = 1 << 17
 SCAN = re.compile(r"^scan_(in|out)\b")
+HOLD = re.compile(r"^hold\d+$")
 
 
 def base_name(instance_name):
@@ -191,41 +192,94 @@ class Signatures:
             stack.pop()
         return self.values[name]
 
-    def try_net(self, net):
+    # What drives a net: a constant, a source, or a gate with its input nets
+    def node(self, net):
         if net.startswith("<const"):
-            return (self.mask if net[6] == "1" else 0), []
+            return ("const", int(net[6]))
         drivers = self.top.drivers.get(net, [])
         if not drivers:
             port = self.top.port_bit(net, "input")
             if port is None:
-                return 0, []     # undriven: reads 0, as sign-off takes it
+                return ("const", 0)     # undriven: reads 0, as sign-off takes it
             if port.split("[")[0] in self.held_low:
-                return 0, []
-            return self.source("port", port), []
+                return ("const", 0)
+            return ("source", ("port", port), False)
         number, pin, position = drivers[0]
         instance = self.top.instances[number]
         if self.is_register(instance):
-            state = self.source("register", base_name(instance.name))
-            return (state if pin == "Q" else ~state & self.mask), []
+            return ("source", ("register", base_name(instance.name)), pin != "Q")
         tree = self.function(instance.master, pin)
         if tree is None:
             width = len(instance.pins[pin])
             bit = pin if width == 1 else f"{pin}[{width - 1 - position}]"
-            return self.source("block", instance.name, bit), []
+            return ("source", ("block", instance.name, bit), False)
         inputs = {}
-        missing = []
         for cell_pin in tree_pins(tree):
             bits = instance.pins.get(cell_pin)
             if not bits:
                 raise NetlistError(f"{instance.name}: pin {cell_pin} unconnected")
-            source = self.top.find(bits[0])
-            if source in self.values:
-                inputs[cell_pin] = self.values[source]
-            else:
-                missing.append(source)
+            inputs[cell_pin] = self.top.find(bits[0])
+        return ("gate", tree, inputs)
+
+    def try_net(self, net):
+        node = self.node(net)
+        if node[0] == "const":
+            return (self.mask if node[1] else 0), []
+        if node[0] == "source":
+            value = self.source(*node[1])
+            return (~value & self.mask if node[2] else value), []
+        missing = [source for source in node[2].values() if source not in self.values]
         if missing:
             return None, missing
-        return evaluate(tree, inputs, self.mask), []
+        return evaluate(node[1], {pin: self.values[source] for pin, source in node[2].items()}, self.mask), []
+
+    # The sources that a net depends on
+    def support(self, net):
+        if not hasattr(self, "supports"):
+            self.supports = {}
+        stack = [self.top.find(net)]
+        while stack:
+            current = stack[-1]
+            if current in self.supports:
+                stack.pop()
+                continue
+            node = self.node(current)
+            if node[0] == "const":
+                self.supports[current] = frozenset()
+            elif node[0] == "source":
+                self.supports[current] = frozenset([node[1]])
+            else:
+                missing = [source for source in node[2].values() if source not in self.supports]
+                if missing:
+                    stack.extend(missing)
+                    continue
+                self.supports[current] = frozenset().union(*(self.supports[source] for source in node[2].values()))
+            stack.pop()
+        return self.supports[self.top.find(net)]
+
+    # A net's value under a full enumeration of some sources
+    def exact(self, net, assignment, mask):
+        values = {}
+        stack = [self.top.find(net)]
+        while stack:
+            current = stack[-1]
+            if current in values:
+                stack.pop()
+                continue
+            node = self.node(current)
+            if node[0] == "const":
+                values[current] = mask if node[1] else 0
+            elif node[0] == "source":
+                value = assignment[node[1]]
+                values[current] = ~value & mask if node[2] else value
+            else:
+                missing = [source for source in node[2].values() if source not in values]
+                if missing:
+                    stack.extend(missing)
+                    continue
+                values[current] = evaluate(node[1], {pin: values[source] for pin, source in node[2].items()}, mask)
+            stack.pop()
+        return values[self.top.find(net)]
 
     def pin_net(self, instance, pin):
         bits = instance.pins.get(pin)
@@ -267,6 +321,34 @@ class Signatures:
         return self.values
 
 
+# EXACT COMPARISON
+# Random patterns miss functions that differ only on a rare input (a decode
+# of a full address, say). A net is only reused when it equals the wanted
+# one over every value of their joint sources, which is enumerated when
+# there are at most EXACT_LIMIT of them.
+EXACT_LIMIT = 20
+
+
+def enumeration(index, count):
+    width = 1 << count
+    half = 1 << index
+    pattern = ((1 << half) - 1) << half
+    length = 2 * half
+    while length < width:
+        pattern |= pattern << length
+        length *= 2
+    return pattern
+
+
+def exact_values(items):
+    keys = sorted(frozenset().union(*(design.support(net) for design, net in items)))
+    if len(keys) > EXACT_LIMIT:
+        return None
+    mask = (1 << (1 << len(keys))) - 1
+    assignment = {key: enumeration(index, len(keys)) for index, key in enumerate(keys)}
+    return [design.exact(net, assignment, mask) for design, net in items], mask
+
+
 def load(netlist, liberty, top, held_low):
     design = Design(read_netlists([netlist]), liberty, top)
     return Signatures(design, held_low)
@@ -294,10 +376,33 @@ class Cone:
         self.nets = {}
         self.cells = {}
         self.registers = {}
+        self.rectified = []
+        self.pending = {}
+        self.unproven = 0
+        self.refuted = 0
 
     def existing(self, value):
         nets = self.by_signature.get(hash(value), [])
         return [net for net in nets if self.routed.values[net] == value]
+
+    # Routed nets equal to a mapped net, or to its complement, proved by
+    # enumeration
+    def proven(self, net, complement=False):
+        value = self.mapped.net(net)
+        if complement:
+            value = ~value & self.mapped.mask
+        found = []
+        for candidate in self.existing(value):
+            result = exact_values([(self.mapped, net), (self.routed, candidate)])
+            if result is None:
+                self.unproven += 1
+                continue
+            (wanted, have), mask = result
+            if (~wanted & mask if complement else wanted) == have:
+                found.append(candidate)
+            else:
+                self.refuted += 1
+        return found
 
     def visit(self, net):
         net = self.mapped.top.find(net)
@@ -307,9 +412,9 @@ class Cone:
             self.nets[net] = {"kind": "constant", "value": int(net[6])}
             return self.nets[net]
         value = self.mapped.net(net)
-        matches = self.existing(value)
+        matches = self.proven(net)
         if matches:
-            complements = self.existing(~value & self.mapped.mask)
+            complements = self.proven(net, complement=True)
             self.nets[net] = {"kind": "existing", "nets": sorted(matches), "complements": sorted(complements)}
             return self.nets[net]
         reference = {"kind": "new", "name": f"eco_net_{len(self.nets)}"}
@@ -318,7 +423,7 @@ class Cone:
         instance = self.mapped.top.instances[number]
 
         # A net whose complement the routed netlist has takes one inverter.
-        complements = self.existing(~value & self.mapped.mask)
+        complements = self.proven(net, complement=True)
         if complements and not self.mapped.is_register(instance):
             self.cells[f"eco_inverter_{len(self.cells)}"] = {
                 "master": self.inverter, "pins": {"A": {"kind": "existing", "nets": sorted(complements)}, "Y": reference}}
@@ -339,6 +444,134 @@ class Cone:
             if cell.directions.get(cell_pin) == "input":
                 connections[cell_pin] = self.visit(bits[0])
         return reference
+
+    # Cells of the mapped netlist that a net would take, counting down to
+    # nets that the routed netlist has
+    def cost(self, net, seen=None):
+        seen = set() if seen is None else seen
+        net = self.mapped.top.find(net)
+        if net in seen or net.startswith("<const") or net in self.nets:
+            return 0
+        seen.add(net)
+        value = self.mapped.net(net)
+        if self.existing(value):
+            return 0
+        if self.existing(~value & self.mapped.mask):
+            return 1
+        drivers = self.mapped.top.drivers.get(net)
+        if not drivers:
+            return 0
+        instance = self.mapped.top.instances[drivers[0][0]]
+        if self.mapped.is_register(instance):
+            return 1
+        cell = self.mapped.cell(instance.master)
+        return 1 + sum(self.cost(bits[0], seen) for pin, bits in instance.pins.items()
+                       if cell.directions.get(pin) == "input")
+
+    # An end whose new next state is one two-input gate of its old next
+    # state and one other signal keeps its old cone and takes that gate.
+    def rectify(self, old_nets, old_value, new_value, region):
+        mask = self.mapped.mask
+        # (master, output, function, constant on A1 of a multiplexer)
+        gates = (("sg13g2_and2_1", "X", lambda a, b: a & b, None), ("sg13g2_or2_1", "X", lambda a, b: a | b, None),
+                 ("sg13g2_nand2_1", "Y", lambda a, b: ~(a & b) & mask, None),
+                 ("sg13g2_nor2_1", "Y", lambda a, b: ~(a | b) & mask, None),
+                 ("sg13g2_xor2_1", "X", lambda a, b: a ^ b, None),
+                 ("sg13g2_mux2_1", "X", lambda a, b: a & ~b & mask, 0), ("sg13g2_mux2_1", "X", lambda a, b: a | b, 1))
+        found = []
+        for net in region:
+            other = self.mapped.net(net)
+            for master, output, function, constant in gates:
+                if function(old_value, other) == new_value:
+                    found.append((self.cost(net), net, master, output, function, constant))
+        forms = []
+        for cost, net, master, output, function, constant in sorted(found, key=lambda item: (item[0], item[1], item[2])):
+            if forms and cost > forms[0][0]:
+                break
+            result = exact_values([(self.routed, old_nets[0]), (self.mapped, net), (self.mapped, self.new_data)])
+            if result is None:
+                self.unproven += 1
+                continue
+            (old, other, new), exact_mask = result
+            form_mask = exact_mask
+            value = (old & other) if master == "sg13g2_and2_1" else (old | other) if master == "sg13g2_or2_1" else \
+                ~(old & other) & form_mask if master == "sg13g2_nand2_1" else ~(old | other) & form_mask \
+                if master == "sg13g2_nor2_1" else old ^ other if master == "sg13g2_xor2_1" else \
+                (old & ~other & form_mask) if constant == 0 else (old | other)
+            if value == new:
+                forms.append((cost, net, master, output, constant))
+            else:
+                self.refuted += 1
+        return forms
+
+    # The pins of one form of a gate behind an old cone
+    def form_pins(self, form, old_nets, other, output):
+        cost, net, master, out, constant = form
+        old = {"kind": "existing", "nets": sorted(old_nets), "complements": []}
+        if master == "sg13g2_mux2_1":
+            return {"A0": old, "A1": {"kind": "constant", "value": constant}, "S": other, out: output}
+        return {"A": old, "B": other, out: output}
+
+    def region(self, net, limit=400):
+        found, stack = set(), [self.mapped.top.find(net)]
+        while stack and len(found) < limit:
+            net = stack.pop()
+            if net in found or net.startswith("<const"):
+                continue
+            found.add(net)
+            drivers = self.mapped.top.drivers.get(net)
+            if not drivers:
+                continue
+            instance = self.mapped.top.instances[drivers[0][0]]
+            if self.mapped.is_register(instance):
+                continue
+            cell = self.mapped.cell(instance.master)
+            if cell is None:
+                continue
+            stack.extend(self.mapped.top.find(bits[0]) for pin, bits in instance.pins.items()
+                         if cell.directions.get(pin) == "input")
+        return found
+
+    def end(self, mapped_instance, routed_instance):
+        data = mapped_instance.pins["D"][0]
+        new_value = self.mapped.net(data)
+        old_net = self.routed.pin_net(routed_instance, "D")
+        old_value = self.routed.net(old_net)
+        old_nets = []
+        for net in self.existing(old_value):
+            if HOLD.match(self.driver_name(net)):
+                continue
+            result = exact_values([(self.routed, old_net), (self.routed, net)])
+            if result is not None and result[0][0] == result[0][1]:
+                old_nets.append(net)
+        self.new_data = data
+        full = self.cost(data)
+        forms = self.rectify(old_nets, old_value, new_value, self.search) if old_nets else []
+        if not forms or forms[0][0] + 1 >= full:
+            return self.visit(data)
+        reference = {"kind": "new", "name": f"eco_net_{len(self.nets)}_end"}
+        self.nets[f"<end {routed_instance.name}>"] = reference
+        name = f"eco_end_{len(self.cells)}"
+        self.cells[name] = {"master": forms[0][2], "pins": self.form_pins(forms[0], old_nets, self.visit(forms[0][1]), reference)}
+        self.pending[name] = (forms, old_nets, reference)
+        self.rectified.append(routed_instance.name)
+        return reference
+
+    # Other forms of each gate behind an old cone, whose signal the cone has
+    # anyway; the plan takes the one whose type it finds a spare for
+    def alternatives(self):
+        for name, (forms, old_nets, reference) in self.pending.items():
+            choices = []
+            for form in forms:
+                net = self.mapped.top.find(form[1])
+                if net in self.nets:
+                    choices.append({"master": form[2], "pins": self.form_pins(form, old_nets, self.nets[net], reference)})
+            if len(choices) > 1:
+                self.cells[name]["alternatives"] = choices
+
+    def driver_name(self, net):
+        drivers = self.routed.top.drivers.get(net)
+        return self.routed.top.instances[drivers[0][0]].name if drivers else ""
 
     def new_register(self, instance):
         base = base_name(instance.name)
@@ -386,13 +619,19 @@ def main():
             raise NetlistError("the mapped netlist and the routed one differ at other ends than the two syntheses: "
                                f"{[key_text(k) for k in set(mapped_changed) ^ set(changed)]}")
         cone = Cone(mapped, routed, args.inverter)
+        # Signals that a gate behind an old cone may take: the nets of every
+        # changed end's new cone
+        cone.search = set()
+        for key in changed:
+            if key[0] == "register":
+                cone.search |= cone.region(mapped.registers[key[1]].pins["D"][0])
         ends = []
         for key in changed:
             if key[0] == "register":
                 instance = mapped.registers[key[1]]
                 if key[1] in routed.registers:
                     ends.append({"register": routed.registers[key[1]].name, "pin": "D",
-                                 "net": cone.visit(instance.pins["D"][0])})
+                                 "net": cone.end(instance, routed.registers[key[1]])})
                 else:
                     cone.new_register(instance)
             elif key[0] == "reset":
@@ -400,6 +639,7 @@ def main():
                     raise NetlistError(f"the reset of register {key[1]} changes")
             else:
                 raise NetlistError(f"end {key_text(key)} changes; the ECO handles register ends only")
+        cone.alternatives()
     except NetlistError as error:
         print(f"ECO DIFF ERROR: {error}", file=sys.stderr)
         return 1
@@ -415,7 +655,9 @@ def main():
     for key in changed:
         print(f"  {key_text(key)}")
     print(f"eco cone: {len(cone.registers)} new registers, {len(cone.cells)} cells, "
-          f"{sum(1 for n in cone.nets.values() if n['kind'] == 'existing')} nets of the routed netlist reused")
+          f"{sum(1 for n in cone.nets.values() if n['kind'] == 'existing')} nets of the routed netlist reused, "
+          f"{len(cone.rectified)} ends keep their old cone behind one gate; {cone.refuted} matches of the patterns "
+          f"refuted and {cone.unproven} left unproven by enumeration, none of them reused")
     for master, count in sorted(masters.items()):
         print(f"  {master:24s} {count}")
     return 0

@@ -21,13 +21,26 @@ HOLD_CELL = re.compile(r"^sg13g2_(buf|dlygate)")
 COMPONENT = re.compile(r"^\s*-\s+(\S+)\s+(\S+)\s.*?\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\S+)")
 CONNECTION = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
 
-# Cells of the cone that a spare of another strength can stand for
-STAND_INS = {
-    "sg13g2_dfrbpq_1": ["sg13g2_sdfrbpq_1"],
-    "sg13g2_sdfrbpq_1": ["sg13g2_sdfrbpq_1"],
-    "sg13g2_inv_1": ["sg13g2_inv_1", "sg13g2_inv_4"],
-    "sg13g2_buf_1": ["sg13g2_buf_1", "sg13g2_buf_4"],
+# Cells of the cone that a spare of another type can stand for: the spare's
+# master, its pin for each pin of the cone's cell, and its other inputs
+# tied. Other strengths come first, then gates with a tied input.
+FORMS = {
+    "sg13g2_dfrbpq_1": [("sg13g2_sdfrbpq_1", None, {})],
+    "sg13g2_inv_1": [("sg13g2_inv_1", None, {}), ("sg13g2_inv_4", None, {}),
+                     ("sg13g2_nor2_1", {"A": "A", "Y": "Y"}, {"B": 0}),
+                     ("sg13g2_nand2_1", {"A": "A", "Y": "Y"}, {"B": 1})],
+    "sg13g2_buf_1": [("sg13g2_buf_1", None, {}), ("sg13g2_buf_4", None, {})],
+    "sg13g2_nand2_1": [("sg13g2_nand2_1", None, {}),
+                       ("sg13g2_a21oi_1", {"A": "A1", "B": "A2", "Y": "Y"}, {"B1": 0}),
+                       ("sg13g2_o21ai_1", {"A": "A1", "B": "B1", "Y": "Y"}, {"A2": 0})],
+    "sg13g2_nor2_1": [("sg13g2_nor2_1", None, {}),
+                      ("sg13g2_a21oi_1", {"A": "A1", "B": "B1", "Y": "Y"}, {"A2": 1}),
+                      ("sg13g2_o21ai_1", {"A": "A1", "B": "A2", "Y": "Y"}, {"B1": 1})],
+    "sg13g2_and2_1": [("sg13g2_and2_1", None, {}), ("sg13g2_mux2_1", {"A": "A1", "B": "S", "X": "X"}, {"A0": 0})],
+    "sg13g2_or2_1": [("sg13g2_or2_1", None, {}), ("sg13g2_mux2_1", {"A": "A0", "B": "S", "X": "X"}, {"A1": 1})],
 }
+STAND_INS = {master: [form[0] for form in forms if form[1] is None] for master, forms in FORMS.items()}
+KIND = re.compile(r"_\d+$")
 
 
 class EcoError(Exception):
@@ -270,21 +283,27 @@ class Plan:
     def build_nodes(self):
         self.nodes = {}
         for name, cell in self.cone["cells"].items():
-            self.nodes[name] = {"master": cell["master"], "pins": cell["pins"], "flop": False}
+            self.nodes[name] = {"master": cell["master"], "pins": cell["pins"], "flop": False,
+                                "alternatives": cell.get("alternatives")}
         for name, flop in self.cone["registers"].items():
             self.nodes[name] = {"master": flop["master"], "pins": flop["pins"], "flop": True}
         self.ends = {}
+        self.behind_ends = set()
         for end in self.cone["ends"]:
             instance, pin = self.data_entry(plain(end["register"]), end["pin"])
             self.ends[(instance, pin)] = end["net"]
+        for (instance, pin), reference in self.ends.items():
+            if reference["kind"] != "new":
+                raise EcoError(f"the end {instance}/{pin} takes an existing net: nothing to build")
+        self.index_users()
+
+    def index_users(self):
         self.net_users = defaultdict(list)      # new net name -> [(node or end, pin)]
         for name, node in self.nodes.items():
             for pin, reference in node["pins"].items():
                 if reference["kind"] == "new":
                     self.net_users[reference["name"]].append((name, pin))
         for (instance, pin), reference in self.ends.items():
-            if reference["kind"] != "new":
-                raise EcoError(f"the end {instance}/{pin} takes an existing net: nothing to build")
             self.net_users[reference["name"]].append((("end", instance), pin))
 
     # A data pin reached through hold buffers keeps them: the cone drives the
@@ -303,6 +322,8 @@ class Plan:
             master = self.layout.components[driver[0]]["master"]
             if not HOLD_CELL.match(master) or SPARE.match(driver[0]):
                 return instance, pin
+            # The chain's nets lie behind the new cone: reusing one closes a loop.
+            self.behind_ends.add(net)
             instance, pin = driver[0], self.input_pins(driver[0])[0]
         raise EcoError(f"the hold chain before {instance}/{pin} does not end")
 
@@ -366,25 +387,66 @@ class Plan:
     # Taking the last unused cell of a type from a cluster costs reach for
     # the next fix, so it counts as a longer wire.
     def kind_left(self, cluster, master):
-        kind = re.sub(r"_\d+$", "", master)
+        kind = KIND.sub("", master)
         return sum(1 for spare in self.clusters[cluster] if spare not in self.used
-                   and re.sub(r"_\d+$", "", self.layout.components[spare]["master"]) == kind)
+                   and KIND.sub("", self.layout.components[spare]["master"]) == kind)
+
+    # Every way to build a node: its own cell or an alternative form of it,
+    # each on a spare of its type or on a stand-in
+    def forms(self, name):
+        node = self.nodes[name]
+        result = []
+        for form in node.get("alternatives") or [node]:
+            for master, mapping, ties in FORMS.get(form["master"], [(form["master"], None, {})]):
+                if mapping is None:
+                    pins = dict(form["pins"])
+                else:
+                    pins = {mapping[pin]: reference for pin, reference in form["pins"].items()}
+                    pins.update({pin: {"kind": "constant", "value": value} for pin, value in ties.items()})
+                penalty = 0.0 if mapping is None else self.settings["stand_in_penalty"]
+                result.append({"master": master, "pins": pins, "penalty": penalty})
+        return result
 
     def best_spare(self, name):
-        target = self.targets[name]
         best = None
-        for _, free in self.candidates(self.nodes[name]["master"]):
-            for spare in free:
-                distance = self.layout.wire(target, self.layout.location(spare))
-                if self.kind_left(self.cluster_of(spare), self.layout.components[spare]["master"]) <= 1:
+        target = self.targets[name]
+        for form in self.forms(name):
+            for spare in self.spares.get(form["master"], []):
+                if spare in self.used or spare in self.shut_in or not self.can_take(spare):
+                    continue
+                distance = self.layout.wire(target, self.layout.location(spare)) + form["penalty"]
+                if self.kind_left(self.cluster_of(spare), form["master"]) <= 1:
                     distance += self.settings["last_penalty"]
                 if best is None or distance < best[0]:
-                    best = (distance, spare)
-            if best is not None:
-                break
+                    best = (distance, spare, form)
         if best is None:
             raise EcoError(f"no free spare for {name} ({self.nodes[name]['master']})")
         return best
+
+    # REACH FOR THE NEXT FIX
+    # The last unused cell of a type in a cluster is taken only when every
+    # register within D of that cluster keeps the type within D elsewhere.
+    def reach_setup(self, distance):
+        registers = [self.layout.location(name) for name, component in self.layout.components.items()
+                     if REGISTER.match(component["master"]) and not SPARE.match(name)]
+        self.reach = {}
+        for number, centre in self.centres.items():
+            self.reach[number] = {index for index, point in enumerate(registers)
+                                  if self.layout.wire(centre, point) <= distance}
+        self.covering = defaultdict(set)
+        for number, indices in self.reach.items():
+            for index in indices:
+                self.covering[index].add(number)
+
+    def can_take(self, spare):
+        number = self.cluster_of(spare)
+        master = self.layout.components[spare]["master"]
+        if self.kind_left(number, master) > 1:
+            return True
+        for index in self.reach[number]:
+            if not any(self.kind_left(other, master) for other in self.covering[index] if other != number):
+                return False
+        return True
 
     # Greedy: the node closest to a free spare of its type takes it, and the
     # rest move towards what is fixed so far.
@@ -422,21 +484,118 @@ class Plan:
             for name in self.nodes:
                 if name in self.used_by_node:
                     continue
-                distance, spare = self.best_spare(name)
+                distance, spare, form = self.best_spare(name)
                 rank = (not self.nodes[name]["flop"], distance)
                 if choice is None or rank < choice[0]:
-                    choice = (rank, name, spare)
-            _, name, spare = choice
+                    choice = (rank, name, spare, form)
+            _, name, spare, form = choice
+            if form["pins"] != self.nodes[name]["pins"] or form["master"] != self.nodes[name]["master"]:
+                self.nodes[name]["master"] = form["master"]
+                self.nodes[name]["pins"] = form["pins"]
+                self.index_users()
             self.used_by_node[name] = spare
             self.used[spare] = name
             self.relax(10)
+        self.improve()
+
+    # LOCAL SEARCH
+    # The greedy pass leaves cones that zigzag between clusters. Swaps of two
+    # cells of one type, and moves to a free spare, are kept while they
+    # shorten the cone's nets (half perimeter of each net's pins, the ends
+    # and reused nets' drivers fixed).
+    def net_pins(self):
+        pins = defaultdict(list)        # net key -> nodes, and fixed points
+        self.fixed_points = defaultdict(list)
+        for name, node in self.nodes.items():
+            for pin, reference in node["pins"].items():
+                if reference["kind"] == "new":
+                    pins[reference["name"]].append(name)
+                elif reference["kind"] == "existing" and not (node["flop"] and pin == "RESET_B"):
+                    key = f"{name}/{pin}"
+                    pins[key].append(name)
+                    driver = self.layout.driver(plain(reference["nets"][0]), self.direction)
+                    if driver is not None:
+                        self.fixed_points[key].append(self.layout.location(*driver))
+        for (instance, pin), reference in self.ends.items():
+            self.fixed_points[reference["name"]].append(self.layout.location(instance))
+        for name in self.anchor_points:
+            if self.nodes[name]["flop"]:
+                self.fixed_points[f"anchor/{name}"].append(self.anchor_points[name])
+                pins[f"anchor/{name}"].append(name)
+        return pins
+
+    # A reused net counts more: its driver is a gate of release 2.0, sized
+    # for its old load, so a new gate keeps close to it and a spare buffer
+    # drives the long wire instead.
+    def net_cost(self, key):
+        points = [self.layout.location(self.used_by_node[name]) for name in self.pins_of_net[key]]
+        points += self.fixed_points.get(key, [])
+        if len(points) < 2:
+            return 0.0
+        xs = [point[0] for point in points]
+        ys = [point[1] for point in points]
+        weight = self.settings["leaf_weight"] if "/" in key and not key.startswith("anchor/") else 1.0
+        return weight * (max(xs) - min(xs) + max(ys) - min(ys))
+
+    def improve(self, rounds=20):
+        self.pins_of_net = self.net_pins()
+        nets_of = defaultdict(set)
+        for key, names in self.pins_of_net.items():
+            for name in names:
+                nets_of[name].add(key)
+        kind = lambda master: re.sub(r"_\d+$", "", master)
+        for _ in range(rounds):
+            better = False
+            for name in sorted(self.nodes):
+                if self.nodes[name]["flop"]:
+                    continue
+                spare = self.used_by_node[name]
+                master = self.layout.components[spare]["master"]
+                keys = nets_of[name]
+                before = sum(self.net_cost(key) for key in keys)
+                best = (0.0, None)
+                options = [other for other in self.nodes if other != name and not self.nodes[other]["flop"]
+                           and self.layout.components[self.used_by_node[other]]["master"] == master]
+                options += [free for free in self.spares.get(master, []) if free not in self.used
+                            and free not in self.shut_in
+                            and (self.cluster_of(free) == self.cluster_of(spare) or self.can_take(free))]
+                for option in options:
+                    if option in self.nodes:
+                        other_spare = self.used_by_node[option]
+                        touched = keys | nets_of[option]
+                        old = sum(self.net_cost(key) for key in touched)
+                        self.used_by_node[name], self.used_by_node[option] = other_spare, spare
+                        gain = old - sum(self.net_cost(key) for key in touched)
+                        self.used_by_node[name], self.used_by_node[option] = spare, other_spare
+                    else:
+                        self.used_by_node[name] = option
+                        gain = before - sum(self.net_cost(key) for key in keys)
+                        self.used_by_node[name] = spare
+                    if gain > best[0] + 1e-6:
+                        best = (gain, option)
+                if best[1] is None:
+                    continue
+                better = True
+                option = best[1]
+                if option in self.nodes:
+                    other_spare = self.used_by_node[option]
+                    self.used_by_node[name], self.used_by_node[option] = other_spare, spare
+                    self.used[other_spare], self.used[spare] = name, option
+                else:
+                    self.used_by_node[name] = option
+                    del self.used[spare]
+                    self.used[option] = name
+            if not better:
+                break
+        for name, spare in self.used_by_node.items():
+            self.targets[name] = self.layout.location(spare)
 
     # NETS
     def nearest_net(self, reference, point, pin_room=None):
         best = None
         for net in reference["nets"]:
             net = plain(net)
-            if net not in self.layout.nets:
+            if net not in self.layout.nets or net in self.behind_ends:
                 continue
             loads = len(self.layout.nets[net]) - 1 + self.loads_added[net]
             if pin_room is not None and loads >= pin_room:
@@ -467,9 +626,11 @@ class Plan:
                     net = reference["name"]
                     self.new_nets.add(net)
                 elif reference["kind"] == "existing":
-                    found = self.nearest_net(reference, point, fanout)
+                    # A full net takes the load all the same; the buffer pass
+                    # then moves loads beyond the limit onto a spare buffer.
+                    found = self.nearest_net(reference, point, fanout) or self.nearest_net(reference, point)
                     if found is None:
-                        raise EcoError(f"no net for {name}/{pin} among {reference['nets'][:3]} with room")
+                        raise EcoError(f"no net for {name}/{pin} among {reference['nets'][:3]}")
                     distance, net = found
                     self.loads_added[net] += 1
                     self.leaf_wires.append((spare, pin, net, distance))
@@ -524,7 +685,7 @@ class Plan:
         best = None
         for candidate in masters or [master]:
             for spare in self.spares.get(candidate, []):
-                if spare in self.used or spare in self.shut_in:
+                if spare in self.used or spare in self.shut_in or not self.can_take(spare):
                     continue
                 distance = self.layout.wire(point, self.layout.location(spare))
                 if best is None or distance < best[0]:
@@ -538,6 +699,7 @@ class Plan:
     def buffer_far_loads(self):
         self.buffers = []
         self.unbuffered = []
+        self.moved_loads = []
         far_limit = self.settings["buffer_distance"]
         loads = defaultdict(list)
         for spare, pins in self.connections.items():
@@ -551,6 +713,10 @@ class Plan:
                     drivers[net] = self.layout.location(spare)
         for instance, pin, net in self.reconnect:
             loads[net].append((instance, pin))
+
+        # Nets that need a buffer, the longest first, so that they take the
+        # strongest spares
+        plans = []
         for net, users in sorted(loads.items()):
             if net in drivers:
                 source = drivers[net]
@@ -565,23 +731,72 @@ class Plan:
             long_net = net not in drivers and self.layout.design["lengths"].get(net, 0) > self.settings["long_net"]
             far = [(spare, pin) for spare, pin in users
                    if self.layout.wire(source, self.layout.location(spare)) > (self.floor_cell() if long_net else far_limit)]
-            if not far:
-                continue
+            # The kit's fanout limit: loads beyond it go on the buffer, the
+            # farthest first.
+            existing = 0 if net in drivers else len(self.layout.nets.get(net, [])) - 1
+            room = self.settings["max_fanout"] - existing - (len(users) - len(far))
+            if room < 0:
+                near = sorted((pair for pair in users if pair not in far),
+                              key=lambda pair: -self.layout.wire(source, self.layout.location(pair[0])))
+                far += near[:-room + 1]
+            if far:
+                # The router builds a touched net again from nothing, round
+                # the held wiring, so a long net of release 2.0 can come back
+                # longer. Its own far loads move onto the buffer too, which
+                # leaves the driver a short net.
+                moved = []
+                if long_net:
+                    for instance, pin in self.layout.nets[net]:
+                        if (instance, pin) == self.layout.driver(net, self.direction) or instance in self.connections:
+                            continue
+                        if self.layout.wire(source, self.layout.location(instance, pin)) > self.settings["local_distance"]:
+                            moved.append((instance, pin))
+                reach = max(self.layout.wire(source, self.layout.location(*pair)) for pair in far + moved)
+                plans.append((reach, net, source, far, moved))
+
+        for reach, net, source, far, moved in sorted(plans, key=lambda plan: -plan[0]):
             buffer = self.free_spare("sg13g2_buf_4", source, self.settings["buffers"], self.settings["buffer_reach"])
             if buffer is None or self.layout.wire(source, self.layout.location(buffer)) > self.settings["buffer_reach"]:
                 self.unbuffered.append((net, len(far)))
                 continue
-            branch = f"eco_branch_{len(self.buffers)}"
-            self.new_nets.add(branch)
-            self.take(buffer, f"eco_buffer_{len(self.buffers)}")
-            self.connections[buffer] = {"A": net, "X": branch}
-            for spare, pin in far:
-                if spare in self.connections:
-                    self.connections[spare][pin] = branch
+            branch = self.hang(net, buffer, far)
+            for instance, pin in moved:
+                self.moved_loads.append((net, instance, pin, branch))
+            loads_on = far + moved
+            self.buffers.append((net, buffer, len(loads_on), max(self.layout.wire(self.layout.location(buffer),
+                                 self.layout.location(*pair)) for pair in loads_on)))
+
+            # A branch longer than the repeat distance gets a second buffer
+            # half way to its far loads, which then hang on it.
+            start = self.layout.location(buffer)
+            beyond = [pair for pair in far if self.layout.wire(start, self.layout.location(*pair))
+                      > self.settings["repeat_distance"]]
+            if beyond:
+                points = [self.layout.location(*pair) for pair in beyond]
+                middle = ((start[0] + sum(p[0] for p in points) / len(points)) / 2,
+                          (start[1] + sum(p[1] for p in points) / len(points)) / 2)
+                repeater = self.free_spare("sg13g2_buf_4", middle, self.settings["buffers"], self.settings["buffer_reach"])
+                if repeater is not None and self.layout.wire(middle, self.layout.location(repeater)) <= \
+                        self.settings["buffer_reach"]:
+                    self.hang(branch, repeater, beyond)
+                    self.buffers.append((branch, repeater, len(beyond), max(self.layout.wire(
+                        self.layout.location(repeater), self.layout.location(*pair)) for pair in beyond)))
                 else:
-                    self.reconnect = [(i, p, branch if (i, p) == (spare, pin) else n) for i, p, n in self.reconnect]
-            length = max(self.layout.wire(self.layout.location(buffer), self.layout.location(spare)) for spare, _ in far)
-            self.buffers.append((net, buffer, len(far), length))
+                    self.unbuffered.append((branch, len(beyond)))
+
+    # Hang loads of a net on a spare buffer driven by that net
+    def hang(self, net, buffer, loads):
+        branch = f"eco_branch_{len(self.buffers)}"
+        self.new_nets.add(branch)
+        self.take(buffer, f"eco_buffer_{len(self.buffers)}")
+        self.connections[buffer] = {"A": net, "X": branch}
+        self.loads_added[net] += 1
+        for spare, pin in loads:
+            if spare in self.connections and pin in self.connections[spare]:
+                self.connections[spare][pin] = branch
+            else:
+                self.reconnect = [(i, p, branch if (i, p) == (spare, pin) else n) for i, p, n in self.reconnect]
+        return branch
 
     def floor_cell(self):
         return 2 * self.layout.floor.cell
@@ -706,6 +921,8 @@ class Plan:
         removed_pins = defaultdict(set)
         for instance, pin, _ in self.reconnect:
             removed_pins[self.layout.net_of[(instance, pin)]].add((instance, pin))
+        for net, instance, pin, _ in self.moved_loads:
+            removed_pins[net].add((instance, pin))
         self.retired = []
         queue = list(removed_pins)
         seen = set()
@@ -754,6 +971,9 @@ class Plan:
         handle.write("}\nset eco_ends {\n")
         for instance, pin, net in self.reconnect:
             handle.write(f"  {{{{{def_name(instance)}}} {pin} {net}}}\n")
+        handle.write("}\nset eco_moved {\n")
+        for net, instance, pin, branch in self.moved_loads:
+            handle.write(f"  {{{{{def_name(instance)}}} {{{pin}}} {branch}}}\n")
         handle.write("}\nset eco_retired {\n")
         for instance, master, outputs, ties in self.retired:
             items = " ".join(f"{pin} {net}" for pin, net in ties)
@@ -792,6 +1012,8 @@ class Plan:
         handle.write(f"buffers on far loads: {len(self.buffers)}\n")
         for net, buffer, count, length in self.buffers:
             handle.write(f"  {net}: {buffer} drives {count} loads, the farthest {length:.0f} um\n")
+        for net, instance, pin, branch in self.moved_loads:
+            handle.write(f"  {net}: its load {instance}/{pin} moves onto the buffer\n")
         for net, count in self.unbuffered:
             handle.write(f"  {net}: {count} far loads, no free buffer near its driver\n")
         handle.write("wires to reused nets (um):\n")
@@ -811,12 +1033,13 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--settings", required=True, help="the ECO's settings")
+    parser.add_argument("--spare-settings", required=True, help="the level's spare plan")
     parser.add_argument("--access", required=True, help="the longest net over each spare's outputs")
     parser.add_argument("--out", required=True)
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
     try:
-        interpreter = read_settings(args.settings)
+        interpreter = read_settings(args.spare_settings, args.settings)
         settings = {"anchors": setting_list(interpreter, "eco_anchors"),
                     "clock_leaf": setting(interpreter, "eco_clock_leaf"),
                     "max_fanout": int(setting(interpreter, "eco_max_fanout")),
@@ -828,10 +1051,15 @@ def main():
                     "long_net": float(setting(interpreter, "eco_long_net")),
                     "buffers": setting_list(interpreter, "eco_buffers"),
                     "buffer_reach": float(setting(interpreter, "eco_buffer_reach")),
+                    "repeat_distance": float(setting(interpreter, "eco_repeat_distance")),
+                    "leaf_weight": float(setting(interpreter, "eco_leaf_weight")),
+                    "stand_in_penalty": float(setting(interpreter, "eco_stand_in_penalty")),
+                    "distance": float(setting(interpreter, "spare_distance")),
                     "access": args.access}
         cone = json.load(open(args.cone))
         layout = Layout(read_def(args.def_path), read_lef_sizes(args.lef))
         plan = Plan(layout, read_directions(args.lef), cone, settings)
+        plan.reach_setup(settings["distance"])
         plan.assign()
         plan.cut_ties()
         plan.connect()

@@ -36,3 +36,13 @@ max = 0
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+
+# The nets that the patch names and those it frees for pin access, as the
+# specification derives them (Fix in metal): 101 new nets on the used
+# spares' outputs, 118 nets whose pins change, 21 removed with the retired
+# outputs and 34 beside the used spares' outputs. make r21-patch writes the
+# list, and net_diff fails on any other net.
+[[goal]]
+figure = "nets_rerouted"
+max = 274

@@ -75,10 +75,16 @@ proc keep_rule_spacing {net layer x1 y1 x2 y2} {
     return
   }
   set halo [expr {[$rule getSpacing] - [$layer getSpacing]}]
-  if {$halo > 0} {
-    lappend ::rule_obstructions [odb::dbObstruction_create $::block $layer \
-      [expr {$x1 - $halo}] [expr {$y1 - $halo}] [expr {$x2 + $halo}] [expr {$y2 + $halo}]]
+  if {$halo <= 0} {
+    return
   }
+  # Reaching out by the rule's spacing less the layer's own, and as wide as
+  # the wire for the spacing table, so that the router keeps exactly the
+  # rule's distance
+  set obstruction [odb::dbObstruction_create $::block $layer \
+    [expr {$x1 - $halo}] [expr {$y1 - $halo}] [expr {$x2 + $halo}] [expr {$y2 + $halo}]]
+  $obstruction setEffectiveWidth [expr {min($x2 - $x1, $y2 - $y1)}]
+  lappend ::rule_obstructions $obstruction
 }
 
 proc hold_net {net} {
@@ -220,6 +226,17 @@ set handle [open $reports/eco_route_drc.rpt]
 set check_violations [regexp -all -line {^violation type:} [read $handle]]
 close $handle
 set antenna_violations [check_antennas -report_file $reports/eco_route_antenna.rpt]
+
+# The core of the database that the patch started from (ECO_CORE_AREA_FILE),
+# since one read from DEF takes it from the rows
+set core_file [env_or ECO_CORE_AREA_FILE ""]
+if {$core_file ne ""} {
+  set handle [open $core_file]
+  set core [odb::Rect]
+  $core init {*}[read $handle]
+  close $handle
+  $block setCoreArea $core
+}
 
 write_db $build_dir/eco_routed.odb
 write_def $build_dir/eco_routed.def

@@ -109,7 +109,7 @@ foreach entry $eco_spares {
   puts "eco: $spare is $node"
 }
 
-foreach entry $eco_ends {
+foreach entry [concat $eco_ends $eco_moved] {
   lassign $entry name pin net
   move_pin [find_inst $name] $pin [find_or_create_net $net]
 }
@@ -194,6 +194,13 @@ foreach inst [$block getInsts] {
 if {$changed || [llength [$block getInsts]] != $start_cells} {
   error "eco: $changed cells changed or added; a metal-only patch changes none"
 }
+
+# A database read from DEF takes its core from the rows, which stop short of
+# the partitions; the routed stage sets the released core again.
+set core [$block getCoreArea]
+set handle [open $build_dir/core_area.txt w]
+puts $handle "[$core xMin] [$core yMin] [$core xMax] [$core yMax]"
+close $handle
 
 write_db $build_dir/patched.odb
 write_def $build_dir/patched.def

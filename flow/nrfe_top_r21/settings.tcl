@@ -1,12 +1,16 @@
 # NEW FLOPS
-# Each view's applied flags capture the stitcher's input line starts, far
-# from the pair windows, so each sits in the cluster nearest its source and
-# sends the registered flag back instead.
+# Every new flop sits by the register that reads it, its view's armed flag.
+# The applied flags take the stitcher's input line starts over one buffered
+# wire each; beside the stitcher they would need the window's open flag
+# there and send the flag back, two long wires each, and that plan missed
+# setup at the slow corner (see the run record).
 set eco_anchors {
-  u_top_config.g_window[0].applied_left  {u_stitcher_a.input_left_line_start$_DFF_PP0_}
-  u_top_config.g_window[0].applied_right {u_stitcher_a.input_right_line_start$_DFF_PP0_}
-  u_top_config.g_window[1].applied_left  {u_stitcher_b.input_left_line_start$_DFF_PP0_}
-  u_top_config.g_window[1].applied_right {u_stitcher_b.input_right_line_start$_DFF_PP0_}
+  u_top_config.g_window[0].applied_left  {u_top_config.g_window[0].armed$_DFFE_PP0P_}
+  u_top_config.g_window[0].applied_right {u_top_config.g_window[0].armed$_DFFE_PP0P_}
+  u_top_config.g_window[1].applied_left  {u_top_config.g_window[1].armed$_DFFE_PP0P_}
+  u_top_config.g_window[1].applied_right {u_top_config.g_window[1].armed$_DFFE_PP0P_}
+  u_top_config.g_window[0].written       {u_top_config.g_window[0].armed$_DFFE_PP0P_}
+  u_top_config.g_window[1].written       {u_top_config.g_window[1].armed$_DFFE_PP0P_}
 }
 
 # Ungated leaves of the clock group balanced to the partitions
@@ -24,11 +28,13 @@ set eco_buffer_distance 300.0
 # spare buffer beside its driver, so that its own paths keep their slew.
 set eco_long_net        300.0
 
-# Spares that may drive far loads, strongest first. A delay cell serves as a
-# buffer where the buffers near a driver are spent, on paths with slack for
-# its delay.
-set eco_buffers {sg13g2_buf_4 sg13g2_buf_1 sg13g2_dlygate4sd3_1}
-set eco_buffer_reach 350.0    ;# from the driver, well inside the distance D
+# Spares that may drive far loads, strongest first
+set eco_buffers {sg13g2_buf_4 sg13g2_buf_1}
+set eco_buffer_reach 460.0    ;# from the driver, the distance D
+
+# A branch longer than this gets a second buffer half way: at the slow
+# corner a buf_4 keeps its slew inside the limit over about that much wire.
+set eco_repeat_distance 700.0
 
 # PIN ACCESS
 # Wires within this margin of a used spare's pin, on the layers that reach
@@ -43,4 +49,13 @@ set eco_last_penalty 250.0
 
 # A spare whose output lies under a wire of a net longer than this is left
 # out, since that net would have to be routed again around the held ones.
-set eco_release_length 200.0
+set eco_release_length 250.0
+
+# In the search that shortens the cone's wires, a wire to a reused net of
+# release 2.0 counts this many times, so that gates stay by the old drivers
+# and spare buffers drive the long wires.
+set eco_leaf_weight 1.0
+
+# A gate of the cone built on another type of spare with an input tied
+# (a NAND2 on an A21OI, say) counts as this much more wire.
+set eco_stand_in_penalty 40.0
