@@ -10,7 +10,10 @@ specification and the interface added RV1-1, which release 1.1 fixes by a
 functional ECO. A reading of release 2.0's spare-cell plan against the design,
 by a reader who had no part in the plan, added SP-1 to SP-9 before the layout
 was signed off. Every finding but SP-9 changed the plan, and each has the test
-or run named in its last column. Bench runs are the ``+test=``
+or run named in its last column. A functional reading of release 2.0's RTL
+added RV2-1 and RV2-2, which release 2.1 fixes in metal, and a reading of that
+fix's plan against the design, again by a reader with no part in it, added
+EC-1 to EC-13 before its layout was signed off. Bench runs are the ``+test=``
 runs of the top-level testbench.
 
 .. list-table::
@@ -227,3 +230,98 @@ runs of the top-level testbench.
      - 
      - It starts a fixed delay after the left camera's line start.
      - bench ``sustained`` (VIEW_LATENCY)
+   * - RV2-1
+     - A marked line start that its partition refuses (one camera a few cycles early in the pair that carries ``cam_apply``)
+       drops that camera's apply while the other camera and the overlap apply, and the window closes with the view disarmed:
+       the view stays split for good and APPLY reads 0.
+     - high
+     - Release 2.1: the view stays armed until both partitions' output line starts of the marked pair have reached the
+       stitcher (verdict 108 cycles after the pair's first line start), otherwise the next pair is marked again. A metal-only
+       ECO of release 2.0's routed top with its spares.
+     - bench ``apply_refused`` (each camera of each view early in the marked pair); ``make eco-bench-2.0`` (the run fails on
+       release 2.0); sign-off of ``nrfe_top_r21``
+   * - RV2-2
+     - A stray line start of one camera opens the window and uses up the APPLY: refused, nothing applies and the settings are
+       lost; accepted at a longer line period, one camera applies alone.
+     - medium
+     - As RV2-1; a pair that starts while the window waits for its verdict opens it again, so after a refused stray start the
+       real pair applies.
+     - bench ``apply_refused`` (stray start refused and accepted); ``make eco-bench-2.0``
+   * - EC-1
+     - The fix had no model or bench change, and its design description named a run that did not exist.
+     - high
+     - Model and bench patches of release 2.1 with the ``apply_refused`` run, written from the rule by a reader of the
+       specification; a make target that sees the run fail on release 2.0.
+     - bench ``apply_refused``; ``make eco-bench-2.0``
+   * - EC-2
+     - While the window waited for its verdict, a pair's first line start neither opened a window nor was marked, so RV2-2's
+       real pair 74 cycles after a stray start applied one line late, and a stray start 65 to 107 cycles before every pair
+       kept the view armed for good.
+     - medium
+     - The window opens again at such a line start (the RTL and the cone changed).
+     - bench ``apply_refused`` (stray start then the real pair)
+   * - EC-3
+     - A view that stays armed marks every pair again, so a shadow written while APPLY reads 1 takes effect at once on one side.
+     - medium
+     - Not changed in the RTL: the specification and the interface state that the host writes shadows only while APPLY reads 0,
+       and what to do when APPLY stays at 1.
+     - bench ``apply_refused`` (host staging after APPLY reads 0)
+   * - EC-4
+     - An APPLY write that reached the top while the window waited for its verdict, or in the verdict cycle, was absorbed and
+       lost when the verdict disarmed the view.
+     - medium
+     - A write while the window is open keeps the view armed past its verdict (one flag for each view).
+     - bench ``apply_refused`` (writes in, after and at the end of a window)
+   * - EC-5
+     - The specification, the interface and the integration notes still described release 2.0's rule and chain lengths.
+     - medium
+     - Apply section, interface rows and integration notes rewritten for release 2.1, with release 2.0's rule kept for its
+       integrators.
+     - reading of the documents
+   * - EC-6
+     - The route stage rebuilt the database from DEF and lost the core area, so the flow gate failed on release 2.1.
+     - medium
+     - The stage sets release 2.0's core area again.
+     - ``make gate-top TOP_RELEASE=2.1``
+   * - EC-7
+     - Release 2.1 was in neither CI nor the full sign-off, and scan, reset and flat timing checks had not run on it.
+     - medium
+     - Both targets cover release 2.1, and every own check runs on it.
+     - ``make ci``; ``make signoff``
+   * - EC-8
+     - The bound on rerouted nets had no sign-off goal, came from the stage that released the wiring, and nets freed for pin
+       access had no cap.
+     - medium
+     - The goal is derived by category in the specification; the patch stage fails when more nets are freed for pin access
+       than the used spares have outputs.
+     - sign-off goal ``nets_rerouted``; ``net_diff``
+   * - EC-9
+     - Two far loads ran unbuffered over 1.3 mm, and the plan went on silently.
+     - low
+     - Buffers are placed for the longest wires first, within *D* of the driver, with a second one half way on long branches;
+       the plan lists any load left unbuffered.
+     - slew, capacitance and fanout in sign-off
+   * - EC-10
+     - Statements of the plan that the scripts did not match (pattern regeneration, latency group, the buf_4 branch,
+       global-route timing in ``func`` only).
+     - low
+     - The specification states what the scripts do.
+     - reading of the documents
+   * - EC-11
+     - A cone net that is almost never 1 could be reused from a net of another function, since random patterns do not tell them
+       apart; ends that the fixed RTL drops were listed but not refused.
+     - low
+     - A net is reused only when enumeration over its sources proves it equal; dropped ends stop the comparison.
+     - ``make r21-cone`` (matches refuted and left unproven are counted); ``make r21-equiv``
+   * - EC-12
+     - The window's counts hold only while the partition latency leaves room for the verdict, and nothing checked that.
+     - low
+     - An elaboration check in ``top_config``.
+     - synthesis and simulation of release 2.1
+   * - EC-13
+     - The splice kept the patched DEF's via definitions without comparing them, and nothing measured the clock nets'
+       non-default spacing after the route.
+     - low
+     - The splice fails when the two DEFs define vias differently; the obstructions carry the wire's width, and the router's
+       count of non-default spacing intrusions is read against release 2.0's.
+     - ``make r21-route``; run record of release 2.1

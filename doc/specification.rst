@@ -341,31 +341,75 @@ Apply
 
 Settings change together: both cameras of a view and the view's stitcher
 take new settings on the same output line. After a write of 1 to the top's
-APPLY register, each view is armed. A view's pair window opens only at the
-first line start of a pair, which is a camera line start of that view with
-no line start of the same view in the 64 cycles before it. If the view is
-armed then, that line start and every line start of the view's two cameras
-in the 64 cycles after it reach their partitions with ``cam_apply``, and the
-view is disarmed when the window closes. The cycles are counted at the
-pipeline stage where the line starts are seen, one stage after the port
-registers. A write that crosses after the first line start of a pair
-therefore waits for the next pair. The stitcher loads its overlap from the
-shadow at its own output line start for the left camera's marked line, so
-it changes on the same output line as both cameras.
+APPLY register, each view is armed, and APPLY reads the two armed flags. A
+view's pair window opens only at the first line start of a pair, which is a
+camera line start of that view with no line start of the same view in the
+64 cycles before it. If the view is armed then, that line start and every
+line start of the view's two cameras in the 64 cycles after it reach their
+partitions with ``cam_apply``. The cycles are counted at the pipeline stage
+where the line starts are seen, one stage after the port registers. A write
+that crosses after the first line start of a pair therefore waits for the
+next pair. The stitcher loads its overlap from the shadow at its own output
+line start for the left camera's marked line, when the left partition
+applied it, so it changes on the same output line as both cameras.
 
-.. list-table:: Outcome of an APPLY write by the cycle in which it crosses
+A partition applies a marked line start only if it accepts it, and a refused
+line start drops that camera's apply. From release 2.1 the window therefore
+stays open until the partitions' output line starts of its marked line
+starts have reached the stitcher's input registers, which they do a fixed
+1 + L_P + 1 cycles after they are seen: the window's verdict falls in cycle
+T0 + 108, where T0 is the cycle of its first line start and L_P = 41. A
+refused line start gives no output line start, and no other line start of
+the view reaches the stitcher while the window is open. At the verdict the
+view is disarmed if both cameras applied and no APPLY write crossed while
+the window was open. Otherwise it stays armed, APPLY still reads 1, and the
+next pair is marked again. A camera that already applied copies its
+unchanged shadows again, which changes nothing at the ports: the line-delay
+fill restarts only when the delays differ, and the counters, gain updates,
+latency and line timing do not depend on an apply. While the window waits for
+its verdict (cycles T0 + 65 to T0 + 108), the first line start of a pair
+opens it again. It becomes the new T0, and the cameras that applied before
+stay counted.
+
+.. list-table:: Outcome of an APPLY write, release 2.1
    :header-rows: 1
 
-   * - the write crosses
-     - the view applies at
-   * - before the pair's first line start
-     - this pair
-   * - in the cycle of the first line start, or between the two line starts
-     - the next pair
-   * - in the cycle of the second line start, or after it
-     - the next pair
-   * - while the window of an earlier write is open
-     - this pair; the write is absorbed
+   * - case
+     - outcome
+   * - the write crosses before the first line start of a pair, both line starts accepted
+     - the pair applies; APPLY reads 0 from T0 + 109
+   * - the write crosses in the cycle of either line start of the pair, or between them
+     - the next pair applies, as in release 2.0
+   * - a marked line start of one camera refused (early)
+     - the other camera applies on this pair, the view stays armed, and the next pair applies the refused camera and the overlap (the other camera copies the same shadows again)
+   * - a stray line start of one camera, refused, before the real pair
+     - the stray start opens the window and applies nothing; the real pair opens it again within the wait and applies
+   * - a stray line start of one camera, accepted (longer line period), then the real pair with that camera's start refused
+     - that camera applies on the stray line, the other on the real pair; the view stays armed until a pair in which both have applied since the window opened
+   * - an APPLY write while a window is open, or in its verdict cycle
+     - the view stays armed past that verdict and the next pair applies again
+   * - an APPLY write while the view is armed and no window is open
+     - absorbed: the view stays armed once
+   * - pixel reset
+     - the windows and armed flags clear, with the settings
+   * - APB reset alone
+     - no effect on the windows or the armed flags
+
+Which output line mixes old and new settings, and for how long, is given
+per case in the testbench notes (the ``apply_refused`` run). In short, a
+refused start leaves the view split for the lines until the refused camera
+next applies, normally one line, and a camera that never sends an accepted
+line start keeps the view split and APPLY at 1 for as long as it does so.
+The host must write shadows only while APPLY reads 0, and where APPLY stays
+at 1 for more than a few line periods it reads the partitions' refused and
+line counters to find the camera, and recovers it or resets the pixel
+domain, which clears the settings.
+
+Release 2.0 and earlier disarm the view when the window closes, 64 cycles
+after its first line start, whether or not both partitions applied; a
+refused marked start, or a stray start that opens the window, then leaves
+the view split or the settings unapplied with APPLY at 0 (design review
+RV2-1 and RV2-2). Integrators of release 2.0 keep that rule.
 
 Line starts of one view more than 64 cycles apart break the pair skew that
 the cameras must keep, and each of them then opens a window of its own.
@@ -653,76 +697,112 @@ fix is built in five steps, each a make target (``make r21-cone``,
 1. Cone. The top is synthesized from release 2.0's and release 2.1's RTL, and
    both netlists are simulated on the same 131,072 random patterns, with
    register states by name, input ports and block outputs as sources and the
-   scan enable held low (test mode stays free, so that nets behind the
-   test-mode reset bypass are told apart). Every register whose next state or
+   scan enable held low. Test mode stays free, so that nets behind the
+   test-mode reset bypass are told apart. Every register whose next state or
    reset differs, and every new register, is an end of the fix. Release 2.1's
-   RTL is synthesized once more from the spare mix's cells alone, and each
-   end's cone is taken from that netlist back to nets whose function release
-   2.0's routed netlist already has, or its complement through one inverter.
-   Those nets are reused and the rest of the cone is new. The equivalence
-   proof of the final netlist with release 2.1's RTL checks the outcome.
-2. Plan. Each new cell takes a free spare of its type, where the other
-   strength of an inverter or buffer may stand in, nearest by wire distance
-   (the spare check's measure) to the mean of what it connects to. A new flop
-   that captures a stitcher input goes to the cluster nearest that input
-   register, with the gates that feed it alone, and sends its registered flag
-   back. Three rules keep the layout whole:
+   RTL is synthesized once more from the spare mix's cells alone. An end whose
+   new next state is one two-input gate (or a multiplexer with a tied input)
+   of its old next state and one other signal keeps its old cone behind that
+   gate; every other end takes its cone from the mix netlist, back to nets
+   whose function release 2.0's routed netlist already has, or its
+   complement through one inverter. A net found by the patterns is reused
+   only when enumeration over the joint sources of both nets (at most 20)
+   proves it equal, because random patterns miss functions that differ only
+   on a rare input such as a full address decode. The equivalence proof of
+   the final netlist with release 2.1's RTL checks the outcome.
+2. Plan. Each new cell takes a free spare, nearest by wire distance (the
+   spare check's measure) to the mean of what it connects to, and a local
+   search then swaps cells of one type, or moves one to a free spare, while
+   that shortens the cone's nets. A cell may stand on a spare of another
+   strength, or on another gate with an input tied (a NAND2 on an A21OI, an
+   AND2 on a MUX2), which counts as 40 um more wire. Every new flop sits by
+   the register that reads it, its view's armed flag. The applied flags
+   therefore take the stitcher's input line starts over one buffered wire
+   each; beside the stitcher, as first planned, each flag would need the
+   window's open flag there and send the flag back, two long wires each,
+   and that plan missed setup at the slow corner (run record of release
+   2.1). Four rules keep the layout whole:
 
    - The last unused cell of a type in a cluster counts 250 um further away,
-     so that every register keeps each type within reach.
-   - A spare whose output lies under a wire of a net longer than 200 um is
-     left out (``make r21-plan`` lists the longest such net for every spare),
-     because that net would have to be routed again round the held wiring.
-   - A load more than 300 um from its driver, and any new load on a release
-     2.0 net longer than 300 um, hangs on a spare buffer (buf_4, then buf_1,
-     then a delay cell) within 350 um of the driver. A reused net 200 um
-     nearer as its complement is taken through a spare inverter beside the
-     load, when that complement's own net is short.
+     and is taken only when every register within *D* of that cluster keeps
+     the type within *D* in another one.
+   - A spare whose output lies under a wire of a net longer than 250 um is
+     left out (``make r21-plan`` lists the longest such net for every
+     spare), because that net would have to be routed again round the held
+     wiring.
+   - A load more than 300 um from its driver, loads beyond the fanout limit
+     of eight, and any new load on a release 2.0 net longer than 300 um
+     hang on a spare buffer (buf_4 first) within *D* of the driver, the
+     longest wires first. A long net of release 2.0 also moves its own far
+     loads onto that buffer, since the router builds it again from nothing
+     and can bring it back longer. A branch over 700 um gets a second
+     buffer half way where one is free.
+   - A reused net 200 um nearer as its complement is taken through a spare
+     inverter beside the load, when that complement's own net is short.
 
 3. Patch. The plan's connections are made in the routed database with the
-   spares' don't-touch flags lifted for each edit. A register whose next state
-   changes takes the new cone at its data pin, or at the first cell of the
-   hold-buffer chain ahead of it. Gates left with no load, back to registers,
-   blocks and ports, become retired cells: inputs on the nearest spare tie-low
-   net with room, outputs open, and their output nets removed. New flops are
-   hooked up by the rules of the connection paragraph above: the clock on the
-   nearest ungated leaf of the group balanced to the partitions
-   (``clk_core``) with fewer than eight sinks; ``RESET_B`` on the nearest net
-   that the comparison finds equal to the register's own reset, and ``SCE``
-   on the nearest scan-enable net, each through the cluster's buffer from the
-   leaf buffer's input where the nearest leaf is full; ``SCD`` and ``Q``
-   ahead of the nearest scan flop of the same clock group, with the chain
-   report written again.
+   spares' don't-touch flags lifted for each edit. A register whose next
+   state changes takes its new cone at the data pin, or at the first cell of
+   the hold-buffer chain ahead of it; the chain's nets are never reused.
+   Gates left with no load, back to registers, blocks and ports, become
+   retired cells: inputs on the nearest spare tie-low net with room, outputs
+   open, and their output nets removed. New flops are hooked up by the rules
+   of the connection paragraph above: the clock on the nearest ungated leaf
+   of the group balanced to the partitions (``clk_core``, the group of the
+   armed flags that read them) with fewer than eight sinks; ``RESET_B`` on
+   the nearest net that the comparison finds equal to the register's own
+   reset, and ``SCE`` on the nearest scan-enable net, each through a spare
+   buffer beside the flop, fed from the leaf buffer's input, where the
+   nearest leaf is full; ``SCD`` and ``Q`` ahead of the nearest scan flop of
+   the same clock group, with the chain report written again. The project
+   has no pattern generation; the scan check shifts through the new chains.
 4. Route. Every net whose pins changed, and every net with a wire within
    0.7 um of a used spare's output on Metal1, Via1 or Metal2 (those outputs
-   were open in release 2.0, so other wires may cover them), is routed again.
-   Every other net, the clock trunk included, is held as special wiring, with
-   obstructions that keep the clock nets' non-default spacing, and the
-   touched nets' wiring is spliced into the patched DEF. Because the held
-   wiring already takes its tracks, the global router's layer adjustments are
-   0.1 on Metal2 and Metal3 and 0.05 above. ``net_diff`` then requires that
-   no other net's wiring differs from release 2.0's.
+   were open in release 2.0, so other wires may cover them), is routed
+   again. Every other net, the clock trunk included, is held as special
+   wiring, with obstructions that keep the clock nets' non-default spacing
+   (each as wide as its wire for the spacing table, so that the router's
+   distance is exactly the rule's), and the touched nets' wiring is spliced
+   into the patched DEF. Because the held wiring already takes its tracks,
+   the global router's layer adjustments are 0.1 on Metal2 and Metal3 and
+   0.05 above. ``net_diff`` then requires that no other net's wiring differs
+   from release 2.0's. A database read from DEF takes its core from the rows,
+   so the stage sets release 2.0's core area again.
 5. Finish. The top's finishing stage checks the layout, writes the final
    database, DEF and netlist and extracts it, and the GDS is streamed with
    release 2.0's partition.
 
 Timing is judged at global route before the detailed route, with a report of
 the worst setup and hold path through every new flop and every changed end
-in each corner (``reports/eco_groute_*.rpt``). Timing repair may only hang
-loads on spare buffers and delay cells. Release 2.1 needed no delay cell for
-hold.
+at both corners in ``func`` (``reports/eco_groute_*.rpt``); the test modes
+are timed by sign-off. Timing repair may only hang loads on spare buffers.
 
 Bound on rerouted nets. Sign-off counts the nets whose wiring differs from
 release 2.0's. For a fix in metal that is at most the nets that the patch
 names plus those it frees for pin access: one new net for each used spare's
 output, the existing nets whose pins the patch changes (reused nets, the
-spare tie nets whose loads move, the ends' old nets, the retired cells'
-input nets, and the clock, reset, scan-enable and chain nets of the new
-flops), the retired cells' removed output nets, and the nets within the pin
-access margin of a used spare's output. The make target ``r21-patch``
-writes that list (``changed_nets.txt``), and ``net_diff`` fails when any
-other net differs. Release 2.1's figures are given in its run record; the
-sign-off goal is set to that list's size.
+spare tie nets whose loads move, the ends' old nets, moved loads, the
+retired cells' input nets, and the clock, reset, scan-enable and chain nets
+of the new flops), the retired cells' removed output nets, and the nets
+within the pin access margin of a used spare's output. The make target
+``r21-patch`` writes that list (``changed_nets.txt``), ``net_diff`` fails
+when any other net differs, and the sign-off goal is the list's size:
+
+.. list-table::
+   :header-rows: 1
+
+   * - nets of release 2.1's fix
+     - count
+   * - new nets, one for each used spare's output
+     - 101
+   * - existing nets whose pins change
+     - 118
+   * - nets removed with the retired cells' outputs
+     - 21
+   * - nets routed again for pin access
+     - 34
+   * - bound on ``nets_rerouted``
+     - 274
 
 Pins per edge
 ~~~~~~~~~~~~~

@@ -608,6 +608,9 @@ def main():
         changed = sorted(key for key, value in ends_after.items() if ends_before.get(key) != value)
         dropped = sorted(key for key in ends_before if key not in ends_after)
 
+        if dropped:
+            raise NetlistError(f"ends of release 2.0 are gone in the fixed RTL: {[key_text(k) for k in dropped]}; "
+                               "the ECO handles changed and new ends only")
         mapped = load(args.mapped, liberty, args.top, held)
         routed = load(args.routed, liberty, args.top, held)
         ends_mapped = mapped.endpoints()

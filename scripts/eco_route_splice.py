@@ -34,6 +34,11 @@ def splice(patched_path, routed_path, names):
         if len(entry.pins) > 1 and not WIRING & set(entry.wiring.split()):
             raise DefError(f"{routed_path}: net {name} has {len(entry.pins)} pins and no wiring")
 
+    # The spliced wiring names the routing session's vias, which the patched
+    # DEF must define the same way.
+    if via_section(patched) != via_section(routed):
+        raise DefError(f"the VIAS sections of {patched_path} and {routed_path} differ")
+
     pieces = []
     position = 0
     for name in sorted(names, key=lambda net: patched_nets[net].start):
@@ -42,6 +47,16 @@ def splice(patched_path, routed_path, names):
         position = patched_nets[name].end
     pieces.append(patched[position:])
     return "".join(pieces)
+
+
+def via_section(text):
+    start = text.find("\nVIAS ")
+    if start < 0:
+        return ""
+    end = text.find("\nEND VIAS", start)
+    if end < 0:
+        raise DefError("a VIAS section has no end")
+    return text[start:end]
 
 
 def main():

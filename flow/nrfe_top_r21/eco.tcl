@@ -169,6 +169,20 @@ foreach net [dict keys [pin_blockers $used_spares $margin $pin_access_layers]] {
   }
 }
 puts "eco: $released nets beside the used spares' pins are routed again for pin access"
+
+# Each used spare's outputs free at most one net each; more means the plan
+# took spares that others' wiring buries.
+set outputs 0
+foreach inst $used_spares {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      incr outputs
+    }
+  }
+}
+if {$released > $outputs} {
+  error "eco: $released nets freed for pin access, more than the $outputs outputs of the used spares"
+}
 set handle [open $build_dir/touched_nets.txt w]
 foreach net [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $touched] {
   puts $handle [$net getName]
