@@ -3,21 +3,31 @@ Integration notes
 
 ``nrfe_top`` is handed over as a hard block. The four ``nrfe_camera``
 partitions are merged into its GDS, and the block has no pads. ``make
-handoff`` builds every view below for release 2.0 into ``build/handoff/2.0/``
+handoff`` builds every view below for release 2.1 into ``build/handoff/2.1/``
 from a checkout, running the layout and the sign-off power and IR runs that
 are missing. The figures on this page come from run R14 (release 2.0) unless
-a line names another run.
+a line names another run; release 2.1's are in its run record (R16).
+
+Release 2.1 is a metal-only revision of release 2.0's top: it fixes the APPLY
+rule (design review RV2-1 and RV2-2) with the top's spare cells, and its
+partition is release 2.0's, unchanged. Every cell, spares and fill included,
+keeps its master and place, so the base masks (wells, active, poly, implants,
+contact) are release 2.0's, and only Metal1 to Metal5 and Via1 to Via4 change
+(9 masks; TopMetal1, TopMetal2 and their vias are unchanged, ``make
+mask-list``). The outline, ports, pins, pin order and supply taps are release
+2.0's, which the sign-off's frozen table checks against release 2.0's routed
+top. The abstract of the block equals release 2.0's, since no pin or
+obstruction changes; the timing and power views must be taken again. What
+host software sees of the new rule is under Configuration.
 
 Release 2.0 is a base-layer revision with the function of release 1.1: both
-levels are placed and routed again with spare cells, so that the next
-functional fix can be made in the metal layers alone (see Spare cells below).
-It drops into the chip floorplan in place of release 1.1: the outline, the
-ports, every pin's layer, place and size, the pin order and the supply taps
-are those of release 1.1, which the sign-off's frozen tables check against
-release 1.1's routed top and release 1.0's routed partition. Every layer of
-the GDS changes, and the timing and power views must be taken again.
-``make handoff TOP_RELEASE=1.1`` and ``TOP_RELEASE=1.0`` still build the views
-of the earlier releases, into ``build/handoff/1.1/`` and ``build/handoff/1.0/``.
+levels are placed and routed again with spare cells, so that a functional
+fix can be made in the metal layers alone (see Spare cells below). It drops
+into the chip floorplan in place of release 1.1: the outline, the ports,
+every pin's layer, place and size, the pin order and the supply taps are
+those of release 1.1. ``make handoff TOP_RELEASE=2.0``, ``TOP_RELEASE=1.1``
+and ``TOP_RELEASE=1.0`` still build the views of the earlier releases, into
+``build/handoff/2.0/``, ``build/handoff/1.1/`` and ``build/handoff/1.0/``.
 
 Views
 -----
@@ -219,7 +229,8 @@ nine chains, ``scan_in[i]`` to ``scan_out[i]``:
      - flops
    * - 0 to 7
      - ``pix_clk``
-     - 2,752 to 2,755, each a share of the top's flops and one partition chain
+     - 2,752 to 2,756 in release 2.1 (2,752 to 2,755 in release 2.0), each a share of the top's flops and one
+       partition chain; release 2.1's six new flops join chains 0 and 4, three each
    * - 8
      - ``pclk``
      - 87
@@ -230,7 +241,23 @@ Configuration
 Settings and tables are loaded over APB during line blanking, and a write of 1
 to APPLY makes new settings take effect together at the next line pair of each
 view. The register map and the outcome of colliding requests are in the
-Whiting-NRFE interface. The latency from a left camera's line start to its
+Whiting-NRFE interface.
+
+From release 2.1, APPLY reads 1 until both partitions of a view have applied
+the pair, which the top sees 108 pixel cycles after the pair's first line
+start. A pair in which a camera's line start is refused (early) is marked
+again on the next line, so host software should:
+
+- write shadow registers only while APPLY reads 0, and poll APPLY after each
+  write of 1 before staging the next settings;
+- treat APPLY at 1 for more than a few line periods as a camera that sends
+  no accepted line start: read the partitions' refused and line counters,
+  recover the camera or reset the pixel domain (which clears the settings),
+  and write the settings again.
+
+Under release 2.0 APPLY returns to 0 64 cycles after the pair's first line
+start whether or not both partitions applied, so a refused line start there
+leaves the view split without notice. The latency from a left camera's line start to its
 view line start is constant for a configuration and can be read in
 VIEW_LATENCY.
 
@@ -251,7 +278,11 @@ fixed logic is mapped to a free spare of a cluster within reach, the ties of
 the spares it uses are cut, and new registers join a clock leaf, the domain's
 reset and a scan chain of their own clock as the specification describes.
 Such a fix keeps the base layers, and the chip takes only the changed metal
-and via layers of the block's GDS again.
+and via layers of the block's GDS again. Release 2.1 is the first such fix:
+it uses 101 spares of the top (6 flops among them) and leaves 21 replaced
+gates in place with their inputs tied low and outputs open; the partition's
+spares are all unused. Every register of the top still lies within the
+planned distance of an unused spare of every type.
 
 Known limitations
 -----------------
