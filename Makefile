@@ -75,7 +75,7 @@ SIGNOFF_CONFIGS = nrfe_camera nrfe_top nrfe_top_eco nrfe_camera_r2 nrfe_top_r2 n
 RELEASES = 1.0 1.1 2.0 2.1
 OWN_CHECKS = check-scan-camera check-scan-top check-xreset-top check-flat-timing power-checks
 OWN_CHECKS_2.0 = check-floorplan-camera check-floorplan-top spare-check-camera spare-check-top spare-distance
-OWN_CHECKS_2.1 = mask-list eco-bench-2.0
+OWN_CHECKS_2.1 = mask-list eco-bench-2.0 r21-lef-compare
 OWN_CHECKS_BAD = check-scan-camera-bad check-scan-top-bad check-xreset-top-bad check-flat-timing-bad power-checks-bad \
                  camera-check-bad top-check-bad check-floorplan-spares-bad spare-check-camera-bad spare-check-top-bad \
                  spare-check-top-used release-hashes-bad mask-list-bad mask-list-metal check-scan-top-spares-bad

@@ -153,3 +153,16 @@ $(TOP21_DIR)/final/nrfe_top.def $(TOP21_DIR)/final/nrfe_top.v: $(TOP21_DIR)/fina
 
 $(TOP21_DIR)/final/nrfe_top.gds: $(TOP21_DIR)/final/nrfe_top.def $(CAMERA2_GDS) $(CAMERA2_VIEWS)/nrfe_camera.lef flow/gds/stream.py
 	$(call gds_stream,nrfe_top,$<,$@,$(CAMERA2_VIEWS)/nrfe_camera.lef,nrfe_camera=$(CAMERA2_GDS))
+
+# ABSTRACT OF THE TOP
+# Release 2.1 changes no pin or obstruction, so its hand-off LEF must equal
+# release 2.0's; any difference is listed and fails.
+.PHONY: r21-lef-compare
+
+r21-lef-compare:
+	$(MAKE) TOP_RELEASE=2.0 build/handoff/2.0/nrfe_top/nrfe_top.lef
+	$(MAKE) TOP_RELEASE=2.1 build/handoff/2.1/nrfe_top/nrfe_top.lef
+	mkdir -p build/checks
+	diff build/handoff/2.0/nrfe_top/nrfe_top.lef build/handoff/2.1/nrfe_top/nrfe_top.lef > build/checks/lef_2.0_2.1.diff; \
+	  status=$$?; head -20 build/checks/lef_2.0_2.1.diff; \
+	  if [ $$status -eq 0 ]; then echo "r21-lef-compare: the top's LEF equals release 2.0's"; else exit 1; fi
