@@ -166,3 +166,15 @@ r21-lef-compare:
 	diff build/handoff/2.0/nrfe_top/nrfe_top.lef build/handoff/2.1/nrfe_top/nrfe_top.lef > build/checks/lef_2.0_2.1.diff; \
 	  status=$$?; head -20 build/checks/lef_2.0_2.1.diff; \
 	  if [ $$status -eq 0 ]; then echo "r21-lef-compare: the top's LEF equals release 2.0's"; else exit 1; fi
+
+# PICTURES OF RELEASE 2.1
+# The routed top, and the fix: its rerouted nets and used spares highlighted
+.PHONY: r21-images
+
+r21-images: $(TOP21_DIR)/final/nrfe_top.def
+	mkdir -p doc/images
+	CAMERA_LEF=$(CAMERA2_VIEWS)/nrfe_camera.lef IMAGE_DEF=$< IMAGE_PNG=doc/images/nrfe_top_2.1_routed.png \
+	IMAGE_WIDTH=700 QT_QPA_PLATFORM=offscreen $(VIEWER) -exit $(TOP_FLOW)/image.tcl > $(TOP21_DIR)/logs/image.log 2>&1
+	CAMERA_LEF=$(CAMERA2_VIEWS)/nrfe_camera.lef IMAGE_DEF=$< IMAGE_NETS=$(TOP21_DIR)/changed_nets.txt \
+	IMAGE_PNG=doc/images/nrfe_top_2.1_eco.png IMAGE_WIDTH=1000 QT_QPA_PLATFORM=offscreen $(VIEWER) -exit \
+	  $(TOP21_FLOW)/image.tcl > $(TOP21_DIR)/logs/eco_image.log 2>&1
