@@ -82,3 +82,20 @@ nrfe_top_r2,setup_slack_ns,0.814407
 nrfe_top_r2,synth_cells,7899
 nrfe_top_r2,timed_endpoints,17934
 nrfe_top_r2,wire_length_um,1.37594e+06
+nrfe_top_r21,bench_line_cycles,1024
+nrfe_top_r21,bench_power_from_ns,909504
+nrfe_top_r21,bench_power_to_ns,912808
+nrfe_top_r21,bench_writeback_cycles,9
+nrfe_top_r21,cell_area_um2,262867
+nrfe_top_r21,core_area_um2,3.51294e+06
+nrfe_top_r21,die_area_um2,6.58357e+06
+nrfe_top_r21,excepted_endpoints,2822
+nrfe_top_r21,exceptions,26
+nrfe_top_r21,hold_slack_ns,0.071862
+nrfe_top_r21,max_delays_ns,46.45
+nrfe_top_r21,period_ns,6.45
+nrfe_top_r21,power_mw,454.223
+nrfe_top_r21,setup_slack_ns,0.801389
+nrfe_top_r21,synth_cells,7925
+nrfe_top_r21,timed_endpoints,17988
+nrfe_top_r21,wire_length_um,1.39187e+06

@@ -10,102 +10,103 @@ registered grid. The top, `nrfe_top`, stitches the two cameras of each view
 into one line, sends it east to the classifier, and takes its settings and
 tables over APB3.
 
-<img src="doc/images/nrfe_top_2.0_routed.png" alt="nrfe_top release 2.0, routed" width="320">
+<img src="doc/images/nrfe_top_2.1_routed.png" alt="nrfe_top release 2.1, routed" width="320"> <img src="doc/images/nrfe_top_2.1_eco.png" alt="release 2.1's fix in metal: rerouted nets and used spares" width="320">
 
 ## Status
 
-Release 2.0 is current. It is a base-layer revision with the function of
-release 1.1: both levels are placed and routed again with spare cells, so
-that the next functional fix can be made in the metal layers alone, and it
-drops into the chip floorplan in place of release 1.1 with the same outline,
-ports, pins, pin order and supply taps. The sign-off's frozen tables check
-the drop-in against release 1.1's routed top and release 1.0's routed
-partition. The spare-cell plan is in the specification's Spare cells section
-and was read against the design before the layout was signed off (design
-review SP-1 to SP-9).
+Release 2.1 is current. It fixes the APPLY rule (design review RV2-1 and
+RV2-2): a view now stays armed until both partitions have applied a marked
+line start of the pair, which the top sees at the stitcher 108 cycles after
+the pair's first line start, and the next pair is marked again otherwise
+(specification, Apply). The fix is made in metal on release 2.0's routed
+top with the top's spare cells (specification, Fix in metal): no cell is
+added, removed, resized or moved, 101 spares are used, 21 replaced gates stay
+in place with their inputs tied and outputs open, and only the nine metal
+and via masks Metal1 to Metal5 and Via1 to Via4 change. The partition is
+release 2.0's, unchanged. The new bench run `apply_refused` fails on release
+2.0's RTL and passes on release 2.1's. The plan of the fix was read against
+the design before its layout was signed off (design review EC-1 to EC-13).
 
-Run R14 signed off both levels of release 2.0 with `--record` on a build of
-commit e44507a whose final DEFs equal, by SHA-256, those that `make ci`
-built from a clean checkout of the same commit, and ran every project check
-on release 2.0:
-
-```
-SIGNOFF PASS nrfe_camera_r2: 30 passed; not applicable: rebuilt, levels, faults, record
-SIGNOFF PASS nrfe_top_r2: 31 passed; not applicable: rebuilt, faults, record
-```
-
-The release run R15, `make signoff` with the release bars from a clean
-checkout of the release commit e5bb3a2 (76 minutes on 8 cores), rebuilt and
-signed off every supported release, the partition and top of release 1.0,
-the top of release 1.1 and both levels of release 2.0, with R14's figures for
-2.0, and every project check passed for each release:
+Run R16 signed off release 2.1's top with `--record` on the build of commit
+ce2db85, whose final DEF equals by SHA-256 (172589ac...) the one that
+`.ci/run` built from a clean clone of the same commit:
 
 ```
-SIGNOFF PASS nrfe_camera: 30 passed; not applicable: frozen, rebuilt, levels, faults
-SIGNOFF PASS nrfe_top: 31 passed; not applicable: frozen, rebuilt, faults
-SIGNOFF PASS nrfe_top_eco: 32 passed; not applicable: rebuilt, faults
-SIGNOFF PASS nrfe_camera_r2: 31 passed; not applicable: rebuilt, levels, faults
-SIGNOFF PASS nrfe_top_r2: 32 passed; not applicable: rebuilt, faults
+SIGNOFF PASS nrfe_top_r21: 31 passed; not applicable: rebuilt, faults, record
 ```
 
-The run records are [R14](runs/r14-release-2.0-spares.rst) and
-[R15](runs/r15-release-2.0.rst).
+Its frozen table holds release 2.0's ports, pins, pin order, outline,
+placement and base layers, and its goals are met: no cell added, removed,
+resized or moved, and 271 nets rerouted against the bound of 274 that the
+specification derives from the fix. The partition is release 2.0's, signed
+off in R14 on the same GDS. The run record is
+[R16](runs/r16-release-2.1-metal-fix.rst); release 2.0's are
+[R14](runs/r14-release-2.0-spares.rst) and [R15](runs/r15-release-2.0.rst).
 
-Releases 1.0 and 1.1 stay as released: the SHA-256 of each of their final
-DEFs and GDS files, taken before release 2.0's flow was added, is checked by
-`make release-hashes` in every `make signoff` (runs/release_hashes.txt).
-rtl/, tb/ and model/ are as released in 1.0; release 1.1's fixes and release
-2.0's bench cases are patches in eco/ and eco/2.0/.
+Releases 1.0, 1.1 and 2.0 stay as released: the SHA-256 of each of their
+final DEFs and GDS files, taken before the next release's flow was added, is
+checked by `make release-hashes` in every `make signoff`
+(runs/release_hashes.txt). rtl/, tb/ and model/ are as released in 1.0;
+release 1.1's fixes and the later releases' changes are patches in eco/,
+eco/2.0/ and eco/2.1/.
 
 Open, and not a target:
 
-- The top's mutant draw with seed 2 kills 25 of 30, one short of the bar of
-  26; its five survivors change no output (testbench notes). The default
-  draw (28 of 30), the seed 3 draw (27) and the partition's draw pass; the
-  partition's control-logic draw is exactly at its bar (14 of 20), its
-  survivors shown unobservable at the ports.
+- Each new flop of the fix sits by the armed flag that reads it, not in the
+  cluster nearest the stitcher input that it captures: placed there first,
+  each needed two long wires instead of one, and the top missed setup by
+  0.84 ns at the slow corner (run record R16).
+- The partition's control-logic mutant draw is exactly at its bar (14 of
+  20), its survivors shown unobservable at the ports. The top's draws of
+  release 2.1 pass with every seed tried (28, 26 and 27 of 30).
 - Flat timing judges the paths off the ports, and port paths rest on each
   level's sign-off. Power comes from a zero-delay simulation, so glitch power
   is not counted.
-- The bench has no case with a view's line starts more than 64 cycles apart,
-  outside the pair skew that the cameras must keep.
-- No functional fix has yet been made with the spares; the hook-up rules of
-  the specification have not been exercised.
+- A camera that never sends an accepted line start keeps its view's APPLY
+  at 1; the host's recovery is given in the integration notes.
 
 ## Targets and results
 
-Figures are those of run R14 on release 2.0; the last column names the run
-or check. Release 1.1's figures, from run R12, are in its
-[run record](runs/r12-eco-release-1.1.rst).
+Figures of the top are those of run R16 on release 2.1, and of the partition
+those of run R14 on release 2.0 (the partition of both releases); the last
+column names the run or check. Release 2.0's top figures are in its
+[run record](runs/r14-release-2.0-spares.rst), and release 1.1's in
+[R12](runs/r12-eco-release-1.1.rst). Rows marked R14 for the top are release
+2.0's own checks, which the release run of 2.1 repeats.
 
 | target | limit | partition | top | run |
 |---|---|---|---|---|
-| setup slack, pix_clk 6.45 ns, slow corner, 5% OCV, 0.2 ns uncertainty | >= 0 | +0.246 ns | +0.814 ns | R14 sign-off |
-| hold slack, fast corner, 0.05 ns uncertainty | >= 0 | +0.048 ns | +0.072 ns | R14 sign-off |
-| flat timing across the levels, every mode, slow and fast | >= 0 | | setup +0.245 ns, hold +0.047 ns (paths off the ports) | R14 own check |
-| static IR drop at peak power, typical corner | 0.6% / 1.0% | 0.19% VDD, 0.22% VSS | 0.52% VDD, 0.63% VSS | R14 sign-off |
-| IR drop of both levels at 1.25 x peak power | 2.0% | | 0.893% VDD, 1.059% VSS | R14 own check |
-| supply current density, every wire and via, at peak | 38.5% of the LEF DC limit | 53.6% of the allowance (VSS Metal1, fast corner) | 73.7% of the allowance (VSS Metal1, fast corner) | R14 own check |
-| clock trunk width, pin to partition roots and first buffers | >= 2 x minimum | pass | pass | R14 own check |
-| TopMetal2 spacing where wider than 5 um over 50 um (TM2.bR) | >= 5 um | no TopMetal2 | 5.000 um closest | R14 own check |
+| setup slack, pix_clk 6.45 ns, slow corner, 5% OCV, 0.2 ns uncertainty | >= 0 | +0.246 ns | +0.801 ns (2.0: +0.814) | R14, R16 sign-off |
+| hold slack, fast corner, 0.05 ns uncertainty | >= 0 | +0.048 ns | +0.072 ns (2.0: +0.072) | R14, R16 sign-off |
+| flat timing across the levels, every mode, slow and fast | >= 0 | | setup +0.245 ns, hold +0.047 ns (paths off the ports, 2.0) | R14 own check |
+| static IR drop at peak power, typical corner | 0.6% / 1.0% | 0.19% VDD, 0.22% VSS | 0.63% worst (2.0: 0.63%) | R14, R16 sign-off |
+| IR drop of both levels at 1.25 x peak power | 2.0% | | 0.893% VDD, 1.059% VSS (2.0) | R14 own check |
+| supply current density, every wire and via, at peak | 38.5% of the LEF DC limit | 53.6% of the allowance (VSS Metal1, fast corner) | 73.7% of the allowance (VSS Metal1, fast corner, 2.0) | R14 own check |
+| clock trunk width, pin to partition roots and first buffers | >= 2 x minimum | pass | pass (2.0) | R14 own check |
+| TopMetal2 spacing where wider than 5 um over 50 um (TM2.bR) | >= 5 um | no TopMetal2 | 5.000 um closest (2.0; release 2.1 changes no TopMetal2) | R14 own check |
 | stitched line interval, sustained run | <= 1,024 cycles | | 1,024 | bench `sustained` |
 | gain read to write-back | <= 10 cycles | 9 | | bench `sustained` |
-| both cameras and the overlap apply on the same output line | every case | | 22 cases pass | bench `apply_pair` |
-| early port registers about their own mean | <= 0.300 ns | | 0.034 ns slow, 0.012 ns fast | R14 own check |
-| DRC (no waiver), LVS, router violations | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | R14 sign-off |
-| coverage, lines and branches | 90% | 98.8%, 98.6% | 99.2%, 99.1% | R14 sign-off |
-| scan shift and capture through every chain | pass | 2 chains, 40 spare flops off them | 9 chains, 212 spare flops off them | R14 own check |
-| drop-in for release 1.x: ports, pins, pin order, outline | unchanged | pass (against 1.0) | pass (against 1.1) | R14 sign-off, frozen |
-| spare cells: every register within the planned wire distance of a full cluster | 460 um | 10 clusters, 430 cells | 13 clusters, 559 cells | R14 spare check |
-| spares by release 1.1's fix: clusters within 460 um of every register it touched | 7 | | 7 | R14 spare check |
-| cells (synthesized, ceiling) | 54,000 / 36,000 | 23,940 | 7,899 | R14 sign-off |
-| outline (goal at RTL freeze) | 1,371,700 / 6,583,600 um2 | 1,080.00 x 1,270.08 um | 2,250.24 x 2,925.72 um | R14 sign-off |
+| both cameras and the overlap apply on the same output line | every case | | every case passes | bench `apply_pair` |
+| APPLY reads 1 until both partitions applied, refused and stray line starts | every case | | 15 cases pass on 2.1, 20,073 errors on 2.0 | bench `apply_refused`, `make eco-bench-2.0` |
+| early port registers about their own mean | <= 0.300 ns | | 0.034 ns slow, 0.012 ns fast (2.0) | R14 own check |
+| DRC (no waiver), LVS, router violations | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | R14, R16 sign-off |
+| coverage, lines and branches | 90% | 98.8%, 98.6% | 99.2%, 99.1% | R14, R16 sign-off |
+| mutants caught, all modules and control logic | 26 of 30, 14 of 20 | 28, 14 | 28, 17 (seed 2: 26, 17; seed 3: 27, 18) | R14, R16 sign-off |
+| scan shift and capture through every chain | pass | 2 chains, 40 spare flops off them | 9 chains, 6 used spare flops on chains 0 and 4, 206 unused off them | R14, R16 own check |
+| metal-only fix: cells added, removed, resized, moved | 0 | | 0, 0, 0, 0 | R16 sign-off, frozen and goals |
+| metal-only fix: masks changed | metal and via only | | 9: Metal1 to Metal5, Via1 to Via4 | R16 mask list |
+| metal-only fix: nets rerouted | <= 274 (specification) | | 271 | R16 sign-off, goals |
+| drop-in for release 2.0: ports, pins, pin order, outline, placement, base layers | unchanged | | pass | R16 sign-off, frozen |
+| top's hand-off LEF against release 2.0's | equal | | equal | R16 `r21-lef-compare` |
+| spare cells: every register within the planned wire distance of an unused spare of every type | 460 um | 10 clusters, 430 cells, none used | 13 clusters, 559 cells, 101 used | R14, R16 spare check |
+| cells (synthesized, ceiling) | 54,000 / 36,000 | 23,940 | 7,925 | R14, R16 sign-off |
+| outline (goal at RTL freeze) | 1,371,700 / 6,583,600 um2 | 1,080.00 x 1,270.08 um | 2,250.24 x 2,925.72 um | R14, R16 sign-off |
 | partition utilization at the floorplan | 62% | 61.8% (62.6% with spares) | | R14 spare stage |
 | die aspect, height over width | 1.3 | | 1.3002 | R03 |
 
 Peak power, with all four cameras at full rate on random texture and every
-gain updating, is 105.6 mW a partition and 454.1 mW for the block at the
-typical corner, and 131.5 and 565.0 mW at the fast corner (1.32 V), where
+gain updating, is 105.6 mW a partition and 454.2 mW for the block at the
+typical corner in release 2.1 (R16; 454.1 mW in 2.0), and 131.5 and 565.0 mW at the fast corner (1.32 V), where
 the current is highest. The current-density figures above are the worse of
 the two corners; the tables of both are in the
 [sign-off tables](doc/signoff_tables.rst).
