@@ -152,17 +152,17 @@ Release 2.0 beside 2.1
      - release 2.0 (R14)
      - release 2.1 (R16)
    * - setup, func slow / typ / fast, ns
-     - +0.814 / +1.90 / +2.32
+     - +0.814 / +1.884 / +2.319
      - +0.801 / +1.883 / +2.318
    * - hold, func slow / typ / fast, ns
-     - +0.22 / +0.13 / +0.072
+     - +0.224 / +0.134 / +0.072
      - +0.223 / +0.134 / +0.072
-   * - setup, shift and capture, slow, ns
-     - +26.5
-     - +26.455
-   * - hold, shift and capture, fast, ns
-     - +0.072
-     - +0.072
+   * - setup, shift and capture, slow / typ / fast, ns
+     - +26.463 / +28.180 / +29.164
+     - +26.455 / +28.175 / +29.158
+   * - hold, shift, slow / typ / fast, ns
+     - +0.224 / +0.134 / +0.072
+     - +0.223 / +0.134 / +0.072
    * - power, typical corner, mW
      - 454.1
      - 454.2
@@ -176,8 +176,7 @@ Release 2.0 beside 2.1
      - 7,899
      - 7,925
 
-The typical and fast setup and hold figures of release 2.0 are rounded from
-its R14 record. The current density of the top rose from 69.1% to 73.7% of
+Release 2.0's figures are those of its R14 record. The current density of the top rose from 69.1% to 73.7% of
 the allowance with release 2.0's spares (VSS Metal1, fast corner); the
 release run R17 measures it again for release 2.1, whose 101 wired spares
 draw switching current where the unused ones drew none.
