@@ -278,3 +278,13 @@ the row says sign-off. Area is standard-cell area without SRAMs.
      - 0
      - 
      - r15-release-2.0.rst
+   * - R16
+     - top, release 2.1, metal-only fix on release 2.0's routed top
+     - SIGNOFF PASS
+     - +0.801
+     - 0
+     - +0.072
+     - 0
+     - 0
+     - 262,867
+     - r16-release-2.1-metal-fix.rst

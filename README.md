@@ -125,18 +125,21 @@ the two corners; the tables of both are in the
 
 | command | what it does |
 |---|---|
-| `make ci` | the landing checks, which `.ci/run` calls: sign-off of lock, design, bench, coverage and mutants for the partition and top of release 1.0, the top of release 1.1 and both levels of release 2.0; the new bench cases of release 1.1 failing on release 1.0; both levels of release 2.0 through routing at full size with their spares; the flow gates, floorplan and spare checks, equivalence of the final netlists with release 2.0's RTL and the early sign-off |
+| `make ci` | the landing checks, which `.ci/run` calls: sign-off of lock, design, bench, coverage and mutants for the top of release 1.1, both levels of release 2.0 and the top of release 2.1; the new bench cases of release 1.1 failing on release 1.0 and those of release 2.1 failing on release 2.0; both levels of release 2.0 through routing at full size with their spares, and release 2.1's fix in metal on that top; the flow gates, floorplan and spare checks, the mask list, equivalence of the final netlists with release 2.0's and 2.1's RTL and the early sign-off |
+| `make r21-gds` | release 2.1: its sources and syntheses, the cone of the fix, the plan on the spares, the patch and route on release 2.0's routed top, the finishing stage and the GDS (`r21-cone`, `r21-plan`, `r21-patch`, `r21-route`, `r21-final` stop on the way) |
 | `make r2-top` | release 2.0: its sources, the synthesis and layout of the partition with spares, its views, then the top |
 | `make top-final`, `make eco-final` | releases 1.0 and 1.1, as released |
-| `make handoff` | GDS, LEF, Liberty per corner and, for release 2.0, per test mode, netlist, SPEF and SDC of both levels, and the sign-off tables, in `build/handoff/2.0/`; `TOP_RELEASE=1.1` or `1.0` gives an earlier release's |
-| `make signoff` | every release's levels from a clean checkout to GDS, the full sign-off of the partition and top of 1.0, the top of 1.1 and both levels of 2.0, the released builds' SHA-256, equivalence of 2.0's netlists, the fast-corner power runs and the project's own checks for each release, the spare and floorplan checks of 2.0, the worst-path excerpts and the sign-off tables (76 minutes on 8 cores in run R15) |
+| `make handoff` | GDS, LEF, Liberty per corner and per test mode, netlist, SPEF and SDC of both levels of release 2.1, and the sign-off tables, in `build/handoff/2.1/`; `TOP_RELEASE=2.0`, `1.1` or `1.0` gives an earlier release's |
+| `make signoff` | every release's levels from a clean checkout to GDS, the full sign-off of the partition and top of 1.0, the top of 1.1, both levels of 2.0 and the top of 2.1, the released builds' SHA-256, equivalence of 2.0's and 2.1's netlists, the fast-corner power runs and the project's own checks for each release, the spare and floorplan checks of 2.0, the spare check, mask list, new bench cases and LEF comparison of 2.1, the worst-path excerpts and the sign-off tables (SIGNOFF_RUNTIME in run R17) |
 
-The released 1.x layouts left `make ci` with release 2.0, to keep it near 30
-minutes: the 1.x partition and top flows, the ECO of 1.1 and their gates,
-equivalence proofs and early sign-off now run only in `make signoff`, where
-their SHA-256 are also checked. Their source checks (lock, design, bench,
-coverage, mutants) stay in `make ci`. A clean-clone run of `.ci/run` took
-24 minutes at e5bb3a2, beside the release run.
+The released 1.x layouts left `make ci` with release 2.0, and with release
+2.1 the function checks of release 1.0's partition and top left it too, to
+keep it near 30 minutes: those sources are locked (the lock check compares
+them), the partition's RTL is checked again in release 2.0's configuration,
+and all of them run in `make signoff`. The 1.x partition and top flows, the
+ECO of 1.1 and their gates, equivalence proofs and early sign-off also run
+only in `make signoff`, where their SHA-256 are checked. A clean-clone run of
+`.ci/run` took 30 minutes at ce2db85, beside the run R16 and its checks.
 
 `build/` is a scratch folder; every result is rebuilt from the committed
 files. The project needs the `signoff` sign-off command, the open-source tools
@@ -153,4 +156,5 @@ which gives their versions and the step each runs.
 - Spare cells as placed: [partition](doc/images/nrfe_camera_2.0_spares.png) and [top](doc/images/nrfe_top_2.0_spares.png), spares marked
 - [Design review](doc/design_review.rst): the review findings and the test or run that covers each
 - [Runs](runs/runs.rst): the run table, a record of each run that decided something, and the worst paths
-- [Testbench](tb/README.rst): as released in 1.0; release 1.1 adds the `apply_pair` run by the patch in eco/, and release 2.0 the cases against the mutant survivors and the `delays` run by the patch in eco/2.0, with the survivors' table in its notes
+- [Testbench](tb/README.rst): as released in 1.0; release 1.1 adds the `apply_pair` run by the patch in eco/, release 2.0 the cases against the mutant survivors and the `delays` run by the patch in eco/2.0, with the survivors' table in its notes, and release 2.1 the `apply_refused` run with its case table by the patch in eco/2.1 (the notes as patched are in `build/r21/src/tb/README.rst` after `make r21-sources`)
+- Release 2.1's fix: [routed top](doc/images/nrfe_top_2.1_routed.png) and [rerouted nets and used spares](doc/images/nrfe_top_2.1_eco.png)
