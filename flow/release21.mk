@@ -178,3 +178,15 @@ r21-images: $(TOP21_DIR)/final/nrfe_top.def
 	CAMERA_LEF=$(CAMERA2_VIEWS)/nrfe_camera.lef IMAGE_DEF=$< IMAGE_NETS=$(TOP21_DIR)/changed_nets.txt \
 	IMAGE_PNG=doc/images/nrfe_top_2.1_eco.png IMAGE_WIDTH=1000 QT_QPA_PLATFORM=offscreen $(VIEWER) -exit \
 	  $(TOP21_FLOW)/image.tcl > $(TOP21_DIR)/logs/eco_image.log 2>&1
+
+# WORST PATHS THROUGH THE FIX
+# Every mode at both corners on the finished top, with its extraction
+.PHONY: r21-paths
+
+r21-paths: $(TOP21_DIR)/final.odb
+	for mode in func shift capture; do \
+	  $(call TOP21_RUN,MODE=$$mode MODE_SDC=constraints/nrfe_top/$$mode.sdc ECO_EDITS=$(TOP21_ECO)/edits.tcl \
+	    PATHS_REPORT=$(TOP21_DIR)/reports/eco_paths_$$mode.rpt) -log $(TOP21_DIR)/logs/paths_$$mode.log \
+	    $(TOP21_FLOW)/paths.tcl || exit 1; \
+	done
+	cat $(TOP21_DIR)/reports/eco_paths_*.rpt | sort -k5 -n | head -12

@@ -142,6 +142,32 @@ Figures of the fix
    * - spares left
      - 458 of 559 at the top; every register within 460 um of an unused spare of every type
 
+Worst paths through the fix
+---------------------------
+
+At global route, before the detailed route, every path into and out of the
+new flops and into every changed register met its limits in ``func`` with
+at least +0.185 ns of setup at the slow corner and +0.193 ns of hold at the
+fast one (``reports/eco_groute_*.rpt``). On the finished top, ``make
+r21-paths`` reads the worst setup and hold path into and out of each new
+flop and into each changed register in every mode at both corners, with the
+finishing stage's extraction (``reports/eco_paths_MODE.rpt``):
+
+.. code-block:: text
+
+   mode     corner  check  worst slack ns  where
+   func     slow    setup   +1.230         into u_top_config.g_window[1].armed
+   func     fast    setup   +4.264         into u_top_config.g_window[0].written
+   func     slow    hold    +0.522         out of u_top_config.g_window[0].applied_right
+   func     fast    hold    +0.179         out of u_top_config.g_window[0].applied_right (its scan hop)
+   shift    slow    setup  +34.780         into u_top_config.g_window[1].armed
+   shift    fast    hold    +0.179         out of u_top_config.g_window[0].applied_right
+   capture  slow    setup  +34.780         into u_top_config.g_window[1].armed
+   capture  fast    hold    +0.179         out of u_top_config.g_window[0].applied_right
+
+The top's worst paths at sign-off stay outside the fix (+0.801 ns setup at the
+slow corner, release 2.0's +0.814 ns path in the stitcher).
+
 Release 2.0 beside 2.1
 ----------------------
 
