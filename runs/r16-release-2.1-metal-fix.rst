@@ -165,8 +165,9 @@ finishing stage's extraction (``reports/eco_paths_MODE.rpt``):
    capture  slow    setup  +34.780         into u_top_config.g_window[1].armed
    capture  fast    hold    +0.179         out of u_top_config.g_window[0].applied_right
 
-The top's worst paths at sign-off stay outside the fix (+0.801 ns setup at the
-slow corner, release 2.0's +0.814 ns path in the stitcher).
+The top's worst setup path at sign-off, +0.801 ns at the slow corner from
+the configuration bridge's address register to its response register,
+passes through no cell of the fix (release 2.0's worst: +0.814 ns).
 
 Release 2.0 beside 2.1
 ----------------------
