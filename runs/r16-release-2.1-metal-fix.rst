@@ -204,9 +204,9 @@ Release 2.0 beside 2.1
      - 7,925
 
 Release 2.0's figures are those of its R14 record. The current density of the top rose from 69.1% to 73.7% of
-the allowance with release 2.0's spares (VSS Metal1, fast corner); the
-release run R17 measures it again for release 2.1, whose 101 wired spares
-draw switching current where the unused ones drew none.
+the allowance with release 2.0's spares (VSS Metal1, fast corner). The
+release run R17 measured it for release 2.1, whose 101 wired spares draw
+switching current where the unused ones drew none: 73.8%, on the same rail.
 
 What failed
 -----------

@@ -288,3 +288,13 @@ the row says sign-off. Area is standard-cell area without SRAMs.
      - 0
      - 262,867
      - r16-release-2.1-metal-fix.rst
+   * - R17
+     - partition and top 1.0, top 1.1, partition and top 2.0, top 2.1, clean checkout, release bars
+     - SIGNOFF PASS
+     - +0.263 / +0.617 / +0.619 / +0.246 / +0.814 / +0.801
+     - 0
+     - +0.053 / +0.069 / +0.069 / +0.048 / +0.072 / +0.072
+     - 0
+     - 0
+     - 
+     - r17-release-2.1.rst

@@ -39,8 +39,28 @@ Its frozen table holds release 2.0's ports, pins, pin order, outline,
 placement and base layers, and its goals are met: no cell added, removed,
 resized or moved, and 271 nets rerouted against the bound of 274 that the
 specification derives from the fix. The partition is release 2.0's, signed
-off in R14 on the same GDS. The run record is
-[R16](runs/r16-release-2.1-metal-fix.rst); release 2.0's are
+off in R14 on the same GDS.
+
+The release run R17, `make signoff` with the release bars from a clean
+checkout of the release commit ef4ac04 (114 minutes on 8 cores), rebuilt and
+signed off every supported release, the partition and top of release 1.0,
+the top of release 1.1, both levels of release 2.0 and the top of release
+2.1, with the recorded figures; every project check passed for each release,
+each failed on its bad input, and the released builds' SHA-256 were
+unchanged. Release 2.1's top DEF and GDS there equal those that R16 signed
+off:
+
+```
+SIGNOFF PASS nrfe_camera: 30 passed; not applicable: frozen, rebuilt, levels, faults
+SIGNOFF PASS nrfe_top: 31 passed; not applicable: frozen, rebuilt, faults
+SIGNOFF PASS nrfe_top_eco: 32 passed; not applicable: rebuilt, faults
+SIGNOFF PASS nrfe_camera_r2: 31 passed; not applicable: rebuilt, levels, faults
+SIGNOFF PASS nrfe_top_r2: 32 passed; not applicable: rebuilt, faults
+SIGNOFF PASS nrfe_top_r21: 32 passed; not applicable: rebuilt, faults
+```
+
+The run records are [R16](runs/r16-release-2.1-metal-fix.rst) and
+[R17](runs/r17-release-2.1.rst); release 2.0's are
 [R14](runs/r14-release-2.0-spares.rst) and [R15](runs/r15-release-2.0.rst).
 
 Releases 1.0, 1.1 and 2.0 stay as released: the SHA-256 of each of their
@@ -71,24 +91,23 @@ Figures of the top are those of run R16 on release 2.1, and of the partition
 those of run R14 on release 2.0 (the partition of both releases); the last
 column names the run or check. Release 2.0's top figures are in its
 [run record](runs/r14-release-2.0-spares.rst), and release 1.1's in
-[R12](runs/r12-eco-release-1.1.rst). Rows marked R14 for the top are release
-2.0's own checks, which the release run of 2.1 repeats.
+[R12](runs/r12-eco-release-1.1.rst).
 
 | target | limit | partition | top | run |
 |---|---|---|---|---|
 | setup slack, pix_clk 6.45 ns, slow corner, 5% OCV, 0.2 ns uncertainty | >= 0 | +0.246 ns | +0.801 ns (2.0: +0.814) | R14, R16 sign-off |
 | hold slack, fast corner, 0.05 ns uncertainty | >= 0 | +0.048 ns | +0.072 ns (2.0: +0.072) | R14, R16 sign-off |
-| flat timing across the levels, every mode, slow and fast | >= 0 | | setup +0.245 ns, hold +0.047 ns (paths off the ports, 2.0) | R14 own check |
+| flat timing across the levels, every mode, slow and fast | >= 0 | | setup +0.245 ns, hold +0.047 ns (paths off the ports) | R17 own check |
 | static IR drop at peak power, typical corner | 0.6% / 1.0% | 0.19% VDD, 0.22% VSS | 0.63% worst (2.0: 0.63%) | R14, R16 sign-off |
-| IR drop of both levels at 1.25 x peak power | 2.0% | | 0.893% VDD, 1.059% VSS (2.0) | R14 own check |
-| supply current density, every wire and via, at peak | 38.5% of the LEF DC limit | 53.6% of the allowance (VSS Metal1, fast corner) | 73.7% of the allowance (VSS Metal1, fast corner, 2.0) | R14 own check |
-| clock trunk width, pin to partition roots and first buffers | >= 2 x minimum | pass | pass (2.0) | R14 own check |
-| TopMetal2 spacing where wider than 5 um over 50 um (TM2.bR) | >= 5 um | no TopMetal2 | 5.000 um closest (2.0; release 2.1 changes no TopMetal2) | R14 own check |
+| IR drop of both levels at 1.25 x peak power | 2.0% | | 0.891% VDD, 1.059% VSS | R17 own check |
+| supply current density, every wire and via, at peak | 38.5% of the LEF DC limit | 53.6% of the allowance (VSS Metal1, fast corner) | 73.8% of the allowance (VSS Metal1, fast corner; 2.0: 73.7%) | R14, R17 own check |
+| clock trunk width, pin to partition roots and first buffers | >= 2 x minimum | pass | pass | R14, R17 own check |
+| TopMetal2 spacing where wider than 5 um over 50 um (TM2.bR) | >= 5 um | no TopMetal2 | pass, no TopMetal2 changed | R14, R17 own check |
 | stitched line interval, sustained run | <= 1,024 cycles | | 1,024 | bench `sustained` |
 | gain read to write-back | <= 10 cycles | 9 | | bench `sustained` |
 | both cameras and the overlap apply on the same output line | every case | | every case passes | bench `apply_pair` |
 | APPLY reads 1 until both partitions applied, refused and stray line starts | every case | | 15 cases pass on 2.1, 20,073 errors on 2.0 | bench `apply_refused`, `make eco-bench-2.0` |
-| early port registers about their own mean | <= 0.300 ns | | 0.034 ns slow, 0.012 ns fast (2.0) | R14 own check |
+| early port registers about their own mean | <= 0.300 ns | | 0.034 ns slow, 0.012 ns fast | R17 own check |
 | DRC (no waiver), LVS, router violations | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | R14, R16 sign-off |
 | coverage, lines and branches | 90% | 98.8%, 98.6% | 99.2%, 99.1% | R14, R16 sign-off |
 | mutants caught, all modules and control logic | 26 of 30, 14 of 20 | 28, 14 | 28, 17 (seed 2: 26, 17; seed 3: 27, 18) | R14, R16 sign-off |
@@ -106,7 +125,7 @@ column names the run or check. Release 2.0's top figures are in its
 
 Peak power, with all four cameras at full rate on random texture and every
 gain updating, is 105.6 mW a partition and 454.2 mW for the block at the
-typical corner in release 2.1 (R16; 454.1 mW in 2.0), and 131.5 and 565.0 mW at the fast corner (1.32 V), where
+typical corner in release 2.1 (R16; 454.1 mW in 2.0), and 131.5 and 565.1 mW at the fast corner (1.32 V, R17), where
 the current is highest. The current-density figures above are the worse of
 the two corners; the tables of both are in the
 [sign-off tables](doc/signoff_tables.rst).
@@ -130,7 +149,7 @@ the two corners; the tables of both are in the
 | `make r2-top` | release 2.0: its sources, the synthesis and layout of the partition with spares, its views, then the top |
 | `make top-final`, `make eco-final` | releases 1.0 and 1.1, as released |
 | `make handoff` | GDS, LEF, Liberty per corner and per test mode, netlist, SPEF and SDC of both levels of release 2.1, and the sign-off tables, in `build/handoff/2.1/`; `TOP_RELEASE=2.0`, `1.1` or `1.0` gives an earlier release's |
-| `make signoff` | every release's levels from a clean checkout to GDS, the full sign-off of the partition and top of 1.0, the top of 1.1, both levels of 2.0 and the top of 2.1, the released builds' SHA-256, equivalence of 2.0's and 2.1's netlists, the fast-corner power runs and the project's own checks for each release, the spare and floorplan checks of 2.0, the spare check, mask list, new bench cases and LEF comparison of 2.1, the worst-path excerpts and the sign-off tables (SIGNOFF_RUNTIME in run R17) |
+| `make signoff` | every release's levels from a clean checkout to GDS, the full sign-off of the partition and top of 1.0, the top of 1.1, both levels of 2.0 and the top of 2.1, the released builds' SHA-256, equivalence of 2.0's and 2.1's netlists, the fast-corner power runs and the project's own checks for each release, the spare and floorplan checks of 2.0, the spare check, mask list, new bench cases and LEF comparison of 2.1, the worst-path excerpts and the sign-off tables (114 minutes on 8 cores in run R17) |
 
 The released 1.x layouts left `make ci` with release 2.0, and with release
 2.1 the function checks of release 1.0's partition and top left it too, to
@@ -152,7 +171,7 @@ which gives their versions and the step each runs.
 - [Specification](doc/specification.rst): the plan with its arithmetic, schedules, floorplan, clocking and budgets
 - [Interface](doc/interface.rst): ports, registers and the outcome where requests meet
 - [Integration notes](doc/integration.rst): views, pins, supply taps, clock, budgets, resets, test and known limitations
-- [Sign-off tables](doc/signoff_tables.rst): current density, IR drop, clock trunk and TopMetal2 spacing of release 2.0 in run R15
+- [Sign-off tables](doc/signoff_tables.rst): current density, IR drop, clock trunk and TopMetal2 spacing of release 2.1 in run R17
 - Spare cells as placed: [partition](doc/images/nrfe_camera_2.0_spares.png) and [top](doc/images/nrfe_top_2.0_spares.png), spares marked
 - [Design review](doc/design_review.rst): the review findings and the test or run that covers each
 - [Runs](runs/runs.rst): the run table, a record of each run that decided something, and the worst paths
