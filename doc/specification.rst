@@ -269,7 +269,9 @@ to j + 23 when output j is formed. The plan's 48-pixel window needs only these
 With n = offset >>> 8 and phase p = offset bits 7 to 3 (0 to 31), the taps are
 at j + n + t for t = -1 to 2 (TAPS = 4) or t = 0 to 1 (TAPS = 2), each clamped
 to 0 to 511 so that the edge pixel repeats at both line ends. The window keeps
-shifting through blanking until the last output has left. Coefficients, in
+taking pixels through blanking until the last output has left. Up to release
+2.x it is a shift register; from release 3.0 its entries are written in place
+(Power recovery in release 3.0). Coefficients, in
 1/256, with rnd(v) = (v + 128) >>> 8:
 
 .. list-table::
@@ -870,6 +872,100 @@ registers facing the partitions and the stitchers are balanced to the
 partition's published insertion delay; the west and east port registers are
 tapped early from the trunk, within 300 ps of their own mean. Paths between
 the two groups get a register stage of their own.
+
+Power recovery in release 3.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 3.0 respins the partition alone to take its peak power from
+105.6 mW to at most 88.5 mW, and the block's from 454.2 mW to at most
+386.0 mW, at the typical corner on the sign-off workload. Function at the
+ports cycle for cycle, L_P, the outline, pins, grid, spare plan and full scan
+stay those of release 2.0's partition, so it drops into release 2.1's routed
+top unchanged.
+
+Release 2.0's partition spends 48.5 mW in flops, 31.1 mW in the five SRAMs,
+12.8 mW in the clock tree and 13.3 mW in other logic (run record R18 has the
+breakdown by unit and class). The resampler's window alone takes 18.5 mW in
+its 1,692 flops: every flop is clocked and takes new data on every cycle of a
+line, although only one pixel enters the window per cycle. The tap selects'
+candidate and pixel registers take 6.0 mW, and two thirds of the candidates
+are never used, because the final pick takes one group of three. The SRAMs
+are read and written at the rate the function needs and stay as they are.
+
+We plan three changes, each aimed at one line of the breakdown. The savings
+are estimates from the typical Liberty (a clock edge at an sg13g2_sdfrbpq_1
+costs about 4 uW at 155 MHz on its clock pin, a data transition about 1.7 uW
+at the D pin) and are measured at placement before the layout is routed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - line of the breakdown
+     - estimated saving
+   * - window entries written in place by a rotating pointer, each entry on
+       its own clock gate (47 gates)
+     - window flops 18.5 mW and the clock tree below them
+     - 12 mW in the flops (clock pins and outputs switch once in 47 cycles,
+       the D pins still follow the write bus), 3 mW in the tree, 2 mW in the
+       tap select's first mux level, whose inputs no longer all change
+   * - write bus gated by entry group: the bus to each group of 16 entries
+       (the tap select's groups) carries the pixel only while the pointer is
+       in that group and holds zero otherwise
+     - D pins of the window flops and the write bus wires
+     - 3 to 4 mW
+   * - candidate registers of each tap select on a clock gate per group,
+       enabled only for the group that the final pick will take (12 gates)
+     - tap select registers 6.0 mW
+     - 3 mW
+
+In all about 20 mW, which brings the partition to about 86 mW. Each gate
+adds an sg13g2_slgcp_1 whose clock pin toggles every cycle (about 3 uW), and
+the write pointer adds 12 flops.
+
+Window in place. The window holds 47 entries. The write pointer names the
+entry of the next pixel and steps from 0 to 46 and back to 0 on every cycle
+that the window shifted in release 2.0 (the line's first pixel and every
+cycle of the line and its tail), and a second register holds the entry of
+the last pixel written. Entry e's clock gate is enabled only in the cycle
+that writes it. Window position i, which holds pixel j + 23 - i when output
+j is selected, is entry (newest - i) mod 47, where newest is the entry of the
+last pixel written before the select cycle. The position stage already
+computes each tap's clamped position; it now also turns it into an entry
+number, taking newest from the register's next value, so the candidate
+stage reads the same pixel in the same cycle as before. The clamp's edge
+positions become entries the same way. The tap select keeps its two stages
+(16-way pick in each of three groups, then a 3-way pick) on entry numbers
+instead of positions. Stage budget: the position stage adds a 6-bit
+subtraction and a conditional add of 47 after the clamp, about 1.5 ns at
+the slow corner on a stage that holds about 2.5 ns of logic today.
+
+Write bus by group. The bus to group g is the input pixel ANDed with
+"pointer in group g", with the pointer's group decoded from its registered
+value, so the gating signal is glitch-free at the start of the cycle and
+each AND output settles once. Entries are written from their group's bus
+only, and only while the group is enabled, so the written values are those
+of release 2.0.
+
+Candidate gates. In each tap select, group g's candidate register is
+clocked only when the position stage's entry falls in group g, which is the
+group that the final pick takes one cycle later. The other two candidates
+keep stale values that nothing reads.
+
+Reset and test. The write pointer and the newest-entry register are reset
+with the rest of the resampler's control (to entries 0 and 46). The window
+entries and candidates have no reset, as in release 2.0, and are never read
+before they are written within a line. Every new gate is an sg13g2_slgcp_1
+behind ``clock_gate`` with its test enable on ``scan_en``, so every gated
+flop shifts on its chain in shift mode and captures under its functional
+enable in capture mode. The chains keep their count; their lengths change by
+the new flops.
+
+Clock tree and placement. Each new gate drives 36 flops. The flow builds the
+tree below each gate as for the existing gates, and the placer puts each gate
+beside its entry's flops. The spare stage, clusters, mix and D = 460 um stay
+those of release 2.0 (Spare cells), and the spare and floorplan checks run
+on release 3.0's partition as on release 2.0's.
 
 Test
 ----
