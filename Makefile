@@ -18,6 +18,7 @@ include tools/tools.mk
 -include flow/release21.mk
 -include flow/release21_bench.mk
 -include flow/release21_checks.mk
+-include flow/power_breakdown.mk
 
 .PHONY: all ci lock bench early signoff worst-paths clean
 
