@@ -13,8 +13,11 @@ was signed off. Every finding but SP-9 changed the plan, and each has the test
 or run named in its last column. A functional reading of release 2.0's RTL
 added RV2-1 and RV2-2, which release 2.1 fixes in metal, and a reading of that
 fix's plan against the design, again by a reader with no part in it, added
-EC-1 to EC-13 before its layout was signed off. Bench runs are the ``+test=``
-runs of the top-level testbench.
+EC-1 to EC-13 before its layout was signed off. A reading of release 3.0's
+power plan against the design, by a reader with no part in the plan and
+before its RTL was written, added PW-1 to PW-8. Each changed the plan or its
+estimate. RV21-1 and RV21-2 come from a functional reading of release 2.1.
+Bench runs are the ``+test=`` runs of the top-level testbench.
 
 .. list-table::
    :header-rows: 1
@@ -325,3 +328,55 @@ runs of the top-level testbench.
      - The splice fails when the two DEFs define vias differently; the obstructions carry the wire's width, and the router's
        count of non-default spacing intrusions is read against release 2.0's.
      - ``make r21-route``; run record of release 2.1
+   * - PW-1
+     - The position stage holds 3.4 ns of logic on release 2.0's layout, not 2.5 ns. A 6-bit subtraction with the add of 47
+       (1.7 ns alone) in series after the clamp would leave about 0.1 ns, and an extra stage would make L_P 42.
+     - high
+     - The entry of the unclamped tap is formed from the pointer and the whole offset beside the clamp's compares, and the
+       clamped taps take the registered entries of pixel 0 and pixel 511, so the compares pick one of three.
+     - slack into the entry registers at placement and sign-off; bench ``edges`` and ``sustained``; the LATENCY register and
+       the L_P assertion in ``nrfe_camera``
+   * - PW-2
+     - A register for the newest entry is never needed: in every cycle whose entry is used the line is active, so its next
+       value is the pointer. Its mutants would all survive, and its mux put the line start on the entry path.
+     - low
+     - Entries are taken from the write pointer; no newest-entry register. An assertion in the resampler holds that the
+       line is active in every cycle of the position stage.
+     - the assertion in every bench run; the mutant run
+   * - PW-3
+     - The floorplan derives the width from the cell area. With about 5,500 um2 more cells it would step from 1,080 um to
+       1,110 um, and the partition would no longer fit release 2.1's top.
+     - high
+     - Release 3.0's floorplan takes release 2.0's width as a setting; the utilization rises to about 62.5%.
+     - floorplan log and floorplan check; the sign-off's frozen outline; the LEF comparison with release 2.0
+   * - PW-4
+     - Nothing sets the partition's clock arrival, yet the top of release 2.1 is not rebuilt and flat timing holds only
+       +0.047 ns of hold. Rebuilding the same RTL moved the mean insertion by 0.153 ns, and 43% of the flops move under new
+       gates.
+     - high
+     - Target release 2.0's arrival at the port registers at both corners; the new gates' subtrees are built like the
+       existing ones.
+     - partition timing views and insertion against release 2.0's; the top's sign-off with release 3.0's views; flat timing
+   * - PW-5
+     - The plan's savings did not hold line by line (window flops 14.6 mW saved, not 12; D pins 2.2 mW; candidates 2.2 mW; the
+       first mux level about 0.1 mW, not 2), though the total of about 21 mW still meets the goal.
+     - low
+     - The plan's table gives the measured estimates and the new costs.
+     - power by unit and class at placement and at sign-off (run records of release 3.0)
+   * - PW-6
+     - The plan cited a breakdown that no run record held.
+     - low
+     - Run record R18 gives release 2.0's breakdown and how it was made.
+     - run record R18
+   * - PW-7
+     - A group enable decoded from the pointer can pulse when the pointer crosses from entry 31 to 32 (both group bits
+       change), driving a bus that should hold still.
+     - low
+     - The three group enables are registered, loaded from the pointer's next value.
+     - none functional (power only); the zero-delay power run does not count glitches
+   * - PW-8
+     - "Clocked when the position stage's entry falls in group g" could be built on the entry still being formed, which
+       belongs to the next output; two outputs in three would then take a stale candidate.
+     - low
+     - The specification states that the enable is the registered entry's group in the select cycle.
+     - bench ``sustained`` and ``edges``; the port comparison of releases 2.1 and 3.0

@@ -884,18 +884,21 @@ stay those of release 2.0's partition, so it drops into release 2.1's routed
 top unchanged.
 
 Release 2.0's partition spends 48.5 mW in flops, 31.1 mW in the five SRAMs,
-12.8 mW in the clock tree and 13.3 mW in other logic (run record R18 has the
-breakdown by unit and class). The resampler's window alone takes 18.5 mW in
-its 1,692 flops: every flop is clocked and takes new data on every cycle of a
-line, although only one pixel enters the window per cycle. The tap selects'
-candidate and pixel registers take 6.0 mW, and two thirds of the candidates
-are never used, because the final pick takes one group of three. The SRAMs
-are read and written at the rate the function needs and stay as they are.
+12.8 mW in the clock tree and 13.3 mW in other logic (run record R18 gives
+the breakdown by unit and class). The resampler's window takes 22.6 mW: its
+1,692 flops take 18.5 mW, of which about 8.2 mW is their clock pins, and the
+tree below its gate 4.1 mW. Every window flop is clocked and takes new data
+in every cycle of a line, although only one pixel enters the window per
+cycle. The tap selects' 576 registers take 6.0 mW with their clock pins, and
+two thirds of the 432 candidates are never used, because the final pick
+takes one group of three. The SRAMs are read and written at the rate that
+the function needs and stay as they are.
 
 We plan three changes, each aimed at one line of the breakdown. The savings
-are estimates from the typical Liberty (a clock edge at an sg13g2_sdfrbpq_1
-costs about 4 uW at 155 MHz on its clock pin, a data transition about 1.7 uW
-at the D pin) and are measured at placement before the layout is routed.
+below were estimated on release 2.0's layout with its sign-off activity, with
+the rates of the changed pins set to those that release 3.0 gives (design
+review PW-5). They are measured again at placement before the layout is
+routed.
 
 .. list-table::
    :header-rows: 1
@@ -905,67 +908,82 @@ at the D pin) and are measured at placement before the layout is routed.
      - estimated saving
    * - window entries written in place by a rotating pointer, each entry on
        its own clock gate (47 gates)
-     - window flops 18.5 mW and the clock tree below them
-     - 12 mW in the flops (clock pins and outputs switch once in 47 cycles,
-       the D pins still follow the write bus), 3 mW in the tree, 2 mW in the
-       tap select's first mux level, whose inputs no longer all change
+     - window flops 18.5 mW, and the tree below the window gate 4.1 mW
+     - 14.6 mW in the flops (clock pins, outputs and scan inputs switch in one
+       cycle of 47), most of the 4.1 mW tree, less the tree above the 47 gates
    * - write bus gated by entry group: the bus to each group of 16 entries
        (the tap select's groups) carries the pixel only while the pointer is
        in that group and holds zero otherwise
-     - D pins of the window flops and the write bus wires
-     - 3 to 4 mW
+     - D pins of the window flops
+     - 2.2 mW, less the new bus nets
    * - candidate registers of each tap select on a clock gate per group,
-       enabled only for the group that the final pick will take (12 gates)
-     - tap select registers 6.0 mW
-     - 3 mW
+       clocked only for the group that the final pick takes
+     - tap-select candidates 4.2 mW with their clock pins
+     - 2.2 mW
 
-In all about 20 mW, which brings the partition to about 86 mW. Each gate
-adds an sg13g2_slgcp_1 whose clock pin toggles every cycle (about 3 uW), and
-the write pointer adds 12 flops.
+In all about 21 mW, which brings the partition to about 85 mW. The tap
+select's first mux level saves almost nothing, because the entry that a tap
+reads still changes in every cycle. Each gate adds an sg13g2_slgcp_1 whose
+clock pin toggles in every cycle (about 3 uW), and the pointer, its group and
+the edge entries add 21 flops.
 
 Window in place. The window holds 47 entries. The write pointer names the
-entry of the next pixel and steps from 0 to 46 and back to 0 on every cycle
-that the window shifted in release 2.0 (the line's first pixel and every
-cycle of the line and its tail), and a second register holds the entry of
-the last pixel written. Entry e's clock gate is enabled only in the cycle
-that writes it. Window position i, which holds pixel j + 23 - i when output
-j is selected, is entry (newest - i) mod 47, where newest is the entry of the
-last pixel written before the select cycle. The position stage already
-computes each tap's clamped position; it now also turns it into an entry
-number, taking newest from the register's next value, so the candidate
-stage reads the same pixel in the same cycle as before. The clamp's edge
-positions become entries the same way. The tap select keeps its two stages
-(16-way pick in each of three groups, then a 3-way pick) on entry numbers
-instead of positions. Stage budget: the position stage adds a 6-bit
-subtraction and a conditional add of 47 after the clamp, about 1.5 ns at
-the slow corner on a stage that holds about 2.5 ns of logic today.
+entry of the next pixel and steps from 0 to 46 and back to 0 in every cycle
+in which release 2.0's window shifted (the line's first pixel and every
+cycle of the line and its tail). Entry e's clock gate is enabled only in the
+cycle that writes it. Window position i, which holds pixel j + 23 - i when
+output j is selected, is then entry (p - i) mod 47, where p is the pointer's
+value in the cycle before the select. That cycle is the position stage, and
+the window takes a pixel in every cycle of it, because the line stays active
+until the last select (an assertion in the resampler holds this). For the
+unclamped tap t of output j, with n the whole offset, the entry is
+(p + n + t - 23) mod 47. Two registers, loaded at the line's first pixel, hold
+the entries of pixel 0 and pixel 511 (the pointer then, and that plus 41,
+mod 47), and a clamped tap takes one of them. The clamp's compares pick among
+the three, so the entry arithmetic runs beside the compares, not after them.
+The tap select keeps its two stages (a 16-way pick in each of three groups,
+then a 3-way pick) on entry numbers instead of positions.
 
-Write bus by group. The bus to group g is the input pixel ANDed with
-"pointer in group g", with the pointer's group decoded from its registered
-value, so the gating signal is glitch-free at the start of the cycle and
-each AND output settles once. Entries are written from their group's bus
-only, and only while the group is enabled, so the written values are those
-of release 2.0.
+Stage budget. The position stage holds 3.4 ns of logic on release 2.0's
+layout (+1.89 ns of slack at the slow corner). A lone 6-bit subtraction with
+the add of 47 takes 1.7 ns, so in series after the clamp it would leave about
+0.1 ns, below the repair margin. Beside the compares it adds one mux level;
+synthesis of the release 3.0 RTL gives 3.1 ns to the entry registers before
+wires, against 3.9 ns for the series form.
+
+Write bus by group. The bus to group g is the input pixel ANDed with a
+registered enable for group g, loaded from the pointer's next value, so no
+bus pulses while the pointer crosses from one group to the next. Entries are
+written from their own group's bus only, so the written values are those of
+release 2.0.
 
 Candidate gates. In each tap select, group g's candidate register is
-clocked only when the position stage's entry falls in group g, which is the
-group that the final pick takes one cycle later. The other two candidates
-keep stale values that nothing reads.
+clocked when the registered entry (the select stage's input) lies in group g,
+and the final pick takes that group one cycle later. The other two
+candidates keep values that nothing reads.
 
-Reset and test. The write pointer and the newest-entry register are reset
-with the rest of the resampler's control (to entries 0 and 46). The window
-entries and candidates have no reset, as in release 2.0, and are never read
-before they are written within a line. Every new gate is an sg13g2_slgcp_1
-behind ``clock_gate`` with its test enable on ``scan_en``, so every gated
-flop shifts on its chain in shift mode and captures under its functional
-enable in capture mode. The chains keep their count; their lengths change by
-the new flops.
+Reset and test. The write pointer and its group enables are reset with the
+resampler's control (entry 0, group 0), as are the edge entries (to entry 0).
+The window entries and candidates have no reset, as in release 2.0, and are
+read only after they are written within a line. Every new gate is an
+sg13g2_slgcp_1 behind ``clock_gate`` with its test enable on ``scan_en``, so
+every gated flop shifts on its chain in shift mode and captures under its
+functional enable in capture mode. The chains keep their count; their
+lengths change by the new flops.
 
-Clock tree and placement. Each new gate drives 36 flops. The flow builds the
-tree below each gate as for the existing gates, and the placer puts each gate
-beside its entry's flops. The spare stage, clusters, mix and D = 460 um stay
-those of release 2.0 (Spare cells), and the spare and floorplan checks run
-on release 3.0's partition as on release 2.0's.
+Outline and clock arrival. The partition's outline is fixed at release 2.0's
+1,080.00 x 1,270.08 um instead of being derived from the cell area, which
+would step it to the next strap pitch (design review PW-3). The utilization
+rises from 61.8% to about 62.5% at the floorplan. The top of release 2.1 is
+not rebuilt, so the partition's clock must reach its port registers as
+release 2.0's did. The target is release 2.0's insertion at the port
+registers within the flat timing's hold margin at both corners, and each new
+gate's subtree is built like those of the existing gates. The partition's
+timing views and flat timing with release 2.1's top judge the drop-in.
+
+The spare stage, clusters, mix and D = 460 um stay those of release 2.0
+(Spare cells), and the spare and floorplan checks run on release 3.0's
+partition as on release 2.0's.
 
 Test
 ----
