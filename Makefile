@@ -19,6 +19,8 @@ include tools/tools.mk
 -include flow/release21_bench.mk
 -include flow/release21_checks.mk
 -include flow/power_breakdown.mk
+-include flow/release3.mk
+-include flow/release3_ports.mk
 
 .PHONY: all ci lock bench early signoff worst-paths clean
 

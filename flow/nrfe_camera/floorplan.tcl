@@ -157,6 +157,12 @@ foreach band $bands {
   lappend minimum_heights $band_height_min
 }
 set die_width [snap_up [expr {$column_width_min + $halo_side + $strip_width + 2 * $die_margin}] $strap_pitch]
+# A respin that must keep a released outline gives its width, and the cells
+# then take what utilization that width leaves.
+set fixed_width [info exists ::env(PARTITION_WIDTH)]
+if {$fixed_width} {
+  set die_width $::env(PARTITION_WIDTH)
+}
 while 1 {
   set core_x1 [expr {$core_x0 + [snap_down [expr {$die_width - $die_margin - $core_x0}] $site_width]}]
   set strip_x [expr {$core_x0 + [snap_down [expr {$core_x1 - $strip_width - $core_x0}] $site_width]}]
@@ -167,7 +173,7 @@ while 1 {
   lassign [die_outline $die_width] top_width top_core
   set die_height [snap_down [expr {($top_core - $band_height) / 2}] $row_height]
   puts [format "floorplan: %.2f um wide needs %.2f um, the die allows %.2f um" $die_width $needed $die_height]
-  if {$needed <= $die_height} {
+  if {$needed <= $die_height || $fixed_width} {
     break
   }
   set die_width [expr {$die_width + $strap_pitch}]
