@@ -21,6 +21,7 @@ include tools/tools.mk
 -include flow/power_breakdown.mk
 -include flow/release3.mk
 -include flow/release3_ports.mk
+-include flow/release3_checks.mk
 
 .PHONY: all ci lock bench early signoff worst-paths clean
 

@@ -157,6 +157,106 @@ def report(old_path, new_path, names, result):
     return 0
 
 
+# CELL BY CELL
+def partition_cells(layout, partition):
+    """The partition cell and every cell that only it calls"""
+    if not layout.has_cell(partition):
+        raise InputError(f"no cell {partition} in the layout")
+    block = layout.cell(partition).cell_index()
+    outside, stack = set(), [layout.top_cell().cell_index()]
+    while stack:
+        for child in layout.cell(stack.pop()).each_child_cell():
+            if child != block and child not in outside:
+                outside.add(child)
+                stack.append(child)
+    inside = {layout.cell(index).name for index in layout.cell(block).called_cells() if index not in outside}
+    return inside | {partition}
+
+
+def compare_cells(old_path, new_path, partition):
+    old, new = read_gds(old_path), read_gds(new_path)
+    if old.top_cell().name != new.top_cell().name:
+        raise InputError(f"top cells differ: {old.top_cell().name} and {new.top_cell().name}")
+    if abs(old.dbu - new.dbu) > 1e-12:
+        raise InputError(f"database units differ: {old.dbu} and {new.dbu} um")
+    inside = {"old": partition_cells(old, partition), "new": partition_cells(new, partition)}
+    holders = {"old": {cell.name for cell in old.each_cell()}, "new": {cell.name for cell in new.each_cell()}}
+
+    # Per cell: shapes and placements only in one file, the layers of those
+    # shapes, and the file that alone holds the cell
+    shapes, placements, layers, alone = defaultdict(int), defaultdict(int), defaultdict(set), {}
+    where = {"cell": None, "layer": None}
+
+    def begin_cell(cell_old, cell_new):
+        where["cell"] = (cell_old or cell_new).name
+
+    def begin_layer(info, index_old, index_new):
+        where["layer"] = (info.layer, info.datatype)
+
+    def shape(*_):
+        shapes[where["cell"]] += 1
+        layers[where["cell"]].add(where["layer"])
+
+    def placement(instance, *_):
+        placements[where["cell"]] += instance.na * instance.nb if instance.is_regular_array() else 1
+
+    def only(side):
+        def record(cell):
+            alone[cell.name] = side
+        return record
+
+    diff = db.LayoutDiff()
+    diff.on_begin_cell(begin_cell)
+    diff.on_begin_layer(begin_layer)
+    for side in ("a", "b"):
+        for kind in ("box", "polygon", "path", "text", "edge", "edge_pair"):
+            getattr(diff, f"on_{kind}_in_{side}_only")(shape)
+    diff.on_instance_in_a_only(placement)
+    diff.on_instance_in_b_only(placement)
+    diff.on_cell_in_a_only(only("old"))
+    diff.on_cell_in_b_only(only("new"))
+    diff.compare(old, new, db.LayoutDiff.Verbose | db.LayoutDiff.DontSummarizeMissingLayers | db.LayoutDiff.NoProperties)
+
+    # A cell may differ only where every file that holds it has it inside the
+    # partition; a cell that the top or another cell also calls must not.
+    differing = sorted(set(shapes) | set(placements) | set(alone))
+    allowed = {cell: all(cell in inside[side] for side in ("old", "new") if cell in holders[side])
+               for cell in differing}
+    top = old.top_cell().name
+    return differing, shapes, placements, layers, alone, allowed, top, {side: len(inside[side]) for side in inside}
+
+
+def report_cells(old_path, new_path, partition, names, result):
+    differing, shapes, placements, layers, alone, allowed, top, sizes = result
+    print(f"mask list by cell of {new_path} against {old_path}")
+    print(f"partition {partition}: {sizes['old']} cells inside it in the old file, {sizes['new']} in the new")
+    print(f"{'cell':<36} {'where':<16} {'shapes':>8} {'placements':>11}  layers")
+    for cell in differing:
+        if cell == partition:
+            kind = "partition"
+        elif allowed[cell]:
+            kind = "partition only"
+        else:
+            kind = "top cell" if cell == top else "outside"
+        if cell in alone:
+            kind += f", {alone[cell]} only"
+        layer_names = sorted(names.get(layer, f"{layer[0]}/{layer[1]}") for layer in layers[cell])
+        listed = ", ".join(layer_names[:6]) + (f" and {len(layer_names) - 6} more" if len(layer_names) > 6 else "")
+        print(f"{cell:<36} {kind:<16} {shapes[cell]:8d} {placements[cell]:11d}  {listed or '-'}")
+
+    outside = [cell for cell in differing if not allowed[cell]]
+    if outside:
+        print(f"FAIL  {len(outside)} of {len(differing)} cells that differ lie outside the partition {partition}: "
+              + ", ".join(outside))
+        return 1
+    if not differing:
+        print("PASS  no cell differs")
+    else:
+        print(f"PASS  {len(differing)} cell{'' if len(differing) == 1 else 's'} differ{'s' if len(differing) == 1 else ''}, "
+              f"all inside the partition {partition}")
+    return 0
+
+
 # TEST COPIES
 def site_width(path):
     """Width of the first SITE in a LEF file, in um"""
@@ -202,6 +302,28 @@ def add_wire(gds, out, layer_name, names):
     return f"a {length * layout.dbu:g} um wire on {layer_name} ({numbers[0][0]}/{numbers[0][1]}) at {corner}"
 
 
+def move_shape(gds, out, cell_name, step):
+    """Moves the first shape of the cell on its lowest layer east by step um"""
+    layout = read_gds(gds)
+    cell = layout.cell(cell_name) if cell_name else layout.top_cell()
+    if cell is None:
+        raise InputError(f"{gds}: no cell {cell_name}")
+    shift = round(step / layout.dbu)
+    chosen = None
+    layers = sorted(zip(layout.layer_indexes(), layout.layer_infos()), key=lambda item: (item[1].layer, item[1].datatype))
+    for index, info in layers:
+        drawn = (item for item in cell.shapes(index).each() if item.is_box() or item.is_polygon() or item.is_path())
+        chosen = next(drawn, None)
+        if chosen is not None:
+            break
+    if chosen is not None:
+        before = chosen.bbox()
+        chosen.transform(db.Trans(shift, 0))
+        layout.write(str(out))
+        return f"a shape of {cell.name} on {info.layer}/{info.datatype} at {before} moved east by {shift * layout.dbu:g} um"
+    raise InputError(f"{gds}: no shape in {cell.name}")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--layers", required=True, help="the kit's KLayout layer properties (.lyp)")
@@ -217,6 +339,15 @@ def main():
     wire.add_argument("gds")
     wire.add_argument("out")
     wire.add_argument("--layer", default="Metal3.drawing")
+    by_cell = commands.add_parser("cells")
+    by_cell.add_argument("old")
+    by_cell.add_argument("new")
+    by_cell.add_argument("--partition", required=True, help="the one cell that may differ, with the cells only it calls")
+    shifted = commands.add_parser("move-shape")
+    shifted.add_argument("gds")
+    shifted.add_argument("out")
+    shifted.add_argument("--cell", help="default: the top cell")
+    shifted.add_argument("--step", type=float, default=0.01, help="um")
     args = parser.parse_args()
 
     try:
@@ -226,11 +357,17 @@ def main():
         if args.command == "compare":
             result = compare(args.old, args.new)
             return report(args.old, args.new, names, result)
+        if args.command == "cells":
+            result = compare_cells(args.old, args.new, args.partition)
+            return report_cells(args.old, args.new, args.partition, names, result)
+        if args.command == "move-shape":
+            print(f"{args.out}: {move_shape(args.gds, args.out, args.cell, args.step)}")
+            return 0
         what = move_cell(args.gds, args.out, args.lef, names) if args.command == "move-cell" \
             else add_wire(args.gds, args.out, args.layer, names)
         print(f"{args.out}: {what}")
         return 0
-    except (InputError, OSError) as error:
+    except (InputError, OSError, RuntimeError) as error:
         print(f"FAIL  {error}")
         print("mask list: FAIL (the check can't run)")
         return 2
