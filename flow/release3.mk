@@ -35,12 +35,16 @@ $(CAMERA3_DIR)/synth/nrfe_camera.v: $(R3_SRC)/patched constraints/nrfe_camera/fu
 	python3 scripts/cell_count.py $@ --top nrfe_camera --lib $(SYNTH_LIBS) | tee $(@D)/cell_count.txt
 
 # PARTITION LAYOUT OF RELEASE 3.0
-# Release 2.0's stage scripts and chain. The stage scripts see
-# CAMERA_RELEASE=3.0, which release 2.0 leaves unset: a setting that only
-# the new structure needs goes under it, so that release 2.0 builds as before.
+# Release 2.0's stage scripts and chain. Settings that only release 3.0
+# needs come as switches that earlier releases leave unset.
 CAMERA3_BASE := $(CAMERA3_DIR)/base
-# The outline is release 2.0's, given as its width (design review PW-3).
-CAMERA3_ENV   = NETLIST=$(CAMERA3_DIR)/synth/nrfe_camera.v SDC=$(CAMERA_SDC) CAMERA_RELEASE=3.0 PARTITION_WIDTH=1080.00
+# The outline is release 2.0's, given as its width (design review PW-3), and
+# so are the pins, from release 2.0's routed partition:
+#   python3 scripts/pin_placement.py --def build/nrfe_camera_r2/final/nrfe_camera.def --skip pix_clk \
+#     --source "the routed partition of release 2.0 (make r2-camera)" > flow/nrfe_camera/pins_2.0.tcl
+CAMERA3_PINS := $(CAMERA_FLOW)/pins_2.0.tcl
+CAMERA3_ENV   = NETLIST=$(CAMERA3_DIR)/synth/nrfe_camera.v SDC=$(CAMERA_SDC) PARTITION_WIDTH=1080.00 \
+                PIN_PLACEMENT=$(CAMERA3_PINS)
 CAMERA3_RUN   = mkdir -p $(1)/logs $(1)/reports && $(CAMERA3_ENV) BUILD_DIR=$(1) $(2) $(PNR)
 
 $(CAMERA3_DIR)/%.odb $(CAMERA3_BASE)/%.odb $(CAMERA3_VIEWS)/%: PNR_THREADS = $(CAMERA_THREADS)
@@ -50,7 +54,8 @@ r3-camera: $(CAMERA3_DIR)/final.odb
 r3-camera-views: $(foreach corner,slow typ fast,$(CAMERA3_VIEWS)/nrfe_camera_$(corner).lib) $(CAMERA3_VIEWS)/insertion.tcl \
                  $(CAMERA3_VIEWS)/nrfe_camera.lef
 
-$(CAMERA3_BASE)/floorplan.odb: $(CAMERA3_DIR)/synth/nrfe_camera.v $(CAMERA_SDC) $(CAMERA_FLOW)/floorplan.tcl $(CAMERA_SCRIPTS)
+$(CAMERA3_BASE)/floorplan.odb: $(CAMERA3_DIR)/synth/nrfe_camera.v $(CAMERA_SDC) $(CAMERA_FLOW)/floorplan.tcl $(CAMERA_SCRIPTS) \
+                               $(CAMERA3_PINS)
 	$(call CAMERA3_RUN,$(CAMERA3_BASE)) -log $(CAMERA3_BASE)/logs/floorplan.log $(CAMERA_FLOW)/floorplan.tcl
 
 $(CAMERA3_BASE)/grid.odb: $(CAMERA3_BASE)/floorplan.odb $(CAMERA_FLOW)/grid.tcl

@@ -269,8 +269,13 @@ foreach bterm [$block getBTerms] {
     lappend ports [$bterm getName]
   }
 }
-set_io_pin_constraint -pin_names $ports -region $pin_edge:*
-place_pins -hor_layers Metal3 -ver_layers $pin_layers -min_distance $pin_spacing -corner_avoidance 20
+# A respin that drops into a released top keeps its pins (PIN_PLACEMENT).
+if {[info exists ::env(PIN_PLACEMENT)]} {
+  source $::env(PIN_PLACEMENT)
+} else {
+  set_io_pin_constraint -pin_names $ports -region $pin_edge:*
+  place_pins -hor_layers Metal3 -ver_layers $pin_layers -min_distance $pin_spacing -corner_avoidance 20
+}
 
 # SCAN SWAP
 scan_swap $scan_enable $scan_exclude
