@@ -29,70 +29,87 @@ include tools/tools.mk
 all: handoff
 
 # CHECKS RUN ON EVERY LANDING
-# Sources first (lock, design, bench, coverage, mutants) for releases 1.1,
-# 2.0 and 2.1, the new bench cases of release 1.1 failing on release 1.0 and
-# those of release 2.1 failing on release 2.0. Then release 2.0 at full size:
-# both levels through the layout with their spares, the gate on each last
-# database, the floorplan and spare checks, equivalence of the final netlists
-# with release 2.0's RTL, and the early sign-off of each placed level. Then
-# release 2.1's ECO on that top: its gate, spare check, mask list and
-# equivalence with release 2.1's RTL. The released 1.x layouts, and the
-# function checks of release 1.0's unchanged sources, are left to make
-# signoff (see the README).
+# Sources first (lock, design, bench, coverage, mutants) for release 3.0's
+# partition and top, the new bench cases of release 1.1 failing on release
+# 1.0 and those of release 2.1 failing on release 2.0, and the port
+# comparison of releases 2.1 and 3.0 with its bad case. Then release 2.0 at
+# full size, which releases 2.1 and 3.0 start from: both levels through the
+# layout with their spares, the gate on each last database, the floorplan
+# and spare checks, and equivalence of the final netlists with release 2.0's
+# RTL. Then release 2.1's ECO on that top: its gate, spare check, mask list
+# and equivalence. Then release 3.0's partition through the layout: its gate,
+# floorplan and spare checks, equivalence, abstract against release 2.0's,
+# the top's GDS cell by cell against release 2.1's, and the early sign-off of
+# each placed level. The released 1.x layouts, and the function checks of
+# the unchanged sources of releases 1.0 to 2.1, are left to make signoff
+# (see the README).
 CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 CI_CORES ?= 8
-CI_CONFIGS = nrfe_top_eco nrfe_camera_r2 nrfe_top_r2 nrfe_top_r21
+CI_CONFIGS = nrfe_camera_r3 nrfe_top_r3
 
 ci:
 	signoff lock
-	$(MAKE) eco-sources r2-sources r21-sources
+	$(MAKE) eco-sources r2-sources r21-sources r3-sources
 	for config in $(CI_CONFIGS); do \
 	  signoff run signoff/$$config.toml -j $(CI_CORES) --only $(CI_FUNCTION_CHECKS) --out build/signoff/ci_$$config || exit 1; \
 	done
 	$(MAKE) eco-bench-1.0 eco-bench-2.0
+	$(MAKE) r3-port-compare r3-port-compare-bad
 	$(MAKE) r2-camera-views r2-top r21-gds
 	$(MAKE) TOP_RELEASE=2.0 gate-camera gate-top gate-camera-bad
 	$(MAKE) TOP_RELEASE=2.1 gate-top
 	$(MAKE) TOP_RELEASE=2.0 check-floorplan-camera check-floorplan-top camera-check-bad top-check-bad check-floorplan-spares-bad
-	$(MAKE) spare-check-camera spare-check-top spare-check-camera-bad spare-check-top-bad spare-check-top-used
-	$(MAKE) spare-check-top SPARE_TOP_DEF=build/nrfe_top_r21/final/nrfe_top.def
+	$(MAKE) TOP_RELEASE=2.0 spare-check-camera spare-check-top spare-check-camera-bad spare-check-top-bad spare-check-top-used
+	$(MAKE) TOP_RELEASE=2.0 spare-check-top SPARE_TOP_DEF=build/nrfe_top_r21/final/nrfe_top.def
 	$(MAKE) mask-list mask-list-bad mask-list-metal check-scan-top-spares-bad
 	$(MAKE) r2-equiv r21-equiv
+	$(MAKE) r3-camera-views r3-gds
+	$(MAKE) TOP_RELEASE=3.0 gate-camera check-floorplan-camera spare-check-camera spare-check-camera-bad
+	$(MAKE) r3-equiv r3-lef-compare r3-lef-compare-bad r3-mask-list r3-mask-list-bad
+	$(MAKE) power-breakdown-bad power-estimate-bad
 	signoff run signoff/nrfe_camera_r2.toml --early build/nrfe_camera_r2/placed.def --out build/signoff/ci_camera_r2_early
 	signoff run signoff/nrfe_top_r2.toml --early build/nrfe_top_r2/placed.def --out build/signoff/ci_top_r2_early
+	signoff run signoff/nrfe_camera_r3.toml --early build/nrfe_camera_r3/placed.def --out build/signoff/ci_camera_r3_early
 
 lock:
 	signoff lock
 
 # FULL SIGN-OFF
 # Every release's levels to GDS: the partition and top of release 1.0, the
-# ECO of release 1.1, both levels of release 2.0 and the ECO of release 2.1.
-# Then the sign-off of each, the SHA-256 of the released 1.x and 2.0
-# layouts, the equivalence of release 2.0's and 2.1's netlists, and for each
-# release power and IR again at the fast corner for the current-density
-# table, the project's own checks, the worst-path excerpts and the sign-off
-# tables; release 2.0 adds its floorplan and spare checks, release 2.1 its
-# spare check after the fix, the mask list and its new bench cases on release
-# 2.0. Every step runs; the target fails if any failed. SIGNOFF_RUN names the
-# run, and SIGNOFF_FLAGS passes --record or --release to every sign-off.
+# ECO of release 1.1, both levels of release 2.0, the ECO of release 2.1 and
+# release 3.0's partition in release 2.1's top. Then the sign-off of each,
+# the SHA-256 of the released layouts, the equivalence of the netlists of
+# releases 2.0, 2.1 and 3.0, and for each release power and IR again at the
+# fast corner for the current-density table, the project's own checks, the
+# worst-path excerpts and the sign-off tables; release 2.0 adds its
+# floorplan and spare checks, release 2.1 its spare check after the fix, the
+# mask list and its new bench cases on release 2.0, release 3.0 its
+# partition's floorplan and spare checks, the port comparison with release
+# 2.1, the abstract against release 2.0's, the mask list by cell and the
+# power breakdown. Every step runs; the target fails if any failed.
+# SIGNOFF_RUN names the run, and SIGNOFF_FLAGS passes --record or --release
+# to every sign-off.
 SIGNOFF_CORES ?= 8
-SIGNOFF_CONFIGS = nrfe_camera nrfe_top nrfe_top_eco nrfe_camera_r2 nrfe_top_r2 nrfe_top_r21
-RELEASES = 1.0 1.1 2.0 2.1
+SIGNOFF_CONFIGS = nrfe_camera nrfe_top nrfe_top_eco nrfe_camera_r2 nrfe_top_r2 nrfe_top_r21 nrfe_camera_r3 nrfe_top_r3
+RELEASES = 1.0 1.1 2.0 2.1 3.0
 OWN_CHECKS = check-scan-camera check-scan-top check-xreset-top check-flat-timing power-checks
 OWN_CHECKS_2.0 = check-floorplan-camera check-floorplan-top spare-check-camera spare-check-top spare-distance
 OWN_CHECKS_2.1 = mask-list eco-bench-2.0 r21-lef-compare
+OWN_CHECKS_3.0 = check-floorplan-camera spare-check-camera spare-check-camera-bad r3-port-compare r3-lef-compare \
+                 r3-mask-list power-breakdown
 OWN_CHECKS_BAD = check-scan-camera-bad check-scan-top-bad check-xreset-top-bad check-flat-timing-bad power-checks-bad \
                  camera-check-bad top-check-bad check-floorplan-spares-bad spare-check-camera-bad spare-check-top-bad \
-                 spare-check-top-used release-hashes-bad mask-list-bad mask-list-metal check-scan-top-spares-bad
+                 spare-check-top-used release-hashes-bad mask-list-bad mask-list-metal check-scan-top-spares-bad \
+                 r3-port-compare-bad r3-lef-compare-bad r3-mask-list-bad power-breakdown-bad power-estimate-bad
 
 signoff:
-	$(MAKE) top-final camera-views gds eco-final eco-gds r2-camera-views r2-top r2-gds r21-gds
+	$(MAKE) top-final camera-views gds eco-final eco-gds r2-camera-views r2-top r2-gds r21-gds r3-camera-views r3-gds
 	status=0; \
 	for config in $(SIGNOFF_CONFIGS); do \
 	  signoff run signoff/$$config.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	done; \
 	$(MAKE) release-hashes || status=1; \
-	$(MAKE) r2-equiv r21-equiv || status=1; \
+	$(MAKE) r2-equiv r21-equiv r3-equiv || status=1; \
 	for release in $(RELEASES); do \
 	  $(MAKE) TOP_RELEASE=$$release power-fast || status=1; \
 	  for check in $(OWN_CHECKS) worst-paths signoff-tables; do \
@@ -102,9 +119,15 @@ signoff:
 	for check in $(OWN_CHECKS_2.0); do \
 	  $(MAKE) TOP_RELEASE=2.0 $$check || { echo "FAILED $$check of release 2.0"; status=1; }; \
 	done; \
-	$(MAKE) spare-check-top SPARE_TOP_DEF=build/nrfe_top_r21/final/nrfe_top.def || { echo "FAILED spare-check-top of release 2.1"; status=1; }; \
+	$(MAKE) TOP_RELEASE=2.1 spare-check-top SPARE_TOP_DEF=build/nrfe_top_r21/final/nrfe_top.def || \
+	  { echo "FAILED spare-check-top of release 2.1"; status=1; }; \
 	for check in $(OWN_CHECKS_2.1); do \
 	  $(MAKE) TOP_RELEASE=2.1 $$check || { echo "FAILED $$check of release 2.1"; status=1; }; \
+	done; \
+	for check in $(OWN_CHECKS_3.0); do \
+	  $(MAKE) TOP_RELEASE=3.0 POWER_BREAKDOWN_LEVEL=nrfe_camera_r3 \
+	    POWER_BREAKDOWN_DEF=build/nrfe_camera_r3/final/nrfe_camera.def $$check || \
+	    { echo "FAILED $$check of release 3.0"; status=1; }; \
 	done; \
 	$(MAKE) release-compare || status=1; \
 	for check in $(OWN_CHECKS_BAD); do \

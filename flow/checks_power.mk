@@ -21,7 +21,7 @@ POWER_CAMERA_LEF   ?= $(or $(RELEASE_CAMERA_LEF),build/nrfe_camera/abstract/nrfe
 # Levels
 POWER_CAMERA_DEF   := $(RELEASE_CAMERA_DIR)/final/nrfe_camera.def
 POWER_TOP_DEF      := $(RELEASE_DIR)/final/nrfe_top.def
-POWER_TOP_GDS      := $(RELEASE_DIR)/final/nrfe_top.gds
+POWER_TOP_GDS      := $(RELEASE_TOP_GDS)
 POWER_CAMERA_CLOCK := $(RELEASE_CAMERA_DIR)/reports/final_clock.rpt
 POWER_TOP_CLOCK    := $(RELEASE_DIR)/reports/final_clock.rpt
 

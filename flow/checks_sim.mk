@@ -5,8 +5,8 @@
 # release that TOP_RELEASE names (see the hand-off views), for example
 # make check-scan-top TOP_RELEASE=1.0, and the top's write into
 # build/checks_sim/RELEASE. Releases 1.0 and 1.1 share one partition, whose
-# checks write into build/checks_sim, and those of 2.0's partition go to
-# build/checks_sim/2.0.
+# checks write into build/checks_sim, and those of later partitions go to
+# build/checks_sim/RELEASE.
 
 SIM_CHECKS_DIR    := build/checks_sim
 SIM_CHECK_KIT     := $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -46,16 +46,20 @@ SCAN_RUN = python3 scripts/scan_shift/scan_shift.py --simulator "$(SIM_NETLIST)"
            $(foreach file,$(SIM_CHECK_LIBERTY),--liberty $(file)) $(foreach file,$(SIM_CHECK_MODELS),--model $(file))
 
 # Chains are listed in the log of the stage that stitches them. The ECO of
-# release 1.1 lists those of its database in its own log, release 2.0
-# places in base/, and the ECO of release 2.1 writes a chain report.
+# release 1.1 lists those of its database in its own log, releases 2.0 and
+# 3.0 place in base/, and the ECO of release 2.1 writes a chain report.
+# Release 3.0's top keeps 2.1's chains, whose partition segments are checked
+# against the new partition's own report.
 SCAN_CAMERA_REPORT_1.0 := build/nrfe_camera/logs/place.log
 SCAN_CAMERA_REPORT_1.1 := build/nrfe_camera/logs/place.log
 SCAN_CAMERA_REPORT_2.0 := build/nrfe_camera_r2/base/logs/place.log
 SCAN_CAMERA_REPORT_2.1 := build/nrfe_camera_r2/base/logs/place.log
+SCAN_CAMERA_REPORT_3.0 := build/nrfe_camera_r3/base/logs/place.log
 SCAN_TOP_REPORT_1.0    := build/nrfe_top/logs/place.log
 SCAN_TOP_REPORT_1.1    := build/nrfe_top_eco/logs/eco.log
 SCAN_TOP_REPORT_2.0    := build/nrfe_top_r2/base/logs/place.log
 SCAN_TOP_REPORT_2.1    := build/nrfe_top_r21/reports/scan_chains.rpt
+SCAN_TOP_REPORT_3.0    := build/nrfe_top_r21/reports/scan_chains.rpt
 SCAN_CAMERA_REPORT     := $(SCAN_CAMERA_REPORT_$(TOP_RELEASE))
 
 check-scan-camera:

@@ -126,6 +126,10 @@ release-compare:
 	  --after build/signoff/nrfe_camera_r2/report.json > build/checks_power/release_compare_2.0_camera.rst
 	python3 scripts/release_compare.py --names 2.0 2.1 --before build/signoff/nrfe_top_r2/report.json \
 	  --after build/signoff/nrfe_top_r21/report.json > build/checks_power/release_compare_2.1_top.rst
+	python3 scripts/release_compare.py --names 2.0 3.0 --before build/signoff/nrfe_camera_r2/report.json \
+	  --after build/signoff/nrfe_camera_r3/report.json > build/checks_power/release_compare_3.0_camera.rst
+	python3 scripts/release_compare.py --names 2.1 3.0 --before build/signoff/nrfe_top_r21/report.json \
+	  --after build/signoff/nrfe_top_r3/report.json > build/checks_power/release_compare_3.0_top.rst
 
 # PICTURE OF RELEASE 1.1
 eco-image: $(ECO_DIR)/final/nrfe_top.def

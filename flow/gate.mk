@@ -7,22 +7,27 @@ GATE_RUN = GATE_DIR=$(1) $(PNR) -log $(1)/logs/gate.log flow/common/flow_gate.tc
 
 # Levels of the release that TOP_RELEASE names. Releases 1.0 and 1.1 gate the
 # partition and the top of 1.0, which the ECO starts from; release 2.1 gates
-# its ECO's top with the router check of the touched nets. The gate writes its
-# log and extraction into the level's folder unless GATE_CAMERA_WORK or
-# GATE_TOP_WORK names another.
+# its ECO's top with the router check of the touched nets. Release 3.0 gates
+# its new partition, and release 2.1's top again with that partition's views.
+# The gate writes its log and extraction into the level's folder unless
+# GATE_CAMERA_WORK or GATE_TOP_WORK names another. That of release 3.0's top
+# goes to build/nrfe_top_r3, to keep release 2.1's gate as it ran.
 GATE_TOP_DIR_1.0 := build/nrfe_top
 GATE_TOP_DIR_1.1 := build/nrfe_top
 GATE_TOP_DIR_2.0 := build/nrfe_top_r2
 GATE_TOP_DIR_2.1 := build/nrfe_top_r21
+GATE_TOP_DIR_3.0 := build/nrfe_top_r21
 GATE_CAMERA_DIR  := $(RELEASE_CAMERA_DIR)
 GATE_TOP_DIR     := $(GATE_TOP_DIR_$(TOP_RELEASE))
 GATE_TOP_DRC_1.0 := repair_drc.rpt
 GATE_TOP_DRC_1.1 := repair_drc.rpt
 GATE_TOP_DRC_2.0 := drc_eco.rpt
 GATE_TOP_DRC_2.1 := eco_route_drc.rpt
+GATE_TOP_DRC_3.0 := eco_route_drc.rpt
 GATE_TOP_DRC     := $(GATE_TOP_DIR)/reports/$(GATE_TOP_DRC_$(TOP_RELEASE))
+GATE_TOP_WORK_3.0 := build/nrfe_top_r3
 GATE_CAMERA_WORK ?= $(GATE_CAMERA_DIR)
-GATE_TOP_WORK    ?= $(GATE_TOP_DIR)
+GATE_TOP_WORK    ?= $(or $(GATE_TOP_WORK_$(TOP_RELEASE)),$(GATE_TOP_DIR))
 
 .PHONY: gate-camera gate-camera-bad gate-top check-floorplan-camera check-floorplan-top check-floorplan-spares-bad
 

@@ -5,33 +5,43 @@
 
 # RELEASE
 # TOP_RELEASE picks the databases of both levels for the hand-off and the own
-# checks, as in make handoff TOP_RELEASE=1.1. Release 2.1 (the default) is
-# the metal-only ECO of release 2.0's top in build/nrfe_top_r21, around
-# release 2.0's partition. Release 2.0 lays out both levels again with spare
-# cells, in build/nrfe_camera_r2 and build/nrfe_top_r2. The top of 1.1 is the
-# ECO in build/nrfe_top_eco, that of 1.0 the signed-off layout in
-# build/nrfe_top, both around the partition in build/nrfe_camera. Each
-# level's sign-off run is named like its folder.
-TOP_RELEASE     ?= 2.1
+# checks, as in make handoff TOP_RELEASE=1.1. Release 3.0 (the default)
+# places release 3.0's partition, laid out again in build/nrfe_camera_r3,
+# into release 2.1's routed top. That top's DEF, netlist and reports serve
+# unchanged from build/nrfe_top_r21, and only its GDS is streamed again, in
+# build/nrfe_top_r3, with the new partition. Release 2.1 is the metal-only
+# ECO of release 2.0's top in build/nrfe_top_r21, around release 2.0's
+# partition. Release 2.0 lays out both levels again with spare cells, in
+# build/nrfe_camera_r2 and build/nrfe_top_r2. The top of 1.1 is the ECO in
+# build/nrfe_top_eco, that of 1.0 the signed-off layout in build/nrfe_top,
+# both around the partition in build/nrfe_camera. Each level's sign-off run
+# is named like the folder of its GDS.
+TOP_RELEASE     ?= 3.0
 RELEASE_TOP_1.0 := nrfe_top
 RELEASE_TOP_1.1 := nrfe_top_eco
 RELEASE_TOP_2.0 := nrfe_top_r2
 RELEASE_TOP_2.1 := nrfe_top_r21
+RELEASE_TOP_3.0 := nrfe_top_r3
 RELEASE_TOP     := $(RELEASE_TOP_$(TOP_RELEASE))
 ifeq ($(RELEASE_TOP),)
-$(error TOP_RELEASE is 1.0, 1.1, 2.0 or 2.1, not '$(TOP_RELEASE)')
+$(error TOP_RELEASE is 1.0, 1.1, 2.0, 2.1 or 3.0, not '$(TOP_RELEASE)')
 endif
-RELEASE_DIR     := build/$(RELEASE_TOP)
+RELEASE_LAYOUT_3.0 := nrfe_top_r21
+RELEASE_DIR     := build/$(or $(RELEASE_LAYOUT_$(TOP_RELEASE)),$(RELEASE_TOP))
+RELEASE_TOP_GDS := build/$(RELEASE_TOP)/final/nrfe_top.gds
 
 RELEASE_CAMERA_1.0 := nrfe_camera
 RELEASE_CAMERA_1.1 := nrfe_camera
 RELEASE_CAMERA_2.0 := nrfe_camera_r2
 RELEASE_CAMERA_2.1 := nrfe_camera_r2
+RELEASE_CAMERA_3.0 := nrfe_camera_r3
 RELEASE_CAMERA     := $(RELEASE_CAMERA_$(TOP_RELEASE))
 RELEASE_CAMERA_DIR := build/$(RELEASE_CAMERA)
 
-# Partition abstract and timing views that the release's top was laid out with
-ifneq ($(filter 2.0 2.1,$(TOP_RELEASE)),)
+# Partition abstract and timing views that the release's top is timed with.
+# Release 3.0's partition keeps the abstract of release 2.0's, so its own
+# views serve the top that was laid out with 2.0's.
+ifneq ($(filter 2.0 2.1 3.0,$(TOP_RELEASE)),)
 RELEASE_CAMERA_VIEWS := $(RELEASE_CAMERA_DIR)/views
 RELEASE_CAMERA_LEF   := $(RELEASE_CAMERA_VIEWS)/nrfe_camera.lef
 else
@@ -47,6 +57,7 @@ HANDOFF_THREADS ?= 4
 # Release 2.0 adds timing models of the test modes, for chip-level scan timing.
 HANDOFF_MODEL_MODES_2.0 := shift capture
 HANDOFF_MODEL_MODES_2.1 := shift capture
+HANDOFF_MODEL_MODES_3.0 := shift capture
 HANDOFF_MODEL_MODES     := $(HANDOFF_MODEL_MODES_$(TOP_RELEASE))
 handoff_models = $(foreach mode,$(HANDOFF_MODEL_MODES),\
                    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(1)/$(1)_$(mode)_$(corner).lib))
@@ -93,14 +104,16 @@ $(HANDOFF_CAMERA)/nrfe_camera_%.sdc: $(HANDOFF_CAMERA_DEF) constraints/nrfe_came
 
 # TOP
 # The partition enters by the abstract that the top was laid out with, and by
-# its timing view at each corner.
+# its timing view at each corner. Every view of release 3.0's top is made
+# again from release 2.1's DEF. Its Liberty models and SDC then carry the new
+# partition's timing, while its LEF, SPEF and netlist come out as 2.1's.
 HANDOFF_TOP := $(HANDOFF_DIR)/nrfe_top
 HANDOFF_TOP_DEF := $(RELEASE_DIR)/final/nrfe_top.def
 HANDOFF_CAMERA_LEF = $(or $(RELEASE_CAMERA_LEF),$(HANDOFF_CAMERA_VIEWS)/nrfe_camera.lef)
 HANDOFF_TOP_ENV = LEVEL=nrfe_top DEF=$(HANDOFF_TOP_DEF) EXTRA_LEFS=$(HANDOFF_CAMERA_LEF)
 camera_view = $(1) $(HANDOFF_CAMERA_VIEWS)/nrfe_camera_$(1).lib
 
-$(HANDOFF_TOP)/nrfe_top.gds: $(RELEASE_DIR)/final/nrfe_top.gds
+$(HANDOFF_TOP)/nrfe_top.gds: $(RELEASE_TOP_GDS)
 	mkdir -p $(@D) && cp $< $@
 
 $(HANDOFF_TOP)/nrfe_top.v: $(HANDOFF_TOP_DEF)
