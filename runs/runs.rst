@@ -298,3 +298,13 @@ the row says sign-off. Area is standard-cell area without SRAMs.
      - 0
      - 
      - r17-release-2.1.rst
+   * - R18
+     - partition 2.0, power breakdown by unit and class (no layout run)
+     - read of sign-off power
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - r18-release-3.0-power-breakdown.rst
