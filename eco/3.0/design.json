@@ -60,7 +60,7 @@
       "+test=sustained",
       "+test=malformed",
       "+test=tables",
-      "+test=edges",
+      "+test=edges +then=window",
       "+test=apply",
       "+test=apply_pair",
       "+test=apply_refused",
