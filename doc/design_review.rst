@@ -380,3 +380,19 @@ Bench runs are the ``+test=`` runs of the top-level testbench.
      - low
      - The specification states that the enable is the registered entry's group in the select cycle.
      - bench ``sustained`` and ``edges``; the port comparison of releases 2.1 and 3.0
+   * - RV21-1
+     - View armed, a camera's stray line start refused and taken as T0, then a skewed real pair: the first real start is marked
+       within T0 + 64, the second comes after T0 + 64 and is neither marked nor the first start of a pair. That output line
+       has one camera's new half and the other's old half; APPLY reads 1 throughout and the next pair completes the apply.
+     - medium
+     - Open in release 2.1's top, which release 3.0 leaves unchanged. Planned as a metal fix on the top: every marked line start
+       restarts the window's marking, and the verdict falls 108 cycles after the last marked start. Until then the
+       specification's outcome table and the integration notes' known limitations state the case.
+     - none yet; the planned test is stray starts before pairs whose skews sum past 64 cycles, for each camera of each view,
+       refused and accepted, seen failing on release 2.1
+   * - RV21-2
+     - The outcome row for a refused marked start said that the next pair applies the refused camera and the overlap. With the
+       right camera refused, the overlap changes on the mixed line itself, with the left camera.
+     - low
+     - The specification gives one row for each camera refused.
+     - bench ``apply_refused`` case 1 (both views), as it stands

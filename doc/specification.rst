@@ -382,10 +382,14 @@ stay counted.
      - the pair applies; APPLY reads 0 from T0 + 109
    * - the write crosses in the cycle of either line start of the pair, or between them
      - the next pair applies, as in release 2.0
-   * - a marked line start of one camera refused (early)
-     - the other camera applies on this pair, the view stays armed, and the next pair applies the refused camera and the overlap (the other camera copies the same shadows again)
-   * - a stray line start of one camera, refused, before the real pair
+   * - the left camera's marked line start refused (early)
+     - the right camera applies on this pair, so that line has the new right half with the old left half and overlap; the view stays armed, and the next pair applies the left camera and the overlap (the right camera copies the same shadows again)
+   * - the right camera's marked line start refused (early)
+     - the left camera and the overlap apply on this pair, so that line has the new left half and overlap with the old right half; the view stays armed, and the next pair applies the right camera (the left camera copies the same shadows again)
+   * - a stray line start of one camera, refused, before the real pair, when the real pair's second start comes within T0 + 64
      - the stray start opens the window and applies nothing; the real pair opens it again within the wait and applies
+   * - a stray line start of one camera, refused, shortly before a skewed real pair whose second start comes after T0 + 64 (limitation of release 2.1's top, design review RV21-1)
+     - the real pair's first start is marked and applies, its second start is neither marked nor a re-opening, so that output line has one camera's new half and the other's old half; APPLY stays at 1 and the next pair completes the apply
    * - a stray line start of one camera, accepted (longer line period), then the real pair with that camera's start refused
      - that camera applies on the stray line, the other on the real pair; the view stays armed until a pair in which both have applied since the window opened
    * - an APPLY write while a window is open, or in its verdict cycle
