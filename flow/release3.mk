@@ -124,3 +124,13 @@ $(CAMERA3_DIR)/equiv/passed: $(CAMERA3_DIR)/final/nrfe_camera.v $(R3_SRC)/patche
 	$(call equiv2_job,nrfe_camera,$<,$(CAMERA3_RTL),$(CAMERA3_DIR)/synth/stages) --clock pix_clk
 	$(equiv2_run)
 	touch $@
+
+# PICTURE OF RELEASE 3.0
+# The placed partition with the window's flops, their clock gates and the
+# tap selects' candidate gates marked
+.PHONY: r3-images
+
+r3-images: $(CAMERA3_DIR)/placed.def
+	mkdir -p doc/images
+	IMAGE_DEF=$< IMAGE_PNG=doc/images/nrfe_camera_3.0_window.png QT_QPA_PLATFORM=offscreen \
+	  $(VIEWER) -exit $(CAMERA_FLOW)/window_image.tcl > $(CAMERA3_DIR)/logs/window_image.log 2>&1
