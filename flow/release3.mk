@@ -134,3 +134,13 @@ r3-images: $(CAMERA3_DIR)/placed.def
 	mkdir -p doc/images
 	IMAGE_DEF=$< IMAGE_PNG=doc/images/nrfe_camera_3.0_window.png QT_QPA_PLATFORM=offscreen \
 	  $(VIEWER) -exit $(CAMERA_FLOW)/window_image.tcl > $(CAMERA3_DIR)/logs/window_image.log 2>&1
+
+# WORST PATHS OF THE NEW STRUCTURE
+# Setup and hold into each group of registers and gate enables that the
+# window in place adds or changes, in func at both corners
+.PHONY: r3-paths
+
+r3-paths: $(CAMERA3_DIR)/final.odb $(CAMERA_FLOW)/read_path.tcl
+	$(call CAMERA3_RUN,$(CAMERA3_DIR),PATHS_REPORT=$(CAMERA3_DIR)/reports/window_paths.rpt) \
+	  -log $(CAMERA3_DIR)/logs/read_path.log $(CAMERA_FLOW)/read_path.tcl
+	cat $(CAMERA3_DIR)/reports/window_paths.rpt
