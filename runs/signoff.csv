@@ -31,6 +31,22 @@ nrfe_camera_r2,setup_slack_ns,0.245583
 nrfe_camera_r2,synth_cells,23940
 nrfe_camera_r2,timed_endpoints,36036
 nrfe_camera_r2,wire_length_um,1.89349e+06
+nrfe_camera_r3,bench_line_cycles,1024
+nrfe_camera_r3,bench_power_from_ns,909504
+nrfe_camera_r3,bench_power_to_ns,912808
+nrfe_camera_r3,bench_writeback_cycles,9
+nrfe_camera_r3,cell_area_um2,574143
+nrfe_camera_r3,core_area_um2,1.3421e+06
+nrfe_camera_r3,die_area_um2,1.37169e+06
+nrfe_camera_r3,excepted_endpoints,0
+nrfe_camera_r3,exceptions,6
+nrfe_camera_r3,hold_slack_ns,0.050281
+nrfe_camera_r3,period_ns,6.45
+nrfe_camera_r3,power_mw,84.129
+nrfe_camera_r3,setup_slack_ns,0.231875
+nrfe_camera_r3,synth_cells,24334
+nrfe_camera_r3,timed_endpoints,36402
+nrfe_camera_r3,wire_length_um,2.04752e+06
 nrfe_top,bench_line_cycles,1024
 nrfe_top,bench_power_from_ns,909504
 nrfe_top,bench_power_to_ns,912808
@@ -99,3 +115,20 @@ nrfe_top_r21,setup_slack_ns,0.801389
 nrfe_top_r21,synth_cells,7925
 nrfe_top_r21,timed_endpoints,17988
 nrfe_top_r21,wire_length_um,1.39187e+06
+nrfe_top_r3,bench_line_cycles,1024
+nrfe_top_r3,bench_power_from_ns,909504
+nrfe_top_r3,bench_power_to_ns,912808
+nrfe_top_r3,bench_writeback_cycles,9
+nrfe_top_r3,cell_area_um2,262867
+nrfe_top_r3,core_area_um2,3.51294e+06
+nrfe_top_r3,die_area_um2,6.58357e+06
+nrfe_top_r3,excepted_endpoints,2822
+nrfe_top_r3,exceptions,26
+nrfe_top_r3,hold_slack_ns,0.071862
+nrfe_top_r3,max_delays_ns,46.45
+nrfe_top_r3,period_ns,6.45
+nrfe_top_r3,power_mw,368.258
+nrfe_top_r3,setup_slack_ns,0.801389
+nrfe_top_r3,synth_cells,7925
+nrfe_top_r3,timed_endpoints,17988
+nrfe_top_r3,wire_length_um,1.39187e+06
