@@ -3,10 +3,28 @@ Integration notes
 
 ``nrfe_top`` is handed over as a hard block. The four ``nrfe_camera``
 partitions are merged into its GDS, and the block has no pads. ``make
-handoff`` builds every view below for release 2.1 into ``build/handoff/2.1/``
+handoff`` builds every view below for release 3.0 into ``build/handoff/3.0/``
 from a checkout, running the layout and the sign-off power and IR runs that
 are missing. The figures on this page come from run R14 (release 2.0) unless
-a line names another run; release 2.1's are in its run record (R16).
+a line names another run; release 2.1's are in its run record (R16) and
+release 3.0's in R19.
+
+Release 3.0 is a base-layer respin of the partition alone, for power: the
+resampler's window is written in place instead of shifted, and clock gates
+hold every flop that a pixel does not need (specification, Power recovery in
+release 3.0). It drops into release 2.1's routed top, whose DEF is used
+unchanged. The partition's outline, ports, pins, pin shapes, pin order and
+obstructions are release 2.0's (``make r3-lef-compare``; only antenna
+figures of the pins differ), so the block's abstract is release 2.1's. In
+the block's GDS only the partition cell changes (``make r3-mask-list``), so
+every mask of the top cell is release 2.1's and the partition's masks are
+new. Function at the ports is release 2.1's cycle for cycle (``make
+r3-port-compare`` over every bench run), with the same latency (L_P = 41),
+line rate and write-back. For the integrator the power, the supply current
+and the IR drop go down (Supply taps), and the timing and power views must
+be taken again. Every known limitation of release 2.1's top stays, among
+them RV21-1 (Known limitations). ``make handoff TOP_RELEASE=2.1`` still
+builds release 2.1's views.
 
 Release 2.1 is a metal-only revision of release 2.0's top: it fixes the APPLY
 rule (design review RV2-1 and RV2-2) with the top's spare cells, and its
@@ -113,7 +131,9 @@ Supply taps
 
 Each rail enters at three taps on the north edge and three on the south, each
 a TopMetal2 pin 16 um wide and 4 um deep at the die edge. The chip's grid must
-reach all twelve. Currents are those of the sign-off IR runs at peak power.
+reach all twelve. Currents are those of the sign-off IR runs at peak power,
+summed where each tap's source meets the grid (``make power-checks``, run
+R19 for release 3.0, R17 for release 2.1).
 
 .. list-table::
    :header-rows: 1
@@ -126,47 +146,50 @@ reach all twelve. Currents are those of the sign-off IR runs at peak power.
      - north, fast (mA)
    * - VDD
      - 367.50
-     - 59.0
-     - 67.0
-     - 66.7
-     - 75.8
+     - 47.9 (2.1: 59.0)
+     - 54.4 (2.1: 67.1)
+     - 54.3 (2.1: 66.8)
+     - 61.7 (2.1: 75.8)
    * - VDD
      - 1,117.50
-     - 51.4
-     - 63.4
-     - 58.1
-     - 71.7
+     - 41.8 (2.1: 51.4)
+     - 51.4 (2.1: 63.4)
+     - 47.4 (2.1: 58.1)
+     - 58.4 (2.1: 71.7)
    * - VDD
      - 1,867.50
-     - 65.3
-     - 72.4
-     - 73.9
-     - 81.9
+     - 52.9 (2.1: 65.3)
+     - 58.6 (2.1: 72.4)
+     - 60.0 (2.1: 73.9)
+     - 66.5 (2.1: 81.9)
    * - VSS
      - 412.50
-     - 58.5
-     - 81.4
-     - 66.1
-     - 92.0
+     - 47.5 (2.1: 58.5)
+     - 66.1 (2.1: 81.4)
+     - 53.9 (2.1: 66.1)
+     - 75.0 (2.1: 92.1)
    * - VSS
      - 1,162.50
-     - 48.9
-     - 69.8
-     - 55.3
-     - 79.0
+     - 39.7 (2.1: 48.9)
+     - 56.6 (2.1: 69.9)
+     - 45.1 (2.1: 55.3)
+     - 64.3 (2.1: 79.0)
    * - VSS
      - 1,912.50
-     - 50.8
-     - 69.1
-     - 57.5
-     - 78.2
+     - 41.1 (2.1: 50.8)
+     - 55.9 (2.1: 69.1)
+     - 46.7 (2.1: 57.5)
+     - 63.5 (2.1: 78.2)
 
-Peak power is 454.1 mW at the typical corner and 565.0 mW at the fast corner
-(1.32 V), with all four cameras at full rate on random texture and every gain
-updating. The block's own static drop is at most 0.63% at the top and
-0.22% in a partition. Of the 2% that the requirements allow at 1.25 times
-peak power, the block uses 1.06% on its worse rail and leaves the rest to
-the chip's grid up to the taps.
+Peak power is 368.3 mW at the typical corner and 459.8 mW at the fast corner
+(1.32 V) in release 3.0 (R19), against 454.2 and 565.1 mW in release 2.1
+(R16, R17), with all four cameras at full rate on random texture and every
+gain updating. A partition takes 84.1 mW at the typical corner (105.6 mW in
+release 2.0). The block's own static drop is at most 0.56% at the top and
+0.19% in a partition (release 2.1: 0.63% and 0.22%). Of the 2% that the
+requirements allow at 1.25 times peak power, the block uses 0.93% on its
+worse rail (release 2.1: 1.06%) and leaves the rest to the chip's grid up to
+the taps.
 
 Clock
 -----
@@ -229,8 +252,9 @@ nine chains, ``scan_in[i]`` to ``scan_out[i]``:
      - flops
    * - 0 to 7
      - ``pix_clk``
-     - 2,752 to 2,756 in release 2.1 (2,752 to 2,755 in release 2.0), each a share of the top's flops and one
-       partition chain; release 2.1's six new flops join chains 0 and 4, three each
+     - 2,763 to 2,767 in release 3.0 (2,752 to 2,756 in release 2.1), each a share of the top's flops and one
+       partition chain of 2,475 flops (release 2.0's partition: 21 fewer in all); release 2.1's six new flops join
+       chains 0 and 4, three each
    * - 8
      - ``pclk``
      - 87
@@ -300,3 +324,11 @@ Known limitations
   1.x's cover ``func`` alone. See Views.
 - Power and IR come from a zero-delay simulation, so glitch power is not
   counted.
+- Release 2.1's top, which release 3.0 keeps, leaves a pair half applied in
+  one case (design review RV21-1): with a view armed, a camera's stray line
+  start that its partition refuses opens the pair window, and a real pair
+  follows whose second start comes more than 64 cycles after the stray one.
+  That pair's output line then has one camera's new half and the other's
+  old half, APPLY reads 1 throughout, and the next pair completes the apply.
+  The host sees APPLY at 1 for one more line period than usual. A fix in
+  metal on the top is planned.
