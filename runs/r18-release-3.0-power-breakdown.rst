@@ -3,8 +3,9 @@ R18 Release 3.0: where release 2.0's partition spends its power
 
 Release 3.0 starts from the power of release 2.0's partition at the typical
 corner on the sign-off workload. We read the per-instance table of the
-sign-off power run of ``nrfe_camera_r2`` at commit 030b423 (105.61 mW, as
-R14 and R17 gave) with ``make power-breakdown``
+sign-off's power check on ``nrfe_camera_r2``, as ``make power-fast`` ran it
+on the build of commit 030b423 (105.61 mW, as R14 and R17 gave), with ``make
+power-breakdown``
 (scripts/power_breakdown.py), which splits it by unit and by class. Named
 cells go to the unit that their name gives. Unnamed cells (the clock tree,
 repair buffers, most synthesized logic) are split by connectivity in the

@@ -308,3 +308,13 @@ the row says sign-off. Area is standard-cell area without SRAMs.
      - 
      - 
      - r18-release-3.0-power-breakdown.rst
+   * - R19
+     - partition 3.0 (power respin) and top 2.1 around it, record
+     - SIGNOFF PASS / OPEN (frozen: tool)
+     - +0.232 / +0.801
+     - 0
+     - +0.050 / +0.072
+     - 0
+     - 0
+     - 574,143 / 262,867
+     - r19-release-3.0-power.rst
