@@ -983,7 +983,11 @@ not rebuilt, so the partition's clock must reach its port registers as
 release 2.0's did. The target is release 2.0's insertion at the port
 registers within the flat timing's hold margin at both corners, and each new
 gate's subtree is built like those of the existing gates. The partition's
-timing views and flat timing with release 2.1's top judge the drop-in.
+timing views and flat timing with release 2.1's top judge the drop-in. Run
+R19 misses the arrival target at the slow corner by about 0.28 ns, because
+the tree builder balances the ungated registers to the longer trees below the
+entry gates, and the top's sign-off still passes with margin (run record
+R19).
 
 The spare stage, clusters, mix and D = 460 um stay those of release 2.0
 (Spare cells), and the spare and floorplan checks run on release 3.0's
