@@ -37,7 +37,9 @@ simulated with one partition as that netlist): 93.6 mW for release 2.0,
 clock-pin energy about once where the sign-off's engine counts it about
 twice, so the estimate sits 12 mW under the sign-off on release 2.0 and only
 its differences were read. The layout was routed on that figure and on
-setup +0.186 ns and hold +0.100 ns after the clock tree.
+setup +0.186 ns and hold +0.100 ns after the clock tree. The sign-off below
+gave 84.1 mW, 8.7 mW over the estimate: fewer flops are clocked in every
+cycle, so the gap between the two engines shrinks with them.
 
 Sign-off at the typical corner (``make power-breakdown`` on each run's
 table, R18 for release 2.0):
