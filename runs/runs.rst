@@ -318,3 +318,13 @@ the row says sign-off. Area is standard-cell area without SRAMs.
      - 0
      - 574,143 / 262,867
      - r19-release-3.0-power.rst
+   * - R20
+     - all releases 1.0 to 3.0, clean checkout, release bars
+     - SIGNOFF PASS (7 configurations); nrfe_top_r3 FAIL on frozen and goals (tool)
+     - +0.263 / +0.617 / +0.619 / +0.246 / +0.814 / +0.801 / +0.232 / +0.801
+     - 0
+     - +0.053 / +0.069 / +0.069 / +0.048 / +0.072 / +0.072 / +0.050 / +0.072
+     - 0
+     - 0
+     - 
+     - r20-release-3.0.rst

@@ -44,12 +44,30 @@ signoff/pending lists them as tool rows; `make release-hashes` (the DEF's
 SHA-256, as recorded for release 2.1) and `make r3-mask-list` stand in.
 Every other check of the top, its power goal included, passes.
 
+The release run R20, `make signoff` with the release bars from a clean
+checkout of the release commit b30890b (131 minutes on 8 cores), rebuilt
+every release's levels and gave SIGNOFF PASS at seven of its eight
+configurations, with the recorded figures; release 3.0's top failed there on
+the same frozen check and goals, which the release bars do not excuse. Every
+project check of every release passed and failed on its bad input, the
+released builds' SHA-256 were unchanged, and release 3.0's clean build
+equals by SHA-256 the one that R19 signed off:
+
+```
+SIGNOFF PASS nrfe_camera: 30 passed; not applicable: frozen, rebuilt, levels, faults
+SIGNOFF PASS nrfe_top: 31 passed; not applicable: frozen, rebuilt, faults
+SIGNOFF PASS nrfe_top_eco: 32 passed; not applicable: rebuilt, faults
+SIGNOFF PASS nrfe_camera_r2: 31 passed; not applicable: rebuilt, levels, faults
+SIGNOFF PASS nrfe_top_r2: 32 passed; not applicable: rebuilt, faults
+SIGNOFF PASS nrfe_top_r21: 32 passed; not applicable: rebuilt, faults
+SIGNOFF PASS nrfe_camera_r3: 31 passed; not applicable: rebuilt, levels, faults
+SIGNOFF FAIL nrfe_top_r3 (not signed off): 30 passed; failed: frozen, goals; not applicable: rebuilt, faults
+```
+
 Release 2.1's top, which release 3.0 keeps, fixed the APPLY rule (design
 review RV2-1 and RV2-2) in metal on release 2.0's routed top with the top's
-spare cells (R16, R17; specification, Fix in metal). The release run R17,
-`make signoff` with the release bars from a clean checkout of ef4ac04 (114
-minutes), gave SIGNOFF PASS at all six configurations of releases 1.0 to
-2.1. The run records are [R19](runs/r19-release-3.0-power.rst),
+spare cells (R16, R17; specification, Fix in metal). The run records are
+[R20](runs/r20-release-3.0.rst), [R19](runs/r19-release-3.0-power.rst),
 [R18](runs/r18-release-3.0-power-breakdown.rst) (release 2.0's power by unit
 and class), [R16](runs/r16-release-2.1-metal-fix.rst) and
 [R17](runs/r17-release-2.1.rst).
@@ -125,7 +143,8 @@ gain updating, is 84.1 mW a partition and 368.3 mW for the block at the
 typical corner in release 3.0, and 459.8 mW for the block at the fast corner
 (1.32 V), where the current is highest (R19; release 2.1: 454.2 and 565.1
 mW). The current-density figures above are the worse of the two corners;
-the tables of both are in the [sign-off tables](doc/signoff_tables.rst).
+the tables of both are in the [sign-off tables](doc/signoff_tables.rst)
+(run R20).
 
 ## Size against the estimates
 
@@ -154,7 +173,9 @@ To keep `make ci` near 30 minutes with release 3.0, the function checks of
 releases 1.1, 2.0 and 2.1 (lock, design, bench, coverage and mutants) left it
 for `make signoff`: their sources are locked (the lock check compares them),
 release 3.0's configurations check the same bench and top RTL, and every
-release's full sign-off runs in `make signoff`. The released 1.x layouts and
+release's full sign-off runs in `make signoff` (131 minutes in run R20). A
+clean-clone run of `.ci/run` took 23 minutes at b30890b, beside the run R20.
+The released 1.x layouts and
 release 1.0's function checks had left it earlier. The 1.x partition and top
 flows, the ECO of 1.1 and their gates, equivalence proofs and early sign-off
 run only in `make signoff`, where their SHA-256 are checked.
@@ -170,7 +191,7 @@ which gives their versions and the step each runs.
 - [Specification](doc/specification.rst): the plan with its arithmetic, schedules, floorplan, clocking and budgets, and the power recovery of release 3.0
 - [Interface](doc/interface.rst): ports, registers and the outcome where requests meet
 - [Integration notes](doc/integration.rst): views, pins, supply taps and currents, clock, budgets, resets, test and known limitations
-- [Sign-off tables](doc/signoff_tables.rst): current density, IR drop, clock trunk and TopMetal2 spacing
+- [Sign-off tables](doc/signoff_tables.rst): current density, IR drop, clock trunk and TopMetal2 spacing of release 3.0 in run R20
 - [Design review](doc/design_review.rst): the review findings and the test or run that covers each
 - [Runs](runs/runs.rst): the run table, a record of each run that decided something, and the worst paths
 - [Testbench](tb/README.rst): as released in 1.0; release 1.1 adds the `apply_pair` run by the patch in eco/, release 2.0 the cases against the mutant survivors and the `delays` run by the patch in eco/2.0, release 2.1 the `apply_refused` run by the patch in eco/2.1, and release 3.0 the `window` run and its survivor table by the patch in eco/3.0 (the notes as patched are in `build/r3/src/tb/README.rst` after `make r3-sources`)
