@@ -341,7 +341,8 @@ Bench runs are the ``+test=`` runs of the top-level testbench.
        value is the pointer. Its mutants would all survive, and its mux put the line start on the entry path.
      - low
      - Entries are taken from the write pointer; no newest-entry register. An assertion in the resampler holds that the
-       line is active in every cycle of the position stage.
+       line is active in every cycle that forms the entries (``offset_valid``); in the position-stage cycle of output 511
+       it is already inactive (RV3-4).
      - the assertion in every bench run; the mutant run
    * - PW-3
      - The floorplan derives the width from the cell area. With about 5,500 um2 more cells it would step from 1,080 um to

@@ -411,6 +411,82 @@ at 1 for more than a few line periods it reads the partitions' refused and
 line counters to find the camera, and recovers it or resets the pixel
 domain, which clears the settings.
 
+Release 3.1 changes the marking (design review RV21-1). In release 2.1 the
+window marks 64 cycles after the line start that opened it, so a stray start
+shortly before a skewed pair can take the marking with it and leave the
+pair's second start unmarked. From release 3.1 every marked line start
+restarts the marking: the window marks the line starts of the view in the 64
+cycles after the latest marked one, so a pair whose first start is marked is
+marked whole. T0 is now the cycle of the window's latest marked line start,
+the verdict falls in cycle T0 + 108 and, if the view is disarmed there, APPLY
+reads 0 from T0 + 109. For a pair alone, T0 is the pair's second line start
+(both, at equal starts). The opening rule is release 2.1's: the window opens
+at the first line start of a pair while the view is armed and the window is
+closed, or while it waits for its verdict. It follows that, once open, the
+window marks every line start of the view: a start within 64 cycles of the
+latest marked one is inside the marking, and one later than that, but before
+the verdict, is the first of a pair and opens the window again. The window
+closes at the first stretch of 108 cycles with no line start of the view.
+Unmarked line starts therefore come only after the verdict, and their output
+line starts reach the stitcher after it.
+
+The reading of the review's rule found nothing better. Restarting only on the
+other camera's start, or only once, keeps a bound on the window but marks a
+pair half again when a stray start of the other camera comes first (a stray
+of each camera, or a stray and a refused real start); restarting on every
+marked start needs one gate for each view on the window's count and no new
+register, so it can be made in metal with spares.
+
+How long a window can stay open. With cameras that keep the line period
+(1,024 cycles at least, pair skew at most 64) and at most a stray start or
+two a line, a window stays open for at most 64 + 108 cycles after its first
+pair start plus the gaps to the strays that precede it. A camera that sends
+line starts less than 108 cycles apart (faster than any line period)
+restarts the marking at each of them, and the window stays open for as long
+as it does so and 108 cycles after its last start. APPLY reads 1 all that
+time. Its partition refuses those starts (fewer than 1,024 cycles after the
+last accepted one) and counts them, and applies at the accepted ones, which
+are marked; the other camera applies at its own marked accepted starts. The
+view is disarmed at the verdict only if both applied and no APPLY write
+crossed in the window. The host sees APPLY at 1 and a rising refused count,
+as for any camera that sends no accepted start, and recovers as described
+above. The window only decides which line starts carry ``cam_apply``: the
+top's latency, the line timing, the stitched output and the counters do
+not depend on it.
+
+.. list-table:: Outcome of an APPLY write, release 3.1 (T0 is the window's latest marked line start)
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - the write crosses before the first line start of a pair, both line starts accepted
+     - the pair applies; APPLY reads 0 from T0 + 109, where T0 is the pair's second line start
+   * - the write crosses in the cycle of either line start of the pair, or between them
+     - the next pair applies, as in release 2.0
+   * - the left camera's marked line start refused (early)
+     - as in release 2.1: the right camera applies on this pair, so that line has the new right half with the old left half and overlap; the view stays armed, and the next pair applies the left camera and the overlap
+   * - the right camera's marked line start refused (early)
+     - as in release 2.1: the left camera and the overlap apply on this pair, so that line has the new left half and overlap with the old right half; the view stays armed, and the next pair applies the right camera
+   * - a stray line start of either camera, refused, before the real pair, at any gap and skew (the pair's second start within or past 64 cycles of the stray, RV21-1's case among them)
+     - the stray start opens the window and applies nothing; the real pair's first start is marked (inside the marking, or opening the window again in the wait) and restarts the marking, so its second start is marked too and the pair applies on one output line; APPLY reads 0 from the pair's second start + 109
+   * - a stray line start of one camera, accepted (longer line period), then the real pair with that camera's start refused
+     - as in release 2.1: that camera applies on the stray line, the other on the real pair; the view stays armed until a window in which both have applied
+   * - a stray line start of one camera in the same cycle as the other camera's real start
+     - both are marked; the stray is refused and that camera's real start, within 64 cycles, is marked by the restart and applies, so the pair applies on one line; a stray that the partition accepts applies that camera on the stray line, as in the row above
+   * - line starts of the view less than 108 cycles apart for a long time (a faulty camera)
+     - every one is marked and the window stays open until 108 cycles after the last; the partitions apply at their accepted starts; APPLY reads 1 until the verdict after them
+   * - an APPLY write while a window is open, or in its verdict cycle
+     - the view stays armed past that verdict and the next pair applies again
+   * - an APPLY write while the view is armed and no window is open
+     - absorbed: the view stays armed once
+   * - pixel reset
+     - the windows and armed flags clear, with the settings
+   * - APB reset alone
+     - no effect on the windows or the armed flags
+
+Release 2.1 and release 3.0 (whose top is release 2.1's) keep the rule and
+the table of release 2.1 above, with RV21-1's row as their limitation.
+
 Release 2.0 and earlier disarm the view when the window closes, 64 cycles
 after its first line start, whether or not both partitions applied; a
 refused marked start, or a stray start that opens the window, then leaves
@@ -810,6 +886,49 @@ when any other net differs, and the sign-off goal is the list's size:
    * - bound on ``nets_rerouted``
      - 274
 
+Release 3.1 (the marking restart of design review RV21-1) is the second fix
+in metal, made the same way on release 2.1's routed top (which release 3.0
+keeps) with release 3.0's partition views, GDS and LEF. The partition stays
+release 3.0's. The steps are make targets ``r31-cone``, ``r31-plan``,
+``r31-patch``, ``r31-route`` and ``r31-final``, with release 2.1's scripts
+and rules above; only what they start from changes:
+
+- Cone. The top is synthesized from release 3.0's RTL (whose top is release
+  2.1's) and from release 3.1's, both against release 3.0's partition view,
+  and the reused nets come from release 2.1's routed netlist. In the RTL the
+  count of each view's window loads 1 at a restart, where a restart is a
+  line start of the view in a cycle that marks it; release 2.1 loaded 1 only
+  at an opening. The new next state of each count bit is therefore its old
+  next state behind one two-input gate with the view's restart: bit 0 goes
+  to 1 (an OR), bits 1 to 6 go to 0 (an AND with its complement). The
+  expected ends are the 14 count bits, with no new register, so the fix
+  needs about 16 gates and no flop; the opening, the verdict, the armed,
+  open, applied and written flags keep their function.
+- Plan. Spares after release 2.1's fix: the 101 used ones and the cells
+  that fix retired are not free. The cone's cells take free spares by the
+  rules above, and the spare check after the fix reports again what reach
+  and group demand are left.
+- Flops. The fix has none, so no clock, reset or scan-enable net changes and
+  the chains keep their order; the chain report is written again from the
+  patched database and must equal release 2.1's.
+- Route and finish as in release 2.1: only the touched nets are routed, every
+  other net and the clock trunk held, fill kept, repair with spare buffers
+  and delay cells only, ``net_diff`` against release 2.1's final DEF.
+- Timing. The restart term uses the view's line start, registered at the
+  top's input stage, and the marking, which comes from the count register:
+  one gate after the existing marking, one before each count register. Its
+  inputs and its loads are registers of the same clock, so the term needs no
+  pipeline stage at 6.45 ns; ``make r31-paths`` reports the worst paths
+  through the fix at every mode and corner, and the global-route paths are
+  read before the detailed route.
+
+The bound on ``nets_rerouted`` for release 3.1 is derived by the same
+categories from the patch's list (``changed_nets.txt``) and given with the
+run record; with about 16 gates on spares and no flop it is near 16 new
+nets, 16 to 24 existing nets whose pins change (the 14 old next-state nets,
+the nets that feed the restart term, and the spare tie nets whose loads
+move) and a few for pin access, so about 60.
+
 Pins per edge
 ~~~~~~~~~~~~~
 
@@ -937,9 +1056,12 @@ in which release 2.0's window shifted (the line's first pixel and every
 cycle of the line and its tail). Entry e's clock gate is enabled only in the
 cycle that writes it. Window position i, which holds pixel j + 23 - i when
 output j is selected, is then entry (p - i) mod 47, where p is the pointer's
-value in the cycle before the select. That cycle is the position stage, and
-the window takes a pixel in every cycle of it, because the line stays active
-until the last select (an assertion in the resampler holds this). For the
+value in the cycle before the select. That cycle is the position stage. The
+cycle that forms the entries (``offset_valid``) takes a pixel into the window,
+because the line is active in every such cycle; an assertion in the resampler
+holds this in that cycle. In the position-stage cycle of output 511 the line
+is already inactive, so an assertion on the whole position stage would fire
+on every line (design review RV3-4). For the
 unclamped tap t of output j, with n the whole offset, the entry is
 (p + n + t - 23) mod 47. Two registers, loaded at the line's first pixel, hold
 the entries of pixel 0 and pixel 511 (the pointer then, and that plus 41,

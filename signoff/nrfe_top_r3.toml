@@ -13,32 +13,12 @@ synth = "build/nrfe_top_r21/synth/nrfe_top.v"
 def = "build/nrfe_top_r21/final/nrfe_top.def"
 gds = "build/nrfe_top_r3/final/nrfe_top.gds"
 
-# FROZEN AGAINST RELEASE 2.1
-[frozen]
-start = "build/nrfe_top_r21/final/nrfe_top.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers"]
-reason = "release 3.0 changes the partition alone and takes release 2.1's routed top DEF as it is, so every cell of the top keeps its master and place, no mask of the top cell changes, and the top drops into the chip floorplan of release 2.1 unchanged"
-
-# ECO FIGURES
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 0
+# No [frozen] table and no ECO figure goals: release 3.0 makes no change at
+# the top, so there is no ECO to freeze, and a comparison of the final DEF
+# with itself could not fail. make release-hashes (the DEF's SHA-256 as
+# recorded for release 2.1) and make r3-mask-list (the block GDS differs
+# from release 2.1's only inside the partition cell) show that the top is
+# release 2.1's.
 
 # POWER
 # Release 3.0's target for the top, against 454.2 mW in release 2.1: four
