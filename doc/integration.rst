@@ -259,6 +259,38 @@ nine chains, ``scan_in[i]`` to ``scan_out[i]``:
      - ``pclk``
      - 87
 
+Scan patterns per release. Release 3.0's partition adds 21 flops (the
+window's write pointer, its group enables and the two edge entries), so its
+two chains grow from 2,464 and 2,465 flops to 2,475 each, and each top chain
+through a partition grows by 10 or 11. A pattern set made for release 2.1
+shifts out of step on release 3.0 and 3.1: these releases need their own
+patterns (the project has no pattern generation; ``make check-scan-top``
+shifts through every chain at its length). Lengths from the scan checks of
+release 2.1 and release 3.0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - release 2.1
+     - release 3.0
+   * - 0, 1, 2, 3
+     - 2,756, 2,754, 2,753, 2,755
+     - 2,767, 2,764, 2,764, 2,765
+   * - 4, 5, 6, 7
+     - 2,756, 2,754, 2,752, 2,755
+     - 2,767, 2,764, 2,763, 2,765
+   * - 8
+     - 87
+     - 87
+   * - each partition (two chains)
+     - 2,464 and 2,465
+     - 2,475 and 2,475
+
+That function at the ports is release 2.1's cycle for cycle (``make
+r3-port-compare``) holds in functional mode (``test_mode`` and ``scan_en``
+low); in the test modes the chains differ as above.
+
 Configuration
 -------------
 

@@ -141,8 +141,9 @@ def tree_pins(tree):
 # mode stays free, so that a net behind a test-mode reset bypass never
 # stands in for one before it.
 class Signatures:
-    def __init__(self, design, held_low):
+    def __init__(self, design, held_low, names=None):
         self.design = design
+        self.names = names or {}     # instance -> register, for spare flops of an earlier fix
         self.top = design.module(design.top)
         self.mask = (1 << PATTERNS) - 1
         self.held_low = held_low
@@ -151,7 +152,10 @@ class Signatures:
         self.registers = {}      # base name -> instance
         for instance in self.top.instances:
             if self.is_register(instance):
-                self.registers[base_name(instance.name)] = instance
+                self.registers[self.register_name(instance)] = instance
+
+    def register_name(self, instance):
+        return self.names.get(instance.name) or base_name(instance.name)
 
     def source(self, *key):
         generator = random.Random("/".join(key))
@@ -207,7 +211,7 @@ class Signatures:
         number, pin, position = drivers[0]
         instance = self.top.instances[number]
         if self.is_register(instance):
-            return ("source", ("register", base_name(instance.name)), pin != "Q")
+            return ("source", ("register", self.register_name(instance)), pin != "Q")
         tree = self.function(instance.master, pin)
         if tree is None:
             width = len(instance.pins[pin])
@@ -349,9 +353,26 @@ def exact_values(items):
     return [design.exact(net, assignment, mask) for design, net in items], mask
 
 
-def load(netlist, liberty, top, held_low):
+def load(netlist, liberty, top, held_low, names=None):
     design = Design(read_netlists([netlist]), liberty, top)
-    return Signatures(design, held_low)
+    return Signatures(design, held_low, names)
+
+
+# The spare flops that an earlier fix in metal took keep their spare names in
+# its routed netlist; its plan names the register that each one became.
+EARLIER_FLOP = re.compile(r"^\s*\{(spare_c\d+_\S*dfr\S*)\s+\{([^}]+)\}\s+\{CLK\b")
+
+
+def earlier_registers(paths):
+    names = {}
+    for path in paths:
+        for line in open(path):
+            match = EARLIER_FLOP.match(line)
+            if match:
+                names[match.group(1)] = match.group(2).replace("\\", "")
+    if paths and not names:
+        raise NetlistError(f"no spare flop of an earlier fix in {', '.join(paths)}")
+    return names
 
 
 def key_text(key):
@@ -596,6 +617,8 @@ def main():
     parser.add_argument("--liberty", action="append", required=True)
     parser.add_argument("--held-low", nargs="*", default=["scan_en"])
     parser.add_argument("--inverter", default="sg13g2_inv_1")
+    parser.add_argument("--earlier-edits", nargs="*", default=[],
+                        help="plans of earlier fixes in the routed netlist, whose spare flops are named by register")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
     try:
@@ -612,7 +635,7 @@ def main():
             raise NetlistError(f"ends of release 2.0 are gone in the fixed RTL: {[key_text(k) for k in dropped]}; "
                                "the ECO handles changed and new ends only")
         mapped = load(args.mapped, liberty, args.top, held)
-        routed = load(args.routed, liberty, args.top, held)
+        routed = load(args.routed, liberty, args.top, held, earlier_registers(args.earlier_edits))
         ends_mapped = mapped.endpoints()
         ends_routed = routed.endpoints()
         # The chains of the layout are stitched after synthesis.

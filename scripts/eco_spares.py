@@ -249,9 +249,22 @@ class Plan:
         self.settings = settings
         self.spares = defaultdict(list)        # master -> free spare names
         self.clusters = defaultdict(list)
+        # A spare that an earlier fix took has an input off its cluster's tie
+        # nets or an output in use; it is neither free nor counted in its
+        # cluster's reach.
+        self.earlier = set()
+        for net, pins in layout.nets.items():
+            tie = TIE_NET.match(net)
+            for instance, pin in pins:
+                match = SPARE.match(instance)
+                if not match or layout.components[instance]["master"] in ("sg13g2_tielo", "sg13g2_tiehi"):
+                    continue
+                if self.direction(instance, pin) == "output" or not tie or tie.group(1) != match.group(1):
+                    self.earlier.add(instance)
         for name, component in layout.components.items():
             match = SPARE.match(name)
-            if match and not TIE_NET.match(name) and component["master"] not in ("sg13g2_tielo", "sg13g2_tiehi"):
+            if match and not TIE_NET.match(name) and component["master"] not in ("sg13g2_tielo", "sg13g2_tiehi") \
+                    and name not in self.earlier:
                 self.spares[component["master"]].append(name)
                 self.clusters[int(match.group(1))].append(name)
         self.centres = {}
