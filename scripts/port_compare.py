@@ -8,8 +8,10 @@ import sys
 from pathlib import Path
 
 SIDES = ("reference", "release")
-BENCH_PREFIX = "build/r21/src/"
+SOURCE_PREFIX = re.compile(r"build/[^/]+/src/")
 VALUE = r"(?:[0-9a-f]+|[XZ]|'b[01XZ]+)"
+DEFAULT_SEED = 1
+BENCHES = {"own": "the bench of each tree", "release": "the release bench on both trees"}
 
 
 class CheckError(Exception):
@@ -22,6 +24,8 @@ def bench_runs(design):
     runs = []
     for plusargs in json.loads(Path(design).read_text())["bench"]["plusargs"]:
         name = re.sub(r"[^A-Za-z0-9_.-]+", "_", plusargs.replace("+test=", "").strip("+ "))
+        if re.search(r"(^|\s)\+seed=", plusargs):
+            raise CheckError(f"{design}: run {name} sets its own seed")
         runs.append((name, plusargs))
     if not runs:
         raise CheckError(f"{design} lists no bench run")
@@ -30,48 +34,111 @@ def bench_runs(design):
     return runs
 
 
+def plan_runs(args):
+    """Every run with its plusargs, seed, bench and the description that gives the bench's files."""
+    runs = [{"name": name, "plusargs": plusargs, "seed": DEFAULT_SEED, "bench": "own", "design": args.design}
+            for name, plusargs in bench_runs(args.design)]
+
+    # Runs of the release bench
+    if args.shared_runs and not args.shared_design:
+        raise CheckError("runs of the release bench need its design description")
+    shared = dict(bench_runs(args.shared_design)) if args.shared_design else {}
+    for name in args.shared_runs:
+        if name not in shared:
+            raise CheckError(f"{args.shared_design} has no run {name}")
+        runs.append({"name": name, "plusargs": shared[name], "seed": DEFAULT_SEED, "bench": "release",
+                     "design": args.shared_design})
+    if len({run["name"] for run in runs}) != len(runs):
+        raise CheckError("a run of the release bench has the name of a run of the tree benches")
+
+    # Further seeds
+    first = {run["name"]: run for run in runs}
+    for seed in args.seeds:
+        if seed == DEFAULT_SEED:
+            raise CheckError(f"seed {seed} is the bench's default, which every run takes already")
+        for name in args.seeded_runs:
+            if name not in first:
+                raise CheckError(f"no run {name} to repeat at seed {seed}")
+            runs.append(dict(first[name], name=f"{name}_seed_{seed}", seed=seed))
+    if len({run["name"] for run in runs}) != len(runs):
+        raise CheckError("two runs share a name")
+    return runs
+
+
+def tree_path(source, name):
+    """A file of a design description in the given source tree."""
+    match = SOURCE_PREFIX.match(name)
+    return source / name[match.end():] if match else Path(name)
+
+
+def same_model(reference, release):
+    """The release bench runs on the reference RTL only with a model that the release left as it was."""
+    files = {side: {path.relative_to(source / "model"): path.read_bytes()
+                    for path in sorted((source / "model").rglob("*")) if path.is_file()}
+             for side, source in (("reference", reference), ("release", release))}
+    if not files["reference"]:
+        raise CheckError(f"no model in {reference}/model")
+    changed = sorted(str(name) for name in set(files["reference"]) | set(files["release"])
+                     if files["reference"].get(name) != files["release"].get(name))
+    if changed:
+        raise CheckError(f"the model differs between {reference} and {release} ({', '.join(changed)}), "
+                         "so the release bench cannot run on the reference")
+
+
 # FILE LISTS AND JOBS
+def file_list(args, source, bench_source, design, path):
+    """File list of one tree's RTL with a bench and its model."""
+    rtl = sorted(source.glob("rtl/*.sv"))
+    if not rtl:
+        raise CheckError(f"no RTL in {source}/rtl")
+    bench = [tree_path(bench_source, name) for name in design["bench"]["files"]]
+    include = [tree_path(bench_source, name) for name in design["bench"]["inc"]]
+    for name in bench + [Path(name) for name in args.model + args.extra]:
+        if not name.is_file():
+            raise CheckError(f"missing file {name}")
+    lines = [f"+define+{name}" for name in args.define]
+    lines += [str(Path(name).resolve()) for name in args.model]
+    lines += [str(name.resolve()) for name in rtl + bench]
+    lines += [f"+incdir+{name.resolve()}" for name in include]
+    lines += [str(Path(name).resolve()) for name in args.extra]
+    path.write_text("\n".join(lines) + "\n")
+
+
 def write_jobs(args):
-    design = json.loads(Path(args.design).read_text())
     out = Path(args.out)
     words = shlex.split(args.simulator)
     if "FILELIST" not in words or "TOP" not in words:
         raise CheckError("the simulator command needs the words FILELIST and TOP")
+    runs = plan_runs(args)
+    sources = {"reference": Path(args.reference), "release": Path(args.release)}
+    if any(run["bench"] == "release" for run in runs):
+        same_model(sources["reference"], sources["release"])
 
     jobs = []
-    for side, source in (("reference", args.reference), ("release", args.release)):
-        source = Path(source)
-        rtl = sorted(source.glob("rtl/*.sv"))
-        if not rtl:
-            raise CheckError(f"no RTL in {source}/rtl")
-        bench = [source / name[len(BENCH_PREFIX):] if name.startswith(BENCH_PREFIX) else Path(name)
-                 for name in design["bench"]["files"]]
-        include = [source / name[len(BENCH_PREFIX):] if name.startswith(BENCH_PREFIX) else Path(name)
-                   for name in design["bench"]["inc"]]
-        for path in bench + [Path(name) for name in args.model + args.extra]:
-            if not path.is_file():
-                raise CheckError(f"missing file {path}")
-
+    for side, source in sources.items():
         side_dir = out / side
         side_dir.mkdir(parents=True, exist_ok=True)
-        file_list = side_dir / "files.f"
-        lines = [f"+define+{name}" for name in args.define]
-        lines += [str(Path(name).resolve()) for name in args.model]
-        lines += [str(path.resolve()) for path in rtl + bench]
-        lines += [f"+incdir+{path.resolve()}" for path in include]
-        lines += [str(Path(name).resolve()) for name in args.extra]
-        file_list.write_text("\n".join(lines) + "\n")
-
-        command = [{"FILELIST": str(file_list), "TOP": design["bench"]["top"]}.get(word, word) for word in words]
-        for name, plusargs in bench_runs(args.design):
-            trace = side_dir / f"{name}.trace"
-            log = side_dir / f"{name}.log"
-            status = side_dir / f"{name}.status"
-            run = command + shlex.split(plusargs) + [f"+port_trace={trace}"]
-            jobs.append(f"timeout {args.timeout} {shlex.join(run)} > {log} 2>&1; echo $? > {status}")
+        commands = {}
+        for run in runs:
+            if run["bench"] not in commands:
+                design = json.loads(Path(run["design"]).read_text())
+                bench_source = source if run["bench"] == "own" else sources["release"]
+                files = side_dir / f"files_{run['bench']}.f"
+                file_list(args, source, bench_source, design, files)
+                commands[run["bench"]] = [{"FILELIST": str(files), "TOP": design["bench"]["top"]}.get(word, word)
+                                          for word in words]
+            trace = side_dir / f"{run['name']}.trace"
+            log = side_dir / f"{run['name']}.log"
+            status = side_dir / f"{run['name']}.status"
+            command = commands[run["bench"]] + shlex.split(run["plusargs"]) + [f"+seed={run['seed']}",
+                                                                               f"+port_trace={trace}"]
+            jobs.append(f"timeout {args.timeout} {shlex.join(command)} > {log} 2>&1; echo $? > {status}")
 
     (out / "jobs.txt").write_text("\n".join(jobs) + "\n")
-    print(f"port comparison: {len(jobs)} simulations, {args.reference} against {args.release}")
+    (out / "runs.json").write_text(json.dumps(runs, indent=1) + "\n")
+    print(f"port comparison: {len(runs)} runs, {len(jobs)} simulations, {args.reference} against {args.release}")
+    for run in runs:
+        print(f"  {run['name']}: {run['plusargs']} +seed={run['seed']}, {BENCHES[run['bench']]} ({run['design']})")
 
 
 # COMPARISON RULES
@@ -225,7 +292,7 @@ def compare_clock(kind, names, reference, release):
     return compared, skipped, len(outputs), differences
 
 
-def bench_verdict(log, status):
+def bench_verdict(log, status, plusargs):
     """The bench's own verdict with the simulator's exit status, the seed, and whether both passed."""
     if not status.is_file():
         return "not run", None, False
@@ -237,17 +304,27 @@ def bench_verdict(log, status):
     text = log.read_text(errors="replace")
     seed = re.search(r"^NOTE run \S+, seed (\d+),", text, re.M)
     verdict = "PASS" if "BENCH PASS" in text and "BENCH FAIL" not in text else "FAIL"
+
+    # A bench that ignored +then would pass on its first test alone.
+    missing = [name for name in re.findall(r"\+then=(\S+)", plusargs)
+               if not re.search(rf"^NOTE run {re.escape(name)} follows$", text, re.M)]
+    if missing:
+        return f"FAIL, exit {code}, run {missing[0]} never started", seed.group(1) if seed else None, False
     return f"{verdict}, exit {code}", seed.group(1) if seed else None, verdict == "PASS" and code == "0"
 
 
-def compare_run(out, name):
+def compare_run(out, run):
     """One run's report lines, and whether it passed."""
-    bench = {side: bench_verdict(out / side / f"{name}.log", out / side / f"{name}.status") for side in SIDES}
-    bench_text = f"bench {bench['reference'][0]} on the reference, {bench['release'][0]} on the release"
+    name = run["name"]
+    bench = {side: bench_verdict(out / side / f"{name}.log", out / side / f"{name}.status", run["plusargs"])
+             for side in SIDES}
+    bench_text = (f"{BENCHES[run['bench']]}, {bench['reference'][0]} on the reference, "
+                  f"{bench['release'][0]} on the release")
     try:
         seeds = {bench[side][1] for side in SIDES}
-        if len(seeds) != 1 or None in seeds:
-            raise CheckError(f"seeds {bench['reference'][1]} and {bench['release'][1]} in the logs, not one seed")
+        if seeds != {str(run["seed"])}:
+            raise CheckError(f"seeds {bench['reference'][1]} and {bench['release'][1]} in the logs, "
+                             f"where the run asks for {run['seed']}")
         traces = {side: read_trace(out / side / f"{name}.trace") for side in SIDES}
         if traces["reference"][0] != traces["release"][0]:
             raise CheckError("the two traces record different ports")
@@ -263,16 +340,16 @@ def compare_run(out, name):
                     for side in SIDES}
             results[kind] = compare_clock(kind, headers[kind], rows["reference"], rows["release"])
     except CheckError as error:
-        return [f"run {name}: FAIL, {error}; {bench_text}"], False
+        return [f"run {name}, seed {run['seed']}: FAIL, {error}; bench: {bench_text}"], False
 
     compared = sum(result[0] for result in results.values())
     skipped = sum(result[1] for result in results.values())
     ports = sum(result[2] for result in results.values())
     count = sum(len(result[3]) for result in results.values())
     passed = count == 0 and bench["reference"][2] and bench["release"][2]
-    report = [f"run {name}, seed {seeds.pop()}: {'PASS' if passed else 'FAIL'}, {counts['reference'][0]} pix_clk "
+    report = [f"run {name}, seed {run['seed']}: {'PASS' if passed else 'FAIL'}, {counts['reference'][0]} pix_clk "
               f"and {counts['reference'][1]} pclk edges, {ports} output ports, {compared} output values compared, "
-              f"{skipped} left out where undefined; {count} differences; {bench_text}"]
+              f"{skipped} left out where undefined; {count} differences; bench: {bench_text}"]
     for kind, clock in (("P", "pix_clk"), ("A", "pclk")):
         differences = results[kind][3]
         if differences:
@@ -284,9 +361,14 @@ def compare_run(out, name):
 
 def compare(args):
     out = Path(args.out)
-    runs = bench_runs(args.design)
+    runs_file = out / "runs.json"
+    if not runs_file.is_file():
+        raise CheckError(f"no run list {runs_file}")
+    runs = json.loads(runs_file.read_text())
+    if not runs:
+        raise CheckError(f"{runs_file} lists no run")
     with multiprocessing.Pool(args.jobs) as pool:
-        results = pool.starmap(compare_run, [(out, name) for name, _ in runs])
+        results = pool.starmap(compare_run, [(out, run) for run in runs])
     for report, _ in results:
         print("\n".join(report))
     failed = [passed for _, passed in results].count(False)
@@ -300,7 +382,11 @@ def main():
     commands = parser.add_subparsers(dest="command", required=True)
 
     jobs = commands.add_parser("jobs", help="file lists and simulation commands")
-    jobs.add_argument("--design", required=True, help="design description whose bench runs are compared")
+    jobs.add_argument("--design", required=True, help="design description whose runs each tree's bench runs")
+    jobs.add_argument("--shared-design", help="design description of the release bench that runs on both trees")
+    jobs.add_argument("--shared-runs", nargs="*", default=[], help="runs of the release bench, by name")
+    jobs.add_argument("--seeds", nargs="*", type=int, default=[], help="further bench seeds")
+    jobs.add_argument("--seeded-runs", nargs="*", default=[], help="runs repeated at each further seed")
     jobs.add_argument("--reference", required=True, help="source tree of the reference release")
     jobs.add_argument("--release", required=True, help="source tree of the release under test")
     jobs.add_argument("--simulator", required=True, help="simulator command with the words FILELIST and TOP")
@@ -310,8 +396,7 @@ def main():
     jobs.add_argument("--timeout", type=int, default=900, help="seconds a simulation may take")
     jobs.add_argument("--out", required=True)
 
-    check = commands.add_parser("compare", help="compare the traces of every run")
-    check.add_argument("--design", required=True)
+    check = commands.add_parser("compare", help="compare the traces of every run that the jobs step listed")
     check.add_argument("--jobs", type=int, default=8, help="runs compared side by side")
     check.add_argument("--out", required=True)
 
