@@ -27,6 +27,14 @@ signoff/pending say so with the reason 'tool:', and ``make release-hashes``
 (the DEF's SHA-256) and ``make r3-mask-list`` stand in. The block's power
 goal (386.0 mW) and every other check passed.
 
+Correction, from design review RV3-1: the frozen check refused a comparison
+of the final DEF with itself because such a comparison cannot fail; the
+command worked as documented, and the three 'tool:' rows were a fault of
+this configuration, not of the command. Release 3.0's top makes no change,
+so its configuration now has no [frozen] table and no ECO figure goals (its
+power goal stays), and signoff/pending is gone; run R21 records
+nrfe_top_r3 with SIGNOFF PASS.
+
 Power
 -----
 

@@ -40,6 +40,14 @@ partition cell; they stand in for the frozen check. Every other check of
 every configuration passed, and so did every project check of every release
 and its bad input (no FAILED line in the run's log).
 
+Correction, from design review RV3-1: the frozen check refused a comparison
+of the final DEF with itself because such a comparison cannot fail; the
+command worked as documented, and the three 'tool:' rows were a fault of
+this configuration, not of the command. Release 3.0's top makes no change,
+so its configuration now has no [frozen] table and no ECO figure goals (its
+power goal stays), and signoff/pending is gone; run R21 records
+nrfe_top_r3 with SIGNOFF PASS.
+
 Release 3.0's partition DEF and GDS and the block's GDS of this clean build
 have the SHA-256 of the working build that R19 signed off (d14b2c13...,
 00af5f86..., a6df2a13...), and those of releases 1.0 to 2.1 are as

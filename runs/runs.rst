@@ -328,3 +328,13 @@ the row says sign-off. Area is standard-cell area without SRAMs.
      - 0
      - 
      - r20-release-3.0.rst
+   * - R21
+     - top 3.0 (release 2.1's DEF), configuration without a frozen table
+     - SIGNOFF PASS
+     - +0.801
+     - 0
+     - +0.072
+     - 0
+     - 0
+     - 
+     - r21-release-3.0-top-configuration.rst

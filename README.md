@@ -37,12 +37,16 @@ SIGNOFF PASS nrfe_camera_r3: 30 passed; not applicable: rebuilt, levels, faults,
 SIGNOFF OPEN nrfe_top_r3 (not signed off): 29 passed; open: frozen, goals; not applicable: rebuilt, faults, record
 ```
 
-The top of release 3.0 is not signed off by the command: its frozen check,
-and the four ECO goals that this check measures, stop with "frozen.start is
-the final layout itself", because the top's DEF is release 2.1's by design.
-signoff/pending lists them as tool rows; `make release-hashes` (the DEF's
-SHA-256, as recorded for release 2.1) and `make r3-mask-list` stand in.
-Every other check of the top, its power goal included, passes.
+R19 left the top of release 3.0 open on its frozen check and the four ECO
+goals that the check measures, which were listed as tool rows. They were a
+fault of the configuration, not of the command (design review RV3-1): it
+named release 2.1's DEF both as the final layout and as the frozen start,
+and the command refuses a comparison that cannot fail. Release 3.0 makes no
+change at the top, so its configuration now has no [frozen] table and no ECO
+figure goals (the power goal stays), signoff/pending is gone, and run R21
+gives SIGNOFF PASS nrfe_top_r3 on the same build. `make release-hashes` (the
+DEF's SHA-256, as recorded for release 2.1) and `make r3-mask-list` show
+that the top is release 2.1's.
 
 The release run R20, `make signoff` with the release bars from a clean
 checkout of the release commit b30890b (131 minutes on 8 cores), rebuilt
@@ -81,8 +85,6 @@ eco/2.0/, eco/2.1/ and eco/3.0/.
 
 Open, and not a target:
 
-- The top of release 3.0 is open on the frozen check and the four ECO goals
-  that it measures (tool rows, above).
 - The partition's clock reaches its port registers about 0.28 ns later at
   the slow corner than release 2.0's (mean insertion 1.795 ns against
   1.525 ns), against the plan's target of release 2.0's arrival. The top's
