@@ -24,6 +24,7 @@ include tools/tools.mk
 -include flow/release3_checks.mk
 -include flow/power_estimate.mk
 -include flow/release31.mk
+-include flow/release31_checks.mk
 
 .PHONY: all ci lock bench early signoff worst-paths clean
 

@@ -130,6 +130,8 @@ release-compare:
 	  --after build/signoff/nrfe_camera_r3/report.json > build/checks_power/release_compare_3.0_camera.rst
 	python3 scripts/release_compare.py --names 2.1 3.0 --before build/signoff/nrfe_top_r21/report.json \
 	  --after build/signoff/nrfe_top_r3/report.json > build/checks_power/release_compare_3.0_top.rst
+	python3 scripts/release_compare.py --names 3.0 3.1 --before build/signoff/nrfe_top_r3/report.json \
+	  --after build/signoff/nrfe_top_r31/report.json > build/checks_power/release_compare_3.1_top.rst
 
 # PICTURE OF RELEASE 1.1
 eco-image: $(ECO_DIR)/final/nrfe_top.def

@@ -14,6 +14,7 @@ REGISTER_MASTER = re.compile(r"^sg13g2_s?dfr")
 PATTERNS = 1 << 17
 SCAN = re.compile(r"^scan_(in|out)\b")
 HOLD = re.compile(r"^hold\d+$")
+EARLIER_CELL = re.compile(r"^spare_c\d+_")
 
 
 def base_name(instance_name):
@@ -398,6 +399,8 @@ class Cone:
         self.cells = {}
         self.registers = {}
         self.rectified = []
+        self.retargeted = []
+        self.earlier = False
         self.pending = {}
         self.unproven = 0
         self.refuted = 0
@@ -553,11 +556,54 @@ class Cone:
                          if cell.directions.get(pin) == "input")
         return found
 
+    # An end that an earlier fix already drives from a spare gate may keep
+    # that gate with one input moved to another signal, where the gate's
+    # function with that signal is the new next state, proved by enumeration.
+    def retarget(self, old_net, new_value, region):
+        drivers = self.routed.top.drivers.get(old_net)
+        if not drivers:
+            return None
+        number, output, _ = drivers[0]
+        instance = self.routed.top.instances[number]
+        if not EARLIER_CELL.match(instance.name) or self.routed.is_register(instance):
+            return None
+        tree = self.routed.function(instance.master, output)
+        if tree is None:
+            return None
+        inputs = {pin: self.routed.top.find(instance.pins[pin][0]) for pin in tree_pins(tree)}
+        found = []
+        for pin in sorted(inputs):
+            values = {other: self.routed.net(net) for other, net in inputs.items()}
+            for net in region:
+                values[pin] = self.mapped.net(net)
+                if evaluate(tree, values, self.mapped.mask) == new_value:
+                    found.append((self.cost(net), pin, net))
+        for cost, pin, net in sorted(found):
+            others = sorted(other for other in inputs if other != pin)
+            result = exact_values([(self.routed, inputs[other]) for other in others] +
+                                  [(self.mapped, net), (self.mapped, self.new_data)])
+            if result is None:
+                self.unproven += 1
+                continue
+            values, exact_mask = result
+            assignment = dict(zip(others, values))
+            assignment[pin] = values[len(others)]
+            if evaluate(tree, assignment, exact_mask) == values[-1]:
+                return cost, instance, pin, net
+            self.refuted += 1
+        return None
+
     def end(self, mapped_instance, routed_instance):
         data = mapped_instance.pins["D"][0]
         new_value = self.mapped.net(data)
         old_net = self.routed.pin_net(routed_instance, "D")
         old_value = self.routed.net(old_net)
+        self.new_data = data
+        moved = self.retarget(old_net, new_value, self.search) if self.earlier else None
+        if moved and moved[0] < self.cost(data):
+            cost, instance, pin, net = moved
+            self.retargeted.append(f"{instance.name}/{pin}")
+            return {"register": instance.name, "pin": pin, "net": self.visit(net)}
         old_nets = []
         for net in self.existing(old_value):
             if HOLD.match(self.driver_name(net)):
@@ -565,18 +611,17 @@ class Cone:
             result = exact_values([(self.routed, old_net), (self.routed, net)])
             if result is not None and result[0][0] == result[0][1]:
                 old_nets.append(net)
-        self.new_data = data
         full = self.cost(data)
         forms = self.rectify(old_nets, old_value, new_value, self.search) if old_nets else []
         if not forms or forms[0][0] + 1 >= full:
-            return self.visit(data)
+            return {"register": routed_instance.name, "pin": "D", "net": self.visit(data)}
         reference = {"kind": "new", "name": f"eco_net_{len(self.nets)}_end"}
         self.nets[f"<end {routed_instance.name}>"] = reference
         name = f"eco_end_{len(self.cells)}"
         self.cells[name] = {"master": forms[0][2], "pins": self.form_pins(forms[0], old_nets, self.visit(forms[0][1]), reference)}
         self.pending[name] = (forms, old_nets, reference)
         self.rectified.append(routed_instance.name)
-        return reference
+        return {"register": routed_instance.name, "pin": "D", "net": reference}
 
     # Other forms of each gate behind an old cone, whose signal the cone has
     # anyway; the plan takes the one whose type it finds a spare for
@@ -645,6 +690,7 @@ def main():
             raise NetlistError("the mapped netlist and the routed one differ at other ends than the two syntheses: "
                                f"{[key_text(k) for k in set(mapped_changed) ^ set(changed)]}")
         cone = Cone(mapped, routed, args.inverter)
+        cone.earlier = bool(args.earlier_edits)
         # Signals that a gate behind an old cone may take: the nets of every
         # changed end's new cone
         cone.search = set()
@@ -656,8 +702,7 @@ def main():
             if key[0] == "register":
                 instance = mapped.registers[key[1]]
                 if key[1] in routed.registers:
-                    ends.append({"register": routed.registers[key[1]].name, "pin": "D",
-                                 "net": cone.end(instance, routed.registers[key[1]])})
+                    ends.append(cone.end(instance, routed.registers[key[1]]))
                 else:
                     cone.new_register(instance)
             elif key[0] == "reset":
@@ -674,7 +719,7 @@ def main():
     for entry in list(cone.cells.values()) + list(cone.registers.values()):
         masters[entry["master"]] = masters.get(entry["master"], 0) + 1
     result = {"changed": [key_text(k) for k in changed], "dropped": [key_text(k) for k in dropped],
-              "ends": ends, "registers": cone.registers, "cells": cone.cells, "masters": masters}
+              "ends": ends, "retargeted": cone.retargeted, "registers": cone.registers, "cells": cone.cells, "masters": masters}
     with open(args.out, "w") as handle:
         json.dump(result, handle, indent=1, sort_keys=True)
     print(f"eco diff: {len(changed)} ends changed or new, {len(dropped)} gone")
@@ -682,7 +727,8 @@ def main():
         print(f"  {key_text(key)}")
     print(f"eco cone: {len(cone.registers)} new registers, {len(cone.cells)} cells, "
           f"{sum(1 for n in cone.nets.values() if n['kind'] == 'existing')} nets of the routed netlist reused, "
-          f"{len(cone.rectified)} ends keep their old cone behind one gate; {cone.refuted} matches of the patterns "
+          f"{len(cone.rectified)} ends keep their old cone behind one gate, "
+          f"{len(cone.retargeted)} keep an earlier fix's gate with one input moved; {cone.refuted} matches of the patterns "
           f"refuted and {cone.unproven} left unproven by enumeration, none of them reused")
     for master, count in sorted(masters.items()):
         print(f"  {master:24s} {count}")
