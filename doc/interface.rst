@@ -349,9 +349,9 @@ Where requests meet
    * - GAIN high write without a low write, or high read without a low read
      - uses the last staged low half or the last latched high half
    * - APPLY write and line starts
-     - each view arms at the write. The pair window opens only at the first line start of a pair, a line start of the view with no line start of the same view in the 64 cycles before it, and both cameras' line starts in that cycle and the 64 cycles after it carry ``cam_apply``. A write that crosses before the first line start of a pair applies at that pair. One that crosses in the cycle of either line start of a pair, or between them, applies at the next pair, so both cameras and the overlap change on the same output line. A write while a view is armed keeps it armed once.
-   * - APPLY read while a pair applies (release 2.1)
-     - APPLY reads 1 until both partitions of the view have applied a marked line start, which the top sees 108 cycles after the pair's first line start. A marked line start that a partition refuses leaves the view armed, and the next pair applies again. A write while the window is open keeps the view armed past it. The host writes shadows only while APPLY reads 0; APPLY at 1 for more than a few line periods means a camera sends no accepted line start (read the partitions' refused counters). Release 2.0 disarms 64 cycles after the first line start whatever the partitions did.
+     - each view arms at the write. The pair window opens only at the first line start of a pair, a line start of the view with no line start of the same view in the 64 cycles before it, and both cameras' line starts in that cycle and the 64 cycles after it carry ``cam_apply`` (up to release 3.0). From release 3.1 every marked line start restarts the marking, so the view's line starts in the 64 cycles after the latest marked one carry ``cam_apply`` and a pair whose first start is marked is marked whole. A write that crosses before the first line start of a pair applies at that pair. One that crosses in the cycle of either line start of a pair, or between them, applies at the next pair, so both cameras and the overlap change on the same output line. A write while a view is armed keeps it armed once.
+   * - APPLY read while a pair applies (releases 2.1 to 3.1)
+     - APPLY reads 1 until both partitions of the view have applied a marked line start, which the top sees 108 cycles after the pair's first line start in releases 2.1 and 3.0, and 108 cycles after the window's latest marked line start in release 3.1 (APPLY reads 0 from 109 cycles after it; for a pair alone, its second start). A marked line start that a partition refuses leaves the view armed, and the next pair applies again. A write while the window is open keeps the view armed past it. The host writes shadows only while APPLY reads 0; APPLY at 1 for more than a few line periods means a camera sends no accepted line start (read the partitions' refused counters). Release 2.0 disarms 64 cycles after the first line start whatever the partitions did.
    * - shadow write and line start with ``cam_apply`` in one cycle
      - the apply copies the shadow value from before the write
    * - OVERLAP write and the stitcher's output line start

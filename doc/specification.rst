@@ -437,13 +437,16 @@ of each camera, or a stray and a refused real start); restarting on every
 marked start needs one gate for each view on the window's count and no new
 register, so it can be made in metal with spares.
 
-How long a window can stay open. With cameras that keep the line period
-(1,024 cycles at least, pair skew at most 64) and at most a stray start or
-two a line, a window stays open for at most 64 + 108 cycles after its first
-pair start plus the gaps to the strays that precede it. A camera that sends
-line starts less than 108 cycles apart (faster than any line period)
-restarts the marking at each of them, and the window stays open for as long
-as it does so and 108 cycles after its last start. APPLY reads 1 all that
+How long a window can stay open. The window stays open from its opening
+line start until 108 cycles after the last start of the run of the view's
+line starts that follows it, each at most 108 cycles after the one before;
+strays before the pair and after it both lengthen it (a pair at F and F + 64
+with a stray at F + 171 puts the verdict at F + 279). With cameras that keep
+the line period (1,024 cycles at least, pair skew at most 64) a window
+closes within a few hundred cycles. A camera that sends line starts less
+than 108 cycles apart (faster than any line period) restarts the marking at
+each of them, and the window stays open for as long as it does so and 108
+cycles after its last start. APPLY reads 1 all that
 time. Its partition refuses those starts (fewer than 1,024 cycles after the
 last accepted one) and counts them, and applies at the accepted ones, which
 are marked; the other camera applies at its own marked accepted starts. The
@@ -471,8 +474,10 @@ not depend on it.
      - the stray start opens the window and applies nothing; the real pair's first start is marked (inside the marking, or opening the window again in the wait) and restarts the marking, so its second start is marked too and the pair applies on one output line; APPLY reads 0 from the pair's second start + 109
    * - a stray line start of one camera, accepted (longer line period), then the real pair with that camera's start refused
      - as in release 2.1: that camera applies on the stray line, the other on the real pair; the view stays armed until a window in which both have applied
-   * - a stray line start of one camera in the same cycle as the other camera's real start
-     - both are marked; the stray is refused and that camera's real start, within 64 cycles, is marked by the restart and applies, so the pair applies on one line; a stray that the partition accepts applies that camera on the stray line, as in the row above
+   * - a stray line start of one camera in the same cycle as the other camera's real start, at P
+     - the stray opens the window and both are marked. Refused: the stray's camera's real start at P + k (k at most 64) is inside the marking, is accepted and applies, so the pair applies on one line and APPLY reads 0 from P + k + 109. Accepted: that camera applies on the stray line and its real start at P + k is refused (inside the stray line's slots, so that line is cut); both cameras have applied in this window, so the view disarms and APPLY reads 0 from P + k + 109
+   * - a later line start of the view before the verdict: a late start of the camera whose marked start was refused, or a stray after the pair
+     - marked, since it comes within 64 cycles of the latest marked start or opens the window again in the wait. Accepted, it applies, and a late start of the refused camera makes its line whole (release 2.1 left such a start unmarked when it came more than 64 cycles after the opening start, and its line mixed); APPLY reads 0 from that start + 109 once both have applied. A line start after the verdict opens a window of its own
    * - line starts of the view less than 108 cycles apart for a long time (a faulty camera)
      - every one is marked and the window stays open until 108 cycles after the last; the partitions apply at their accepted starts; APPLY reads 1 until the verdict after them
    * - an APPLY write while a window is open, or in its verdict cycle
@@ -891,43 +896,73 @@ in metal, made the same way on release 2.1's routed top (which release 3.0
 keeps) with release 3.0's partition views, GDS and LEF. The partition stays
 release 3.0's. The steps are make targets ``r31-cone``, ``r31-plan``,
 ``r31-patch``, ``r31-route`` and ``r31-final``, with release 2.1's scripts
-and rules above; only what they start from changes:
+and rules above; only what they start from, and one step of the cone,
+change:
 
 - Cone. The top is synthesized from release 3.0's RTL (whose top is release
-  2.1's) and from release 3.1's, both against release 3.0's partition view,
-  and the reused nets come from release 2.1's routed netlist. In the RTL the
-  count of each view's window loads 1 at a restart, where a restart is a
-  line start of the view in a cycle that marks it; release 2.1 loaded 1 only
-  at an opening. The new next state of each count bit is therefore its old
-  next state behind one two-input gate with the view's restart: bit 0 goes
-  to 1 (an OR), bits 1 to 6 go to 0 (an AND with its complement). The
-  expected ends are the 14 count bits, with no new register, so the fix
-  needs about 16 gates and no flop; the opening, the verdict, the armed,
-  open, applied and written flags keep their function.
-- Plan. Spares after release 2.1's fix: the 101 used ones and the cells
-  that fix retired are not free. The cone's cells take free spares by the
-  rules above, and the spare check after the fix reports again what reach
-  and group demand are left.
+  2.1's) and from release 3.1's, both against release 3.0's partition view;
+  the reused nets come from release 2.1's routed netlist, whose spare flops
+  go by the registers that release 2.1's plan made of them. In the RTL the
+  count of each view's window loads 1 at a restart (a line start of the view
+  in a cycle that marks it) where release 2.1 loaded 1 only at an opening.
+  The ends are the 14 count bits, with no new register; the opening, the
+  verdict and the armed, open, applied and written flags keep their
+  function. Release 2.1's fix already drives every count bit from a spare
+  gate that selects between its release 2.0 next state and the load of 1 on
+  an opening signal. An end driven by a spare gate of an earlier fix may
+  keep that gate with one input moved to another signal, where the gate's
+  function with that signal is the new next state over every value of the
+  joint sources (enumeration, as for reused nets); the cost is that of the
+  new signal alone. So release 3.1 moves the select input of the 14 gates
+  (10 multiplexers and OR, AND and NOR gates) from release 2.1's opening
+  signals to two new ones per view, built on 4 spares (two NAND2 and two
+  NOR2) from nets that release 2.1's netlist has: no gate level is added in
+  front of the count registers, and the new signals take the place of the
+  opening signals' cones. New nets and cells are named ``eco31_*``, since
+  release 2.1's fix used ``eco_*``; the plan fails on a name that the layout
+  already has.
+- Plan. The spares that release 2.1's fix took (an input off its cluster's
+  tie nets, or an output in use) are not free. ``make r31-plan`` places the
+  4 cells in clusters 7 and 9, by the count registers' gates, with wires of
+  30 to 180 um to the reused nets; none needs a buffer. Reach stays a rule
+  after the fix (the spare check requires every register within *D* of an
+  unused spare of every type); group demand is reported.
 - Flops. The fix has none, so no clock, reset or scan-enable net changes and
   the chains keep their order; the chain report is written again from the
   patched database and must equal release 2.1's.
 - Route and finish as in release 2.1: only the touched nets are routed, every
   other net and the clock trunk held, fill kept, repair with spare buffers
   and delay cells only, ``net_diff`` against release 2.1's final DEF.
-- Timing. The restart term uses the view's line start, registered at the
-  top's input stage, and the marking, which comes from the count register:
-  one gate after the existing marking, one before each count register. Its
-  inputs and its loads are registers of the same clock, so the term needs no
-  pipeline stage at 6.45 ns; ``make r31-paths`` reports the worst paths
-  through the fix at every mode and corner, and the global-route paths are
-  read before the detailed route.
+- Timing. The count registers' paths now run through the new select
+  signals instead of release 2.1's opening signals: the line start seen in
+  the camera pipes (``line_start_seen``, at the band's west end) and the
+  window's open flag and marking, one NOR2 and one NAND2 on spares, then
+  release 2.1's gate into the count register. Release 2.1's opening signal
+  took an A21OI and its fan-out there. ``make r31-patch`` reports the worst
+  setup and hold path into each count register at global route at both
+  corners, read before the detailed route, and ``make r31-paths`` the same
+  at every mode and corner on the finished top.
 
-The bound on ``nets_rerouted`` for release 3.1 is derived by the same
-categories from the patch's list (``changed_nets.txt``) and given with the
-run record; with about 16 gates on spares and no flop it is near 16 new
-nets, 16 to 24 existing nets whose pins change (the 14 old next-state nets,
-the nets that feed the restart term, and the spare tie nets whose loads
-move) and a few for pin access, so about 60.
+Bound on rerouted nets of release 3.1, derived from the plan before the
+patch (``edits.tcl`` of ``make r31-plan``) by the categories of release 2.1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - nets of release 3.1's fix
+     - count
+   * - new nets, one for each used spare's output
+     - 4
+   * - reused nets that gain a load (the open flags, release 2.1's nets of the marking and line starts)
+     - 6
+   * - release 2.1's opening-signal nets that lose the 14 moved select inputs
+     - 4
+   * - spare tie nets whose loads move (clusters 7 and 9)
+     - 3
+   * - nets routed again for pin access, at most one for each used spare's output
+     - 4
+   * - bound on ``nets_rerouted``
+     - 21
 
 Pins per edge
 ~~~~~~~~~~~~~

@@ -43,7 +43,7 @@ max = 0
 # writes the list, and net_diff fails on any other net.
 [[goal]]
 figure = "nets_rerouted"
-max = 60
+max = 21
 
 # POWER
 # Release 3.0's goal for the block, kept
