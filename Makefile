@@ -47,15 +47,15 @@ all: handoff
 # (see the README).
 CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 CI_CORES ?= 8
-CI_CONFIGS = nrfe_camera_r3 nrfe_top_r3
+CI_CONFIGS = nrfe_camera_r3 nrfe_top_r31
 
 ci:
 	signoff lock
-	$(MAKE) eco-sources r2-sources r21-sources r3-sources
+	$(MAKE) eco-sources r2-sources r21-sources r3-sources r31-sources
 	for config in $(CI_CONFIGS); do \
 	  signoff run signoff/$$config.toml -j $(CI_CORES) --only $(CI_FUNCTION_CHECKS) --out build/signoff/ci_$$config || exit 1; \
 	done
-	$(MAKE) eco-bench-1.0 eco-bench-2.0
+	$(MAKE) eco-bench-1.0 eco-bench-2.0 eco-bench-3.0 tb-tail-start-bad
 	$(MAKE) r3-port-compare r3-port-compare-bad
 	$(MAKE) r2-camera-views r2-top r21-gds
 	$(MAKE) TOP_RELEASE=2.0 gate-camera gate-top gate-camera-bad
@@ -69,6 +69,9 @@ ci:
 	$(MAKE) TOP_RELEASE=3.0 gate-camera check-floorplan-camera spare-check-camera spare-check-camera-bad
 	$(MAKE) r3-equiv r3-lef-compare r3-lef-compare-bad r3-mask-list r3-mask-list-bad
 	$(MAKE) power-breakdown-bad power-estimate-bad
+	$(MAKE) r31-gds
+	$(MAKE) TOP_RELEASE=3.1 gate-top
+	$(MAKE) r31-spare-check r31-equiv r31-mask-list r31-mask-list-bad
 	signoff run signoff/nrfe_camera_r2.toml --early build/nrfe_camera_r2/placed.def --out build/signoff/ci_camera_r2_early
 	signoff run signoff/nrfe_top_r2.toml --early build/nrfe_top_r2/placed.def --out build/signoff/ci_top_r2_early
 	signoff run signoff/nrfe_camera_r3.toml --early build/nrfe_camera_r3/placed.def --out build/signoff/ci_camera_r3_early
@@ -92,26 +95,30 @@ lock:
 # SIGNOFF_RUN names the run, and SIGNOFF_FLAGS passes --record or --release
 # to every sign-off.
 SIGNOFF_CORES ?= 8
-SIGNOFF_CONFIGS = nrfe_camera nrfe_top nrfe_top_eco nrfe_camera_r2 nrfe_top_r2 nrfe_top_r21 nrfe_camera_r3 nrfe_top_r3
-RELEASES = 1.0 1.1 2.0 2.1 3.0
+SIGNOFF_CONFIGS = nrfe_camera nrfe_top nrfe_top_eco nrfe_camera_r2 nrfe_top_r2 nrfe_top_r21 nrfe_camera_r3 nrfe_top_r3 \
+                  nrfe_top_r31
+RELEASES = 1.0 1.1 2.0 2.1 3.0 3.1
 OWN_CHECKS = check-scan-camera check-scan-top check-xreset-top check-flat-timing power-checks
 OWN_CHECKS_2.0 = check-floorplan-camera check-floorplan-top spare-check-camera spare-check-top spare-distance
 OWN_CHECKS_2.1 = mask-list eco-bench-2.0 r21-lef-compare
 OWN_CHECKS_3.0 = check-floorplan-camera spare-check-camera spare-check-camera-bad r3-port-compare r3-lef-compare \
                  r3-mask-list power-breakdown
+OWN_CHECKS_3.1 = r31-spare-check r31-mask-list eco-bench-3.0 r31-lef-compare
 OWN_CHECKS_BAD = check-scan-camera-bad check-scan-top-bad check-xreset-top-bad check-flat-timing-bad power-checks-bad \
                  camera-check-bad top-check-bad check-floorplan-spares-bad spare-check-camera-bad spare-check-top-bad \
                  spare-check-top-used release-hashes-bad mask-list-bad mask-list-metal check-scan-top-spares-bad \
-                 r3-port-compare-bad r3-lef-compare-bad r3-mask-list-bad power-breakdown-bad power-estimate-bad
+                 r3-port-compare-bad r3-lef-compare-bad r3-mask-list-bad power-breakdown-bad power-estimate-bad \
+                 r31-mask-list-bad tb-tail-start-bad
 
 signoff:
-	$(MAKE) top-final camera-views gds eco-final eco-gds r2-camera-views r2-top r2-gds r21-gds r3-camera-views r3-gds
+	$(MAKE) top-final camera-views gds eco-final eco-gds r2-camera-views r2-top r2-gds r21-gds r3-camera-views r3-gds \
+	  r31-gds
 	status=0; \
 	for config in $(SIGNOFF_CONFIGS); do \
 	  signoff run signoff/$$config.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	done; \
 	$(MAKE) release-hashes || status=1; \
-	$(MAKE) r2-equiv r21-equiv r3-equiv || status=1; \
+	$(MAKE) r2-equiv r21-equiv r3-equiv r31-equiv || status=1; \
 	for release in $(RELEASES); do \
 	  $(MAKE) TOP_RELEASE=$$release power-fast || status=1; \
 	  for check in $(OWN_CHECKS) worst-paths signoff-tables; do \
@@ -130,6 +137,9 @@ signoff:
 	  $(MAKE) TOP_RELEASE=3.0 POWER_BREAKDOWN_LEVEL=nrfe_camera_r3 \
 	    POWER_BREAKDOWN_DEF=build/nrfe_camera_r3/final/nrfe_camera.def $$check || \
 	    { echo "FAILED $$check of release 3.0"; status=1; }; \
+	done; \
+	for check in $(OWN_CHECKS_3.1); do \
+	  $(MAKE) TOP_RELEASE=3.1 $$check || { echo "FAILED $$check of release 3.1"; status=1; }; \
 	done; \
 	$(MAKE) release-compare || status=1; \
 	for check in $(OWN_CHECKS_BAD); do \

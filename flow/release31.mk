@@ -53,7 +53,8 @@ $(TOP31_DIR)/mix/nrfe_top.v: $(R31_SRC)/patched constraints/nrfe_top/func.sdc to
 # The ends whose function differs between the syntheses of releases 3.0 and
 # 3.1, and their cone from the mix netlist down to nets that release 2.1's
 # routed netlist already has. The spare flops of release 2.1's fix go by
-# the registers that its plan made of them.
+# the registers that its plan made of them, and the new nets and cells take
+# names of their own (eco31_*), since release 2.1's fix used eco_*.
 TOP31_ECO := $(TOP31_DIR)/eco
 ECO31_LIBERTY = $(foreach lib,$(TOP31_SYNTH_LIBS),--liberty $(lib))
 
@@ -66,7 +67,7 @@ $(TOP31_ECO)/cone.json: $(TOP31_DIR)/before/nrfe_top.v $(TOP31_DIR)/synth/nrfe_t
 	mkdir -p $(@D)
 	python3 scripts/eco_diff.py --before $(TOP31_DIR)/before/nrfe_top.v --after $(TOP31_DIR)/synth/nrfe_top.v \
 	  --mapped $(TOP31_DIR)/mix/nrfe_top.v --routed $(TOP21_DIR)/final/nrfe_top.v --top nrfe_top $(ECO31_LIBERTY) \
-	  --earlier-edits $(TOP21_ECO)/edits.tcl --out $@ | tee $(@D)/cone.txt
+	  --earlier-edits $(TOP21_ECO)/edits.tcl --prefix eco31 --out $@ | tee $(@D)/cone.txt
 
 # SPARES FOR THE CONE
 # Free spares of release 2.1's routed top (those its fix took are left
@@ -91,17 +92,19 @@ $(TOP31_ECO)/edits.tcl: $(TOP31_ECO)/cone.json $(TOP31_ECO)/spare_access.txt $(T
                         $(TOP_FLOW)/spares.tcl
 	OMP_NUM_THREADS=1 OPENBLAS_NUM_THREADS=1 python3 scripts/eco_spares.py --cone $< --def $(TOP21_DIR)/final/nrfe_top.def \
 	  --lef $(GDS_LEFS) $(CAMERA3_VIEWS)/nrfe_camera.lef --settings $(TOP21_FLOW)/settings.tcl \
-	  --spare-settings $(TOP_FLOW)/spares.tcl --access $(TOP31_ECO)/spare_access.txt --out $@ --report $(@D)/spares.rpt \
-	  > /dev/null
+	  --spare-settings $(TOP_FLOW)/spares.tcl --access $(TOP31_ECO)/spare_access.txt --prefix eco31 --out $@ \
+	  --report $(@D)/spares.rpt > /dev/null
 	cat $(@D)/spares.rpt
 
 # THE PATCH ON RELEASE 2.1'S ROUTED TOP
+# Release 2.1's final database was read back from DEF and keeps no global
+# routes, so the judgement at global route routes every net globally.
 r31-patch: $(TOP31_DIR)/patched.odb
 
 $(TOP31_DIR)/patched.odb $(TOP31_DIR)/patched.def $(TOP31_DIR)/touched_nets.txt $(TOP31_DIR)/changed_nets.txt \
   $(TOP31_DIR)/core_area.txt &: $(TOP21_DIR)/final.odb $(TOP31_ECO)/edits.tcl $(TOP21_FLOW)/eco.tcl $(TOP21_FLOW)/pins.tcl \
                         $(TOP21_FLOW)/settings.tcl flow/common/eco.tcl flow/nrfe_top_eco/patch.tcl
-	$(call TOP31_RUN,START_DB=$(TOP21_DIR)/final.odb ECO_EDITS=$(TOP31_ECO)/edits.tcl \
+	$(call TOP31_RUN,START_DB=$(TOP21_DIR)/final.odb ECO_EDITS=$(TOP31_ECO)/edits.tcl ECO_GROUTE=full \
 	  START_CHAIN_REPORT=$(TOP21_DIR)/reports/scan_chains.rpt CHAIN_REPORT=$(TOP31_DIR)/reports/scan_chains.rpt) \
 	  -log $(TOP31_DIR)/logs/eco.log $(TOP21_FLOW)/eco.tcl
 	cmp $(TOP21_DIR)/reports/scan_chains.rpt $(TOP31_DIR)/reports/scan_chains.rpt

@@ -33,3 +33,24 @@ r31-mask-list-bad: $(R31_MASK_OLD)
 	  if [ $$status -ne 1 ] || ! grep -qE "^FAIL .*outside the partition nrfe_top: nrfe_camera$$" $(MASK_LIST_DIR)/mask_list_r31_partition.txt; then \
 	    echo "mask list by cell of a moved partition shape: expected a failure on nrfe_camera, got exit status $$status"; exit 1; \
 	  fi
+
+# ABSTRACT OF THE TOP
+# Release 3.1 changes no pin or obstruction of the top, so its hand-off LEF
+# must equal release 3.0's (which is release 2.1's); any difference is
+# listed and fails.
+.PHONY: r31-lef-compare
+
+r31-lef-compare:
+	$(MAKE) TOP_RELEASE=3.0 build/handoff/3.0/nrfe_top/nrfe_top.lef
+	$(MAKE) TOP_RELEASE=3.1 build/handoff/3.1/nrfe_top/nrfe_top.lef
+	mkdir -p build/checks
+	diff build/handoff/3.0/nrfe_top/nrfe_top.lef build/handoff/3.1/nrfe_top/nrfe_top.lef > build/checks/lef_3.0_3.1.diff; \
+	  status=$$?; head -20 build/checks/lef_3.0_3.1.diff; \
+	  if [ $$status -eq 0 ]; then echo "r31-lef-compare: the top's LEF equals release 3.0's"; else exit 1; fi
+
+# SPARES AFTER THE FIX
+# The spare check after a fix on release 3.1's final DEF
+.PHONY: r31-spare-check
+
+r31-spare-check:
+	$(MAKE) TOP_RELEASE=3.1 spare-check-top SPARE_TOP_DEF=$(TOP31_DIR)/final/nrfe_top.def

@@ -13,6 +13,7 @@ REGISTER_SUFFIX = re.compile(r"\$_.*$")
 REGISTER_MASTER = re.compile(r"^sg13g2_s?dfr")
 PATTERNS = 1 << 17
 SCAN = re.compile(r"^scan_(in|out)\b")
+NAME_PREFIX = "eco"      # names of new nets and cells; a later fix takes its own
 HOLD = re.compile(r"^hold\d+$")
 EARLIER_CELL = re.compile(r"^spare_c\d+_")
 
@@ -441,7 +442,7 @@ class Cone:
             complements = self.proven(net, complement=True)
             self.nets[net] = {"kind": "existing", "nets": sorted(matches), "complements": sorted(complements)}
             return self.nets[net]
-        reference = {"kind": "new", "name": f"eco_net_{len(self.nets)}"}
+        reference = {"kind": "new", "name": f"{NAME_PREFIX}_net_{len(self.nets)}"}
         self.nets[net] = reference
         number, pin, _ = self.mapped.top.drivers[net][0]
         instance = self.mapped.top.instances[number]
@@ -449,7 +450,7 @@ class Cone:
         # A net whose complement the routed netlist has takes one inverter.
         complements = self.proven(net, complement=True)
         if complements and not self.mapped.is_register(instance):
-            self.cells[f"eco_inverter_{len(self.cells)}"] = {
+            self.cells[f"{NAME_PREFIX}_inverter_{len(self.cells)}"] = {
                 "master": self.inverter, "pins": {"A": {"kind": "existing", "nets": sorted(complements)}, "Y": reference}}
             return reference
         if self.mapped.is_register(instance):
@@ -615,9 +616,9 @@ class Cone:
         forms = self.rectify(old_nets, old_value, new_value, self.search) if old_nets else []
         if not forms or forms[0][0] + 1 >= full:
             return {"register": routed_instance.name, "pin": "D", "net": self.visit(data)}
-        reference = {"kind": "new", "name": f"eco_net_{len(self.nets)}_end"}
+        reference = {"kind": "new", "name": f"{NAME_PREFIX}_net_{len(self.nets)}_end"}
         self.nets[f"<end {routed_instance.name}>"] = reference
-        name = f"eco_end_{len(self.cells)}"
+        name = f"{NAME_PREFIX}_end_{len(self.cells)}"
         self.cells[name] = {"master": forms[0][2], "pins": self.form_pins(forms[0], old_nets, self.visit(forms[0][1]), reference)}
         self.pending[name] = (forms, old_nets, reference)
         self.rectified.append(routed_instance.name)
@@ -662,10 +663,13 @@ def main():
     parser.add_argument("--liberty", action="append", required=True)
     parser.add_argument("--held-low", nargs="*", default=["scan_en"])
     parser.add_argument("--inverter", default="sg13g2_inv_1")
+    parser.add_argument("--prefix", default="eco", help="prefix of the names of new nets and cells, unique to one fix")
     parser.add_argument("--earlier-edits", nargs="*", default=[],
                         help="plans of earlier fixes in the routed netlist, whose spare flops are named by register")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
+    global NAME_PREFIX
+    NAME_PREFIX = args.prefix
     try:
         liberty = read_liberty(args.liberty)
         held = set(args.held_low)

@@ -15,6 +15,7 @@ from spare_reach import Floor  # noqa: E402
 
 SPARE = re.compile(r"^spare_c(\d+)_(.+)$")
 TIE_NET = re.compile(r"^spare_c(\d+)_(hi|lo)_\d+$")
+NAME_PREFIX = "eco"      # names of new nets and cells; a later fix takes its own
 SRAM = re.compile(r"^RM_IHPSG13_")
 REGISTER = re.compile(r"^sg13g2_s?dfr")
 HOLD_CELL = re.compile(r"^sg13g2_(buf|dlygate)")
@@ -674,9 +675,9 @@ class Plan:
                 continue
             self.loads_added[net] -= 1
             self.loads_added[found[1]] += 1
-            local = f"eco_local_{len(self.inverted)}"
+            local = f"{NAME_PREFIX}_local_{len(self.inverted)}"
             self.new_nets.add(local)
-            self.take(inverter, f"eco_local_inverter_{len(self.inverted)}")
+            self.take(inverter, f"{NAME_PREFIX}_local_inverter_{len(self.inverted)}")
             self.connections[inverter] = {"A": found[1], "Y": local}
             self.connections[spare][pin] = local
             self.leaf_wires.remove((spare, pin, net, distance))
@@ -799,9 +800,9 @@ class Plan:
 
     # Hang loads of a net on a spare buffer driven by that net
     def hang(self, net, buffer, loads):
-        branch = f"eco_branch_{len(self.buffers)}"
+        branch = f"{NAME_PREFIX}_branch_{len(self.buffers)}"
         self.new_nets.add(branch)
-        self.take(buffer, f"eco_buffer_{len(self.buffers)}")
+        self.take(buffer, f"{NAME_PREFIX}_buffer_{len(self.buffers)}")
         self.connections[buffer] = {"A": net, "X": branch}
         self.loads_added[net] += 1
         for spare, pin in loads:
@@ -862,8 +863,8 @@ class Plan:
         buffer = self.free_spare("sg13g2_buf_4", point, ["sg13g2_buf_4", "sg13g2_buf_1"])
         if buffer is None or self.layout.wire(point, self.layout.location(buffer)) > self.settings["local_distance"]:
             return None
-        net = f"eco_{pin.lower()}_branch_{len(self.branches)}"
-        self.take(buffer, f"eco_{pin.lower()}_buffer_{len(self.branches)}")
+        net = f"{NAME_PREFIX}_{pin.lower()}_branch_{len(self.branches)}"
+        self.take(buffer, f"{NAME_PREFIX}_{pin.lower()}_buffer_{len(self.branches)}")
         self.connections[buffer] = {"A": parent, "X": net}
         self.new_nets.add(net)
         self.loads_added[parent] += 1
@@ -978,6 +979,9 @@ class Plan:
             node = self.used[spare]
             items = " ".join(f"{pin} {{{def_name(net)}}}" for pin, net in sorted(pins.items()))
             handle.write(f"  {{{spare} {{{node}}} {{{items}}}}}\n")
+        taken = sorted(net for net in self.new_nets if net in self.layout.nets)
+        if taken:
+            raise EcoError(f"new nets already in the layout (give this fix its own --prefix): {', '.join(taken[:5])}")
         handle.write("}\nset eco_new_nets {\n")
         for net in sorted(self.new_nets):
             handle.write(f"  {net}\n")
@@ -1050,7 +1054,10 @@ def main():
     parser.add_argument("--access", required=True, help="the longest net over each spare's outputs")
     parser.add_argument("--out", required=True)
     parser.add_argument("--report", required=True)
+    parser.add_argument("--prefix", default="eco", help="prefix of the names of new nets and cells, unique to one fix")
     args = parser.parse_args()
+    global NAME_PREFIX
+    NAME_PREFIX = args.prefix
     try:
         interpreter = read_settings(args.spare_settings, args.settings)
         settings = {"anchors": setting_list(interpreter, "eco_anchors"),

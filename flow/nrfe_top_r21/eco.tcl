@@ -227,8 +227,14 @@ set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $trunk_lay
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -start_incremental
-global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+if {[info exists ::env(ECO_GROUTE)] && $::env(ECO_GROUTE) eq "full"} {
+  # A start database read back from DEF keeps no global routes, so the
+  # incremental router has nothing to add to: every net gets one.
+  global_route -congestion_report_file $reports/eco_congestion.rpt
+} else {
+  global_route -start_incremental
+  global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+}
 estimate_parasitics -global_routing
 # Ends: the new flops' data pins and the reconnected registers' own data
 # pins; starts: the new flops.

@@ -29,8 +29,22 @@ foreach entry $eco_ends {
   set name [lindex $entry 0]
   if {[string match {*$_*} $name]} {
     lappend ends $name
+  } elseif {[string match spare_c* $name]} {
+    # A gate of an earlier fix with one input moved: the registers it feeds
+    set inst [[ord::get_db_block] findInst $name]
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      foreach load [[$iterm getNet] getITerms] {
+        if {[[$load getMTerm] getName] eq "D"} {
+          lappend ends [string map {[ \\[ ] \\]} [[$load getInst] getName]]
+        }
+      }
+    }
   }
 }
+set ends [lsort -unique $ends]
 
 set handle [open $::env(PATHS_REPORT) w]
 puts $handle [format "%-8s %-6s %-5s %-58s %10s  %s" mode corner check point "slack ns" "other end"]
