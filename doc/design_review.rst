@@ -16,7 +16,13 @@ fix's plan against the design, again by a reader with no part in it, added
 EC-1 to EC-13 before its layout was signed off. A reading of release 3.0's
 power plan against the design, by a reader with no part in the plan and
 before its RTL was written, added PW-1 to PW-8. Each changed the plan or its
-estimate. RV21-1 and RV21-2 come from a functional reading of release 2.1.
+estimate. RV21-1 and RV21-2 come from a functional reading of release 2.1,
+and RV3-1 to RV3-5 from a reading of release 3.0's sign-off configuration
+and of its window in place against release 2.1's shift register. A reading
+of release 3.1's marking rule and fix-in-metal plan against the design, by a
+reader with no part in either, before the RTL was written, added MR-1 to
+MR-9; each changed the specification, the plan or the tests, and MR-6
+changed the fix itself.
 Bench runs are the ``+test=`` runs of the top-level testbench.
 
 .. list-table::
@@ -386,14 +392,99 @@ Bench runs are the ``+test=`` runs of the top-level testbench.
        within T0 + 64, the second comes after T0 + 64 and is neither marked nor the first start of a pair. That output line
        has one camera's new half and the other's old half; APPLY reads 1 throughout and the next pair completes the apply.
      - medium
-     - Open in release 2.1's top, which release 3.0 leaves unchanged. Planned as a metal fix on the top: every marked line start
-       restarts the window's marking, and the verdict falls 108 cycles after the last marked start. Until then the
-       specification's outcome table and the integration notes' known limitations state the case.
-     - none yet; the planned test is stray starts before pairs whose skews sum past 64 cycles, for each camera of each view,
-       refused and accepted, seen failing on release 2.1
+     - Fixed in release 3.1 in metal on the top: every marked line start restarts the window's marking, and the verdict falls
+       108 cycles after the latest marked start (specification, Apply, release 3.1's rule and table). Releases 2.1 and 3.0
+       keep it as a stated limitation.
+     - bench ``apply_marking`` (stray starts before pairs whose gap and skew sum past 64 cycles, each camera of each view,
+       refused and accepted), seen failing on release 3.0's RTL and passing on 3.1's (``make eco-bench-3.0``)
    * - RV21-2
      - The outcome row for a refused marked start said that the next pair applies the refused camera and the overlap. With the
        right camera refused, the overlap changes on the mixed line itself, with the left camera.
      - low
      - The specification gives one row for each camera refused.
      - bench ``apply_refused`` case 1 (both views), as it stands
+   * - RV3-1
+     - Release 3.0's top configuration named one DEF as its final layout and as its frozen start; the frozen check refuses a
+       comparison that cannot fail, and three 'tool:' rows blamed the command.
+     - medium
+     - No [frozen] table and no ECO figure goals for a top that release 3.0 does not change (power goal kept); the rows are
+       removed. ``make release-hashes`` and ``make r3-mask-list`` show that the top is release 2.1's.
+     - run R21: SIGNOFF PASS nrfe_top_r3
+   * - RV3-2
+     - The port comparison of releases 2.1 and 3.0 never ran release 3.0's window run, and only one seed.
+     - low
+     - ``make r3-port-compare`` also runs ``edges`` then ``window`` with release 3.0's bench and model on both trees, and a
+       second seed of ``sustained`` and of the window run; a run fails when its log's seed or a chained run is missing.
+     - ``make r3-port-compare`` (15 of 15 runs equal) and its bad case
+   * - RV3-3
+     - The edge entries assume that no line start reaches the resampler while its line and tail are active; no assertion
+       held it.
+     - low
+     - Release 3.1's bench holds it on each partition's resampler signals (release 3.0's RTL stays as released).
+     - every bench run of release 3.1; ``make tb-tail-start-bad`` forces one start into the tail and must see it fire
+   * - RV3-4
+     - The specification and PW-2 said the line is active in every cycle of the position stage; in the position-stage cycle of
+       output 511 it is not.
+     - low
+     - Both name the cycle that forms the entries (``offset_valid``), which the RTL's assertion checks.
+     - reading of the documents
+   * - RV3-5
+     - The 21 new flops lengthen every chain through a partition, so release 2.1's scan patterns shift out of step on 3.0.
+     - low
+     - The integration notes give the chain lengths of 2.1 and 3.0 and state that 3.0 and 3.1 need their own patterns, and
+       that port equality holds in functional mode.
+     - scan shift check at the new lengths (each release in ``make signoff``)
+   * - MR-1
+     - Release 3.1's table had no row for a late start of the camera whose marked start was refused: under 3.1 it is marked
+       (within 64 cycles of the other camera's restart, or re-opening in the wait), so its line is whole where 2.1 mixed it.
+     - medium
+     - A row for a later start of the view before the verdict (late start of the refused camera, stray after the pair).
+     - bench ``apply_refused`` cases whose outcome changes under 3.1 (testbench notes), ``apply_marking``
+   * - MR-2
+     - The model and the testbench notes followed release 2.1's window; several ``apply_refused`` cases change outcome.
+     - medium
+     - Model and bench patches of release 3.1 (window start at every marked start; T0 the latest marked start), each changed
+       case stated in the testbench notes.
+     - ``make eco-bench-3.0`` on release 3.0; every bench run on 3.1
+   * - MR-3
+     - The interface's APPLY and ``cam_apply`` rows gave release 2.1's rule without a release; the limitation and RV21-1 still
+       said open.
+     - low
+     - Rows by release; RV21-1 closed by release 3.1, the integration notes' limitation kept for 2.1 and 3.0.
+     - reading of the documents
+   * - MR-4
+     - The bound on how long a window stays open forgot strays after the pair (a stray at F + 171 after a pair at F, F + 64
+       moves the verdict to F + 279).
+     - low
+     - The bound counts the run of the view's starts each within 108 cycles of the one before, after the opening.
+     - bench ``apply_marking`` (strays after a pair)
+   * - MR-5
+     - The plan's timing claim was not derived; the new signal sits behind release 2.1's marking cone, whose margin was small,
+       and the line start comes from the camera pipes' middle stage.
+     - medium
+     - The plan names the path; the patch reports it at global route at both corners and ``make r31-paths`` at every mode and
+       corner on the finished top.
+     - ``make r31-patch`` (+1.187 ns setup, +0.259 ns hold through the fix at global route), ``make r31-paths``, sign-off
+   * - MR-6
+     - Release 2.1's fix already holds twelve count bits behind a gate on its opening signal; moving that input to the restart
+       gives release 3.1 exactly, with no gate level added, where stacking a gate behind each bit takes about 18 spares.
+     - low
+     - The cone step keeps a gate of an earlier fix with one input moved, where enumeration proves the gate's function; all
+       14 count bits take it, on 4 spares.
+     - ``make r31-cone`` and ``r31-equiv`` (equivalence of the final netlist with release 3.1's RTL)
+   * - MR-7
+     - The plan did not count free spares near the count registers, and called reach a report where the rule requires it.
+     - low
+     - The plan leaves out spares that release 2.1 took and places 4 cells in clusters 7 and 9; reach stays a rule.
+     - ``make r31-plan`` report; ``make r31-spare-check`` on the final DEF
+   * - MR-8
+     - The rerouted-net estimate did not add up, and a goal taken from the patch's own list cannot fail.
+     - low
+     - The bound (21) is derived by category from the plan before the patch and written in the sign-off configuration.
+     - the ``nets_rerouted`` goal of ``nrfe_top_r31``; ``net_diff`` after the route
+   * - MR-9
+     - The row for a stray in the same cycle as a real start named the wrong marking, and with an accepted stray the view
+       disarms in that window.
+     - low
+     - The row gives both outcomes with the cycle in which APPLY returns to 0.
+     - bench ``apply_marking`` (same-cycle stray, refused and accepted)
