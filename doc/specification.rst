@@ -913,14 +913,20 @@ change:
   keep that gate with one input moved to another signal, where the gate's
   function with that signal is the new next state over every value of the
   joint sources (enumeration, as for reused nets); the cost is that of the
-  new signal alone. So release 3.1 moves the select input of the 14 gates
-  (10 multiplexers and OR, AND and NOR gates) from release 2.1's opening
-  signals to two new ones per view, built on 4 spares (two NAND2 and two
-  NOR2) from nets that release 2.1's netlist has: no gate level is added in
-  front of the count registers, and the new signals take the place of the
-  opening signals' cones. New nets and cells are named ``eco31_*``, since
-  release 2.1's fix used ``eco_*``; the plan fails on a name that the layout
-  already has.
+  new signal alone. So release 3.1 moves one input of the 14 gates (7 MUX2
+  selects, 4 AND2, 2 NOR2 and 1 OR2 inputs) from release 2.1's nets to two
+  new ones per view, built on 4 spares (two NAND2 and two NOR2) from nets
+  that release 2.1's netlist has. In release 2.1 the multiplexer, OR2 and
+  NOR2 inputs took !open | opening and the AND2 inputs !opening; in release
+  3.1 a NOR2 of the view's two ``cam_apply`` nets (the marking and the
+  camera's line start) gives !restart, and a NAND2 of that and the open flag
+  gives !open | restart. No gate is added in series with release 2.1's gates
+  in front of the count registers; the new signals sit behind the
+  ``cam_apply`` nets. The moved-from nets keep their other loads (the armed
+  and open flags' cones, whose function does not change). New nets are named
+  ``eco31_*``, since release 2.1's fix used ``eco_*``, and the plan fails on
+  a new net name that the layout already has; spares keep their own names,
+  and the plan's labels for them come from the mix netlist.
 - Plan. The spares that release 2.1's fix took (an input off its cluster's
   tie nets, or an output in use) are not free. ``make r31-plan`` places the
   4 cells in clusters 7 and 9, by the count registers' gates, with wires of
@@ -933,15 +939,39 @@ change:
 - Route and finish as in release 2.1: only the touched nets are routed, every
   other net and the clock trunk held, fill kept, repair with spare buffers
   and delay cells only, ``net_diff`` against release 2.1's final DEF.
-- Timing. The count registers' paths now run through the new select
-  signals instead of release 2.1's opening signals: the line start seen in
-  the camera pipes (``line_start_seen``, at the band's west end) and the
-  window's open flag and marking, one NOR2 and one NAND2 on spares, then
-  release 2.1's gate into the count register. Release 2.1's opening signal
-  took an A21OI and its fan-out there. ``make r31-patch`` reports the worst
-  setup and hold path into each count register at global route at both
-  corners, read before the detailed route, and ``make r31-paths`` the same
-  at every mode and corner on the finished top.
+- Timing. The count registers' worst paths now run from the count through
+  the marking, the ``cam_apply`` AND2 of release 2.1 (with the camera pipe's
+  middle-stage line start), the new NOR2 and NAND2 on spares and release
+  2.1's gate into the count register: three gate levels more than release
+  2.1's select (one A21OI behind !opening), and a new net of 330 um routed
+  to three clusters. The far-load rule measures each load's wire distance
+  from its driver, which stays under 300 um, so no buffer is hung.
+  ``make r31-patch`` reports the worst setup and hold path into each count
+  register at global route at the slow and fast corners in ``func``, read
+  before the detailed route; ``make r31-paths`` reports the same at every
+  mode and corner on the finished top, and the worst path through every
+  changed net, so that the loads the reused nets gained are timed too.
+  Worst count-register paths (runs R22 and R16):
+
+  .. list-table::
+     :header-rows: 1
+
+     * - func
+       - release 2.1 final
+       - release 3.1 global route
+       - release 3.1 final
+     * - setup, slow corner
+       - +1.971 ns
+       - +1.187 ns
+       - +1.012 ns
+     * - hold, fast corner
+       - +0.276 ns
+       - +0.259 ns
+       - +0.218 ns
+
+  The global-route reading was up to 0.19 ns optimistic for these ends
+  (``count[1]`` of view 1: +1.203 ns there, +1.012 ns final), and the whole
+  top's worst slack is release 2.1's.
 
 Bound on rerouted nets of release 3.1, derived from the plan before the
 patch (``edits.tcl`` of ``make r31-plan``) by the categories of release 2.1:

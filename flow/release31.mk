@@ -74,8 +74,8 @@ $(TOP31_ECO)/cone.json: $(TOP31_DIR)/before/nrfe_top.v $(TOP31_DIR)/synth/nrfe_t
 # out), with the longest net over each one's outputs, then the plan.
 r31-plan: $(TOP31_ECO)/edits.tcl
 
-# Release 2.1's ECO scripts and settings serve unchanged: the settings that
-# place new flops have nothing to place here.
+# Release 2.1's ECO scripts and settings serve unchanged (the settings that
+# place new flops have nothing to place here), with one report of its own.
 TOP31_ENV   = NETLIST=$(TOP21_DIR)/final/nrfe_top.v SDC=$(TOP_SDC) CAMERA_LEF=$(CAMERA3_VIEWS)/nrfe_camera.lef \
               CAMERA_VIEWS=$(CAMERA3_VIEWS) BUILD_DIR=$(TOP31_DIR)
 TOP31_RUN   = mkdir -p $(TOP31_DIR)/logs $(TOP31_DIR)/reports && $(TOP31_ENV) $(1) $(PNR)
@@ -155,11 +155,16 @@ $(TOP31_DIR)/equiv/passed: $(EQUIV31_NETLIST) $(R31_SRC)/patched tools/equiv.py
 	touch $@
 
 # WORST PATHS THROUGH THE FIX
-# Every mode at both corners on the finished top, with its extraction
-r31-paths: $(TOP31_DIR)/final.odb
+# Every mode at both corners on the finished top, with its extraction: into
+# each register whose next state changed, and through every changed net
+r31-paths: $(TOP31_DIR)/final.odb flow/nrfe_top_r31/paths_nets.tcl
 	for mode in func shift capture; do \
 	  $(call TOP31_RUN,MODE=$$mode MODE_SDC=constraints/nrfe_top/$$mode.sdc ECO_EDITS=$(TOP31_ECO)/edits.tcl \
 	    PATHS_REPORT=$(TOP31_DIR)/reports/eco_paths_$$mode.rpt) -log $(TOP31_DIR)/logs/paths_$$mode.log \
 	    $(TOP21_FLOW)/paths.tcl || exit 1; \
+	  $(call TOP31_RUN,MODE=$$mode MODE_SDC=constraints/nrfe_top/$$mode.sdc CHANGED_NETS=$(TOP31_DIR)/changed_nets.txt \
+	    PATHS_REPORT=$(TOP31_DIR)/reports/eco_nets_$$mode.rpt) -log $(TOP31_DIR)/logs/paths_nets_$$mode.log \
+	    flow/nrfe_top_r31/paths_nets.tcl || exit 1; \
 	done
 	cat $(TOP31_DIR)/reports/eco_paths_*.rpt | sort -k5 -n | head -12
+	cat $(TOP31_DIR)/reports/eco_nets_*.rpt | grep -v '^mode' | sort -k5 -n | head -12
