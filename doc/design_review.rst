@@ -22,7 +22,8 @@ and of its window in place against release 2.1's shift register. A reading
 of release 3.1's marking rule and fix-in-metal plan against the design, by a
 reader with no part in either, before the RTL was written, added MR-1 to
 MR-9; each changed the specification, the plan or the tests, and MR-6
-changed the fix itself.
+changed the fix itself. The same reader's second reading, of the fix as
+built and before its sign-off, added MS-1 to MS-8.
 Bench runs are the ``+test=`` runs of the top-level testbench.
 
 .. list-table::
@@ -488,3 +489,54 @@ Bench runs are the ``+test=`` runs of the top-level testbench.
      - low
      - The row gives both outcomes with the cycle in which APPLY returns to 0.
      - bench ``apply_marking`` (same-cycle stray, refused and accepted)
+   * - MS-1
+     - At the second reading the model and bench patches of release 3.1 and the targets that run them were not yet written,
+       and release 3.0's bench failed on release 3.1's RTL where the rule changes outcomes (``apply_pair``,
+       ``apply_refused``).
+     - high
+     - Model and bench patches in eco/3.1 written from the specification by a reader who did not write the RTL; each case
+       whose outcome changes by design stated in the testbench notes.
+     - ``make eco-bench-3.0`` (the new cases fail on 3.0 and pass on 3.1), every bench run in the sign-off of
+       ``nrfe_top_r31``, ``make tb-tail-start-bad``
+   * - MS-2
+     - The timing reports covered only the 14 count registers, not the loads that the reused nets gained (the
+       ``cam_apply`` nets into the camera pipes' apply registers, the open flags).
+     - low
+     - ``make r31-paths`` also reports the worst path through every changed net in every mode and corner.
+     - ``make r31-paths`` (worst +1.012 ns setup, +0.205 ns hold through a changed net)
+   * - MS-3
+     - The specification named the wrong timing path; the new select adds three gate levels behind the ``cam_apply`` nets, and
+       the worst count setup at the slow corner falls from +1.971 ns (2.1) to +1.012 ns; the global route read up to 0.19 ns
+       optimistic.
+     - low
+     - The path as built and the three figures (2.1 final, 3.1 global route, 3.1 final) in the specification.
+     - ``make r31-patch`` and ``make r31-paths``
+   * - MS-4
+     - The moved inputs were counted as 10 multiplexers; they are 7 MUX2 selects, 4 AND2, 2 NOR2 and 1 OR2 inputs, and the
+       moved-from nets are !open | opening and !opening.
+     - low
+     - The specification gives the counts and the functions.
+     - reading of ``cone.json`` and ``edits.tcl``
+   * - MS-5
+     - Only new nets take the prefix; the plan's labels for spares come from the mix netlist and one equals an existing
+       instance name (the label is only printed).
+     - low
+     - The specification says so; the name check covers new nets, the only names the patch creates.
+     - the plan fails on a new net name already in the layout
+   * - MS-6
+     - The far-load rule was not shown load by load; the new net ``eco31_net_5`` routes to 330 um in all.
+     - low
+     - The specification states that the rule measures each load's wire distance from its driver, under 300 um here.
+     - ``make r31-plan`` (no buffer hung)
+   * - MS-7
+     - The spare check after the fix and the mask list had not run on the build that was read.
+     - low
+     - Both run in ``make ci`` and ``make signoff``.
+     - ``make r31-spare-check`` (pass, 105 spares used, worst wire distance 440 um) and ``make r31-mask-list`` (9 metal and
+       via layers of the top cell, partition unchanged)
+   * - MS-8
+     - The equivalence job passes release 2.0's synthesis stages as hints, which the checker leaves out (the partition box is
+       undefined there), as it did for release 2.1.
+     - low
+     - Stated in the run record: the verdict rests on the direct proof of the final netlist against release 3.1's RTL.
+     - ``make r31-equiv`` (EQUIVALENT)
