@@ -3,11 +3,26 @@ Integration notes
 
 ``nrfe_top`` is handed over as a hard block. The four ``nrfe_camera``
 partitions are merged into its GDS, and the block has no pads. ``make
-handoff`` builds every view below for release 3.0 into ``build/handoff/3.0/``
+handoff`` builds every view below for release 3.1 into ``build/handoff/3.1/``
 from a checkout, running the layout and the sign-off power and IR runs that
 are missing. The figures on this page come from run R14 (release 2.0) unless
-a line names another run; release 2.1's are in its run record (R16) and
-release 3.0's in R19.
+a line names another run; release 2.1's are in its run record (R16),
+release 3.0's in R19 and release 3.1's in R22.
+
+Release 3.1 is a metal-only revision of release 3.0's top (release 2.1's
+routed top): it fixes the APPLY marking (design review RV21-1) with four of
+the top's spare cells and 14 moved gate inputs, and its partition is release
+3.0's, unchanged. Every cell, spares and fill included, keeps its master and
+place, so the base masks are release 3.0's; in the block's GDS only the top
+cell changes, on Metal1 to Metal5 and Via1 to Via4 (9 masks; TopMetal1,
+TopMetal2 and their vias, and the partition cell, are unchanged: ``make
+r31-mask-list``). The outline, ports, pins, pin order and supply taps are
+release 2.1's (the sign-off's frozen table), the block's abstract equals
+release 3.0's (``make r31-lef-compare``), and the scan chains are release
+3.0's, so release 3.0's scan patterns serve. The timing and power views must
+be taken again. What host software sees of the new rule is under
+Configuration. ``make handoff TOP_RELEASE=3.0`` still builds release 3.0's
+views.
 
 Release 3.0 is a base-layer respin of the partition alone, for power: the
 resampler's window is written in place instead of shifted, and clock gates
@@ -311,6 +326,16 @@ again on the next line, so host software should:
   recover the camera or reset the pixel domain (which clears the settings),
   and write the settings again.
 
+From release 3.1 every marked line start restarts the marking, so a pair
+whose first start is marked is marked whole, even after a stray start
+(design review RV21-1), and APPLY returns to 0 109 cycles after the
+window's latest marked line start (for a pair alone, its second start)
+rather than after the first. A camera that sends line starts less than 108
+cycles apart keeps the window open, and APPLY at 1, for as long as it does
+so; its partition refuses and counts those starts, so the recovery above
+applies. The host's duty is unchanged, and the latency, line timing and
+VIEW_LATENCY do not depend on the window.
+
 Under release 2.0 APPLY returns to 0 64 cycles after the pair's first line
 start whether or not both partitions applied, so a refused line start there
 leaves the view split without notice. The latency from a left camera's line start to its
@@ -338,7 +363,12 @@ and via layers of the block's GDS again. Release 2.1 is the first such fix:
 it uses 101 spares of the top (6 flops among them) and leaves 21 replaced
 gates in place with their inputs tied low and outputs open; the partition's
 spares are all unused. Every register of the top still lies within the
-planned distance of an unused spare of every type.
+planned distance of an unused spare of every type. Release 3.1 is the
+second: it uses 4 more spare gates of the top (clusters 7 and 9) and moves
+one input of 14 of release 2.1's spare gates, with no flop and no retired
+cell; 105 of the top's spares are then used, and the spare check after the
+fix still finds every register within the planned distance of an unused
+spare of every type.
 
 Known limitations
 -----------------
@@ -362,5 +392,5 @@ Known limitations
   follows whose second start comes more than 64 cycles after the stray one.
   That pair's output line then has one camera's new half and the other's
   old half, APPLY reads 1 throughout, and the next pair completes the apply.
-  The host sees APPLY at 1 for one more line period than usual. A fix in
-  metal on the top is planned.
+  The host sees APPLY at 1 for one more line period than usual. Release 3.1
+  fixes it in metal on the top; releases 2.1 and 3.0 keep it.
