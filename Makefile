@@ -25,6 +25,7 @@ include tools/tools.mk
 -include flow/power_estimate.mk
 -include flow/release31.mk
 -include flow/release31_checks.mk
+-include flow/release31_bench.mk
 
 .PHONY: all ci lock bench early signoff worst-paths clean
 
@@ -55,7 +56,7 @@ ci:
 	for config in $(CI_CONFIGS); do \
 	  signoff run signoff/$$config.toml -j $(CI_CORES) --only $(CI_FUNCTION_CHECKS) --out build/signoff/ci_$$config || exit 1; \
 	done
-	$(MAKE) eco-bench-1.0 eco-bench-2.0 eco-bench-3.0 tb-tail-start-bad
+	$(MAKE) eco-bench-1.0 eco-bench-2.0 eco-bench-3.0 tb-resampler-starts tb-tail-start-bad
 	$(MAKE) r3-port-compare r3-port-compare-bad
 	$(MAKE) r2-camera-views r2-top r21-gds
 	$(MAKE) TOP_RELEASE=2.0 gate-camera gate-top gate-camera-bad
@@ -69,6 +70,7 @@ ci:
 	$(MAKE) TOP_RELEASE=3.0 gate-camera check-floorplan-camera spare-check-camera spare-check-camera-bad
 	$(MAKE) r3-equiv r3-lef-compare r3-lef-compare-bad r3-mask-list r3-mask-list-bad
 	$(MAKE) power-breakdown-bad power-estimate-bad
+	$(MAKE) -j 3 $(R31_SYNTHESES)
 	$(MAKE) r31-gds
 	$(MAKE) TOP_RELEASE=3.1 gate-top
 	$(MAKE) r31-spare-check r31-equiv r31-mask-list r31-mask-list-bad
@@ -103,7 +105,7 @@ OWN_CHECKS_2.0 = check-floorplan-camera check-floorplan-top spare-check-camera s
 OWN_CHECKS_2.1 = mask-list eco-bench-2.0 r21-lef-compare
 OWN_CHECKS_3.0 = check-floorplan-camera spare-check-camera spare-check-camera-bad r3-port-compare r3-lef-compare \
                  r3-mask-list power-breakdown
-OWN_CHECKS_3.1 = r31-spare-check r31-mask-list eco-bench-3.0 r31-lef-compare
+OWN_CHECKS_3.1 = r31-spare-check r31-mask-list eco-bench-3.0 tb-resampler-starts r31-lef-compare
 OWN_CHECKS_BAD = check-scan-camera-bad check-scan-top-bad check-xreset-top-bad check-flat-timing-bad power-checks-bad \
                  camera-check-bad top-check-bad check-floorplan-spares-bad spare-check-camera-bad spare-check-top-bad \
                  spare-check-top-used release-hashes-bad mask-list-bad mask-list-metal check-scan-top-spares-bad \

@@ -421,8 +421,10 @@ Bench runs are the ``+test=`` runs of the top-level testbench.
      - The edge entries assume that no line start reaches the resampler while its line and tail are active; no assertion
        held it.
      - low
-     - Release 3.1's bench holds it on each partition's resampler signals (release 3.0's RTL stays as released).
-     - every bench run of release 3.1; ``make tb-tail-start-bad`` forces one start into the tail and must see it fire
+     - Release 3.1's bench holds it on each partition's resampler signals (release 3.0's RTL stays as released), in a module
+       of its own that the simulator binds into the bench, since the sign-off's bench may not reach inside the design.
+     - ``make tb-resampler-starts`` (every bench run with the assertion bound; none fires) and ``make tb-tail-start-bad``
+       (one start forced into camera 0's tail; it fires once)
    * - RV3-4
      - The specification and PW-2 said the line is active in every cycle of the position stage; in the position-stage cycle of
        output 511 it is not.

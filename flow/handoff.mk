@@ -17,7 +17,7 @@
 # build/nrfe_top_eco, that of 1.0 the signed-off layout in build/nrfe_top,
 # both around the partition in build/nrfe_camera. Each level's sign-off run
 # is named like the folder of its GDS.
-TOP_RELEASE     ?= 3.0
+TOP_RELEASE     ?= 3.1
 RELEASE_TOP_1.0 := nrfe_top
 RELEASE_TOP_1.1 := nrfe_top_eco
 RELEASE_TOP_2.0 := nrfe_top_r2

@@ -30,6 +30,9 @@ TOP31_SYNTH_LIBS = $(SYNTH_LIBS) $(CAMERA3_VIEWS)/nrfe_camera_slow.lib
 
 r31-synth: $(TOP31_DIR)/synth/nrfe_top.v
 
+# The three syntheses of the fix, which make ci runs side by side
+R31_SYNTHESES = $(TOP31_DIR)/before/nrfe_top.v $(TOP31_DIR)/synth/nrfe_top.v $(TOP31_DIR)/mix/nrfe_top.v
+
 # $(1) output folder, $(2) RTL files, $(3) extra settings
 top31_synth = mkdir -p $(1) && \
 	TOP=nrfe_top RTL_FILES="$(2)" BLACKBOXES=nrfe_camera $(3) \

@@ -68,7 +68,7 @@
       "+test=reset_pix",
       "+test=reset_apb",
       "+test=reset_both",
-      "+test=registers"
+      "+test=registers +then=apply_marking"
     ]
   },
   "spec": "doc/specification.rst",
