@@ -171,3 +171,14 @@ r31-paths: $(TOP31_DIR)/final.odb flow/nrfe_top_r31/paths_nets.tcl
 	done
 	cat $(TOP31_DIR)/reports/eco_paths_*.rpt | sort -k5 -n | head -12
 	cat $(TOP31_DIR)/reports/eco_nets_*.rpt | grep -v '^mode' | sort -k5 -n | head -12
+
+# PICTURE OF RELEASE 3.1
+# The routed top with the nets that the fix routed again and every used
+# spare highlighted (release 2.1's and release 3.1's)
+.PHONY: r31-images
+
+r31-images: $(TOP31_DIR)/final/nrfe_top.def
+	mkdir -p doc/images
+	CAMERA_LEF=$(CAMERA3_VIEWS)/nrfe_camera.lef IMAGE_DEF=$< IMAGE_NETS=$(TOP31_DIR)/changed_nets.txt \
+	IMAGE_PNG=doc/images/nrfe_top_3.1_eco.png IMAGE_WIDTH=1000 QT_QPA_PLATFORM=offscreen $(VIEWER) -exit \
+	  $(TOP21_FLOW)/image.tcl > $(TOP31_DIR)/logs/eco_image.log 2>&1
