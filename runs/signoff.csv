@@ -132,3 +132,20 @@ nrfe_top_r3,setup_slack_ns,0.801389
 nrfe_top_r3,synth_cells,7925
 nrfe_top_r3,timed_endpoints,17988
 nrfe_top_r3,wire_length_um,1.39187e+06
+nrfe_top_r31,bench_line_cycles,1024
+nrfe_top_r31,bench_power_from_ns,909504
+nrfe_top_r31,bench_power_to_ns,912808
+nrfe_top_r31,bench_writeback_cycles,9
+nrfe_top_r31,cell_area_um2,262867
+nrfe_top_r31,core_area_um2,3.51294e+06
+nrfe_top_r31,die_area_um2,6.58357e+06
+nrfe_top_r31,excepted_endpoints,2822
+nrfe_top_r31,exceptions,26
+nrfe_top_r31,hold_slack_ns,0.071862
+nrfe_top_r31,max_delays_ns,46.45
+nrfe_top_r31,period_ns,6.45
+nrfe_top_r31,power_mw,368.259
+nrfe_top_r31,setup_slack_ns,0.801389
+nrfe_top_r31,synth_cells,7926
+nrfe_top_r31,timed_endpoints,17988
+nrfe_top_r31,wire_length_um,1.39264e+06
