@@ -33,17 +33,21 @@ all: handoff
 
 # CHECKS RUN ON EVERY LANDING
 # Sources first (lock, design, bench, coverage, mutants) for release 3.0's
-# partition and top, the new bench cases of release 1.1 failing on release
-# 1.0 and those of release 2.1 failing on release 2.0, and the port
-# comparison of releases 2.1 and 3.0 with its bad case. Then release 2.0 at
+# partition and release 3.1's top, the new bench cases of release 1.1
+# failing on release 1.0, those of release 2.1 failing on release 2.0 and
+# those of release 3.1 failing on release 3.0, the resampler's line-start
+# assertion with its bad case, and the port comparison of releases 2.1 and
+# 3.0 with its bad case. Then release 2.0 at
 # full size, which releases 2.1 and 3.0 start from: both levels through the
 # layout with their spares, the gate on each last database, the floorplan
 # and spare checks, and equivalence of the final netlists with release 2.0's
 # RTL. Then release 2.1's ECO on that top: its gate, spare check, mask list
 # and equivalence. Then release 3.0's partition through the layout: its gate,
 # floorplan and spare checks, equivalence, abstract against release 2.0's,
-# the top's GDS cell by cell against release 2.1's, and the early sign-off of
-# each placed level. The released 1.x layouts, and the function checks of
+# the top's GDS cell by cell against release 2.1's. Then release 3.1's fix
+# in metal on release 2.1's top: its three syntheses side by side, the ECO,
+# its gate, spare check, equivalence and mask list. Last, the early sign-off
+# of each placed level. The released 1.x layouts, and the function checks of
 # the unchanged sources of releases 1.0 to 2.1, are left to make signoff
 # (see the README).
 CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
@@ -83,17 +87,20 @@ lock:
 
 # FULL SIGN-OFF
 # Every release's levels to GDS: the partition and top of release 1.0, the
-# ECO of release 1.1, both levels of release 2.0, the ECO of release 2.1 and
-# release 3.0's partition in release 2.1's top. Then the sign-off of each,
-# the SHA-256 of the released layouts, the equivalence of the netlists of
-# releases 2.0, 2.1 and 3.0, and for each release power and IR again at the
+# ECO of release 1.1, both levels of release 2.0, the ECO of release 2.1,
+# release 3.0's partition in release 2.1's top and the ECO of release 3.1.
+# Then the sign-off of each, the SHA-256 of the released layouts, the
+# equivalence of the netlists of releases 2.0, 2.1, 3.0 and 3.1, and for
+# each release power and IR again at the
 # fast corner for the current-density table, the project's own checks, the
 # worst-path excerpts and the sign-off tables; release 2.0 adds its
 # floorplan and spare checks, release 2.1 its spare check after the fix, the
 # mask list and its new bench cases on release 2.0, release 3.0 its
 # partition's floorplan and spare checks, the port comparison with release
 # 2.1, the abstract against release 2.0's, the mask list by cell and the
-# power breakdown. Every step runs; the target fails if any failed.
+# power breakdown, release 3.1 its spare check after the fix, mask list, new
+# bench cases on release 3.0, line-start assertion and LEF comparison. Every
+# step runs; the target fails if any failed.
 # SIGNOFF_RUN names the run, and SIGNOFF_FLAGS passes --record or --release
 # to every sign-off.
 SIGNOFF_CORES ?= 8

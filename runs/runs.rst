@@ -338,3 +338,13 @@ the row says sign-off. Area is standard-cell area without SRAMs.
      - 0
      - 
      - r21-release-3.0-top-configuration.rst
+   * - R22
+     - top 3.1 (metal-only fix on release 2.1's routed top), record
+     - SIGNOFF PASS
+     - +0.801
+     - 0
+     - +0.072
+     - 0
+     - 0
+     - 
+     - r22-release-3.1-metal-fix.rst
