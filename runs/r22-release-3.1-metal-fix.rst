@@ -11,7 +11,9 @@ check of release 3.1 (``make TOP_RELEASE=3.1 SIGNOFF_RUN=R22`` with
 ``worst-paths`` and ``signoff-tables``), ``make r31-spare-check``,
 ``r31-mask-list`` and its bad case, ``eco-bench-3.0``,
 ``tb-resampler-starts``, ``tb-tail-start-bad``, ``r31-lef-compare``,
-``r31-equiv`` and ``r31-paths``, and two more mutant draws (``--seed 2`` and
+``r31-equiv``, ``r31-paths`` and ``r3-port-compare`` (release 3.0 against
+2.1 with the window run and a second seed: 15 of 15 runs, 30 simulations,
+equal), and two more mutant draws (``--seed 2`` and
 ``3`` of design, bench and mutants). The partition is release 3.0's, signed
 off in R19 on the same GDS.
 
@@ -131,6 +133,18 @@ sign-off configuration. The route held every other net; ``net_diff`` found
 violations, 0 antenna violations. The ECO rebuilt from the final sources
 (after the bench patch) equals by SHA-256 the first build (DEF 72aa3f61...,
 GDS 81293082...).
+
+Spares after the fix (``make r31-spare-check``): 105 of the top's 559
+spares used (release 2.1: 101), 21 retired cells of release 2.1 on spare
+ties, every register within 460 um by wire of an unused spare of every type
+(worst 440.0 um). The group demand of the APPLY windows and the camera pipes'
+apply registers (32 registers), reported again as the rule says: one full
+cluster remains within 460 um of every register of the group, holding 4
+flops, 3 NOR2, 2 each of A21OI, NAND2, OR2, AND2 and XOR2, 5 inverters and 5
+buffers or delay cells, against the demand of a fix the size of release
+1.1's (14 flops, 26 NOR2 and so on); a fix that large near the windows would
+take spares from several clusters beyond one wire distance or a base-layer
+change.
 
 Release 2.1's final database was read back from DEF and keeps no global
 routes, so the patch stage's judgement at global route first failed
