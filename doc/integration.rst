@@ -7,7 +7,7 @@ handoff`` builds every view below for release 3.1 into ``build/handoff/3.1/``
 from a checkout, running the layout and the sign-off power and IR runs that
 are missing. The figures on this page come from run R14 (release 2.0) unless
 a line names another run; release 2.1's are in its run record (R16),
-release 3.0's in R19 and release 3.1's in R22.
+release 3.0's in R19 and release 3.1's in R22 and R23.
 
 Release 3.1 is a metal-only revision of release 3.0's top (release 2.1's
 routed top): it fixes the APPLY marking (design review RV21-1) with four of

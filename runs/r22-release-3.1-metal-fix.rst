@@ -241,5 +241,5 @@ What failed
 The equivalence job names release 2.0's synthesis stages as hints, which the
 checker leaves out (the partition box is undefined there), as for release
 2.1; the verdict rests on the direct proof of the final netlist against
-release 3.1's RTL (design review MS-8). Not run: the release run of release
-3.1 (R23), glitch power.
+release 3.1's RTL (design review MS-8). The release run of release 3.1 is
+R23. Not run: glitch power.

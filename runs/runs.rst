@@ -348,3 +348,13 @@ the row says sign-off. Area is standard-cell area without SRAMs.
      - 0
      - 
      - r22-release-3.1-metal-fix.rst
+   * - R23
+     - all releases 1.0 to 3.1, clean checkout, release bars
+     - SIGNOFF PASS (9 configurations)
+     - +0.263 / +0.617 / +0.619 / +0.246 / +0.814 / +0.801 / +0.232 / +0.801 / +0.801
+     - 0
+     - +0.053 / +0.069 / +0.069 / +0.048 / +0.072 / +0.072 / +0.050 / +0.072 / +0.072
+     - 0
+     - 0
+     - 
+     - r23-release-3.1.rst

@@ -36,8 +36,28 @@ Run R22 signed off release 3.1 with `--record` on the build of commit
 SIGNOFF PASS nrfe_top_r31: 31 passed; not applicable: rebuilt, faults, record
 ```
 
+The release run R23, `make signoff` with the release bars from a clean
+checkout of the release commit 0a51194 (184 minutes on 8 cores), rebuilt
+every release's levels and gave SIGNOFF PASS at all nine configurations,
+with every project check of every release passing and failing on its bad
+input, the released builds' SHA-256 unchanged, and release 3.1's clean
+build equal by SHA-256 to the one that R22 signed off:
+
+```
+SIGNOFF PASS nrfe_camera: 30 passed; not applicable: frozen, rebuilt, levels, faults
+SIGNOFF PASS nrfe_top: 31 passed; not applicable: frozen, rebuilt, faults
+SIGNOFF PASS nrfe_top_eco: 32 passed; not applicable: rebuilt, faults
+SIGNOFF PASS nrfe_camera_r2: 31 passed; not applicable: rebuilt, levels, faults
+SIGNOFF PASS nrfe_top_r2: 32 passed; not applicable: rebuilt, faults
+SIGNOFF PASS nrfe_top_r21: 32 passed; not applicable: rebuilt, faults
+SIGNOFF PASS nrfe_camera_r3: 31 passed; not applicable: rebuilt, levels, faults
+SIGNOFF PASS nrfe_top_r3: 31 passed; not applicable: frozen, rebuilt, faults
+SIGNOFF PASS nrfe_top_r31: 32 passed; not applicable: rebuilt, faults
+```
+
 Release 3.0's partition and top are signed off as well: R19 signed off the
-partition, and R21 the top with its corrected configuration.
+partition, R21 the top with its corrected configuration, and R23 both with
+the release bars.
 
 R19 left the top of release 3.0 open on its frozen check and the four ECO
 goals that the check measures, which were listed as tool rows. They were a
@@ -62,7 +82,7 @@ and goals of the tool rows above, since corrected (R21).
 Release 2.1's top, which release 3.0 keeps, fixed the APPLY rule (design
 review RV2-1 and RV2-2) in metal on release 2.0's routed top with the top's
 spare cells (R16, R17; specification, Fix in metal). The run records are
-[R22](runs/r22-release-3.1-metal-fix.rst), [R21](runs/r21-release-3.0-top-configuration.rst),
+[R23](runs/r23-release-3.1.rst), [R22](runs/r22-release-3.1-metal-fix.rst), [R21](runs/r21-release-3.0-top-configuration.rst),
 [R20](runs/r20-release-3.0.rst), [R19](runs/r19-release-3.0-power.rst),
 [R18](runs/r18-release-3.0-power-breakdown.rst) (release 2.0's power by unit
 and class), [R16](runs/r16-release-2.1-metal-fix.rst) and
@@ -148,7 +168,7 @@ typical corner in release 3.0, and 459.8 mW for the block at the fast corner
 (1.32 V), where the current is highest (R19; release 2.1: 454.2 and 565.1
 mW). The current-density figures above are the worse of the two corners;
 the tables of both are in the [sign-off tables](doc/signoff_tables.rst)
-(run R20).
+(run R23, release 3.1).
 
 ## Size against the estimates
 
@@ -180,7 +200,7 @@ checks the same partition RTL with the newer top and bench), and release
 3.1's three syntheses run side by side; the function checks of releases 1.1,
 2.0 and 2.1 had left it with release 3.0. Their sources are locked (the lock
 check compares them), and every release's full sign-off runs in `make
-signoff` (131 minutes in run R20 for releases 1.0 to 3.0). A clean-clone run
+signoff` (184 minutes in run R23 for releases 1.0 to 3.1). A clean-clone run
 of `.ci/run` took 27 minutes at 3a18bc9, beside sign-off runs of release
 3.1.
 The released 1.x layouts and
@@ -199,7 +219,7 @@ which gives their versions and the step each runs.
 - [Specification](doc/specification.rst): the plan with its arithmetic, schedules, floorplan, clocking and budgets, and the power recovery of release 3.0
 - [Interface](doc/interface.rst): ports, registers and the outcome where requests meet
 - [Integration notes](doc/integration.rst): views, pins, supply taps and currents, clock, budgets, resets, test and known limitations
-- [Sign-off tables](doc/signoff_tables.rst): current density, IR drop, clock trunk and TopMetal2 spacing of release 3.0 in run R20
+- [Sign-off tables](doc/signoff_tables.rst): current density, IR drop, clock trunk and TopMetal2 spacing of release 3.1 in run R23
 - [Design review](doc/design_review.rst): the review findings and the test or run that covers each
 - [Runs](runs/runs.rst): the run table, a record of each run that decided something, and the worst paths
 - [Testbench](tb/README.rst): as released in 1.0; release 1.1 adds the `apply_pair` run by the patch in eco/, release 2.0 the cases against the mutant survivors and the `delays` run by the patch in eco/2.0, release 2.1 the `apply_refused` run by the patch in eco/2.1, release 3.0 the `window` run and its survivor table by the patch in eco/3.0, and release 3.1 the `apply_marking` run, the resampler's line-start assertion and the earlier cases whose outcome changes by the patch in eco/3.1 (the notes as patched are in `build/r31/src/tb/README.rst` after `make r31-sources`)
