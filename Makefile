@@ -26,6 +26,7 @@ include tools/tools.mk
 -include flow/release31.mk
 -include flow/release31_checks.mk
 -include flow/release31_bench.mk
+-include flow/release4.mk
 
 .PHONY: all ci lock bench early signoff worst-paths clean
 
