@@ -110,9 +110,11 @@ $(CAMERA2_VIEWS)/nrfe_camera_%.lib: $(CAMERA2_DIR)/final.odb $(CAMERA_FLOW)/view
 # at the pinned thread counts: those of releases 1.0 and 1.1 before release
 # 2.0's flow was added, those of release 2.0 before release 2.1's, and those
 # of release 2.1's top from the clean build of its release run R17, before
-# release 3.0 changed a shared script, and those of release 3.0's partition
+# release 3.0 changed a shared script, those of release 3.0's partition
 # and block from the clean build of its release run R20, before release 3.1
-# changed a shared script
+# changed a shared script, and those of release 3.1's top and block from a
+# clean build of its release commit, equal to R22's and R23's, before release
+# 4.0 changed a shared script
 RELEASE_HASH_FILES := build/nrfe_camera/final/nrfe_camera.def build/nrfe_camera/final/nrfe_camera.gds \
                       build/nrfe_top/final/nrfe_top.def build/nrfe_top/final/nrfe_top.gds \
                       build/nrfe_top_eco/final/nrfe_top.def build/nrfe_top_eco/final/nrfe_top.gds \
@@ -120,7 +122,8 @@ RELEASE_HASH_FILES := build/nrfe_camera/final/nrfe_camera.def build/nrfe_camera/
                       build/nrfe_top_r2/final/nrfe_top.def build/nrfe_top_r2/final/nrfe_top.gds \
                       build/nrfe_top_r21/final/nrfe_top.def build/nrfe_top_r21/final/nrfe_top.gds \
                       build/nrfe_camera_r3/final/nrfe_camera.def build/nrfe_camera_r3/final/nrfe_camera.gds \
-                      build/nrfe_top_r3/final/nrfe_top.gds
+                      build/nrfe_top_r3/final/nrfe_top.gds \
+                      build/nrfe_top_r31/final/nrfe_top.def build/nrfe_top_r31/final/nrfe_top.gds
 
 .PHONY: release-hashes release-hashes-bad
 
