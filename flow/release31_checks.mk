@@ -30,7 +30,7 @@ r31-mask-list-bad: $(R31_MASK_OLD)
 	$(MASK_LIST) cells $< $(MASK_LIST_DIR)/mask_list_r31_partition.gds --partition nrfe_top \
 	  > $(MASK_LIST_DIR)/mask_list_r31_partition.txt; \
 	  status=$$?; cat $(MASK_LIST_DIR)/mask_list_r31_partition.txt; \
-	  if [ $$status -ne 1 ] || ! grep -qE "^FAIL .*outside the partition nrfe_top: nrfe_camera$$" $(MASK_LIST_DIR)/mask_list_r31_partition.txt; then \
+	  if [ $$status -ne 1 ] || ! grep -qE "^FAIL .*are not the top cell nrfe_top: nrfe_camera$$" $(MASK_LIST_DIR)/mask_list_r31_partition.txt; then \
 	    echo "mask list by cell of a moved partition shape: expected a failure on nrfe_camera, got exit status $$status"; exit 1; \
 	  fi
 

@@ -46,6 +46,6 @@ r3-mask-list-bad: $(R3_MASK_OLD)
 	$(MASK_LIST) cells $< $(MASK_LIST_DIR)/mask_list_r3_moved.gds --partition nrfe_camera \
 	  > $(MASK_LIST_DIR)/mask_list_r3_moved.txt; \
 	  status=$$?; cat $(MASK_LIST_DIR)/mask_list_r3_moved.txt; \
-	  if [ $$status -ne 1 ] || ! grep -qE "^FAIL .*outside the partition nrfe_camera: nrfe_top$$" $(MASK_LIST_DIR)/mask_list_r3_moved.txt; then \
+	  if [ $$status -ne 1 ] || ! grep -qE "^FAIL .*outside the partition cell nrfe_camera: nrfe_top$$" $(MASK_LIST_DIR)/mask_list_r3_moved.txt; then \
 	    echo "mask list by cell of a moved top-cell shape: expected a failure on nrfe_top, got exit status $$status"; exit 1; \
 	  fi

@@ -229,11 +229,14 @@ def compare_cells(old_path, new_path, partition):
 def report_cells(old_path, new_path, partition, names, result):
     differing, shapes, placements, layers, alone, allowed, top, sizes = result
     print(f"mask list by cell of {new_path} against {old_path}")
-    print(f"partition {partition}: {sizes['old']} cells inside it in the old file, {sizes['new']} in the new")
+    if partition == top:
+        print(f"top cell {partition}: the top cell alone may differ, not the cells that it places")
+    else:
+        print(f"partition cell {partition}: {sizes['old']} cells inside it in the old file, {sizes['new']} in the new")
     print(f"{'cell':<36} {'where':<16} {'shapes':>8} {'placements':>11}  layers")
     for cell in differing:
         if cell == partition:
-            kind = "partition"
+            kind = "top cell" if cell == top else "partition"
         elif allowed[cell]:
             kind = "partition only"
         else:
@@ -246,14 +249,16 @@ def report_cells(old_path, new_path, partition, names, result):
 
     outside = [cell for cell in differing if not allowed[cell]]
     if outside:
-        print(f"FAIL  {len(outside)} of {len(differing)} cells that differ lie outside the partition {partition}: "
-              + ", ".join(outside))
+        where = f"are not the top cell {partition}" if partition == top else f"lie outside the partition cell {partition}"
+        print(f"FAIL  {len(outside)} of {len(differing)} cells that differ {where}: " + ", ".join(outside))
         return 1
+    count = f"{len(differing)} cell{'' if len(differing) == 1 else 's'} differ{'s' if len(differing) == 1 else ''}"
     if not differing:
         print("PASS  no cell differs")
+    elif partition == top:
+        print(f"PASS  {count}, the top cell {partition} alone")
     else:
-        print(f"PASS  {len(differing)} cell{'' if len(differing) == 1 else 's'} differ{'s' if len(differing) == 1 else ''}, "
-              f"all inside the partition {partition}")
+        print(f"PASS  {count}, all inside the partition cell {partition}")
     return 0
 
 
