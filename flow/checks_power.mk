@@ -40,12 +40,12 @@ power_expect_failure = mkdir -p $(POWER_CASES_DIR) && { $(1); } > $(POWER_CASES_
 
 # SIGN-OFF POWER AND IR
 # The tables read the power and IR runs of sign-off. Where no sign-off run is
-# newer than a level's layout, power and IR run alone for it. Supply current
-# is highest at the highest supply, the fast corner's 1.32 V, so both run again
-# there, each level in a folder of its own, and the top then counts each
-# partition at the partition's fast-corner power. Each level's runs are named
-# like its folder, with _fast at the fast corner, as in nrfe_top_eco_fast or
-# nrfe_camera_r2_fast. POWER_SIGNOFF_DIR moves them all.
+# newer than the last change to a level's inputs, power and IR run alone for
+# it. Supply current is highest at the highest supply, the fast corner's
+# 1.32 V, so both run again there, each level in a folder of its own, and the
+# top then counts each partition at the partition's fast-corner power. Each
+# level's runs are named like its folder, with _fast at the fast corner, as in
+# nrfe_top_eco_fast or nrfe_camera_r2_fast. POWER_SIGNOFF_DIR moves them all.
 POWER_FAST  := fast_1p32V_m40C
 POWER_CORES ?= 8
 POWER_RUN    = signoff run signoff/$(1).toml --only power,ir$(4) -j $(POWER_CORES) --out $(POWER_SIGNOFF_DIR)/$(2) $(3)
@@ -62,12 +62,41 @@ POWER_REPORTS := $(foreach run,$(RELEASE_CAMERA) $(RELEASE_TOP) $(RELEASE_CAMERA
 # so runs kept elsewhere name it.
 POWER_CAMERA_REPORT = $(if $(filter-out build/signoff,$(POWER_SIGNOFF_DIR)),-D camera_report=$(POWER_CAMERA_SIGNOFF)/report.json)
 
+# INPUTS OF THE TYPICAL RUNS
+# A typical run follows a stamp of its inputs' SHA-256 sums, beside its folder,
+# which is rewritten only when a sum changes. A touched but unchanged DEF thus
+# runs nothing again. A rewritten stamp takes the time of its newest input, so
+# that a full sign-off run made after that input still counts, or the present
+# time where the content changed but no input got newer (a copy that kept
+# times). The partition's GDS is read by its LVS and summed, but it is not a
+# prerequisite, so that this step never streams a layout again. The sums are
+# taken on every call, so make -n lists the runs even where none is due.
+POWER_CAMERA_INPUTS := $(POWER_CAMERA_DEF) $(RELEASE_CAMERA_DIR)/final/nrfe_camera.gds signoff/$(RELEASE_CAMERA).toml \
+                       signoff/nrfe_camera.common.toml signoff/nrfe_camera.limits.toml constraints/nrfe_camera/func.sdc
+POWER_TOP_INPUTS    := $(POWER_TOP_DEF) signoff/$(RELEASE_TOP).toml \
+                       signoff/nrfe_top.common.toml signoff/nrfe_top.limits.toml constraints/nrfe_top/func.sdc
+
+power_stamp = mkdir -p $(@D) && sha256sum $(1) > $@.new || { rm -f $@.new; exit 1; }; \
+              if cmp -s $@.new $@; then rm $@.new; exit 0; fi; \
+              newest=$$(ls -t $(1) | head -n 1); \
+              if [ ! -e $@ ] || [ $$newest -nt $@ ]; then touch -r $$newest $@.new; fi; \
+              mv $@.new $@; echo "$@: inputs changed"
+
+.PHONY: power-inputs
+power-inputs: ;
+
+$(POWER_CAMERA_SIGNOFF).sha256: $(POWER_CAMERA_DEF) power-inputs
+	@$(call power_stamp,$(POWER_CAMERA_INPUTS))
+
+$(POWER_TOP_SIGNOFF).sha256: $(POWER_TOP_DEF) power-inputs
+	@$(call power_stamp,$(POWER_TOP_INPUTS))
+
 power-fast: $(POWER_CAMERA_SIGNOFF)_fast/report.json $(POWER_TOP_SIGNOFF)_fast/report.json
 
-$(POWER_CAMERA_SIGNOFF)/report.json: $(POWER_CAMERA_DEF)
+$(POWER_CAMERA_SIGNOFF)/report.json: $(POWER_CAMERA_SIGNOFF).sha256
 	$(call POWER_RUN,$(RELEASE_CAMERA),$(RELEASE_CAMERA),,$(POWER_CAMERA_CHECKS))
 
-$(POWER_TOP_SIGNOFF)/report.json: $(POWER_TOP_DEF) $(POWER_CAMERA_SIGNOFF)/report.json
+$(POWER_TOP_SIGNOFF)/report.json: $(POWER_TOP_SIGNOFF).sha256 $(POWER_CAMERA_SIGNOFF)/report.json
 	$(call POWER_RUN,$(RELEASE_TOP),$(RELEASE_TOP),$(POWER_CAMERA_REPORT))
 
 $(POWER_CAMERA_SIGNOFF)_fast/report.json: $(POWER_CAMERA_SIGNOFF)/report.json
