@@ -85,7 +85,8 @@ TOP31_RUN   = mkdir -p $(TOP31_DIR)/logs $(TOP31_DIR)/reports && $(TOP31_ENV) $(
 
 $(TOP31_DIR)/%.odb: PNR_THREADS = $(TOP_THREADS)
 
-$(TOP31_ECO)/spare_access.txt: $(TOP21_DIR)/final.odb $(TOP21_FLOW)/access.tcl $(TOP21_FLOW)/pins.tcl $(TOP21_FLOW)/settings.tcl
+$(TOP31_ECO)/spare_access.txt: $(TOP21_DIR)/final.odb $(TOP21_FLOW)/access.tcl $(TOP21_FLOW)/pins.tcl $(TOP21_FLOW)/settings.tcl \
+                                $(CAMERA3_VIEWS)/nrfe_camera.lef
 	mkdir -p $(@D)
 	$(call TOP31_RUN,START_DB=$(TOP21_DIR)/final.odb ACCESS_REPORT=$@) -log $(TOP31_DIR)/logs/access.log \
 	  $(TOP21_FLOW)/access.tcl
