@@ -1,0 +1,661 @@
+Release notes
+=============
+
+Release 3.1 is current, and releases 1.0 to 3.0 stay as released. The
+SHA-256 of each of their final DEFs and GDS files, taken before the next
+release's flow was added, is checked by ``make release-hashes`` in every
+``make signoff`` (runs/release_hashes.txt). rtl/, tb/ and model/ are as
+released in 1.0, and release 1.1's fixes and the later releases' changes
+are patches in eco/, eco/2.0/, eco/2.1/, eco/3.0/ and eco/3.1/. Every run
+named here has a record in runs/ under its name and a row in the run table,
+and the integration notes give each release's drop-in in full.
+
+``make signoff`` rebuilds every release's levels from a clean checkout to
+GDS and runs the full sign-off of the partition and top of 1.0, the top of
+1.1, both levels of 2.0, the top of 2.1, both levels of 3.0 and the top of
+3.1. It checks the released builds' SHA-256, proves the netlists of 2.0,
+2.1, 3.0 and 3.1 equal to their RTL, and for each release it takes power
+again at the fast corner and runs the project's own checks, the release's
+own checks (listed in its section below), the worst-path excerpts and the
+sign-off tables. What each release added to ``make ci``, and what left it,
+is in that release's section, and ``make ci`` ends with the early sign-off
+of each placed level.
+
+``make handoff`` builds the GDS, LEF, Liberty per corner and per test mode,
+netlist, SPEF and SDC of both levels of release 3.1 (release 3.0's
+partition, release 3.1's top) and the sign-off tables into
+``build/handoff/3.1/``. ``TOP_RELEASE=3.0``, ``2.1``, ``2.0``, ``1.1`` or
+``1.0`` gives an earlier release's.
+
+Release 3.1
+-----------
+
+Release 3.1 fixes the APPLY marking of the top (design review RV21-1) in
+metal, on release 2.1's routed top that release 3.0 keeps, around release
+3.0's partition (specification, Apply and Fix in metal). Every marked line
+start now restarts the window's marking, so a pair whose first start is
+marked is marked whole even after a stray start, and APPLY reads 0 from 109
+cycles after the window's latest marked start.
+
+The fix moves one input of 14 of release 2.1's spare gates to two new
+signals a view, built on 4 more spares. It adds, removes, resizes and moves
+no cell, and in the block's GDS only the top cell's Metal1 to Metal5 and
+Via1 to Via4 change (``make r31-mask-list``). The partition, the abstract,
+the scan chains, the latency and the line timing are release 3.0's. The rule
+and the plan were read against the design before the RTL was written and
+again before sign-off (design review MR-1 to MR-9, MS-1 to MS-8).
+
+The patch in eco/3.1 gives the testbench the ``apply_marking`` run and the
+resampler's line-start assertion, and the new outcome of the earlier cases
+that change by design. The new cases fail on release 3.0's RTL and pass on
+3.1's (``make eco-bench-3.0``). The testbench notes as patched are in
+``build/r31/src/tb/README.rst`` after ``make r31-sources``.
+
+Runs
+~~~~
+
+Run R22 signed off release 3.1 with ``--record`` on the build of commit
+3a18bc9:
+
+.. code-block:: text
+
+   SIGNOFF PASS nrfe_top_r31: 31 passed; not applicable: rebuilt, faults, record
+
+The release run R23, ``make signoff`` with the release bars from a clean
+checkout of the release commit 0a51194 (184 minutes on 8 cores), rebuilt
+every release's levels and gave SIGNOFF PASS at all nine configurations. Every
+project check of every release passed and failed on its bad input, the
+released builds' SHA-256 were unchanged, and release 3.1's clean build
+equals by SHA-256 the one that R22 signed off. The sign-off tables and the
+worst paths of release 3.1 come from R23.
+
+.. code-block:: text
+
+   SIGNOFF PASS nrfe_camera: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS nrfe_top: 31 passed; not applicable: frozen, rebuilt, faults
+   SIGNOFF PASS nrfe_top_eco: 32 passed; not applicable: rebuilt, faults
+   SIGNOFF PASS nrfe_camera_r2: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS nrfe_top_r2: 32 passed; not applicable: rebuilt, faults
+   SIGNOFF PASS nrfe_top_r21: 32 passed; not applicable: rebuilt, faults
+   SIGNOFF PASS nrfe_camera_r3: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS nrfe_top_r3: 31 passed; not applicable: frozen, rebuilt, faults
+   SIGNOFF PASS nrfe_top_r31: 32 passed; not applicable: rebuilt, faults
+
+Targets and results
+~~~~~~~~~~~~~~~~~~~
+
+Figures are those of run R22 on release 3.1's top (commit 3a18bc9) and of
+run R19 on release 3.0's partition, which release 3.1 keeps (commit
+6ad0008), unless the row names another run. Release 3.0's, 2.1's or 2.0's
+figure stands in parentheses where it differs. Release 3.0's top figures
+equal release 3.1's wherever a row gives no other. Release 2.1's are in run
+record R16 and release 2.0's in R14.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit
+     - partition
+     - top
+     - run
+   * - peak power, typical corner, sign-off workload
+     - 88.5 / 386.0 mW (release 3.0's goals)
+     - 84.1 mW (2.0: 105.6)
+     - 368.3 mW (2.1: 454.2)
+     - R19, R22 sign-off, goals
+   * - release 3.0's function at the ports against release 2.1, every bench run and release 3.0's window run, two seeds of sustained and window, cycle by cycle
+     - no difference
+     - 15 of 15 runs equal
+     - 15 of 15 runs equal
+     - ``r3-port-compare`` (R22)
+   * - a pair after a stray line start is marked whole (RV21-1), every row of release 3.1's outcome table, APPLY read back
+     - every case
+     -
+     - 13 cases on both views pass on 3.1; 7,129 errors on 3.0 (and 4,396 in ``apply_refused``, whose late starts now expect 3.1's outcome)
+     - bench ``apply_marking``, ``make eco-bench-3.0`` (R22)
+   * - no line start reaches a resampler while its line or tail is active
+     - never
+     - holds in all 12 runs; fires once on a forced start
+     -
+     - ``tb-resampler-starts``, ``tb-tail-start-bad`` (R22)
+   * - partition abstract against release 2.0's: outline, pins, pin shapes, pin order, obstructions
+     - equal
+     - equal (antenna notes only)
+     -
+     - R19 ``r3-lef-compare``
+   * - block GDS of release 3.0 against release 2.1's, outside the partition cell
+     - unchanged
+     -
+     - unchanged; top DEF SHA-256 as released
+     - R19 ``r3-mask-list``, ``release-hashes``
+   * - metal-only fix of release 3.1: cells added, removed, resized, moved; masks; nets rerouted
+     - 0; metal and via of the top cell only, partition unchanged; <= 21
+     -
+     - 0, 0, 0, 0; Metal1 to Metal5, Via1 to Via4 of nrfe_top; 19
+     - R22 sign-off, ``r31-mask-list``
+   * - top abstract of release 3.1 against release 3.0's
+     - equal
+     -
+     - equal
+     - ``r31-lef-compare`` (R22)
+   * - setup slack, pix_clk 6.45 ns, slow corner, 5% OCV, 0.2 ns uncertainty
+     - >= 0
+     - +0.232 ns (2.0: +0.246)
+     - +0.801 ns; count registers behind the fix +1.012 ns (2.1: +1.971)
+     - R19, R22 sign-off, ``r31-paths``
+   * - hold slack, fast corner, 0.05 ns uncertainty
+     - >= 0
+     - +0.050 ns (2.0: +0.048)
+     - +0.072 ns; through the fix +0.205 ns
+     - R19, R22 sign-off, ``r31-paths``
+   * - flat timing across the levels, every mode, slow and fast
+     - >= 0
+     -
+     - setup +0.231 ns, hold +0.050 ns (paths off the ports; 2.1: +0.245, +0.047)
+     - R22 own check
+   * - static IR drop at peak power, typical corner
+     - 0.6% / 1.0%
+     - 0.19% VDD, 0.18% VSS
+     - 0.56% worst (2.1: 0.63%)
+     - R19, R22 sign-off
+   * - IR drop of both levels at 1.25 x peak power
+     - 2.0%
+     -
+     - 0.851% VDD, 0.927% VSS (2.1: 0.891%, 1.059%)
+     - R22 own check
+   * - supply current density, every wire and via, at peak
+     - 38.5% of the LEF DC limit
+     - 42.0% of the allowance (VDD Metal1, fast corner; 2.0: 53.6%)
+     - 65.7% of the allowance (VDD Metal1, fast corner; 2.1: 73.8%)
+     - R19, R22 own check
+   * - clock trunk width, pin to partition roots and first buffers
+     - >= 2 x minimum
+     - pass
+     - pass
+     - R22 own check
+   * - TopMetal2 spacing where wider than 5 um over 50 um (TM2.bR)
+     - >= 5 um
+     - no TopMetal2
+     - pass
+     - R22 own check
+   * - stitched line interval, sustained run
+     - <= 1,024 cycles
+     -
+     - 1,024
+     - bench ``sustained``
+   * - gain read to write-back
+     - <= 10 cycles
+     - 9
+     -
+     - bench ``sustained``
+   * - partition latency L_P
+     - 41
+     - 41
+     -
+     - LATENCY register, bench
+   * - both cameras and the overlap apply on the same output line
+     - every case
+     -
+     - every case passes
+     - bench ``apply_pair``
+   * - APPLY reads 1 until both partitions applied, refused and stray line starts
+     - every case
+     -
+     - 15 cases pass on 2.1, 3.0 (release 2.1's bench) and 3.1 (its own), 20,073 errors on 2.0
+     - bench ``apply_refused``, ``make eco-bench-2.0``
+   * - window in place at every pointer phase, clamped taps, resets in each entry group
+     - every case
+     - 47 lines and 5 resets pass
+     -
+     - bench ``window`` (after ``edges``)
+   * - early port registers about their own mean
+     - <= 0.300 ns
+     -
+     - 0.034 ns slow, 0.012 ns fast
+     - R22 own check
+   * - DRC (no waiver), LVS, router violations
+     - 0, clean, 0
+     - 0, clean, 0
+     - 0, clean, 0
+     - R19, R22 sign-off
+   * - coverage, lines and branches
+     - 90%
+     - 98.9%, 98.7%
+     - 99.3%, 99.2%
+     - R19, R22 sign-off
+   * - mutants caught, all modules and control logic
+     - 26 of 30, 14 of 20
+     - 30, 16 (seed 2: 28, 19; seed 3: 27, 15)
+     - 28, 18 (seed 2: 26, 18; seed 3: 27, 18)
+     - R19, R22 sign-off
+   * - scan shift and capture through every chain
+     - pass
+     - 2 chains of 2,475, 40 spare flops off them
+     - 9 chains (2,763 to 2,767 and 87), 6 used spare flops on chains 0 and 4, 206 unused off them
+     - R22 own check
+   * - metal-only fix of release 2.1: cells added, removed, resized, moved; masks; nets rerouted
+     - 0; metal and via only; <= 274
+     -
+     - 0, 0, 0, 0; Metal1 to Metal5, Via1 to Via4; 271
+     - R16 sign-off, mask list
+   * - spare cells: every register within the planned wire distance of an unused spare of every type
+     - 460 um
+     - 10 clusters, 430 cells, none used, worst 450.0 um
+     - 13 clusters, 559 cells, 105 used (2.1: 101), worst 440.0 um
+     - R19, R22 spare check
+   * - cells (synthesized, ceiling)
+     - 54,000 / 36,000
+     - 24,334 (2.0: 23,940)
+     - 7,926 (release 3.1's RTL; the layout keeps release 2.0's synthesis with both fixes)
+     - R19, R22 sign-off
+   * - outline (goal at RTL freeze)
+     - 1,371,700 / 6,583,600 um2
+     - 1,080.00 x 1,270.08 um
+     - 2,250.24 x 2,925.72 um
+     - R19 sign-off
+   * - partition utilization at the floorplan
+     - 62%
+     - 62.5% (2.0: 61.8%), width kept as release 2.0's
+     -
+     - R19 floorplan
+   * - die aspect, height over width
+     - 1.3
+     -
+     - 1.3002
+     - R03
+
+Peak power, with all four cameras at full rate on random texture and every
+gain updating, is 84.1 mW a partition and 368.3 mW for the block at the
+typical corner in release 3.0, and 459.8 mW for the block at the fast corner
+(1.32 V), where the current is highest (R19, release 2.1: 454.2 and 565.1
+mW). The current-density figures above are the worse of the two corners.
+The sign-off tables give both (run R23, release 3.1).
+
+Build and checks
+~~~~~~~~~~~~~~~~
+
+``make r31-gds`` builds release 3.1 from its sources. It runs the three
+syntheses of the cone, the cone (``r31-cone``), the plan on the free spares
+(``r31-plan``), the patch and route on release 2.1's routed top
+(``r31-patch``, ``r31-route``), the finishing stage and the block GDS with
+release 3.0's partition. ``make r31-paths`` gives the worst paths through
+the fix and ``make r31-images`` the picture.
+
+With release 3.1, ``make ci`` runs the sign-off of lock, design, bench,
+coverage and mutants for release 3.0's partition and release 3.1's top. It
+also runs the new bench cases of release 3.1 failing on release 3.0, the
+resampler's line-start assertion with its bad case, and release 3.1's fix in
+metal with its gate, spare check, mask list and equivalence. To keep ``make
+ci`` near 30 minutes, release 3.0's top function checks left it for ``make
+signoff`` (release 3.1's top configuration checks the same partition RTL
+with the newer top and bench), and release 3.1's three syntheses run side by
+side. A clean-clone run of ``.ci/run`` took 27 minutes at 3a18bc9, beside
+sign-off runs of release 3.1.
+
+``make signoff`` adds the top of release 3.1, the equivalence of its netlist
+and its own checks. These are the spare check after the fix, the mask list
+by layer and by cell, the new bench cases, the line-start assertion and the
+LEF comparison. It took 184 minutes in run R23 for releases 1.0 to 3.1.
+
+Drop-in
+~~~~~~~
+
+Release 3.1 is a metal-only change of release 3.0's top. Nine masks of the
+top cell change and the partition is unchanged. The block's abstract equals
+release 3.0's (``make r31-lef-compare``) and the scan chains are release
+3.0's, so release 3.0's scan patterns serve. The timing and power views must
+be taken again. The integration notes give what host software sees of the
+marking restart and the spares left after the fix.
+
+Picture: `the fix, with the rerouted nets and the used spares
+<images/nrfe_top_3.1_eco.png>`__.
+
+Open
+~~~~
+
+- Under release 3.1 a camera that sends line starts less than 108 cycles
+  apart keeps the window open and APPLY at 1 for as long as it does so
+  (specification, Apply).
+- The fix puts three gate levels more in front of the window's count
+  registers. Their worst setup at the slow corner is +1.012 ns (release 2.1:
+  +1.971 ns), and the top's worst slack is release 2.1's.
+- The partition's later clock at its port registers stays as in release
+  3.0.
+- Control-logic mutant draws stay near their bar (partition 16 of 20, seed
+  3: 15), their survivors shown unobservable at the ports. Flat timing
+  judges the paths off the ports. Power comes from a zero-delay simulation,
+  so glitch power is not counted.
+
+Release 3.0
+-----------
+
+Release 3.0 respins the partition alone for power (specification, Power
+recovery in release 3.0). The resampler's window is written in place, each
+entry on its own clock gate. The partition takes 84.1 mW at the typical
+corner (105.6 mW in release 2.0) and the block 368.3 mW (454.2 mW in release
+2.1), against release 3.0's goals of 88.5 and 386.0 mW. Run R18 read where
+release 2.0's partition spends its power, by unit and by class, and the plan
+was read against the design before its RTL was written (design review PW-1
+to PW-8). The top is release 2.1's routed top, unchanged.
+
+The patch in eco/3.0 adds the ``window`` run and its survivor table to the
+testbench.
+
+Runs
+~~~~
+
+Run R19 signed off the partition with ``--record`` on the build of commit
+6ad0008, and run R21 the top on the same build in the working tree of
+commit 3ddae5c:
+
+.. code-block:: text
+
+   SIGNOFF PASS nrfe_camera_r3: 30 passed; not applicable: rebuilt, levels, faults, record
+   SIGNOFF PASS nrfe_top_r3: 31 passed; not applicable: frozen, rebuilt, faults
+
+R19 left the top of release 3.0 open on its frozen check and on the four ECO
+goals that the check measures, which were listed as tool rows. They were a
+fault of the configuration, not of the command (design review RV3-1). The
+configuration named release 2.1's DEF both as the final layout and as the
+frozen start, and the command refuses a comparison that cannot fail. Release
+3.0 makes no change at the top, so its configuration now has no [frozen]
+table and no ECO figure goals (the power goal stays), and signoff/pending is
+gone. ``make release-hashes`` (the DEF's SHA-256, as recorded for release
+2.1) and ``make r3-mask-list`` show that the top is release 2.1's.
+
+The release run R20, ``make signoff`` with the release bars from a clean
+checkout of b30890b (131 minutes on 8 cores), gave SIGNOFF PASS at seven of
+its eight configurations. Release 3.0's top failed there on the frozen check
+and the goals of the tool rows above, since corrected (R21). Release 3.0's
+partition and top are therefore signed off: R19 signed off the partition,
+R21 the top with its corrected configuration, and R23 both with the release
+bars.
+
+Results
+~~~~~~~
+
+The targets table of release 3.1 above holds release 3.0's partition
+figures, its port comparison with release 2.1, its abstract and its block
+GDS. The sizes against the estimates below are release 3.0's, which release
+3.1 keeps, since its fix adds and removes no cell.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - estimate
+     - as built
+     - reason
+   * - cells as placed, partition
+     - about 27,000
+     - 31,348 (30,108 in release 2.0)
+     - TAPS = 4 is the top of the resampler's accepted range; scan and repair add about a quarter to the 24,334 synthesized cells, release 2.0 adds 430 spare cells, and release 3.0 adds the window's 59 clock gates and the trees below them
+   * - cells as placed, top (own)
+     - about 18,000
+     - 13,049 (12,887 in release 1.1)
+     - the top's full function takes 7,899 synthesized cells and 559 spare cells; nothing is added to reach a size
+   * - cells as placed, block
+     - about 126,000
+     - 138,441 (133,481 in release 2.1)
+     - four partitions and the top's own cells, SRAMs and spares included
+   * - SRAMs
+     - 22
+     - 22
+     - five a partition (two gain banks, two line buffers, the map) and two at the top
+   * - die area
+     - 5.7 mm2
+     - 6.58 mm2
+     - the estimate took 0.37 mm2 of SRAM a partition, without the map SRAM, and no edge strips for the supply buses
+
+Build and checks
+~~~~~~~~~~~~~~~~
+
+``make r3-camera-views r3-gds`` builds release 3.0 from its sources. It runs
+the partition's synthesis, its layout with spares, its views and GDS, and
+the block's GDS from release 2.1's top DEF. ``r3-camera-place`` and
+``r3-camera`` stop on the way, ``make r3-paths`` gives the worst paths of
+the new structure and ``make r3-images`` the picture. ``make
+power-estimate`` gives the power of a stage database before routing on the
+sustained run's window (``POWER_ESTIMATE_DB``), and ``make power-breakdown``
+a sign-off power table by unit and class (``POWER_BREAKDOWN_LEVEL``).
+
+With release 3.0, ``make ci`` gained the port comparison of releases 2.1 and
+3.0 with its bad case, and release 3.0's partition through the layout with
+its gate, floorplan and spare checks, equivalence with release 3.0's RTL,
+the abstract comparison and the mask list by cell. The function checks of
+releases 1.1, 2.0 and 2.1 left ``make ci`` with release 3.0. Their sources
+are locked (the lock check compares them), and every release's full
+sign-off runs in ``make signoff``. There release 3.0 adds its own checks,
+which are the port comparison, the abstract comparison, the mask list by
+cell, the floorplan and spare checks and the power breakdown.
+
+Drop-in
+~~~~~~~
+
+Release 3.0's partition drops into release 2.1's routed top, whose DEF is
+used unchanged. Its outline, ports, pins, pin shapes, pin order and
+obstructions are release 2.0's (``make r3-lef-compare``), so the block's
+abstract is release 2.1's. In the block's GDS only the partition cell
+changes (``make r3-mask-list``). Function at the ports is release 2.1's
+cycle for cycle (``make r3-port-compare``), with the same latency. The scan
+chains grow, so release 3.0 needs its own scan patterns, and the timing and
+power views must be taken again (integration notes, Test).
+
+Picture: `the partition as placed, with the window's flops, the entry gates
+and the candidate gates marked <images/nrfe_camera_3.0_window.png>`__.
+
+Open
+~~~~
+
+- The partition's clock reaches its port registers about 0.28 ns later at
+  the slow corner than release 2.0's (mean insertion 1.795 ns against 1.525
+  ns), against the plan's target of release 2.0's arrival. The top's
+  sign-off with the new views passes. Its worst path through a partition
+  pin has +0.841 ns of setup (release 2.1: +1.264 ns) and +0.215 ns of hold
+  (R19).
+- Releases 2.1 and 3.0 leave a pair half applied when a refused stray line
+  start comes shortly before a skewed pair (design review RV21-1). Release
+  3.1 fixes it.
+- The partition's control-logic mutant draw stays near its bar (16 of 20,
+  seed 3: 15).
+
+Release 2.1
+-----------
+
+Release 2.1 fixes the APPLY rule (design review RV2-1 and RV2-2) in metal on
+release 2.0's routed top with the top's spare cells (specification, Apply
+and Fix in metal). A view now stays armed until both partitions have applied
+a marked line start of the pair, which the top sees at the stitcher 108
+cycles after the pair's first line start, and the next pair is marked again
+otherwise. No cell is added, removed, resized or moved. The fix uses 101
+spares, leaves 21 replaced gates in place with their inputs tied and their
+outputs open, and changes only the nine metal and via masks Metal1 to Metal5
+and Via1 to Via4. The partition is release 2.0's, unchanged. The plan of the
+fix was read against the design before its layout was signed off (design
+review EC-1 to EC-13).
+
+The patch in eco/2.1 adds the ``apply_refused`` run to the testbench. It
+fails on release 2.0's RTL and passes on release 2.1's.
+
+Runs
+~~~~
+
+Run R16 signed off release 2.1's top with ``--record`` on the build of
+commit ce2db85, whose final DEF equals by SHA-256 the one that ``.ci/run``
+built from a clean clone of the same commit:
+
+.. code-block:: text
+
+   SIGNOFF PASS nrfe_top_r21: 31 passed; not applicable: rebuilt, faults, record
+
+The release run R17, ``make signoff`` with the release bars from a clean
+checkout of the release commit ef4ac04 (114 minutes on 8 cores), signed off
+the six configurations of releases 1.0 to 2.1 with the recorded figures.
+Release 2.1's top DEF and GDS there equal those that R16 signed off.
+
+Results
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit
+     - top
+     - run
+   * - metal-only fix of release 2.1: cells added, removed, resized, moved; masks; nets rerouted
+     - 0; metal and via only; <= 274
+     - 0, 0, 0, 0; Metal1 to Metal5, Via1 to Via4; 271
+     - R16 sign-off, mask list
+   * - APPLY reads 1 until both partitions applied, refused and stray line starts
+     - every case
+     - 15 cases pass on 2.1, 3.0 (release 2.1's bench) and 3.1 (its own), 20,073 errors on 2.0
+     - bench ``apply_refused``, ``make eco-bench-2.0``
+
+The top's other figures of release 2.1 stand in parentheses in the targets
+table of release 3.1, and in full in run record R16. The block takes 454.2
+mW at the typical corner and 565.1 mW at the fast corner (R16, R17).
+
+Build and checks
+~~~~~~~~~~~~~~~~
+
+``make r21-gds`` builds release 2.1. It runs the cone of the fix, the plan on
+the spares, the patch and route on release 2.0's routed top, the finishing
+stage and the GDS. With release 2.1, ``make ci`` gained release 2.1's fix in
+metal on release 2.0's top with its gate, spare check, mask list and
+equivalence, and the new bench cases of release 2.1 failing on release 2.0.
+The function checks of release 1.0's partition and top left it to keep it
+near 30 minutes, and a clean-clone run of ``.ci/run`` took 30 minutes at
+ce2db85. ``make signoff`` adds release 2.1's own checks, which are
+the spare check after the fix, the mask list, the new bench cases and the
+LEF comparison.
+
+Drop-in
+~~~~~~~
+
+Release 2.1 is a metal-only revision of release 2.0's top. The base masks,
+outline, ports, pins, pin order and supply taps are release 2.0's, and so is
+the block's abstract. The timing and power views must be taken again.
+
+Pictures: `the routed top <images/nrfe_top_2.1_routed.png>`__ and `the
+rerouted nets and the used spares <images/nrfe_top_2.1_eco.png>`__.
+
+Open
+~~~~
+
+- Releases 2.1 and 3.0 leave a pair half applied when a refused stray line
+  start comes shortly before a skewed pair (design review RV21-1). Release
+  3.1 fixes it.
+- A camera that never sends an accepted line start keeps its view's APPLY
+  at 1. The integration notes give the host's recovery.
+
+Release 2.0
+-----------
+
+Release 2.0 is a base-layer revision with the function of release 1.1. Both
+levels are placed and routed again with spare cells, so that the next
+functional fix can be made in the metal layers alone. The spare-cell plan is
+in the specification's Spare cells section and was read against the design
+before the layout was signed off (design review SP-1 to SP-9). The patch in
+eco/2.0 adds the cases against the mutant survivors and the ``delays`` run
+to the testbench.
+
+Run R14 signed off both levels with ``--record`` on a build of commit
+e44507a whose final DEFs equal by SHA-256 those that ``make ci`` built from
+a clean checkout of the same commit:
+
+.. code-block:: text
+
+   SIGNOFF PASS nrfe_camera_r2: 30 passed; not applicable: rebuilt, levels, faults, record
+   SIGNOFF PASS nrfe_top_r2: 31 passed; not applicable: rebuilt, faults, record
+
+The release run R15, ``make signoff`` with the release bars from a clean
+checkout of the release commit e5bb3a2 (76 minutes on 8 cores), signed off
+the five configurations of releases 1.0 to 2.0 with R14's figures for 2.0.
+Release 2.0's figures are in run record R14. The partition takes 105.6 mW
+at the typical corner and the block 454.1 mW.
+
+``make r2-top`` builds release 2.0 from its sources, with the synthesis and
+layout of the partition with spares, its views, then the top. ``make ci``
+runs both levels of release 2.0 through routing with their spares, with the
+floorplan and spare checks and equivalence with release 2.0's RTL. The
+released 1.x layouts left ``make ci`` with release 2.0. The 1.x partition
+and top flows, the ECO of release 1.1 and their gates, equivalence proofs
+and early sign-off run only in ``make signoff``, where their SHA-256 are
+checked. ``make signoff`` adds release 2.0's spare and floorplan checks.
+
+Release 2.0 drops into the chip floorplan in place of release 1.1 with the
+same outline, ports, pins, pin order and supply taps. The sign-off's frozen
+tables check this against release 1.1's routed top and release 1.0's routed
+partition.
+
+Pictures: spare cells as placed in the `partition
+<images/nrfe_camera_2.0_spares.png>`__ and the `top
+<images/nrfe_top_2.0_spares.png>`__, and `the routed top
+<images/nrfe_top_2.0_routed.png>`__.
+
+Open at release:
+
+- APPLY returns to 0 64 cycles after the pair's first line start whether or
+  not both partitions applied, so a refused line start leaves the view split
+  (design review RV2-1 and RV2-2). Release 2.1 fixes it.
+- The top's mutant draw with seed 2 kills 25 of 30, one short of the bar of
+  26. Its five survivors change no output (testbench notes).
+
+Release 1.1
+-----------
+
+Release 1.1 fixes one functional fault of release 1.0 (design review RV1-1).
+An APPLY write that crossed to the pixel side between the two line starts of
+a view's camera pair applied to one camera only. The pair window now opens
+only at the first line start of a pair, so such a write waits for the next
+pair, and both cameras and the overlap change on the same output line. The
+fix is a functional ECO on the routed top of release 1.0, built by ``make
+eco-final``. It adds 92 cells, removes 16, moves or resizes none and routes
+188 nets again, with the ports, pins, outline and every cell of release 1.0
+kept, as the sign-off's frozen table checks. Release 1.0 has no spare cells,
+so the ECO changes the base layers. The partition and its views are
+unchanged. The patch in eco/ adds the ``apply_pair`` run to the testbench,
+whose 22 cases pass on release 1.1 and give 41 errors on release 1.0.
+
+Run R12, one ``make signoff`` with ``--record`` from a clean checkout of
+commit e36405f (52 minutes), signed off the partition, the top of release
+1.0 and the top of release 1.1. The release run R13, ``make signoff`` with
+the release bars from a clean checkout of the release commit 8458bf7 (43
+minutes), gave the same figures:
+
+.. code-block:: text
+
+   SIGNOFF PASS nrfe_camera: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS nrfe_top: 31 passed; not applicable: frozen, rebuilt, faults
+   SIGNOFF PASS nrfe_top_eco: 32 passed; not applicable: rebuilt, faults
+
+The new bench cases of release 1.1 failing on release 1.0 stay in ``make
+ci``. Open at release: the bench had no case with a view's line starts more
+than 64 cycles apart, outside the pair skew that the cameras must keep.
+
+Picture: `the routed top <images/nrfe_top_1.1_routed.png>`__.
+
+Release 1.0
+-----------
+
+Release 1.0 is the first hardening of both levels, signed off at commit
+7eebaad. Run R10, one ``make signoff`` with ``--record`` from a clean
+checkout of that commit (39 minutes), rebuilt both levels to GDS and gave
+SIGNOFF PASS at the partition and the top. The release run R11, ``make
+signoff`` with the release bars from a clean checkout of the release commit
+d22b393 (33 minutes), gave the same figures:
+
+.. code-block:: text
+
+   SIGNOFF PASS nrfe_camera: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS nrfe_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+Setup slack is +0.263 ns in the partition and +0.617 ns at the top, and hold
+slack +0.053 and +0.069 ns. The partition takes 105.9 mW and the block 454.4
+mW at the typical corner. ``make top-final`` builds release 1.0. Open at
+release: the partition's control-mutant draw was exactly at its bar (14 of
+20), its survivors unobservable at the ports.
+
+Picture: `the routed top <images/nrfe_top_routed.png>`__.
