@@ -89,46 +89,53 @@ lock:
 # FULL SIGN-OFF
 # Every release's levels to GDS: the partition and top of release 1.0, the
 # ECO of release 1.1, both levels of release 2.0, the ECO of release 2.1,
-# release 3.0's partition in release 2.1's top and the ECO of release 3.1.
-# Then the sign-off of each, the SHA-256 of the released layouts, the
-# equivalence of the netlists of releases 2.0, 2.1, 3.0 and 3.1, and for
-# each release power and IR again at the
-# fast corner for the current-density table, the project's own checks, the
-# worst-path excerpts and the sign-off tables; release 2.0 adds its
-# floorplan and spare checks, release 2.1 its spare check after the fix, the
-# mask list and its new bench cases on release 2.0, release 3.0 its
-# partition's floorplan and spare checks, the port comparison with release
-# 2.1, the abstract against release 2.0's, the mask list by cell and the
-# power breakdown, release 3.1 its spare check after the fix, mask list, new
-# bench cases on release 3.0, line-start assertion and LEF comparison. Every
-# step runs; the target fails if any failed.
+# release 3.0's partition in release 2.1's top, the ECO of release 3.1 and
+# both levels of release 4.0. Then the sign-off of each, the SHA-256 of the
+# released layouts, the equivalence of the netlists of releases 2.0, 2.1,
+# 3.0, 3.1 and 4.0, and for each release power and IR again at the fast
+# corner for the current-density table, the project's own checks, the
+# worst-path excerpts and the sign-off tables; each release then adds its own
+# checks (OWN_CHECKS_x) and every check's bad input runs last. Every step
+# runs; the target fails if any failed.
+# The sign-offs run in two lanes side by side, each at SIGNOFF_CORES, with
+# each top after its partition, whose power report it reads. Each run's
+# output goes to build/signoff/CONFIG.log and is shown when it ends.
 # SIGNOFF_RUN names the run, and SIGNOFF_FLAGS passes --record or --release
 # to every sign-off.
-SIGNOFF_CORES ?= 8
-SIGNOFF_CONFIGS = nrfe_camera nrfe_top nrfe_top_eco nrfe_camera_r2 nrfe_top_r2 nrfe_top_r21 nrfe_camera_r3 nrfe_top_r3 \
-                  nrfe_top_r31
-RELEASES = 1.0 1.1 2.0 2.1 3.0 3.1
+SIGNOFF_CORES ?= 7
+SIGNOFF_LANE_A = nrfe_camera nrfe_top nrfe_top_eco nrfe_camera_r2 nrfe_top_r2 nrfe_top_r21
+SIGNOFF_LANE_B = nrfe_camera_r4 nrfe_top_r4 nrfe_camera_r3 nrfe_top_r3 nrfe_top_r31
+SIGNOFF_CONFIGS = $(SIGNOFF_LANE_A) $(SIGNOFF_LANE_B)
+RELEASES = 1.0 1.1 2.0 2.1 3.0 3.1 4.0
 OWN_CHECKS = check-scan-camera check-scan-top check-xreset-top check-flat-timing power-checks
 OWN_CHECKS_2.0 = check-floorplan-camera check-floorplan-top spare-check-camera spare-check-top spare-distance
 OWN_CHECKS_2.1 = mask-list eco-bench-2.0 r21-lef-compare
 OWN_CHECKS_3.0 = check-floorplan-camera spare-check-camera spare-check-camera-bad r3-port-compare r3-lef-compare \
                  r3-mask-list power-breakdown
 OWN_CHECKS_3.1 = r31-spare-check r31-mask-list eco-bench-3.0 tb-resampler-starts r31-lef-compare
+OWN_CHECKS_4.0 = r4-floorplan-check check-floorplan-top r4-abstract-check r4-spare-check eco-bench-3.1 power-breakdown
 OWN_CHECKS_BAD = check-scan-camera-bad check-scan-top-bad check-xreset-top-bad check-flat-timing-bad power-checks-bad \
                  camera-check-bad top-check-bad check-floorplan-spares-bad spare-check-camera-bad spare-check-top-bad \
                  spare-check-top-used release-hashes-bad mask-list-bad mask-list-metal check-scan-top-spares-bad \
                  r3-port-compare-bad r3-lef-compare-bad r3-mask-list-bad power-breakdown-bad power-estimate-bad \
-                 r31-mask-list-bad tb-tail-start-bad
+                 r31-mask-list-bad tb-tail-start-bad r4-floorplan-check-bad r4-abstract-check-bad
+
+signoff_lane = for config in $(1); do \
+	  signoff run signoff/$$config.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > build/signoff/$$config.log 2>&1; \
+	  result=$$?; cat build/signoff/$$config.log; [ $$result -eq 0 ] || exit 1; \
+	done
 
 signoff:
 	$(MAKE) top-final camera-views gds eco-final eco-gds r2-camera-views r2-top r2-gds r21-gds r3-camera-views r3-gds \
-	  r31-gds
+	  r31-gds r4-camera-views r4-gds
+	mkdir -p build/signoff
 	status=0; \
-	for config in $(SIGNOFF_CONFIGS); do \
-	  signoff run signoff/$$config.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
-	done; \
+	( $(call signoff_lane,$(SIGNOFF_LANE_A)) ) & lane_a=$$!; \
+	( $(call signoff_lane,$(SIGNOFF_LANE_B)) ) & lane_b=$$!; \
+	wait $$lane_a || status=1; \
+	wait $$lane_b || status=1; \
 	$(MAKE) release-hashes || status=1; \
-	$(MAKE) r2-equiv r21-equiv r3-equiv r31-equiv || status=1; \
+	$(MAKE) r2-equiv r21-equiv r3-equiv r31-equiv r4-equiv || status=1; \
 	for release in $(RELEASES); do \
 	  $(MAKE) TOP_RELEASE=$$release power-fast || status=1; \
 	  for check in $(OWN_CHECKS) worst-paths signoff-tables; do \
@@ -150,6 +157,11 @@ signoff:
 	done; \
 	for check in $(OWN_CHECKS_3.1); do \
 	  $(MAKE) TOP_RELEASE=3.1 $$check || { echo "FAILED $$check of release 3.1"; status=1; }; \
+	done; \
+	for check in $(OWN_CHECKS_4.0); do \
+	  $(MAKE) TOP_RELEASE=4.0 POWER_BREAKDOWN_LEVEL=nrfe_camera_r4 \
+	    POWER_BREAKDOWN_DEF=build/nrfe_camera_r4/final/nrfe_camera.def $$check || \
+	    { echo "FAILED $$check of release 4.0"; status=1; }; \
 	done; \
 	$(MAKE) release-compare || status=1; \
 	for check in $(OWN_CHECKS_BAD); do \

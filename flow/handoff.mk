@@ -10,7 +10,9 @@
 # into release 2.1's routed top. That top's DEF, netlist and reports serve
 # unchanged from build/nrfe_top_r21, and only its GDS is streamed again, in
 # build/nrfe_top_r3, with the new partition. Release 3.1 is the metal-only
-# ECO of that top in build/nrfe_top_r31, around release 3.0's partition. Release 2.1 is the metal-only
+# ECO of that top in build/nrfe_top_r31, around release 3.0's partition. Release 4.0, the two-tap
+# derivative, lays out both levels again in build/nrfe_camera_r4 and
+# build/nrfe_top_r4. Release 2.1 is the metal-only
 # ECO of release 2.0's top in build/nrfe_top_r21, around release 2.0's
 # partition. Release 2.0 lays out both levels again with spare cells, in
 # build/nrfe_camera_r2 and build/nrfe_top_r2. The top of 1.1 is the ECO in
@@ -24,9 +26,10 @@ RELEASE_TOP_2.0 := nrfe_top_r2
 RELEASE_TOP_2.1 := nrfe_top_r21
 RELEASE_TOP_3.0 := nrfe_top_r3
 RELEASE_TOP_3.1 := nrfe_top_r31
+RELEASE_TOP_4.0 := nrfe_top_r4
 RELEASE_TOP     := $(RELEASE_TOP_$(TOP_RELEASE))
 ifeq ($(RELEASE_TOP),)
-$(error TOP_RELEASE is 1.0, 1.1, 2.0, 2.1, 3.0 or 3.1, not '$(TOP_RELEASE)')
+$(error TOP_RELEASE is 1.0, 1.1, 2.0, 2.1, 3.0, 3.1 or 4.0, not '$(TOP_RELEASE)')
 endif
 RELEASE_LAYOUT_3.0 := nrfe_top_r21
 RELEASE_DIR     := build/$(or $(RELEASE_LAYOUT_$(TOP_RELEASE)),$(RELEASE_TOP))
@@ -38,13 +41,14 @@ RELEASE_CAMERA_2.0 := nrfe_camera_r2
 RELEASE_CAMERA_2.1 := nrfe_camera_r2
 RELEASE_CAMERA_3.0 := nrfe_camera_r3
 RELEASE_CAMERA_3.1 := nrfe_camera_r3
+RELEASE_CAMERA_4.0 := nrfe_camera_r4
 RELEASE_CAMERA     := $(RELEASE_CAMERA_$(TOP_RELEASE))
 RELEASE_CAMERA_DIR := build/$(RELEASE_CAMERA)
 
 # Partition abstract and timing views that the release's top is timed with.
 # Release 3.0's partition keeps the abstract of release 2.0's, so its own
 # views serve the top that was laid out with 2.0's.
-ifneq ($(filter 2.0 2.1 3.0 3.1,$(TOP_RELEASE)),)
+ifneq ($(filter 2.0 2.1 3.0 3.1 4.0,$(TOP_RELEASE)),)
 RELEASE_CAMERA_VIEWS := $(RELEASE_CAMERA_DIR)/views
 RELEASE_CAMERA_LEF   := $(RELEASE_CAMERA_VIEWS)/nrfe_camera.lef
 else
@@ -62,6 +66,7 @@ HANDOFF_MODEL_MODES_2.0 := shift capture
 HANDOFF_MODEL_MODES_2.1 := shift capture
 HANDOFF_MODEL_MODES_3.0 := shift capture
 HANDOFF_MODEL_MODES_3.1 := shift capture
+HANDOFF_MODEL_MODES_4.0 := shift capture
 HANDOFF_MODEL_MODES     := $(HANDOFF_MODEL_MODES_$(TOP_RELEASE))
 handoff_models = $(foreach mode,$(HANDOFF_MODEL_MODES),\
                    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(1)/$(1)_$(mode)_$(corner).lib))

@@ -5,6 +5,7 @@
 # checks then read it. Every other release reads release 2.0's levels.
 SPARE_CAMERA_DIR_3.0  := build/nrfe_camera_r3
 SPARE_CAMERA_DIR_3.1  := build/nrfe_camera_r3
+SPARE_CAMERA_DIR_4.0  := build/nrfe_camera_r4
 SPARE_CAMERA_DEF      ?= $(or $(SPARE_CAMERA_DIR_$(TOP_RELEASE)),build/nrfe_camera_r2)/final/nrfe_camera.def
 SPARE_TOP_DEF         ?= build/nrfe_top_r2/final/nrfe_top.def
 SPARE_CAMERA_LEF      ?= build/nrfe_camera_r2/views/nrfe_camera.lef

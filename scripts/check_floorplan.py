@@ -27,6 +27,7 @@ def read_settings(path):
     def split(text):
         return list(tcl.splitlist(text))
 
+    value.eval = tcl.eval
     return value, split
 
 
@@ -157,6 +158,7 @@ def main():
     parser.add_argument("--lef", nargs="*", default=[], help="views beyond the kit's, such as a partition abstract")
     parser.add_argument("--top", action="store_true", help="check the top level")
     parser.add_argument("--spares", default="spare_*", help="instance names of spare flops, which stay off the chains")
+    parser.add_argument("--floorplan-def", help="the partition's floorplan, whose utilization must meet the target")
     args = parser.parse_args()
 
     # The flow's views: the kit's flow platform first, then the kit
@@ -186,9 +188,35 @@ def main():
         check_top(design, sizes, setting, split, report, args.spares)
     else:
         check_partition(design, sizes, bottom_pins, setting, split, report, args.spares)
+    if args.floorplan_def:
+        check_floorplan_utilization(read_def(args.floorplan_def), sizes, setting, report)
 
     print("%s: %d check(s) failed" % (args.def_file, report.failures) if report.failures else "%s: all checks passed" % args.def_file)
     return 1 if report.failures else 0
+
+
+# The outline is derived at the target utilization and snapped to whole strap
+# pitches and rows, which may cost up to the same three points as above.
+def check_floorplan_utilization(design, sizes, setting, report):
+    cell_area = sum(sizes[master][0] * sizes[master][1] for master, place in design["components"].values()
+                    if master in sizes and not master.startswith("RM_IHPSG13") and not re.search(r"fill|decap", master))
+    row_area = 0.0
+    for row in design["rows"]:
+        count = int(row[row.index("DO") + 1]) * int(row[row.index("DO") + 3])
+        row_area += count * float(row[row.index("STEP") + 1]) / design["unit"] * 3.78
+    target = float(setting("utilization"))
+    use = cell_area / row_area if row_area else 0.0
+    width, height = design["die"][2] - design["die"][0], design["die"][3] - design["die"][1]
+    report.check(target - 0.03 <= use <= target + 0.03,
+                 "utilization %.1f%% at the floorplan, %.2f x %.2f um (target %.0f%%, within 3 points)"
+                 % (100 * use, width, height, 100 * target))
+
+    # The height follows from the width by the die relation, as the floorplan derives it.
+    top_core = float(setting.eval("lindex [die_outline %.3f] 1" % width))
+    row = float(setting("row_height"))
+    derived = row * int((top_core - float(setting("band_height"))) / 2 / row + 1e-9)
+    report.check(abs(height - derived) < 1e-3,
+                 "height %.2f um, the die relation's %.2f um for a partition %.2f um wide" % (height, derived, width))
 
 
 def check_partition(design, sizes, bottom_pins, setting, split, report, spares):

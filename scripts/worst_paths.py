@@ -154,6 +154,15 @@ def level_excerpt(level, folder, period):
         paths = read_paths(timing / mode / corner / report)
         mode_period = period if mode == "func" else 40.0
         out += table(title, rows, clocks, level, paths, mode_period if kind == "max" else 0.0)
+        # A partition's SRAM reads into registers, with their clock arrivals where the report holds the path
+        if level == "nrfe_camera" and mode == "func" and kind == "max":
+            reads = sorted((row for row in slacks if row["type"] == "max" and "u_macro/" in row["start"]
+                            and "u_macro/" not in row["end"]), key=lambda row: row["slack"])
+            worst = {}
+            for row in reads:
+                worst.setdefault(instance(row["start"]), row)
+            out += table("Setup of SRAM reads, func, slow corner (worst read of each SRAM)",
+                         sorted(worst.values(), key=lambda row: row["slack"]), clocks, level, paths, mode_period)
     return out
 
 

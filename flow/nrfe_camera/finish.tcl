@@ -36,6 +36,10 @@ report_clock_skew -corner fast >> $reports/final_clock.rpt
 report_clock_latency -corner fast >> $reports/final_clock.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/final_electrical.rpt
 report_design_area > $reports/final_area.rpt
+if {[info exists ::env(SRAM_CLOCK_EARLY)]} {
+  source $flow_dir/nrfe_camera/sram_clock.tcl
+  sram_clock_report $reports/final_sram_clock.rpt "extracted, late at the slow corner and early at the fast corner"
+}
 
 # POWER AND IR
 # A rough estimate at a flat input activity; sign-off takes the workload's.

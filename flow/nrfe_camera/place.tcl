@@ -24,6 +24,12 @@ global_placement -incremental -density $place_density
 # A register loaded straight from an SRAM output goes next to that pin. The
 # read takes 5.5 ns of the 6.45 ns cycle at the slow corner, so the placer must
 # not pull such a register toward its loads; the wire to them is on the next cycle.
+# The timing-driven placement may already have put inverters on the output,
+# which SRAM_READ_CELLS lets the move follow as it follows buffers.
+set read_path_cells {sg13g2_buf_*}
+if {[info exists ::env(SRAM_READ_CELLS)]} {
+  set read_path_cells $::env(SRAM_READ_CELLS)
+}
 set block [ord::get_db_block]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set moved 0
@@ -53,9 +59,10 @@ foreach macro [$block getInsts] {
       if {[[$sink getMTerm] getName] eq "D"} {
         $cell setLocation $x $y
         incr moved
-      } elseif {[string match sg13g2_buf_* [[$cell getMaster] getName]] && [$sink isInputSignal]} {
+      } elseif {[match_any [[$cell getMaster] getName] $read_path_cells] && [$sink isInputSignal]} {
         $cell setLocation $x $y
-        lappend sinks {*}[[[$cell findITerm X] getNet] getITerms]
+        set output [expr {[$cell findITerm X] ne "NULL" ? [$cell findITerm X] : [$cell findITerm Y]}]
+        lappend sinks {*}[[$output getNet] getITerms]
       }
     }
   }

@@ -1,6 +1,7 @@
 # The partition comes as its abstract and its slow and fast timing views
 proc read_top_libraries {} {
   set views $::env(CAMERA_VIEWS)
+  check_partition_views $views
   set camera_libs [dict create slow $views/nrfe_camera_slow.lib fast $views/nrfe_camera_fast.lib]
   read_libraries {slow fast} [list $::env(CAMERA_LEF)] $camera_libs
   source $::platform_dir/setRC.tcl
@@ -26,4 +27,29 @@ proc pad_trunk_cells {} {
   if {[llength $cells] > 0} {
     set_placement_padding -instances $cells -left $::trunk_padding -right $::trunk_padding
   }
+}
+
+# A release whose partition build records its views (ABSTRACT_RECORD) stops
+# on any other view, since both variants name the partition nrfe_camera.
+proc check_partition_views {views} {
+  if {![info exists ::env(ABSTRACT_RECORD)]} {
+    return
+  }
+  set handle [open $::env(ABSTRACT_RECORD)]
+  set recorded [dict create]
+  foreach line [split [read $handle] "\n"] {
+    if {[llength $line] >= 2} {
+      dict set recorded [lindex $line 0] [lindex $line 1]
+    }
+  }
+  close $handle
+  set files [list lef $::env(CAMERA_LEF) slow $views/nrfe_camera_slow.lib fast $views/nrfe_camera_fast.lib \
+    insertion $views/insertion.tcl]
+  foreach {name path} $files {
+    set sum [lindex [exec sha256sum $path] 0]
+    if {![dict exists $recorded $name] || [dict get $recorded $name] ne $sum} {
+      error "read_top: $path is not the partition view that $::env(ABSTRACT_RECORD) records"
+    }
+  }
+  puts "read_top: partition views as recorded in $::env(ABSTRACT_RECORD)"
 }

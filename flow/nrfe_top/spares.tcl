@@ -58,3 +58,18 @@ set spare_groups {
     }
   }
 }
+
+# A release that keeps room by the group for more than one such fix gives
+# their number in SPARE_GROUP_FIXES.
+if {[info exists ::env(SPARE_GROUP_FIXES)]} {
+  set scaled_groups {}
+  foreach group $spare_groups {
+    lassign $group patterns demand
+    set scaled {}
+    foreach {masters count} $demand {
+      lappend scaled $masters [expr {$count * $::env(SPARE_GROUP_FIXES)}]
+    }
+    lappend scaled_groups [list $patterns $scaled]
+  }
+  set spare_groups $scaled_groups
+}
