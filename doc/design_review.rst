@@ -23,7 +23,13 @@ of release 3.1's marking rule and fix-in-metal plan against the design, by a
 reader with no part in either, before the RTL was written, added MR-1 to
 MR-9; each changed the specification, the plan or the tests, and MR-6
 changed the fix itself. The same reader's second reading, of the fix as
-built and before its sign-off, added MS-1 to MS-8.
+built and before its sign-off, added MS-1 to MS-8. RV31-1 to RV31-4 come from
+a reading of release 3.1's rule, patch, bench cases, ECO records and hand-off
+documents. The review of release 4.0's plan, by a reader with the
+requirements and the plan, added DR4-1 to DR4-4, and a reading of the
+specification's release 4.0 sections and the floorplan as built, by a reader
+with no part in the plan and before the layout was signed off, added DR4-5
+to DR4-14.
 Bench runs are the ``+test=`` runs of the top-level testbench.
 
 .. list-table::
@@ -542,3 +548,109 @@ Bench runs are the ``+test=`` runs of the top-level testbench.
      - low
      - Stated in the run record: the verdict rests on the direct proof of the final netlist against release 3.1's RTL.
      - ``make r31-equiv`` (EQUIVALENT)
+   * - RV31-1
+     - The README had grown to about 20,000 characters and read as a release history.
+     - medium
+     - The README keeps the design, one picture, the status with the run and commit of each figure, the targets table of
+       the current releases, the commands and the documents; each release's changes, runs and drop-in notes moved to
+       the release notes.
+     - reading of the README (under 8,000 characters) and of doc/release_notes.rst
+   * - RV31-2
+     - The mask list by cell called the top cell "the partition" where the top cell alone may change.
+     - low
+     - The check names the allowed cell by its role from its arguments (top cell or partition cell).
+     - ``make r31-mask-list`` ("PASS  1 cell differs, the top cell nrfe_top alone") and ``r31-mask-list-bad`` ("FAIL  1 of 1
+       cells that differ are not the top cell nrfe_top: nrfe_camera"); ``r3-mask-list`` and its bad case
+   * - RV31-3
+     - make power-fast repeated a partition's typical power run when its DEF was only newer than the report.
+     - low
+     - The typical runs follow a stamp of their inputs' SHA-256, rewritten only when a sum changes.
+     - a touch of the DEF repeats nothing and a changed DEF repeats the run (run record R24)
+   * - RV31-4
+     - The partition's tree clocked its SRAMs 0.14 ns after their capture registers, taken from the reads that bound it.
+     - low
+     - In release 4.0's clock tree an SRAM later than its earliest capture register less 0.25 ns (placement estimate) gets
+       a buffer of its own on the first row outside its halo, one to three levels up the tree.
+     - ``final_sram_clock.rpt`` of the partition (every SRAM early at both corners on extraction) and the SRAM read rows of
+       release 4.0's worst-path table (R24)
+   * - DR4-1
+     - The partition width was thought unable to hold the strip, halos and column (not a fault: 1,004.48 um fits in
+       1,020 um).
+     - high as reported
+     - The specification gives the fit; the floorplan script derives the outline.
+     - ``make r4-floorplan-check`` (60.8% at the floorplan, 1,020.00 x 1,190.70 um)
+   * - DR4-2
+     - A derivative's outline and power could grow unnoticed, with only the 3.x outlines locked.
+     - medium
+     - Release 4.0's configurations carry die_area_um2 goals at the derived outlines and the derived power goals; the
+       floorplan check holds utilization at the floorplan to the target.
+     - ``make r4-floorplan-check-bad`` (the same floorplan at 1,080 um fails at 49.1%); the goals in R24
+   * - DR4-3
+     - Two layouts carry one cell name, so a top could read the other variant's abstract.
+     - medium
+     - Each release builds in its own tree; release 4.0's top checks every partition view it reads against the record
+       of the partition's build (see DR4-7); the integration notes say the variants cannot share a library.
+     - ``make r4-abstract-check-bad`` (release 3.1's abstract fails)
+   * - DR4-4
+     - A new strap pitch would leave the partition origins off the top's straps.
+     - low
+     - The pitch stays 30 um; only the widths were derived again.
+     - the sign-off grid checks and the IR tables of both levels (R24)
+   * - DR4-5
+     - The SRAM clock step gave its buffer and its net one name, and the netlist could not be read by the sign-off.
+     - high
+     - The buffer is named ``<macro>_clock_buffer`` and the net ``<macro>_clock``; the step stops if either exists.
+     - the sign-off of ``nrfe_camera_r4`` (rtl, structure, crossings, equiv) and ``make r4-equiv``
+   * - DR4-6
+     - The SRAMs were early at the placement estimate (0.05 ns margin) but up to 0.07 ns late on the final extraction, and
+       the buffer was placed inside the halo.
+     - medium
+     - Margin 0.25 ns at the estimate, up to three levels, the buffer on the first row outside the halo; the finishing
+       stage reports each SRAM against its earliest capture register on extraction at both corners.
+     - ``final_sram_clock.rpt`` (R24)
+   * - DR4-7
+     - The abstract check covered only the LEF, ran once as a file target and did not cover the timing views,
+       insertion delay or GDS.
+     - medium
+     - The partition's build records the SHA-256 of its LEF, timing views, insertion delay and GDS with the outline; the
+       top's layout stages check the views they read in every session, and the GDS merge checks the partition GDS.
+     - ``make r4-abstract-check`` and ``r4-abstract-check-bad`` (release 3.1's abstract, and release 3.1's insertion
+       delay beside release 4.0's abstract, both fail)
+   * - DR4-8
+     - The APPLY verdict follows L_P, so release 4.0's falls at T0 + 107, which the documents did not say.
+     - medium
+     - The specification and the interface give the verdict as T0 + 1 + L_P + 1 + 64 + 1 with both releases' values.
+     - reading; the bench's apply runs on release 4.0 (R24)
+   * - DR4-9
+     - The top's Metal1 rails carried the highest current density in release 3.0 (65.7% of the allowance) and the top's
+       own logic does not shrink, while its band is denser.
+     - medium
+     - The specification says the figure is not expected to fall; it is measured at the fast corner on release 4.0's top.
+     - the current-density table of release 4.0 (R24)
+   * - DR4-10
+     - LATENCY and VIEW_LATENCY are pixel-domain reads, and the bench adapts to the taps it sees.
+     - medium
+     - The interface states when the reads answer; release 4.0's bench expects LATENCY 40 and VIEW_LATENCY 51.
+     - the ``registers`` run on release 4.0 and ``make eco-bench-3.1``
+   * - DR4-11
+     - The power estimate scales classes by area and flop count; by unit from R18 the partition comes to 74 to 75 mW, so
+       the 77.0 mW goal has about 3% margin.
+     - low
+     - Stated; the goal stays and is measured at sign-off.
+     - the partition's power at sign-off (R24)
+   * - DR4-12
+     - The floorplan check held a utilization band, not the derived shape.
+     - low
+     - The check also compares the height with the die relation's for the width.
+     - ``make r4-floorplan-check-bad`` (the height one row short fails)
+   * - DR4-13
+     - The specification gave the window 48 entries (it has 47) and no chain lengths; the design review lacked the
+       release 4.0 and RV31 rows.
+     - low
+     - Corrected; chain lengths in the specification and integration notes; these rows.
+     - reading; the scan shift check of release 4.0
+   * - DR4-14
+     - The SRAM clock buffers load nets higher up the tree, and skew and slew after the step were not reported.
+     - low
+     - The stage reports the tree after the step; the sign-off checks slew.
+     - ``cts_clock.rpt`` and the sign-off's electrical checks of ``nrfe_camera_r4``

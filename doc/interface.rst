@@ -243,7 +243,8 @@ Top, pixel domain
    * - 0x018
      - VIEW_LATENCY
      - RO
-     - 10:0 cycles from a left camera's line start at the top ports to its view line start at the top ports
+     - 10:0 cycles from a left camera's line start at the top ports to its view line start at the top ports: 52 in
+       releases 1.0 to 3.1, 51 in release 4.0
      - 
 
 Partition k, window base 0x2000 x (k + 1)
@@ -282,7 +283,8 @@ Offsets are from the window base; ``cfg_addr`` carries offset bits 12:2.
    * - 0x010
      - LATENCY
      - RO
-     - 7:0 L_P
+     - 7:0 L_P: 41 in releases 1.0 to 3.1, 40 in release 4.0 (two taps), which tells the variants apart; a
+       pixel-domain read, answered once ``pix_clk`` runs and the pixel domain is out of reset
      - 
    * - 0x014
      - WB_DISTANCE
@@ -351,7 +353,7 @@ Where requests meet
    * - APPLY write and line starts
      - each view arms at the write. The pair window opens only at the first line start of a pair, a line start of the view with no line start of the same view in the 64 cycles before it, and both cameras' line starts in that cycle and the 64 cycles after it carry ``cam_apply`` (up to release 3.0). From release 3.1 every marked line start restarts the marking, so the view's line starts in the 64 cycles after the latest marked one carry ``cam_apply`` and a pair whose first start is marked is marked whole. A write that crosses before the first line start of a pair applies at that pair. One that crosses in the cycle of either line start of a pair, or between them, applies at the next pair, so both cameras and the overlap change on the same output line. A write while a view is armed keeps it armed once.
    * - APPLY read while a pair applies (releases 2.1 to 3.1)
-     - APPLY reads 1 until both partitions of the view have applied a marked line start, which the top sees 108 cycles after the pair's first line start in releases 2.1 and 3.0, and 108 cycles after the window's latest marked line start in release 3.1 (APPLY reads 0 from 109 cycles after it; for a pair alone, its second start). A marked line start that a partition refuses leaves the view armed, and the next pair applies again. A write while the window is open keeps the view armed past it. The host writes shadows only while APPLY reads 0; APPLY at 1 for more than a few line periods means a camera sends no accepted line start (read the partitions' refused counters). Release 2.0 disarms 64 cycles after the first line start whatever the partitions did.
+     - APPLY reads 1 until both partitions of the view have applied a marked line start, which the top sees 108 cycles after the pair's first line start in releases 2.1 and 3.0, and 108 cycles after the window's latest marked line start in release 3.1 (APPLY reads 0 from 109 cycles after it; for a pair alone, its second start). A marked line start that a partition refuses leaves the view armed, and the next pair applies again. A write while the window is open keeps the view armed past it. The host writes shadows only while APPLY reads 0; APPLY at 1 for more than a few line periods means a camera sends no accepted line start (read the partitions' refused counters). Release 2.0 disarms 64 cycles after the first line start whatever the partitions did. The verdict follows L_P (T0 + 1 + L_P + 1 + 64 + 1), so in release 4.0 every such count is one cycle shorter: 107 cycles, APPLY 0 from 108.
    * - shadow write and line start with ``cam_apply`` in one cycle
      - the apply copies the shadow value from before the write
    * - OVERLAP write and the stitcher's output line start

@@ -1180,6 +1180,199 @@ The spare stage, clusters, mix and D = 460 um stay those of release 2.0
 (Spare cells), and the spare and floorplan checks run on release 3.0's
 partition as on release 2.0's.
 
+Release 4.0, the two-tap derivative
+-----------------------------------
+
+Release 4.0 is a cost-down variant for sorters that accept linear
+resampling. It is built from release 3.0's partition and release 3.1's top
+with ``nrfe_camera`` at TAPS = 2, and both levels are hardened again at a
+smaller outline. Release 3.1 stays released beside it. Cell names, instance
+names, clocks, modes, ports and the register map are those of release 3.1.
+
+Function
+~~~~~~~~
+
+Only the resampler changes. Its taps are t = 0 and 1 with the linear
+coefficients of the Resampler section, and its latency is 28 cycles instead
+of 29, so L_P is 40 and VIEW_LATENCY is 51 (3 + 40 + 8). Both stay constant
+for the configuration. The window keeps its 47 entries of flops (1,692), and
+the clamp reach becomes 23 pixels (24 - TAPS/2): offsets are held to
+[-5,888, 5,887] in 1/256 pixels. A map offset between 22 and 23 pixels that
+release 3.1 clamps is therefore resampled here.
+
+The APPLY verdict follows L_P. It falls at T0 + 1 + L_P + 1 + 64 + 1, which
+is T0 + 107 in release 4.0 (T0 + 108 with L_P = 41), and APPLY reads 0 from
+T0 + 108. A window closes after 107 cycles without a line start of the view.
+
+Host software tells the variants apart by the LATENCY register of any
+partition window, which reads 40 (0x28) in release 4.0 and 41 in releases
+1.0 to 3.1, or by VIEW_LATENCY, 51 against 52. Both are pixel-domain reads,
+so they answer once ``pix_clk`` runs and the pixel domain is out of reset
+(STATUS bit 1 reads 0); before that they end with ``pslverr``. ID reads the
+same in both variants, and no register is added.
+
+Outline
+~~~~~~~
+
+The partition at TAPS = 2 synthesizes to 17,131 cells and 334,418 um2 of
+standard cells (release 3.0: 24,339 cells and 433,060 um2). The SRAMs and
+their halos do not shrink. The floorplan script derives the outline by the
+rules of the Outline section: 62% utilization, five strips, the 200 um
+column, a width of whole 30 um strap pitches, and a die 1.3 times as tall as
+wide from two partitions, the channel, the spine, the band and the edge
+strips.
+
+.. list-table::
+   :header-rows: 1
+
+   * - outline
+     - release 4.0
+     - release 3.x
+   * - partition, um
+     - 1,020.00 x 1,190.70 (34 pitches)
+     - 1,080.00 x 1,270.08 (36 pitches)
+   * - partition area
+     - 1.2145 mm2
+     - 1.3717 mm2
+   * - utilization at the floorplan, with scan flops
+     - 60.8%
+     - 61.8% at RTL freeze
+   * - logic column
+     - 214.6 um
+     - 274.6 um
+   * - band heights, resampler / line delay / correction
+     - 236.4 / 69.4 / 140.5 um
+     - 308.2 / 71.5 / 147.6 um
+   * - die, um
+     - 2,130.24 x 2,770.74, 1.3007 times as tall as wide
+     - 2,250.24 x 2,925.72
+   * - die area
+     - 5.902 mm2
+     - 6.584 mm2
+   * - top band
+     - 306.18 um
+     - 302.40 um
+
+A width of 1,020 um holds the 200 um column, the 10 um side halo, the
+784.48 um strip and two 5 um margins (1,004.48 um), and 990 um would not.
+At 1,020 um the cells need 1,175.97 um of height and the die relation gives
+1,190.70 um, so utilization ends 1.2 points under the target. The area
+beyond the SRAMs that the cells do not use is mostly the 20 um cut rows
+above and below each strip and the channels, which run the strip's full
+width and barely change with the partition's width. The configurations of
+release 4.0 carry the derived outlines as die_area_um2 goals (1,214,600 um2
+and 5,902,400 um2), and release 3.x's locked outlines stay as ceilings.
+
+Power
+~~~~~
+
+We derive release 4.0's goals from release 3.0's breakdown at the typical
+corner (run record R19), scaling each class by what two taps remove. The
+partition's logic shrinks from 166,296 to 109,173 um2 of cells (34%), all of
+it in the resampler, and 688 of the resampler's pipeline flops go, of about
+3,260 flops outside the window's 1,692, which are clocked in every cycle. The
+window, the SRAMs, the gain loop and the top are unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class (mW)
+     - release 3.0
+     - release 4.0 estimate
+     - basis
+   * - SRAM
+     - 31.06
+     - 31.06
+     - unchanged
+   * - combinational
+     - 13.83
+     - 9.08
+     - with the logic area
+   * - flop data
+     - 16.32
+     - 14.05
+     - with the flop count, 4,262 of 4,950
+   * - clock pins of flops
+     - 13.86
+     - 10.90
+     - 688 of about 3,260 flops clocked in every cycle removed
+   * - clock tree
+     - 9.07
+     - 8.10
+     - the leaves, about half the tree, shrink as the clock pins
+   * - partition
+     - 84.13
+     - 73.2
+     - goal 77.0 mW, 5% over the estimate
+   * - block, four partitions and the top's own 31.7 mW
+     - 368.3
+     - 324.5
+     - goal 340.0 mW
+
+The units that shrink are the resampler's tap selects (8.4 mW in release
+3.0, about half with two taps) and its weighted sum (four products and two
+product stages become two and one).
+
+Grid
+~~~~
+
+The grid keeps release 3.0's structure. The strap pitch stays 30 um at both
+levels, so that the partition origins, 0, 30, 1,050 and 1,110 um from the
+die's west edge, stay on the top's TopMetal2 lattice (design review DR4-4).
+The widths were derived again for release 4.0's current, which the estimate
+above puts at 0.87 of release 3.0's in a partition and 0.88 in the block. In
+release 3.0 the highest current density at peak load was in the Metal1 rails
+(42.0% of the allowance in the partition, 65.7% at the top, fast corner),
+whose width the cell library fixes, and the straps and buses stayed below
+those figures. At 0.88 of the current the edge buses need 9.2 um where 10.4 um
+was the least in release 3.x, and the static drop of both levels at 1.25 x
+peak (0.851% on VDD and 0.927% on VSS in release 3.0) falls with the current.
+The top's own Metal1 rails are the exception: the top's logic does not shrink
+and its band is denser at the narrower die, so their current density is not
+expected to fall, and it is measured on release 4.0's top at the fast corner
+(design review DR4-9). So the widths stay: TopMetal1 straps of 4 um in the
+partition, which the top's 6 um TopMetal2 straps must cover, Metal5 strip
+straps of 3 um, and 12 um buses 5 um apart in each edge strip, with six
+TopMetal2 taps per rail, three north and three south.
+
+Clock, test and spares
+~~~~~~~~~~~~~~~~~~~~~~
+
+- The ``pix_clk`` trunk, its non-default rule of twice minimum width and
+  spacing, and the top's register groups are release 3.0's.
+- In the partition, an SRAM whose clock pin the tree reaches later than its
+  earliest capture register less 0.1 ns gets a buffer of its own beside the
+  pin, driven from one to three levels higher up the tree. The margin is
+  0.25 ns at the placement estimate, since the arrivals on extraction differ
+  from it by up to about 0.2 ns (design review RV31-4 and DR4-6). The
+  finishing stage reports each SRAM against its earliest capture register on
+  extraction at both corners. The SRAM read
+  registers are moved to their pins through inverters as well as buffers,
+  because the timing-driven placement puts inverter pairs on some outputs.
+- The partition's mean clock arrival is published for the top as before. The
+  plan of release 3.0 aimed the port registers' arrival at release 2.0's
+  (design review PW-4); the result at release 4.0's outline is given in its
+  run record.
+- Full scan, two chains a partition and nine at the top, shifted at 25 MHz.
+  The partition holds 4,262 scan flops (release 3.0: 4,950), so its chains
+  and top chains 0 to 7 are shorter than release 3.1's, whose patterns do not
+  fit release 4.0.
+- Spare clusters at both levels lie within D = 460 um of every register. By
+  the top's APPLY window group, the clusters within reach hold two fixes the
+  size of release 1.1's.
+
+Two variants under one name
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both variants keep the cell names ``nrfe_camera`` and ``nrfe_top``, because
+a chip holds one front end. A release 4.0 top built around release 3.1's
+partition would place a 1,270 um tall partition in a 1,190 um slot and
+balance to the wrong insertion delay, so each release is built in its own
+tree from its own design files, and release 4.0's top flow checks that the
+partition abstract it reads is its own: the outline and SHA-256 that the
+partition's build recorded with it (design review DR4-3). The two variants
+cannot share a library.
+
 Test
 ----
 
