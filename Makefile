@@ -27,43 +27,49 @@ include tools/tools.mk
 -include flow/release31_checks.mk
 -include flow/release31_bench.mk
 -include flow/release4.mk
+-include flow/release4_bench.mk
 
 .PHONY: all ci lock bench early signoff worst-paths clean
 
 all: handoff
 
 # CHECKS RUN ON EVERY LANDING
-# Sources first (lock, design, bench, coverage, mutants) for release 3.0's
-# partition and release 3.1's top, the new bench cases of release 1.1
-# failing on release 1.0, those of release 2.1 failing on release 2.0 and
-# those of release 3.1 failing on release 3.0, the resampler's line-start
-# assertion with its bad case, and the port comparison of releases 2.1 and
-# 3.0 with its bad case. Then release 2.0 at
-# full size, which releases 2.1 and 3.0 start from: both levels through the
-# layout with their spares, the gate on each last database, the floorplan
-# and spare checks, and equivalence of the final netlists with release 2.0's
-# RTL. Then release 2.1's ECO on that top: its gate, spare check, mask list
-# and equivalence. Then release 3.0's partition through the layout: its gate,
-# floorplan and spare checks, equivalence, abstract against release 2.0's,
-# the top's GDS cell by cell against release 2.1's. Then release 3.1's fix
-# in metal on release 2.1's top: its three syntheses side by side, the ECO,
-# its gate, spare check, equivalence and mask list. Last, the early sign-off
-# of each placed level. The released 1.x layouts, and the function checks of
-# the unchanged sources of releases 1.0 to 2.1, are left to make signoff
-# (see the README).
+# Sources first (lock, design, bench, coverage, mutants) for release 4.0's
+# partition and top, the new bench cases of release 1.1 failing on release
+# 1.0, those of release 2.1 failing on release 2.0, those of release 3.1
+# failing on release 3.0 and those of release 4.0 failing on release 3.1, the
+# resampler's line-start assertion with its bad case, release 4.0's bench in
+# the simulator with its partition latency assertion and that assertion's bad
+# case, and the port comparison
+# of releases 2.1 and 3.0 with its bad case. Then, side by side, release 4.0's
+# two levels through the layout and release 2.0 at full size with release
+# 2.1's ECO on its top. Release 4.0 gets its gates, floorplan, abstract and
+# spare checks with their bad cases and equivalence. Release 2.0 gets the gate
+# on each last database, the floorplan and spare checks, and equivalence,
+# release 2.1 its gate, spare check, mask list and equivalence. Then release
+# 3.0's partition through the layout: its gate, floorplan and spare checks,
+# equivalence, abstract against release 2.0's, the top's GDS cell by cell
+# against release 2.1's. Then release 3.1's fix in metal on release 2.1's
+# top: its three syntheses side by side, the ECO, its gate, spare check,
+# equivalence and mask list. Last, the early sign-off of each placed level.
+# The released 1.x layouts, and the function checks of the unchanged sources
+# of releases 1.0 to 3.1, are left to make signoff (see the README).
 CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 CI_CORES ?= 8
-CI_CONFIGS = nrfe_camera_r3 nrfe_top_r31
+CI_CONFIGS = nrfe_camera_r4 nrfe_top_r4
 
 ci:
 	signoff lock
-	$(MAKE) eco-sources r2-sources r21-sources r3-sources r31-sources
+	$(MAKE) eco-sources r2-sources r21-sources r3-sources r31-sources r4-sources
 	for config in $(CI_CONFIGS); do \
 	  signoff run signoff/$$config.toml -j $(CI_CORES) --only $(CI_FUNCTION_CHECKS) --out build/signoff/ci_$$config || exit 1; \
 	done
-	$(MAKE) eco-bench-1.0 eco-bench-2.0 eco-bench-3.0 tb-resampler-starts tb-tail-start-bad
+	$(MAKE) eco-bench-1.0 eco-bench-2.0 eco-bench-3.0 eco-bench-3.1 tb-resampler-starts tb-tail-start-bad tb-r4-bench \
+	  tb-r4-latency-bad
 	$(MAKE) r3-port-compare r3-port-compare-bad
-	$(MAKE) r2-camera-views r2-top r21-gds
+	$(MAKE) -j 2 r4-gds r21-gds
+	$(MAKE) TOP_RELEASE=4.0 gate-camera gate-top
+	$(MAKE) r4-floorplan-check r4-floorplan-check-bad r4-abstract-check r4-spare-check r4-equiv
 	$(MAKE) TOP_RELEASE=2.0 gate-camera gate-top gate-camera-bad
 	$(MAKE) TOP_RELEASE=2.1 gate-top
 	$(MAKE) TOP_RELEASE=2.0 check-floorplan-camera check-floorplan-top camera-check-bad top-check-bad check-floorplan-spares-bad
@@ -73,7 +79,7 @@ ci:
 	$(MAKE) r2-equiv r21-equiv
 	$(MAKE) r3-camera-views r3-gds
 	$(MAKE) TOP_RELEASE=3.0 gate-camera check-floorplan-camera spare-check-camera spare-check-camera-bad
-	$(MAKE) r3-equiv r3-lef-compare r3-lef-compare-bad r3-mask-list r3-mask-list-bad
+	$(MAKE) r3-equiv r3-lef-compare r3-lef-compare-bad r3-mask-list r3-mask-list-bad r4-abstract-check-bad
 	$(MAKE) power-breakdown-bad power-estimate-bad
 	$(MAKE) -j 3 $(R31_SYNTHESES)
 	$(MAKE) r31-gds
@@ -82,6 +88,8 @@ ci:
 	signoff run signoff/nrfe_camera_r2.toml --early build/nrfe_camera_r2/placed.def --out build/signoff/ci_camera_r2_early
 	signoff run signoff/nrfe_top_r2.toml --early build/nrfe_top_r2/placed.def --out build/signoff/ci_top_r2_early
 	signoff run signoff/nrfe_camera_r3.toml --early build/nrfe_camera_r3/placed.def --out build/signoff/ci_camera_r3_early
+	signoff run signoff/nrfe_camera_r4.toml --early build/nrfe_camera_r4/placed.def --out build/signoff/ci_camera_r4_early
+	signoff run signoff/nrfe_top_r4.toml --early build/nrfe_top_r4/placed.def --out build/signoff/ci_top_r4_early
 
 lock:
 	signoff lock
@@ -113,12 +121,13 @@ OWN_CHECKS_2.1 = mask-list eco-bench-2.0 r21-lef-compare
 OWN_CHECKS_3.0 = check-floorplan-camera spare-check-camera spare-check-camera-bad r3-port-compare r3-lef-compare \
                  r3-mask-list power-breakdown
 OWN_CHECKS_3.1 = r31-spare-check r31-mask-list eco-bench-3.0 tb-resampler-starts r31-lef-compare
-OWN_CHECKS_4.0 = r4-floorplan-check check-floorplan-top r4-abstract-check r4-spare-check eco-bench-3.1 power-breakdown
+OWN_CHECKS_4.0 = r4-floorplan-check check-floorplan-top r4-abstract-check r4-spare-check eco-bench-3.1 tb-r4-bench \
+                 power-breakdown
 OWN_CHECKS_BAD = check-scan-camera-bad check-scan-top-bad check-xreset-top-bad check-flat-timing-bad power-checks-bad \
                  camera-check-bad top-check-bad check-floorplan-spares-bad spare-check-camera-bad spare-check-top-bad \
                  spare-check-top-used release-hashes-bad mask-list-bad mask-list-metal check-scan-top-spares-bad \
                  r3-port-compare-bad r3-lef-compare-bad r3-mask-list-bad power-breakdown-bad power-estimate-bad \
-                 r31-mask-list-bad tb-tail-start-bad r4-floorplan-check-bad r4-abstract-check-bad
+                 r31-mask-list-bad tb-tail-start-bad r4-floorplan-check-bad r4-abstract-check-bad tb-r4-latency-bad
 
 signoff_lane = for config in $(1); do \
 	  signoff run signoff/$$config.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > build/signoff/$$config.log 2>&1; \

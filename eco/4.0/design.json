@@ -61,7 +61,7 @@
       "+test=malformed",
       "+test=tables",
       "+test=edges +then=window",
-      "+test=apply",
+      "+test=apply +then=two_taps",
       "+test=apply_pair",
       "+test=apply_refused",
       "+test=delays",

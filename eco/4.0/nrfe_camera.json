@@ -50,14 +50,14 @@
       "+test=malformed",
       "+test=tables",
       "+test=edges +then=window",
-      "+test=apply",
+      "+test=apply +then=two_taps",
       "+test=apply_pair",
       "+test=apply_refused",
       "+test=delays",
       "+test=reset_pix",
       "+test=reset_apb",
       "+test=reset_both",
-      "+test=registers"
+      "+test=registers +then=apply_marking"
     ]
   },
   "spec": "doc/specification.rst",
