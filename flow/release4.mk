@@ -270,3 +270,14 @@ r4-spare-check: $(CAMERA4_DIR)/final/nrfe_camera.def $(TOP4_DIR)/final/nrfe_top.
 	$(MAKE) TOP_RELEASE=4.0 spare-check-camera spare-check-camera-bad
 	SPARE_GROUP_FIXES=2 $(MAKE) TOP_RELEASE=4.0 SPARE_TOP_DEF=$(TOP4_DIR)/final/nrfe_top.def SPARE_CAMERA_LEF=$(TOP4_CAMERA_LEF) \
 	  spare-check-top spare-check-top-bad spare-check-top-used
+
+# PICTURES OF RELEASE 4.0
+# The routed partition and the routed top
+.PHONY: r4-images
+
+r4-images: $(CAMERA4_DIR)/final/nrfe_camera.def $(TOP4_DIR)/final/nrfe_top.def
+	mkdir -p doc/images
+	DEF=$(CAMERA4_DIR)/final/nrfe_camera.def IMAGE=doc/images/nrfe_camera_4.0_routed.png QT_QPA_PLATFORM=offscreen \
+	  $(VIEWER) -exit $(CAMERA_FLOW)/image.tcl > $(CAMERA4_DIR)/logs/image.log 2>&1
+	CAMERA_LEF=$(TOP4_CAMERA_LEF) IMAGE_DEF=$(TOP4_DIR)/final/nrfe_top.def IMAGE_PNG=doc/images/nrfe_top_4.0_routed.png \
+	  IMAGE_WIDTH=700 QT_QPA_PLATFORM=offscreen $(VIEWER) -exit $(TOP_FLOW)/image.tcl > $(TOP4_DIR)/logs/image.log 2>&1
