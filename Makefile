@@ -40,20 +40,20 @@ all: handoff
 # failing on release 3.0 and those of release 4.0 failing on release 3.1, the
 # resampler's line-start assertion with its bad case, release 4.0's bench in
 # the simulator with its partition latency assertion and that assertion's bad
-# case, and the port comparison
-# of releases 2.1 and 3.0 with its bad case. Then, side by side, release 4.0's
-# two levels through the layout and release 2.0 at full size with release
-# 2.1's ECO on its top. Release 4.0 gets its gates, floorplan, abstract and
-# spare checks with their bad cases and equivalence. Release 2.0 gets the gate
-# on each last database, the floorplan and spare checks, and equivalence,
-# release 2.1 its gate, spare check, mask list and equivalence. Then release
-# 3.0's partition through the layout: its gate, floorplan and spare checks,
-# equivalence, abstract against release 2.0's, the top's GDS cell by cell
-# against release 2.1's. Then release 3.1's fix in metal on release 2.1's
-# top: its three syntheses side by side, the ECO, its gate, spare check,
-# equivalence and mask list. Last, the early sign-off of each placed level.
-# The released 1.x layouts, and the function checks of the unchanged sources
-# of releases 1.0 to 3.1, are left to make signoff (see the README).
+# case, and the port comparison of releases 2.1 and 3.0 with its bad case.
+# Beside the function checks, from the start, release 4.0's two levels go
+# through the layout and release 2.0 at full size with release 2.1's ECO on
+# its top. Release 4.0 gets its gates, floorplan, abstract and spare checks
+# with their bad cases and equivalence. Release 2.0 gets the gate on each last
+# database, the floorplan and spare checks, and equivalence, release 2.1 its
+# gate, spare check, mask list and equivalence. Then release 3.0's partition
+# through the layout: its gate, floorplan and spare checks, equivalence,
+# abstract against release 2.0's, the top's GDS cell by cell against release
+# 2.1's. Then release 3.1's fix in metal on release 2.1's top: its three
+# syntheses side by side, the ECO, its gate, spare check, equivalence and mask
+# list. Last, the early sign-off of each placed level. The released 1.x
+# layouts, and the function checks of the unchanged sources of releases 1.0 to
+# 3.1, are left to make signoff (see the README).
 CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 CI_CORES ?= 8
 CI_CONFIGS = nrfe_camera_r4 nrfe_top_r4
@@ -61,13 +61,18 @@ CI_CONFIGS = nrfe_camera_r4 nrfe_top_r4
 ci:
 	signoff lock
 	$(MAKE) eco-sources r2-sources r21-sources r3-sources r31-sources r4-sources
+	mkdir -p build/ci
+	$(MAKE) -j 2 r4-gds r2-camera-views r21-gds > build/ci/layout.log 2>&1 & layout=$$!; \
+	status=0; \
 	for config in $(CI_CONFIGS); do \
-	  signoff run signoff/$$config.toml -j $(CI_CORES) --only $(CI_FUNCTION_CHECKS) --out build/signoff/ci_$$config || exit 1; \
-	done
+	  signoff run signoff/$$config.toml -j $(CI_CORES) --only $(CI_FUNCTION_CHECKS) --out build/signoff/ci_$$config || status=1; \
+	done; \
+	wait $$layout || { echo "FAILED layout of releases 4.0, 2.0 and 2.1"; status=1; }; \
+	cat build/ci/layout.log; \
+	exit $$status
 	$(MAKE) eco-bench-1.0 eco-bench-2.0 eco-bench-3.0 eco-bench-3.1 tb-resampler-starts tb-tail-start-bad tb-r4-bench \
 	  tb-r4-latency-bad
 	$(MAKE) r3-port-compare r3-port-compare-bad
-	$(MAKE) -j 2 r4-gds r21-gds
 	$(MAKE) TOP_RELEASE=4.0 gate-camera gate-top
 	$(MAKE) r4-floorplan-check r4-floorplan-check-bad r4-abstract-check r4-spare-check r4-equiv
 	$(MAKE) TOP_RELEASE=2.0 gate-camera gate-top gate-camera-bad
@@ -95,16 +100,16 @@ lock:
 	signoff lock
 
 # FULL SIGN-OFF
-# Every release's levels to GDS: the partition and top of release 1.0, the
-# ECO of release 1.1, both levels of release 2.0, the ECO of release 2.1,
-# release 3.0's partition in release 2.1's top, the ECO of release 3.1 and
-# both levels of release 4.0. Then the sign-off of each, the SHA-256 of the
-# released layouts, the equivalence of the netlists of releases 2.0, 2.1,
-# 3.0, 3.1 and 4.0, and for each release power and IR again at the fast
-# corner for the current-density table, the project's own checks, the
-# worst-path excerpts and the sign-off tables; each release then adds its own
-# checks (OWN_CHECKS_x) and every check's bad input runs last. Every step
-# runs; the target fails if any failed.
+# Every release's levels to GDS, release 4.0's beside the others: the
+# partition and top of release 1.0, the ECO of release 1.1, both levels of
+# release 2.0, the ECO of release 2.1, release 3.0's partition in release
+# 2.1's top, the ECO of release 3.1 and both levels of release 4.0. Then the
+# sign-off of each, the SHA-256 of the released layouts, the equivalence of
+# the netlists of releases 2.0, 2.1, 3.0, 3.1 and 4.0, and for each release
+# power and IR again at the fast corner for the current-density table, the
+# project's own checks, the worst-path excerpts and the sign-off tables; each
+# release then adds its own checks (OWN_CHECKS_x) and every check's bad input
+# runs last. Every step runs; the target fails if any failed.
 # The sign-offs run in two lanes side by side, each at SIGNOFF_CORES, with
 # each top after its partition, whose power report it reads. Each run's
 # output goes to build/signoff/CONFIG.log and is shown when it ends.
@@ -129,14 +134,16 @@ OWN_CHECKS_BAD = check-scan-camera-bad check-scan-top-bad check-xreset-top-bad c
                  r3-port-compare-bad r3-lef-compare-bad r3-mask-list-bad power-breakdown-bad power-estimate-bad \
                  r31-mask-list-bad tb-tail-start-bad r4-floorplan-check-bad r4-abstract-check-bad tb-r4-latency-bad
 
-signoff_lane = for config in $(1); do \
-	  signoff run signoff/$$config.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > build/signoff/$$config.log 2>&1; \
-	  result=$$?; cat build/signoff/$$config.log; [ $$result -eq 0 ] || exit 1; \
-	done
+signoff_lane = failed=0; for config in $(1); do \
+	  signoff run signoff/$$config.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > build/signoff/$$config.log 2>&1 || failed=1; \
+	  cat build/signoff/$$config.log; \
+	done; exit $$failed
 
 signoff:
+	$(MAKE) r4-camera-views r4-gds & release_4=$$!; \
 	$(MAKE) top-final camera-views gds eco-final eco-gds r2-camera-views r2-top r2-gds r21-gds r3-camera-views r3-gds \
-	  r31-gds r4-camera-views r4-gds
+	  r31-gds; earlier=$$?; \
+	wait $$release_4 && [ $$earlier -eq 0 ]
 	mkdir -p build/signoff
 	status=0; \
 	( $(call signoff_lane,$(SIGNOFF_LANE_A)) ) & lane_a=$$!; \

@@ -5,20 +5,20 @@
 
 # RELEASE
 # TOP_RELEASE picks the databases of both levels for the hand-off and the own
-# checks, as in make handoff TOP_RELEASE=1.1. Release 3.0 (the default)
-# places release 3.0's partition, laid out again in build/nrfe_camera_r3,
-# into release 2.1's routed top. That top's DEF, netlist and reports serve
-# unchanged from build/nrfe_top_r21, and only its GDS is streamed again, in
-# build/nrfe_top_r3, with the new partition. Release 3.1 is the metal-only
-# ECO of that top in build/nrfe_top_r31, around release 3.0's partition. Release 4.0, the two-tap
+# checks, as in make handoff TOP_RELEASE=1.1. Release 3.1 (the default) is
+# the metal-only ECO in build/nrfe_top_r31 of release 2.1's routed top,
+# around release 3.0's partition, laid out again in build/nrfe_camera_r3.
+# Release 3.0 places that partition into release 2.1's routed top, whose DEF,
+# netlist and reports serve unchanged from build/nrfe_top_r21, and only its
+# GDS is streamed again, in build/nrfe_top_r3. Release 4.0, the two-tap
 # derivative, lays out both levels again in build/nrfe_camera_r4 and
-# build/nrfe_top_r4. Release 2.1 is the metal-only
-# ECO of release 2.0's top in build/nrfe_top_r21, around release 2.0's
-# partition. Release 2.0 lays out both levels again with spare cells, in
-# build/nrfe_camera_r2 and build/nrfe_top_r2. The top of 1.1 is the ECO in
-# build/nrfe_top_eco, that of 1.0 the signed-off layout in build/nrfe_top,
-# both around the partition in build/nrfe_camera. Each level's sign-off run
-# is named like the folder of its GDS.
+# build/nrfe_top_r4. Release 2.1 is the metal-only ECO of release 2.0's top
+# in build/nrfe_top_r21, around release 2.0's partition. Release 2.0 lays out
+# both levels again with spare cells, in build/nrfe_camera_r2 and
+# build/nrfe_top_r2. The top of 1.1 is the ECO in build/nrfe_top_eco, that of
+# 1.0 the signed-off layout in build/nrfe_top, both around the partition in
+# build/nrfe_camera. Each level's sign-off run is named like the folder of
+# its GDS.
 TOP_RELEASE     ?= 3.1
 RELEASE_TOP_1.0 := nrfe_top
 RELEASE_TOP_1.1 := nrfe_top_eco
