@@ -47,6 +47,22 @@ nrfe_camera_r3,setup_slack_ns,0.231875
 nrfe_camera_r3,synth_cells,24334
 nrfe_camera_r3,timed_endpoints,36402
 nrfe_camera_r3,wire_length_um,2.04752e+06
+nrfe_camera_r4,bench_line_cycles,1024
+nrfe_camera_r4,bench_power_from_ns,909504
+nrfe_camera_r4,bench_power_to_ns,912808
+nrfe_camera_r4,bench_writeback_cycles,9
+nrfe_camera_r4,cell_area_um2,452981
+nrfe_camera_r4,core_area_um2,1.18668e+06
+nrfe_camera_r4,die_area_um2,1.21451e+06
+nrfe_camera_r4,excepted_endpoints,0
+nrfe_camera_r4,exceptions,6
+nrfe_camera_r4,hold_slack_ns,0.065806
+nrfe_camera_r4,period_ns,6.45
+nrfe_camera_r4,power_mw,72.6236
+nrfe_camera_r4,setup_slack_ns,0.095542
+nrfe_camera_r4,synth_cells,17126
+nrfe_camera_r4,timed_endpoints,32250
+nrfe_camera_r4,wire_length_um,1.53994e+06
 nrfe_top,bench_line_cycles,1024
 nrfe_top,bench_power_from_ns,909504
 nrfe_top,bench_power_to_ns,912808
@@ -149,3 +165,20 @@ nrfe_top_r31,setup_slack_ns,0.801389
 nrfe_top_r31,synth_cells,7926
 nrfe_top_r31,timed_endpoints,17988
 nrfe_top_r31,wire_length_um,1.39264e+06
+nrfe_top_r4,bench_line_cycles,1024
+nrfe_top_r4,bench_power_from_ns,909504
+nrfe_top_r4,bench_power_to_ns,912808
+nrfe_top_r4,bench_writeback_cycles,9
+nrfe_top_r4,cell_area_um2,270525
+nrfe_top_r4,core_area_um2,3.16456e+06
+nrfe_top_r4,die_area_um2,5.90234e+06
+nrfe_top_r4,excepted_endpoints,2814
+nrfe_top_r4,exceptions,26
+nrfe_top_r4,hold_slack_ns,0.057514
+nrfe_top_r4,max_delays_ns,46.45
+nrfe_top_r4,period_ns,6.45
+nrfe_top_r4,power_mw,322.471
+nrfe_top_r4,setup_slack_ns,0.455783
+nrfe_top_r4,synth_cells,7969
+nrfe_top_r4,timed_endpoints,17970
+nrfe_top_r4,wire_length_um,1.4173e+06
