@@ -358,3 +358,13 @@ the row says sign-off. Area is standard-cell area without SRAMs.
      - 0
      - 
      - r23-release-3.1.rst
+   * - R24
+     - partition and top 4.0 (two taps, both levels hardened again), record
+     - SIGNOFF PASS (2 configurations)
+     - +0.096 / +0.456
+     - 0
+     - +0.066 / +0.058
+     - 0
+     - 0
+     - 452,981 / 270,525
+     - r24-release-4.0.rst
