@@ -4,10 +4,40 @@ Integration notes
 ``nrfe_top`` is handed over as a hard block. The four ``nrfe_camera``
 partitions are merged into its GDS, and the block has no pads. ``make
 handoff`` builds every view below for release 3.1 into ``build/handoff/3.1/``
-from a checkout, running the layout and the sign-off power and IR runs that
-are missing. The figures on this page come from run R14 (release 2.0) unless
-a line names another run; release 2.1's are in its run record (R16),
-release 3.0's in R19 and release 3.1's in R22 and R23.
+(``TOP_RELEASE=4.0`` for the two-tap derivative) from a checkout, running the
+layout and the sign-off power and IR runs that are missing. The figures on
+this page come from run R14 (release 2.0) unless a line names another run;
+release 2.1's are in its run record (R16), release 3.0's in R19, release 3.1's
+in R22 and R23, and release 4.0's in R24.
+
+Release 4.0 is the two-tap derivative, a second variant beside release 3.1
+for sorters that accept linear resampling. Both levels are hardened again
+from release 3.1's sources with the partition at TAPS = 2 (specification,
+Release 4.0), so every mask and every view is new and nothing of release
+3.1's layout carries over. ``make handoff TOP_RELEASE=4.0`` builds its views
+into ``build/handoff/4.0/``; release 3.1 stays the default. Its drop-in:
+
+- Outline 2,130.24 x 2,770.74 um (5.90 mm2), partitions 1,020.00 x
+  1,190.70 um. The pins keep their edges, layers and order by edge as below,
+  at new places along the shorter edges (the top's floorplan places them
+  again), and the supply taps are six a rail, three on each of the north
+  and south edges, at the new strap positions.
+- Cell names ``nrfe_top`` and ``nrfe_camera`` as in release 3.1, because a
+  chip holds one front end. The two variants cannot share a library: each
+  release is built and handed off in its own folder, and release 4.0's top
+  stops on any partition view other than its own.
+- L_P 40 and VIEW_LATENCY 51 (release 3.1: 41 and 52), the APPLY verdict
+  one cycle earlier (T0 + 107), offsets clamped at 23 pixels instead of 22.
+  The register map is release 3.1's; LATENCY reads 40 (0x28) and tells the
+  variant apart once the pixel domain runs (ID is the same in both).
+- Scan: the partition has two chains of 2,131 flops (release 3.1: 2,475),
+  top chains 0 to 7 hold 2,419 to 2,422 and chain 8 holds 87, so release
+  3.1's patterns do not fit.
+- Power 322.5 mW for the block at the typical corner and 404.5 mW at the
+  fast corner (partition 72.6 and 91.3 mW), on the sign-off workload. Static
+  drop of both levels at 1.25 x peak 0.764% on VDD and 0.807% on VSS. At
+  the fast corner each VDD tap carries 41.9 to 57.9 mA and each VSS tap 26.1
+  to 39.4 mA. All from run R24.
 
 Release 3.1 is a metal-only revision of release 3.0's top (release 2.1's
 routed top): it fixes the APPLY marking (design review RV21-1) with four of

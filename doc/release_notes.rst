@@ -1,31 +1,124 @@
 Release notes
 =============
 
-Release 3.1 is current, and releases 1.0 to 3.0 stay as released. The
-SHA-256 of each of their final DEFs and GDS files, taken before the next
+Releases 3.1 and 4.0 are current: 4.0 is the two-tap derivative beside the
+four-tap release 3.1, and releases 1.0 to 3.1 stay as released. The
+SHA-256 of each released final DEF and GDS file, taken before the next
 release's flow was added, is checked by ``make release-hashes`` in every
 ``make signoff`` (runs/release_hashes.txt). rtl/, tb/ and model/ are as
 released in 1.0, and release 1.1's fixes and the later releases' changes
-are patches in eco/, eco/2.0/, eco/2.1/, eco/3.0/ and eco/3.1/. Every run
-named here has a record in runs/ under its name and a row in the run table,
-and the integration notes give each release's drop-in in full.
+are patches in eco/, eco/2.0/, eco/2.1/, eco/3.0/, eco/3.1/ and eco/4.0/.
+Every run named here has a record in runs/ under its name and a row in the
+run table, and the integration notes give each release's drop-in in full.
 
 ``make signoff`` rebuilds every release's levels from a clean checkout to
 GDS and runs the full sign-off of the partition and top of 1.0, the top of
-1.1, both levels of 2.0, the top of 2.1, both levels of 3.0 and the top of
-3.1. It checks the released builds' SHA-256, proves the netlists of 2.0,
-2.1, 3.0 and 3.1 equal to their RTL, and for each release it takes power
-again at the fast corner and runs the project's own checks, the release's
-own checks (listed in its section below), the worst-path excerpts and the
-sign-off tables. What each release added to ``make ci``, and what left it,
-is in that release's section, and ``make ci`` ends with the early sign-off
-of each placed level.
+1.1, both levels of 2.0, the top of 2.1, both levels of 3.0, the top of 3.1
+and both levels of 4.0, in two lanes side by side. It checks the released
+builds' SHA-256, proves the netlists of 2.0, 2.1, 3.0, 3.1 and 4.0 equal to
+their RTL, and for each release it takes power again at the fast corner and
+runs the project's own checks, the release's own checks (listed in its
+section below), the worst-path excerpts and the sign-off tables. What each
+release added to ``make ci``, and what left it, is in that release's
+section, and ``make ci`` ends with the early sign-off of each placed level.
 
 ``make handoff`` builds the GDS, LEF, Liberty per corner and per test mode,
 netlist, SPEF and SDC of both levels of release 3.1 (release 3.0's
 partition, release 3.1's top) and the sign-off tables into
-``build/handoff/3.1/``. ``TOP_RELEASE=3.0``, ``2.1``, ``2.0``, ``1.1`` or
-``1.0`` gives an earlier release's.
+``build/handoff/3.1/``. ``TOP_RELEASE=4.0``, ``3.0``, ``2.1``, ``2.0``,
+``1.1`` or ``1.0`` gives another release's, in its own folder.
+
+Release 4.0
+-----------
+
+Release 4.0 is a cost-down variant for sorters that accept linear
+resampling: ``nrfe_camera`` is built with TAPS = 2 from release 3.0's
+partition RTL, and the top from release 3.1's with its copy of the partition
+latency following (eco/4.0/rtl-two-taps.patch). L_P is 40, VIEW_LATENCY 51,
+the offset clamp reaches 23 pixels, and the APPLY verdict falls at T0 + 107.
+Host software tells the variants apart by LATENCY (40 against 41). It is a
+new hardening of both levels, not an ECO: the floorplan script derived a
+partition of 1,020.00 x 1,190.70 um and a die of 2,130.24 x 2,770.74 um
+(5.90 mm2 against 6.58), and grid, clock trees, scan, spares and routing were
+built again by release 2.0's stage scripts with switches that earlier
+releases leave unset (specification, Release 4.0). Both variants keep the
+cell names ``nrfe_camera`` and ``nrfe_top``; release 4.0's top checks every
+partition view it reads against the record of its own partition's build, and
+the two cannot share a library.
+
+The plan and the floorplan were read before sign-off by a reader with no part
+in them (design review DR4-5 to DR4-14); with the plan's own review (DR4-1
+to DR4-4) and RV31-1 to RV31-4 each finding has its test or run. The bench
+patch in eco/4.0 was written from the specification by a reader who did not
+write the RTL: a ``two_taps`` run after ``apply`` (LATENCY and VIEW_LATENCY
+held at 40 and 51, offsets of 22 to 23 pixels resampled and checked against
+the model at two taps, view line starts 51 cycles after their left camera's,
+the verdict at T0 + 107), the verdict cases of ``apply_refused`` and
+``apply_marking`` taken from L_P, and a ``reset_apb`` case for a surviving
+mutant. ``make eco-bench-3.1`` passes only when ``two_taps`` fails on
+release 3.1 and every other run passes there. ``make tb-r4-bench`` runs
+every bench run in the simulator with the resampler's line-start assertion
+and a partition latency assertion (every output line start 40 cycles after
+an input line start) bound in, and ``make tb-r4-latency-bad`` sees the latter
+fire on release 3.1.
+
+Runs
+~~~~
+
+R24 signed off both levels with ``--record`` on the build of commit ddca060:
+
+.. code-block:: text
+
+   SIGNOFF PASS nrfe_camera_r4: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS nrfe_top_r4: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+Partition 72.62 mW (goal 77.0, release 3.0: 84.13), block 322.47 mW (goal
+340.0, release 3.1: 368.26), setup +0.096 / +0.456 ns and hold +0.066 /
++0.058 ns, IR of both levels at 1.25 x peak 0.764% VDD and 0.807% VSS,
+current density 41.4% and 54.9% of the allowance. Run record R24 has the
+figures beside release 3.1's and what failed on the way. R25 is the release
+run of every configuration (runs/r25-release-4.0.rst).
+
+Build, CI and sign-off
+~~~~~~~~~~~~~~~~~~~~~~
+
+- ``make r4-gds`` builds both levels to GDS, ``make r4-equiv`` proves both
+  final netlists against release 4.0's RTL, and ``make r4-images`` draws
+  them.
+- Release 4.0's own checks in ``make signoff``: ``r4-floorplan-check`` (and
+  its bad outlines), ``check-floorplan-top``, ``r4-abstract-check`` (and
+  release 3.1's views as its bad case), ``r4-spare-check``,
+  ``eco-bench-3.1``, ``tb-r4-bench`` (``tb-r4-latency-bad``) and the power
+  breakdown.
+- ``make ci`` now runs the function checks of release 4.0's two levels in
+  place of release 3.0's partition and 3.1's top (moved to ``make
+  signoff``), with release 4.0's and release 2.0's and 2.1's layouts beside
+  them, and release 4.0's gates, checks and equivalence.
+- ``make signoff`` runs its eleven sign-offs in two lanes of seven threads
+  and builds release 4.0 beside the other releases.
+
+Drop-in
+~~~~~~~
+
+A new outline, new pins along the shorter edges and new supply taps; the
+scan chains are shorter (partition 2 x 2,131 flops, top chains 2,419 to
+2,422 and 87), so release 3.1's patterns do not fit. ``make handoff
+TOP_RELEASE=4.0`` builds the views into ``build/handoff/4.0/``. The
+integration notes give the rest.
+
+Open
+~~~~
+
+- ``gain_bank_odd`` is clocked 0.05 ns after its capture registers at the
+  sign-off's derated timing, since the tree step does not climb past a full
+  net (RV31-4; the other four SRAMs are early by 0.34 to 0.38 ns on the
+  flow's extraction).
+- The partition's worst setup path is the reset's recovery from its pin,
+  +0.096 ns, through 40 buffer stages to the far bands.
+- The partition's mean clock arrival is 1.661 ns (release 2.0: 1.525);
+  moving the clock gates to their sinks made it later (PW-4, R24).
+- The power breakdown finds no ``cubic`` names at two taps and counts the
+  weighted sum in the resampler's rest.
 
 Release 3.1
 -----------
