@@ -55,7 +55,9 @@ all: handoff
 # layouts, and the function checks of the unchanged sources of releases 1.0 to
 # 3.1, are left to make signoff (see the README).
 CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
-CI_CORES ?= 8
+# Seven threads for the function checks and four for each of the two layouts
+# beside them, fifteen in all.
+CI_CORES ?= 7
 CI_CONFIGS = nrfe_camera_r4 nrfe_top_r4
 
 ci:
@@ -75,6 +77,7 @@ ci:
 	$(MAKE) r3-port-compare r3-port-compare-bad
 	$(MAKE) TOP_RELEASE=4.0 gate-camera gate-top
 	$(MAKE) r4-floorplan-check r4-floorplan-check-bad r4-abstract-check r4-spare-check r4-equiv
+	$(MAKE) TOP_RELEASE=4.0 check-floorplan-top
 	$(MAKE) TOP_RELEASE=2.0 gate-camera gate-top gate-camera-bad
 	$(MAKE) TOP_RELEASE=2.1 gate-top
 	$(MAKE) TOP_RELEASE=2.0 check-floorplan-camera check-floorplan-top camera-check-bad top-check-bad check-floorplan-spares-bad

@@ -226,6 +226,59 @@ R19 for release 3.0, R17 for release 2.1).
      - 46.7 (2.1: 57.5)
      - 63.5 (2.1: 78.2)
 
+Release 4.0's taps lie at the new strap positions, with these currents at
+peak power (run R24):
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - x centre (um)
+     - south, typical (mA)
+     - north, typical (mA)
+     - south, fast (mA)
+     - north, fast (mA)
+   * - VDD
+     - 367.50
+     - 42.4
+     - 47.6
+     - 48.3
+     - 54.2
+   * - VDD
+     - 1,057.50
+     - 36.8
+     - 44.8
+     - 41.9
+     - 51.1
+   * - VDD
+     - 1,777.50
+     - 46.4
+     - 50.8
+     - 52.9
+     - 57.9
+   * - VSS
+     - 412.50
+     - 34.6
+     - 28.5
+     - 39.4
+     - 32.5
+   * - VSS
+     - 1,102.50
+     - 28.3
+     - 23.2
+     - 32.3
+     - 26.5
+   * - VSS
+     - 1,822.50
+     - 29.1
+     - 22.8
+     - 33.2
+     - 26.1
+
+The sign-off's DRC of both levels, in every release, runs without the
+density rules (the block carries no metal fill), so the chip's fill and its
+density check must cover the block's area.
+
 Peak power is 368.3 mW at the typical corner and 459.8 mW at the fast corner
 (1.32 V) in release 3.0 (R19), against 454.2 and 565.1 mW in release 2.1
 (R16, R17), with all four cameras at full rate on random texture and every
@@ -247,7 +300,9 @@ registers first. The west and east port registers are clocked straight off
 the trunk: at the slow corner they lie within 0.034 ns of their own mean
 arrival of 1.259 ns, which the port budgets below count from. The block is
 signed off with 0.2 ns of setup and 0.05 ns of hold
-uncertainty on every clock; the chip's jitter and skew at the pin must stay
+uncertainty on every clock; in release 4.0 the arrivals spread from 0.44 to
+2.51 ns (0.22 to 1.18 ns fast) and the early port registers lie within
+0.037 ns of their mean of 1.187 ns (0.600 ns fast, run R24); the chip's jitter and skew at the pin must stay
 within them. ``pclk`` enters on the south edge and is asynchronous to
 ``pix_clk``.
 
@@ -400,6 +455,12 @@ cell; 105 of the top's spares are then used, and the spare check after the
 fix still finds every register within the planned distance of an unused
 spare of every type.
 
+Release 4.0 holds its own spares, all unused: 7 clusters (301 cells) in each
+partition and 19 (817 cells) in the top, every register within 450 um and
+440 um of a full cluster against the planned 460 um. Within reach of the
+APPLY window's registers lie 13 full clusters, room for two fixes the size of
+release 1.1's with no NOR2 to spare (52 for 52).
+
 Known limitations
 -----------------
 
@@ -424,3 +485,10 @@ Known limitations
   old half, APPLY reads 1 throughout, and the next pair completes the apply.
   The host sees APPLY at 1 for one more line period than usual. Release 3.1
   fixes it in metal on the top; releases 2.1 and 3.0 keep it.
+- Release 4.0's partition meets timing with +0.096 ns on the reset's
+  recovery from ``pix_rst_n`` (the 2.5 ns port budget, then 28 buffers to the
+  far bands; flat timing across the levels gives the same path 1.568 ns).
+  Its SRAM ``gain_bank_odd`` is clocked 0.05 ns after its capture registers
+  at the sign-off's derated timing; its read has +0.379 ns. One top net, the
+  inverted ``test_mode`` to the partitions' reset bypass, reaches a slew of
+  2.281 ns against its limit of 2.507 ns; it is static in each mode.

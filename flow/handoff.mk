@@ -77,7 +77,7 @@ handoff_views = $(addprefix $(HANDOFF_DIR)/$(1)/$(1),.gds .lef .v \
 
 .PHONY: handoff handoff-camera handoff-top signoff-tables
 
-handoff: handoff-camera handoff-top signoff-tables
+handoff: handoff-camera handoff-top signoff-tables $(HANDOFF_DIR)/manifest.txt
 handoff-camera: $(call handoff_views,nrfe_camera)
 handoff-top: $(call handoff_views,nrfe_top)
 
@@ -162,3 +162,10 @@ $(HANDOFF_TOP_MODELS): $(HANDOFF_TOP)/nrfe_top_%.lib: $(HANDOFF_TOP_DEF) $(HANDO
                        $(foreach mode,$(HANDOFF_MODEL_MODES),constraints/nrfe_top/$(mode).sdc) flow/handoff/views.tcl
 	$(call handoff_run,$(HANDOFF_TOP_ENV) CORNER=$(model_corner) MODE=$(model_mode) \
 	  EXTRA_LIBS="$(model_corner) $(HANDOFF_CAMERA)/nrfe_camera_$*.lib" SDC=constraints/nrfe_top/$(model_mode).sdc,views)
+
+# MANIFEST
+# The release and the SHA-256 of every view, since the variants of releases
+# 3.1 and 4.0 share their cell names and a library must not mix them.
+$(HANDOFF_DIR)/manifest.txt: $(call handoff_views,nrfe_camera) $(call handoff_views,nrfe_top) $(HANDOFF_TABLES)
+	( echo "release $(TOP_RELEASE)"; cd $(HANDOFF_DIR) && find nrfe_camera nrfe_top -maxdepth 1 -type f | sort | xargs sha256sum ) \
+	  > $@.new && mv $@.new $@

@@ -68,7 +68,11 @@ def read_paths(path):
         if external:
             figures["launch"] = float(external[0].split()[1]) - float(external[0].split()[0])
             figures["first"] = ("input delay", float(external[0].split()[0]))
-            data = launch[:-1]
+            # The data path starts at the port; the rows before it are the reference clock's tree.
+            port = next((index for index, row in enumerate(launch) if row[2] == start), None)
+            if port is None:
+                raise ReportError(f"{path}: no row of the port {start} in the path to {end}")
+            data = launch[port + 1:-1]
         elif start_pin is not None and start_pin + 1 < len(launch):
             figures["launch"] = launch[start_pin][1]
             figures["first"] = (launch[start_pin + 1][3], launch[start_pin + 1][0])
