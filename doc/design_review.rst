@@ -29,7 +29,8 @@ documents. The review of release 4.0's plan, by a reader with the
 requirements and the plan, added DR4-1 to DR4-4, and a reading of the
 specification's release 4.0 sections and the floorplan as built, by a reader
 with no part in the plan and before the layout was signed off, added DR4-5
-to DR4-14.
+to DR4-14. The same kind of reader's reading of release 4.0 as built, after
+its sign-off R24 and before its release run, added RS4-1 to RS4-14.
 Bench runs are the ``+test=`` runs of the top-level testbench.
 
 .. list-table::
@@ -654,3 +655,82 @@ Bench runs are the ``+test=`` runs of the top-level testbench.
      - low
      - The stage reports the tree after the step; the sign-off checks slew.
      - ``cts_clock.rpt`` and the sign-off's electrical checks of ``nrfe_camera_r4``
+   * - RS4-1
+     - The documents named a release run before its record existed, and the README still read "in progress".
+     - high
+     - The release run's record and run-table row, and the README with R24's figures and the measured runtimes.
+     - run record R25
+   * - RS4-2
+     - Nothing had yet shown that release 4.0's changes to shared stage scripts left the released layouts unchanged.
+     - medium
+     - ``make release-hashes`` in the release run; release 4.0's own hashes join the record before the next release
+       changes a shared script, as every earlier release's did.
+     - ``make release-hashes`` in R25
+   * - RS4-3
+     - ``gain_bank_odd`` reached only 0.113 ns of the step's 0.25 ns margin (its next net up was full) and is 0.05 ns
+       late at the sign-off's derated timing; nothing flags a miss, and the specification mixed two margins.
+     - medium
+     - One rule in the specification; the SRAM stays a listed miss of release 4.0 (its read has +0.379 ns). For the
+       next hardening: climb past a full net, and fail the stage on a derated miss.
+     - open; R24's SRAM table and worst-path rows
+   * - RS4-4
+     - The partition's reset recovery (+0.096 ns) runs through a chain of buf_16 cells over little distance, below
+       the repair's 0.2 ns margin; flat timing gives the same path 1.568 ns.
+     - medium
+     - Stated in the run record, the release notes and the integration notes; for the next hardening, a buffer tree
+       for ``pix_rst_n`` before repair.
+     - open; R24
+   * - RS4-5
+     - The worst-path table counted the reference clock's tree as data stages of a port path.
+     - low
+     - Data stages counted from the port.
+     - ``make worst-paths`` on R24 (28 stages, longest sg13g2_buf_16 0.18 ns)
+   * - RS4-6
+     - The integration notes gave release 4.0's drop-in but release 3.x's clock arrivals, tap positions and
+       currents, spares, and no word on density.
+     - medium
+     - Release 4.0's tap table, clock arrivals, spares and limitations; the density the chip must check.
+     - reading against R24's reports
+   * - RS4-7
+     - make ci had no clean-clone pass with release 4.0, skipped release 4.0's top floorplan check and ran more
+       threads than the machine's cores.
+     - medium
+     - ``check-floorplan-top`` of release 4.0 in ``make ci``; seven threads for the function checks beside two
+       four-thread layouts.
+     - ``.ci/run`` in a clean clone (release notes)
+   * - RS4-8
+     - Nothing in the hand-off told the two variants' views apart.
+     - medium
+     - ``build/handoff/RELEASE/manifest.txt`` with the release and every view's SHA-256.
+     - ``make handoff TOP_RELEASE=4.0``
+   * - RS4-9
+     - The clusters by the APPLY window group hold exactly the NOR2 that two fixes need (52 for 52).
+     - low
+     - Stated; the requirement is met with no margin in that type.
+     - ``make r4-spare-check``
+   * - RS4-10
+     - R24 said every bad input ran and listed nothing unchecked.
+     - low
+     - R24 names the bad inputs run and what the sign-off left unchecked.
+     - reading of R24
+   * - RS4-11
+     - RV31-3's test had not run on the real tree.
+     - low
+     - A touch of release 4.0's partition DEF and then a changed DEF, with the power step's output.
+     - trial in run record R25
+   * - RS4-12
+     - The specification gave no chain lengths for release 4.0.
+     - low
+     - The lengths are in the specification and the integration notes.
+     - reading; the scan check of release 4.0
+   * - RS4-13
+     - One top net (the inverted ``test_mode`` to the partitions' reset bypass) reaches a slew of 2.281 ns against its
+       limit of 2.507 ns.
+     - low
+     - Stated in the integration notes; it is static in each mode. For the next hardening, a buffer.
+     - open; the sign-off's electrical check passes
+   * - RS4-14
+     - The hand-off tables of the working tree named a commit with uncommitted changes.
+     - low
+     - The release run builds every table from a clean checkout.
+     - R25

@@ -114,7 +114,7 @@ Open
   net (RV31-4; the other four SRAMs are early by 0.34 to 0.38 ns on the
   flow's extraction).
 - The partition's worst setup path is the reset's recovery from its pin,
-  +0.096 ns, through 40 buffer stages to the far bands.
+  +0.096 ns, through 28 buffers to the far bands.
 - The partition's mean clock arrival is 1.661 ns (release 2.0: 1.525);
   moving the clock gates to their sinks made it later (PW-4, R24).
 - The power breakdown finds no ``cubic`` names at two taps and counts the

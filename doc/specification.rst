@@ -1340,23 +1340,25 @@ Clock, test and spares
 
 - The ``pix_clk`` trunk, its non-default rule of twice minimum width and
   spacing, and the top's register groups are release 3.0's.
-- In the partition, an SRAM whose clock pin the tree reaches later than its
-  earliest capture register less 0.1 ns gets a buffer of its own beside the
-  pin, driven from one to three levels higher up the tree. The margin is
-  0.25 ns at the placement estimate, since the arrivals on extraction differ
-  from it by up to about 0.2 ns (design review RV31-4 and DR4-6). The
+- In the partition, an SRAM whose clock pin the tree reaches less than
+  0.25 ns before its earliest capture register, at the placement estimate,
+  gets a buffer of its own on the first row outside its halo, driven from a
+  net one to three levels higher up the tree that has room under the fanout
+  limit. The margin covers the estimate's error against extraction, up to
+  about 0.2 ns, and the sign-off's 5% OCV (design review RV31-4, DR4-6). The
   finishing stage reports each SRAM against its earliest capture register on
-  extraction at both corners. The SRAM read
-  registers are moved to their pins through inverters as well as buffers,
-  because the timing-driven placement puts inverter pairs on some outputs.
+  extraction at both corners, without derating. The SRAM read registers are
+  moved to their pins through inverters as well as buffers, because the
+  timing-driven placement puts inverter pairs on some outputs.
 - The partition's mean clock arrival is published for the top as before. The
   plan of release 3.0 aimed the port registers' arrival at release 2.0's
   (design review PW-4); the result at release 4.0's outline is given in its
   run record.
 - Full scan, two chains a partition and nine at the top, shifted at 25 MHz.
-  The partition holds 4,262 scan flops (release 3.0: 4,950), so its chains
-  and top chains 0 to 7 are shorter than release 3.1's, whose patterns do not
-  fit release 4.0.
+  The partition holds 4,262 scan flops (release 3.0: 4,950) in two chains of
+  2,131, and top chains 0 to 7 hold 2,419 to 2,422 flops and chain 8 holds
+  87 (release 3.1: 2,475; 2,763 to 2,767; 87), so release 3.1's patterns do
+  not fit release 4.0.
 - Spare clusters at both levels lie within D = 460 um of every register. By
   the top's APPLY window group, the clusters within reach hold two fixes the
   size of release 1.1's.

@@ -55,7 +55,7 @@ $(TOP4_DIR)/synth/nrfe_top.v: $(R4_SRC)/patched constraints/nrfe_top/func.sdc to
 CAMERA4_BASE := $(CAMERA4_DIR)/base
 # The SRAM read registers follow inverters as well as buffers to their pins,
 # since the timing-driven placement puts some on the outputs, and the clock
-# tree gives an SRAM clocked later than its capture registers less 0.1 ns a
+# tree gives an SRAM clocked less than 0.25 ns before its capture registers a
 # buffer of its own, higher up the tree (design review RV31-4).
 CAMERA4_SWITCHES = SRAM_READ_CELLS="sg13g2_buf_* sg13g2_inv_*" SRAM_CLOCK_EARLY=0.25
 CAMERA4_ENV   = NETLIST=$(CAMERA4_DIR)/synth/nrfe_camera.v SDC=$(CAMERA_SDC) $(CAMERA4_SWITCHES)

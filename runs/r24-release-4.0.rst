@@ -5,8 +5,11 @@ Both levels of release 4.0 were synthesized and laid out again from release
 3.1's sources with the partition at TAPS = 2 (``make r4-gds``), and signed off
 with ``--record`` on the build of commit ddca060: SIGNOFF PASS
 ``nrfe_camera_r4`` (29 checks) and SIGNOFF PASS ``nrfe_top_r4`` (30 checks).
-Every project check of release 4.0 then ran on that build and passed, and
-every bad input failed as it must. The layout took about five minutes a
+Every project check of release 4.0 then ran on that build and passed. The
+bad inputs of release 4.0's own checks (floorplan, abstract, spares, bench
+on release 3.1, latency assertion) failed as they must; those of the shared
+checks (scan, four-state reset, flat timing, IR and current, worst paths)
+run on release 2.0's layouts in ``make signoff`` and were not run here. The layout took about five minutes a
 level at four threads, and each sign-off about 20 minutes at seven.
 
 .. code-block:: text
@@ -119,7 +122,7 @@ is setup, at the fast corner hold):
 
 Release 3.1: partition +0.232 / +0.050, top +0.801 / +0.072. The
 partition's worst setup path is now the reset's recovery from the
-``pix_rst_n`` pin (the port budget of 2.5 ns, then 40 buffer stages to the
+``pix_rst_n`` pin (the port budget of 2.5 ns, then 28 buffers to the
 correction and gain-update bands at the far edge, +0.096 ns). Its SRAM reads
 follow at +0.379 ns (3.1: +0.232 ns). Flat timing across the levels passes
 in all six sessions (setup +0.379 ns, hold +0.058 ns off the ports; 3.1:
@@ -237,6 +240,20 @@ Other checks
   Mutants: partition 30 of 30 and 16 of 20 control (seed 2: 27, 19; seed 3:
   27, 15), top 29 of 30 and 18 of 20 (seeds 2 and 3: 27, 18). The seed
   draws ran on the bench before its last ``reset_apb`` case.
+
+Not checked
+-----------
+
+The sign-off's notes on both levels: DRC ran without the density rules and
+without looking inside the SRAMs (the kit's) or, at the top, the partition
+(passed in its own run); the router's checker skips some LEF58_ENCLOSURE
+rules, and nets with a non-default rule were held to the LEF's spacing, not
+to their rule's; power comes from a run without cell delays, so glitch power
+is left out; 246 of 14,134 compare points of the partition's RTL check (the
+correction's partial products) and 91 of 8,282 at the top (the stitchers'
+product registers) rest on 20,000 random cycles, not on a proof; the
+equivalence and RTL checks compare with ``scan_en`` at 0 and leave the scan
+outputs out.
 
 What failed
 -----------
