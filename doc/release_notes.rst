@@ -76,8 +76,7 @@ Partition 72.62 mW (goal 77.0, release 3.0: 84.13), block 322.47 mW (goal
 340.0, release 3.1: 368.26), setup +0.096 / +0.456 ns and hold +0.066 /
 +0.058 ns, IR of both levels at 1.25 x peak 0.764% VDD and 0.807% VSS,
 current density 41.4% and 54.9% of the allowance. Run record R24 has the
-figures beside release 3.1's and what failed on the way. R25 is the release
-run of every configuration (runs/r25-release-4.0.rst).
+figures beside release 3.1's and what failed on the way.
 
 Build, CI and sign-off
 ~~~~~~~~~~~~~~~~~~~~~~
