@@ -76,7 +76,11 @@ Partition 72.62 mW (goal 77.0, release 3.0: 84.13), block 322.47 mW (goal
 340.0, release 3.1: 368.26), setup +0.096 / +0.456 ns and hold +0.066 /
 +0.058 ns, IR of both levels at 1.25 x peak 0.764% VDD and 0.807% VSS,
 current density 41.4% and 54.9% of the allowance. Run record R24 has the
-figures beside release 3.1's and what failed on the way.
+figures beside release 3.1's and what failed on the way. The release run
+R25, from a clean checkout of faa821b with the release bars, gave SIGNOFF
+PASS at all eleven configurations, found every released hash unchanged and
+rebuilt release 4.0 equal to R24's build by SHA-256; its later project
+checks were still running when it was recorded.
 
 Build, CI and sign-off
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -25,7 +25,11 @@ releases 1.0 to 3.1.
 Release 4.0 is the two-tap derivative for sorters that accept linear
 resampling: the partition at TAPS = 2, both levels hardened again at a
 smaller outline, L_P 40 (specification, Release 4.0). R24 signed off both
-levels with `--record` on the build of commit ddca060. Each release's
+levels with `--record` on the build of commit ddca060. The release run R25,
+`make signoff` with the release bars from a clean checkout of faa821b, gave
+SIGNOFF PASS at all eleven configurations of releases 1.0 to 4.0 with the
+released hashes unchanged; its later project checks were still running when
+it was recorded (run record R25). Each release's
 changes, runs and drop-in notes are in the
 [release notes](doc/release_notes.rst).
 
