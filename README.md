@@ -90,7 +90,8 @@ from the top (or the block, for power).
 `make ci` is kept near 30 minutes by running release 4.0's layout beside its
 function checks and leaving the released 1.x layouts and the function checks
 of earlier configurations to `make signoff`. A clean-clone run of `.ci/run`
-took 34 minutes at 2734007, beside a full sign-off run.
+took 34 minutes at 2734007 and 38 at 4e4a822, both beside the release run
+R25 on the same cores.
 `make signoff` runs the sign-offs in two lanes of seven threads. The project needs the `signoff` command installed,
 and only its SIGNOFF PASS signs the design off. Every result is rebuilt in
 `build/` from the committed files.
