@@ -79,8 +79,9 @@ current density 41.4% and 54.9% of the allowance. Run record R24 has the
 figures beside release 3.1's and what failed on the way. The release run
 R25, from a clean checkout of faa821b with the release bars, gave SIGNOFF
 PASS at all eleven configurations, found every released hash unchanged and
-rebuilt release 4.0 equal to R24's build by SHA-256; its later project
-checks were still running when it was recorded.
+rebuilt release 4.0 equal to R24's build by SHA-256, passed every project
+check and failed every bad input as it must, and ended with exit status 0
+after 230 minutes.
 
 Build, CI and sign-off
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -4,7 +4,7 @@ R25 Release 4.0: release run
 ``make signoff SIGNOFF_FLAGS=--release SIGNOFF_RUN=R25`` ran from a clean
 checkout of commit faa821b, with build/ empty, on the machine's 15 cores,
 beside two clean-clone runs of ``.ci/run`` and release 4.0's working-tree
-checks for part of its time. It built every release's levels to GDS in 20
+checks for part of its time, and ended with exit status 0. It built every release's levels to GDS in 20
 minutes, release 4.0's beside the others, and signed off the eleven
 configurations in two lanes of seven threads in 93 minutes (09:45 to 11:38):
 
@@ -35,14 +35,29 @@ run took each release in turn for its fast-corner power and IR runs and the
 project's checks (scan shift through every chain, four-state reset, flat
 timing in six sessions, current density at both corners, IR at 1.25 x peak,
 clock trunk, TopMetal2 spacing, early port registers, worst paths, sign-off
-tables). Releases 1.0 to 3.1 passed every one of them by 13:06, and release
-4.0 had passed scan, four-state reset and flat timing by 13:23, with no
-FAILED line. Release 4.0's remaining checks, the releases' own checks
-(``OWN_CHECKS_x``) and every bad input were still running when this record
-was written at 13:25, so their outcome in this run is not recorded, and the
-run's exit status is not known here. On the identical build of release 4.0
-(equal by SHA-256, above) the same checks, release 4.0's own checks and
-their bad cases had passed in the working tree (run record R24).
+tables), then each release's own checks and every bad input. Every check
+passed and every bad input failed as it must, with no FAILED line, and the
+run ended with exit status 0 after 230 minutes (09:45 to 13:36). Among the
+lines:
+
+.. code-block:: text
+
+   runs failing on release 2.0: run/test=apply_refused of 12                          (eco-bench-2.0)
+   runs failing on release 3.0: run/test=apply_refused, run/test=registers,then=apply_marking of 12  (eco-bench-3.0)
+   runs failing with eco/4.0/bench_release_3.1.json: run/test=apply,then=two_taps of 12   (eco-bench-3.1)
+   test=apply,then=two_taps errors: 5391
+   port comparison: PASS, 15 of 15 runs equal with the bench passing on both          (r3-port-compare)
+   PASS  9 layers differ, none below Metal1                                           (mask-list, r31-mask-list)
+   PASS  2 cells differ, all inside the partition cell nrfe_camera                    (r3-mask-list)
+   PASS  1 cell differs, the top cell nrfe_top alone                                  (r31-mask-list by cell)
+   r21-lef-compare: the top's LEF equals release 2.0's
+   r31-lef-compare: the top's LEF equals release 3.0's
+   PASS  the release's own partition views (lef, slow, typ, fast, insertion, gds) as recorded   (r4-abstract-check)
+
+The 230 minutes include two clean-clone runs of ``.ci/run`` (34 and 38
+minutes) and release 4.0's working-tree checks on the same cores for part of
+the time; the release run of 3.1 (R23) took 184 minutes alone for nine
+configurations.
 
 The lanes took 93 minutes, where the eleven sign-offs took 181 minutes
 between them, 14 to 21 minutes each at seven threads. Commits after faa821b change documents, ``make ci``, the

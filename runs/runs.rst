@@ -370,7 +370,7 @@ the row says sign-off. Area is standard-cell area without SRAMs.
      - r24-release-4.0.rst
    * - R25
      - all releases 1.0 to 4.0, clean checkout, release bars
-     - SIGNOFF PASS (11 configurations); own checks still running when recorded
+     - SIGNOFF PASS (11 configurations), every check and bad input as expected, exit 0
      - +0.263 / +0.617 / +0.619 / +0.246 / +0.814 / +0.801 / +0.232 / +0.801 / +0.801 / +0.096 / +0.456
      - 0
      - +0.053 / +0.069 / +0.069 / +0.048 / +0.072 / +0.072 / +0.050 / +0.072 / +0.072 / +0.066 / +0.058

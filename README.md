@@ -27,9 +27,9 @@ resampling: the partition at TAPS = 2, both levels hardened again at a
 smaller outline, L_P 40 (specification, Release 4.0). R24 signed off both
 levels with `--record` on the build of commit ddca060. The release run R25,
 `make signoff` with the release bars from a clean checkout of faa821b, gave
-SIGNOFF PASS at all eleven configurations of releases 1.0 to 4.0 with the
-released hashes unchanged; its later project checks were still running when
-it was recorded (run record R25). Each release's
+SIGNOFF PASS at all eleven configurations of releases 1.0 to 4.0, every
+project check passing and failing on its bad input and the released hashes
+unchanged, in 230 minutes beside two CI runs (run record R25). Each release's
 changes, runs and drop-in notes are in the
 [release notes](doc/release_notes.rst).
 
@@ -92,7 +92,8 @@ function checks and leaving the released 1.x layouts and the function checks
 of earlier configurations to `make signoff`. A clean-clone run of `.ci/run`
 took 34 minutes at 2734007 and 38 at 4e4a822, both beside the release run
 R25 on the same cores.
-`make signoff` runs the sign-offs in two lanes of seven threads. The project needs the `signoff` command installed,
+`make signoff` runs the sign-offs in two lanes of seven threads (R25: 230
+minutes, 93 of them for the eleven sign-offs). The project needs the `signoff` command installed,
 and only its SIGNOFF PASS signs the design off. Every result is rebuilt in
 `build/` from the committed files.
 
