@@ -106,35 +106,33 @@ $(CAMERA2_VIEWS)/nrfe_camera_%.lib: $(CAMERA2_DIR)/final.odb $(CAMERA_FLOW)/view
 	$(call CAMERA2_VIEW_RUN,$*)
 
 # RELEASED BUILDS
-# SHA-256 of each released level's final DEF and GDS, against the sums taken
-# at the pinned thread counts: those of releases 1.0 and 1.1 before release
-# 2.0's flow was added, those of release 2.0 before release 2.1's, and those
-# of release 2.1's top from the clean build of its release run R17, before
-# release 3.0 changed a shared script, those of release 3.0's partition
-# and block from the clean build of its release run R20, before release 3.1
-# changed a shared script, and those of release 3.1's top and block from a
-# clean build of its release commit, equal to R22's and R23's, before release
-# 4.0 changed a shared script
-RELEASE_HASH_FILES := build/nrfe_camera/final/nrfe_camera.def build/nrfe_camera/final/nrfe_camera.gds \
-                      build/nrfe_top/final/nrfe_top.def build/nrfe_top/final/nrfe_top.gds \
-                      build/nrfe_top_eco/final/nrfe_top.def build/nrfe_top_eco/final/nrfe_top.gds \
-                      build/nrfe_camera_r2/final/nrfe_camera.def build/nrfe_camera_r2/final/nrfe_camera.gds \
-                      build/nrfe_top_r2/final/nrfe_top.def build/nrfe_top_r2/final/nrfe_top.gds \
-                      build/nrfe_top_r21/final/nrfe_top.def build/nrfe_top_r21/final/nrfe_top.gds \
-                      build/nrfe_camera_r3/final/nrfe_camera.def build/nrfe_camera_r3/final/nrfe_camera.gds \
-                      build/nrfe_top_r3/final/nrfe_top.gds \
-                      build/nrfe_top_r31/final/nrfe_top.def build/nrfe_top_r31/final/nrfe_top.gds
+# runs/release_hashes.txt keeps the SHA-256 of each released level's final
+# DEF and GDS, taken at the pinned thread counts from the clean build of each
+# release before the next release changed a shared script. make
+# release-hashes rebuilds the released levels that the current releases
+# still build (release 3.0's partition, which release 3.2 keeps, and release
+# 4.0's, which release 4.1's ECO starts from, then releases 3.2's and 4.1's
+# own levels) and fails unless each sum is the one recorded. The releases
+# that the build no longer makes are checked at the commits that the README
+# names.
+RELEASE_HASH_FILES := build/nrfe_camera_r3/final/nrfe_camera.def build/nrfe_camera_r3/final/nrfe_camera.gds \
+                      build/nrfe_camera_r4/final/nrfe_camera.def build/nrfe_camera_r4/final/nrfe_camera.gds \
+                      $(RELEASE_HASH_FILES_NEW)
+release_hash_check = grep -vxFf $(1) build/checks/release_hashes.txt > build/checks/release_hashes_missed.txt; \
+	  status=$$?; cat build/checks/release_hashes_missed.txt; test $$status -eq 1
 
 .PHONY: release-hashes release-hashes-bad
 
 release-hashes: $(RELEASE_HASH_FILES)
 	mkdir -p build/checks
 	sha256sum $(RELEASE_HASH_FILES) > build/checks/release_hashes.txt
-	diff runs/release_hashes.txt build/checks/release_hashes.txt
-	@echo "release-hashes: every released DEF and GDS as recorded"
+	$(call release_hash_check,runs/release_hashes.txt)
+	@echo "release-hashes: $(words $(RELEASE_HASH_FILES)) released DEF and GDS files as recorded"
 
+# A record with one sum changed must fail.
 release-hashes-bad: build/checks/release_hashes.txt
-	! diff <(sed '1s/^./x/' runs/release_hashes.txt) build/checks/release_hashes.txt
+	sed '1s/^./x/' build/checks/release_hashes.txt > build/checks/release_hashes_spoiled.txt
+	! { $(call release_hash_check,build/checks/release_hashes_spoiled.txt); }
 
 # TOP LAYOUT OF RELEASE 2.0
 # The top's own stage scripts around release 2.0's partition, with the spare
