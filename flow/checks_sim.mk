@@ -57,6 +57,8 @@ SCAN_CAMERA_REPORT_2.1 := build/nrfe_camera_r2/base/logs/place.log
 SCAN_CAMERA_REPORT_3.0 := build/nrfe_camera_r3/base/logs/place.log
 SCAN_CAMERA_REPORT_3.1 := build/nrfe_camera_r3/base/logs/place.log
 SCAN_CAMERA_REPORT_4.0 := build/nrfe_camera_r4/base/logs/place.log
+SCAN_CAMERA_REPORT_3.2 := build/nrfe_camera_r3/base/logs/place.log
+SCAN_CAMERA_REPORT_4.1 := build/nrfe_camera_r4/base/logs/place.log
 SCAN_TOP_REPORT_1.0    := build/nrfe_top/logs/place.log
 SCAN_TOP_REPORT_1.1    := build/nrfe_top_eco/logs/eco.log
 SCAN_TOP_REPORT_2.0    := build/nrfe_top_r2/base/logs/place.log
@@ -64,6 +66,8 @@ SCAN_TOP_REPORT_2.1    := build/nrfe_top_r21/reports/scan_chains.rpt
 SCAN_TOP_REPORT_3.0    := build/nrfe_top_r21/reports/scan_chains.rpt
 SCAN_TOP_REPORT_3.1    := build/nrfe_top_r31/reports/scan_chains.rpt
 SCAN_TOP_REPORT_4.0    := build/nrfe_top_r4/base/logs/place.log
+SCAN_TOP_REPORT_3.2    := build/nrfe_top_r32/base/logs/place.log
+SCAN_TOP_REPORT_4.1    := build/nrfe_top_r41/base/logs/place.log
 SCAN_CAMERA_REPORT     := $(SCAN_CAMERA_REPORT_$(TOP_RELEASE))
 
 check-scan-camera:

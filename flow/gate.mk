@@ -19,7 +19,12 @@ GATE_TOP_DIR_2.1 := build/nrfe_top_r21
 GATE_TOP_DIR_3.0 := build/nrfe_top_r21
 GATE_TOP_DIR_3.1 := build/nrfe_top_r31
 GATE_TOP_DIR_4.0 := build/nrfe_top_r4
+GATE_TOP_DIR_3.2 := build/nrfe_top_r32
+GATE_TOP_DIR_4.1 := build/nrfe_top_r41
 GATE_CAMERA_DIR  := $(RELEASE_CAMERA_DIR)
+# Release 4.1's partition ends with the port buffer's ECO route
+GATE_CAMERA_DRC   = $(or $(GATE_CAMERA_DRC_$(TOP_RELEASE)),repair_drc.rpt)
+GATE_CAMERA_DRC_4.1 := port_buffer_drc.rpt
 GATE_TOP_DIR     := $(GATE_TOP_DIR_$(TOP_RELEASE))
 GATE_TOP_DRC_1.0 := repair_drc.rpt
 GATE_TOP_DRC_1.1 := repair_drc.rpt
@@ -28,6 +33,8 @@ GATE_TOP_DRC_2.1 := eco_route_drc.rpt
 GATE_TOP_DRC_3.0 := eco_route_drc.rpt
 GATE_TOP_DRC_3.1 := eco_route_drc.rpt
 GATE_TOP_DRC_4.0 := drc_eco.rpt
+GATE_TOP_DRC_3.2 := drc_eco.rpt
+GATE_TOP_DRC_4.1 := drc_eco.rpt
 GATE_TOP_DRC     := $(GATE_TOP_DIR)/reports/$(GATE_TOP_DRC_$(TOP_RELEASE))
 GATE_TOP_WORK_3.0 := build/nrfe_top_r3
 GATE_CAMERA_WORK ?= $(GATE_CAMERA_DIR)
@@ -40,10 +47,10 @@ gate-camera gate-camera-bad gate-top: PNR_THREADS = $(GATE_THREADS)
 gate-camera: $(GATE_CAMERA_DIR)/final.odb
 	mkdir -p $(GATE_CAMERA_WORK)/logs
 	LEVEL=nrfe_camera STAGE_DB=$< SDC=constraints/nrfe_camera/func.sdc \
-	  DRC_REPORT=$(GATE_CAMERA_DIR)/reports/repair_drc.rpt $(call GATE_RUN,$(GATE_CAMERA_WORK))
+	  DRC_REPORT=$(GATE_CAMERA_DIR)/reports/$(GATE_CAMERA_DRC) $(call GATE_RUN,$(GATE_CAMERA_WORK))
 
 # A router report with markers must fail the gate.
-gate-camera-bad: build/nrfe_camera/final.odb
+gate-camera-bad: $(GATE_CAMERA_DIR)/final.odb
 	mkdir -p build/gate_bad/logs
 	! LEVEL=nrfe_camera STAGE_DB=$< SDC=constraints/nrfe_camera/func.sdc PENDING=/dev/null \
 	  DRC_REPORT=tests/cases/flow_gate/router_markers.rpt $(call GATE_RUN,build/gate_bad)
@@ -66,7 +73,7 @@ check-floorplan-top: $(GATE_TOP_DIR)/placed.def
 
 # A scan flop of the placed partition renamed as a spare, so that a spare sits
 # on a chain, must fail the floorplan check.
-check-floorplan-spares-bad: build/nrfe_camera_r2/placed.def
+check-floorplan-spares-bad: $(RELEASE_CAMERA_DIR)/placed.def
 	mkdir -p build/checks
 	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
 	  name = next(m.group(1) for m in re.finditer(r"^\s*- (\S+) sg13g2_sdfrbpq_1 ", text, re.M) if not m.group(1).startswith("spare_")); \

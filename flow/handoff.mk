@@ -5,21 +5,20 @@
 
 # RELEASE
 # TOP_RELEASE picks the databases of both levels for the hand-off and the own
-# checks, as in make handoff TOP_RELEASE=1.1. Release 3.1 (the default) is
-# the metal-only ECO in build/nrfe_top_r31 of release 2.1's routed top,
-# around release 3.0's partition, laid out again in build/nrfe_camera_r3.
-# Release 3.0 places that partition into release 2.1's routed top, whose DEF,
-# netlist and reports serve unchanged from build/nrfe_top_r21, and only its
-# GDS is streamed again, in build/nrfe_top_r3. Release 4.0, the two-tap
-# derivative, lays out both levels again in build/nrfe_camera_r4 and
-# build/nrfe_top_r4. Release 2.1 is the metal-only ECO of release 2.0's top
-# in build/nrfe_top_r21, around release 2.0's partition. Release 2.0 lays out
-# both levels again with spare cells, in build/nrfe_camera_r2 and
-# build/nrfe_top_r2. The top of 1.1 is the ECO in build/nrfe_top_eco, that of
-# 1.0 the signed-off layout in build/nrfe_top, both around the partition in
-# build/nrfe_camera. Each level's sign-off run is named like the folder of
-# its GDS.
-TOP_RELEASE     ?= 3.1
+# checks, as in make handoff TOP_RELEASE=4.1. The current releases are 3.2
+# (the default: release 3.0's partition in build/nrfe_camera_r3, release
+# 3.2's top in build/nrfe_top_r32) and 4.1, the two-tap variant (release
+# 4.0's partition with the port buffer ECO in build/nrfe_camera_r41, release
+# 4.1's top in build/nrfe_top_r41). The earlier releases keep their entries:
+# 4.0 (build/nrfe_camera_r4, build/nrfe_top_r4), 3.1 (the metal-only ECO in
+# build/nrfe_top_r31 of release 2.1's routed top, around release 3.0's
+# partition), 3.0 (that partition in release 2.1's routed top, streamed in
+# build/nrfe_top_r3), 2.1 (the metal-only ECO of release 2.0's top in
+# build/nrfe_top_r21), 2.0 (build/nrfe_camera_r2, build/nrfe_top_r2), 1.1
+# (the ECO in build/nrfe_top_eco) and 1.0 (build/nrfe_camera,
+# build/nrfe_top); their layouts are built at the commits that the README
+# names. Each level's sign-off run is named like the folder of its GDS.
+TOP_RELEASE     ?= 3.2
 RELEASE_TOP_1.0 := nrfe_top
 RELEASE_TOP_1.1 := nrfe_top_eco
 RELEASE_TOP_2.0 := nrfe_top_r2
@@ -27,9 +26,11 @@ RELEASE_TOP_2.1 := nrfe_top_r21
 RELEASE_TOP_3.0 := nrfe_top_r3
 RELEASE_TOP_3.1 := nrfe_top_r31
 RELEASE_TOP_4.0 := nrfe_top_r4
+RELEASE_TOP_3.2 := nrfe_top_r32
+RELEASE_TOP_4.1 := nrfe_top_r41
 RELEASE_TOP     := $(RELEASE_TOP_$(TOP_RELEASE))
 ifeq ($(RELEASE_TOP),)
-$(error TOP_RELEASE is 1.0, 1.1, 2.0, 2.1, 3.0, 3.1 or 4.0, not '$(TOP_RELEASE)')
+$(error TOP_RELEASE is 1.0, 1.1, 2.0, 2.1, 3.0, 3.1, 3.2, 4.0 or 4.1, not '$(TOP_RELEASE)')
 endif
 RELEASE_LAYOUT_3.0 := nrfe_top_r21
 RELEASE_DIR     := build/$(or $(RELEASE_LAYOUT_$(TOP_RELEASE)),$(RELEASE_TOP))
@@ -42,13 +43,15 @@ RELEASE_CAMERA_2.1 := nrfe_camera_r2
 RELEASE_CAMERA_3.0 := nrfe_camera_r3
 RELEASE_CAMERA_3.1 := nrfe_camera_r3
 RELEASE_CAMERA_4.0 := nrfe_camera_r4
+RELEASE_CAMERA_3.2 := nrfe_camera_r3
+RELEASE_CAMERA_4.1 := nrfe_camera_r41
 RELEASE_CAMERA     := $(RELEASE_CAMERA_$(TOP_RELEASE))
 RELEASE_CAMERA_DIR := build/$(RELEASE_CAMERA)
 
 # Partition abstract and timing views that the release's top is timed with.
 # Release 3.0's partition keeps the abstract of release 2.0's, so its own
 # views serve the top that was laid out with 2.0's.
-ifneq ($(filter 2.0 2.1 3.0 3.1 4.0,$(TOP_RELEASE)),)
+ifneq ($(filter 2.0 2.1 3.0 3.1 3.2 4.0 4.1,$(TOP_RELEASE)),)
 RELEASE_CAMERA_VIEWS := $(RELEASE_CAMERA_DIR)/views
 RELEASE_CAMERA_LEF   := $(RELEASE_CAMERA_VIEWS)/nrfe_camera.lef
 else
@@ -67,6 +70,8 @@ HANDOFF_MODEL_MODES_2.1 := shift capture
 HANDOFF_MODEL_MODES_3.0 := shift capture
 HANDOFF_MODEL_MODES_3.1 := shift capture
 HANDOFF_MODEL_MODES_4.0 := shift capture
+HANDOFF_MODEL_MODES_3.2 := shift capture
+HANDOFF_MODEL_MODES_4.1 := shift capture
 HANDOFF_MODEL_MODES     := $(HANDOFF_MODEL_MODES_$(TOP_RELEASE))
 handoff_models = $(foreach mode,$(HANDOFF_MODEL_MODES),\
                    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(1)/$(1)_$(mode)_$(corner).lib))

@@ -9,6 +9,9 @@ CAMERA_DIR     := build/nrfe_camera
 CAMERA_FLOW    := flow/nrfe_camera
 CAMERA_NETLIST ?= $(CAMERA_DIR)/synth/nrfe_camera.v
 CAMERA_SDC     ?= constraints/nrfe_camera/func.sdc
+# The timing views carry scan_en as capture times it (constraints/nrfe_camera/views.sdc)
+CAMERA_VIEW_SDC  = constraints/nrfe_camera/views.sdc
+CAMERA_VIEW_SDCS = $(CAMERA_VIEW_SDC) constraints/nrfe_camera/func.sdc
 CAMERA_SCRIPTS := $(CAMERA_FLOW)/settings.tcl $(wildcard flow/common/*.tcl)
 CAMERA_ENV     = BUILD_DIR=$(CAMERA_DIR) NETLIST=$(CAMERA_NETLIST) SDC=$(CAMERA_SDC)
 CAMERA_RUN     = mkdir -p $(CAMERA_DIR)/logs $(CAMERA_DIR)/reports && \

@@ -91,12 +91,12 @@ $(CAMERA3_VIEWS)/nrfe_camera.lef: $(CAMERA3_DIR)/final.odb $(CAMERA_FLOW)/abstra
 	$(call CAMERA3_RUN,$(CAMERA3_DIR),STAGE_DB=$<) -log $(CAMERA3_DIR)/logs/abstract.log $(CAMERA_FLOW)/abstract.tcl
 
 # Timing views, one session a corner
-CAMERA3_VIEW_RUN = $(call CAMERA3_RUN,$(CAMERA3_DIR),CORNER=$(1)) -log $(CAMERA3_DIR)/logs/views_$(1).log $(CAMERA_FLOW)/views.tcl
+CAMERA3_VIEW_RUN = $(call CAMERA3_RUN,$(CAMERA3_DIR),CORNER=$(1) SDC=$(CAMERA_VIEW_SDC)) -log $(CAMERA3_DIR)/logs/views_$(1).log $(CAMERA_FLOW)/views.tcl
 
-$(CAMERA3_VIEWS)/nrfe_camera_slow.lib $(CAMERA3_VIEWS)/insertion.tcl &: $(CAMERA3_DIR)/final.odb $(CAMERA_FLOW)/views.tcl
+$(CAMERA3_VIEWS)/nrfe_camera_slow.lib $(CAMERA3_VIEWS)/insertion.tcl &: $(CAMERA3_DIR)/final.odb $(CAMERA_FLOW)/views.tcl $(CAMERA_VIEW_SDCS)
 	$(call CAMERA3_VIEW_RUN,slow)
 
-$(CAMERA3_VIEWS)/nrfe_camera_%.lib: $(CAMERA3_DIR)/final.odb $(CAMERA_FLOW)/views.tcl
+$(CAMERA3_VIEWS)/nrfe_camera_%.lib: $(CAMERA3_DIR)/final.odb $(CAMERA_FLOW)/views.tcl $(CAMERA_VIEW_SDCS)
 	$(call CAMERA3_VIEW_RUN,$*)
 
 # GDS OF RELEASE 3.0

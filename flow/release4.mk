@@ -106,12 +106,12 @@ $(CAMERA4_VIEWS)/nrfe_camera.lef: $(CAMERA4_DIR)/final.odb $(CAMERA_FLOW)/abstra
 	$(call CAMERA4_RUN,$(CAMERA4_DIR),STAGE_DB=$<) -log $(CAMERA4_DIR)/logs/abstract.log $(CAMERA_FLOW)/abstract.tcl
 
 # Timing views, one session a corner
-CAMERA4_VIEW_RUN = $(call CAMERA4_RUN,$(CAMERA4_DIR),CORNER=$(1)) -log $(CAMERA4_DIR)/logs/views_$(1).log $(CAMERA_FLOW)/views.tcl
+CAMERA4_VIEW_RUN = $(call CAMERA4_RUN,$(CAMERA4_DIR),CORNER=$(1) SDC=$(CAMERA_VIEW_SDC)) -log $(CAMERA4_DIR)/logs/views_$(1).log $(CAMERA_FLOW)/views.tcl
 
-$(CAMERA4_VIEWS)/nrfe_camera_slow.lib $(CAMERA4_VIEWS)/insertion.tcl &: $(CAMERA4_DIR)/final.odb $(CAMERA_FLOW)/views.tcl
+$(CAMERA4_VIEWS)/nrfe_camera_slow.lib $(CAMERA4_VIEWS)/insertion.tcl &: $(CAMERA4_DIR)/final.odb $(CAMERA_FLOW)/views.tcl $(CAMERA_VIEW_SDCS)
 	$(call CAMERA4_VIEW_RUN,slow)
 
-$(CAMERA4_VIEWS)/nrfe_camera_%.lib: $(CAMERA4_DIR)/final.odb $(CAMERA_FLOW)/views.tcl
+$(CAMERA4_VIEWS)/nrfe_camera_%.lib: $(CAMERA4_DIR)/final.odb $(CAMERA_FLOW)/views.tcl $(CAMERA_VIEW_SDCS)
 	$(call CAMERA4_VIEW_RUN,$*)
 
 # PARTITION ABSTRACT

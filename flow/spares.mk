@@ -6,9 +6,15 @@
 SPARE_CAMERA_DIR_3.0  := build/nrfe_camera_r3
 SPARE_CAMERA_DIR_3.1  := build/nrfe_camera_r3
 SPARE_CAMERA_DIR_4.0  := build/nrfe_camera_r4
+SPARE_CAMERA_DIR_3.2  := build/nrfe_camera_r3
+SPARE_CAMERA_DIR_4.1  := build/nrfe_camera_r41
 SPARE_CAMERA_DEF      ?= $(or $(SPARE_CAMERA_DIR_$(TOP_RELEASE)),build/nrfe_camera_r2)/final/nrfe_camera.def
-SPARE_TOP_DEF         ?= build/nrfe_top_r2/final/nrfe_top.def
-SPARE_CAMERA_LEF      ?= build/nrfe_camera_r2/views/nrfe_camera.lef
+SPARE_TOP_DEF_3.2     := build/nrfe_top_r32/final/nrfe_top.def
+SPARE_TOP_DEF_4.1     := build/nrfe_top_r41/final/nrfe_top.def
+SPARE_CAMERA_LEF_3.2  := build/nrfe_camera_r3/views/nrfe_camera.lef
+SPARE_CAMERA_LEF_4.1  := build/nrfe_camera_r41/views/nrfe_camera.lef
+SPARE_TOP_DEF         ?= $(or $(SPARE_TOP_DEF_$(TOP_RELEASE)),build/nrfe_top_r2/final/nrfe_top.def)
+SPARE_CAMERA_LEF      ?= $(or $(SPARE_CAMERA_LEF_$(TOP_RELEASE)),build/nrfe_camera_r2/views/nrfe_camera.lef)
 SPARE_CONES           ?= $(ECO_DIR)/cones.tcl
 SPARE_CAMERA_SETTINGS ?= flow/nrfe_camera/spares.tcl
 SPARE_TOP_SETTINGS    ?= flow/nrfe_top/spares.tcl

@@ -30,6 +30,16 @@ driver = "sg13g2_buf_4"
 load_ff = 20
 
 # Clock port
+# Scan enable in capture, where no case analysis holds it: the top's 9 ns
+# at its south pin plus up to 6 ns for the top's tree to this pin
+# (specification, Clocks, resets and modes)
+[[timing.port]]
+name = ["scan_en"]
+input_ns = [0.0, 15.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+modes = ["capture"]
+
 [[timing.port]]
 name = ["pix_clk"]
 driver = "sg13g2_buf_4"

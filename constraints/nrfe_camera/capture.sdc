@@ -6,8 +6,9 @@ set_clock_uncertainty -hold 0.05 [get_clocks pix_clk]
 # MODE
 # Test modes, as the top drives test_mode.
 set_case_analysis 1 [get_ports test_mode]
-# Capture: flops load their functional data for one cycle.
-set_case_analysis 0 [get_ports scan_en]
+# Capture: flops load their functional data for one cycle. scan_en is not
+# held here: it falls before the capture pulse and rises after it, so its
+# tree is timed below.
 
 # ON-CHIP VARIATION
 set_timing_derate -early 0.95 -cell_delay
@@ -56,3 +57,10 @@ set_input_delay {*}$outside -max 9.0 [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -min 0.0 [get_ports {scan_in[*]}]
 set_output_delay {*}$outside -max 9.0 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
+
+# scan enable: the top's 9 ns at its south pin, plus up to 6 ns for the
+# top's tree from that pin to this partition's pin at the slow corner; the
+# earliest arrival is the top's budget, since its tree adds delay and the
+# top balances its registers to this partition's mean arrival
+set_input_delay {*}$outside -max 15.0 [get_ports scan_en]
+set_input_delay {*}$outside -min 0.0 [get_ports scan_en]

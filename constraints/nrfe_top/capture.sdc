@@ -7,8 +7,9 @@ set_clock_uncertainty -hold 0.05 [all_clocks]
 # MODE
 # Test modes: the resets bypass their synchronizers.
 set_case_analysis 1 [get_ports test_mode]
-# Capture: flops load their functional data for one cycle.
-set_case_analysis 0 [get_ports scan_en]
+# Capture: flops load their functional data for one cycle. scan_en is not
+# held here: it falls before the capture pulse and rises after it, so its
+# tree is timed below.
 
 # ON-CHIP VARIATION
 set_timing_derate -early 0.95 -cell_delay
@@ -58,6 +59,13 @@ set_input_delay {*}$apb_side -max 9.0 [get_ports {scan_in[8]}]
 set_input_delay {*}$apb_side -min 0.0 [get_ports {scan_in[8]}]
 set_output_delay {*}$apb_side -max 9.0 [get_ports {scan_out[8]}]
 set_output_delay {*}$apb_side -min 0.0 [get_ports {scan_out[8]}]
+
+# scan enable, south edge: it reaches the flops and clock gates of both
+# clocks, so it is timed against each test clock
+set_input_delay {*}$pixel_side -max 9.0 [get_ports scan_en]
+set_input_delay {*}$pixel_side -min 0.0 [get_ports scan_en]
+set_input_delay {*}$apb_side -max 9.0 -add_delay [get_ports scan_en]
+set_input_delay {*}$apb_side -min 0.0 -add_delay [get_ports scan_en]
 
 # RESETS
 # Both resets bypass the synchronizers in the test modes and reach every flop

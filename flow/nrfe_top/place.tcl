@@ -96,6 +96,24 @@ detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement
+
+# SCAN ENABLE PIN BUFFER
+# buffer_ports leaves out inputs under case analysis, and the capture mode
+# times scan_en, so with SCAN_EN_PORT_BUFFER=1 one buffer goes between its pin
+# and every load that the repair left on the pin's net.
+if {[info exists ::env(SCAN_EN_PORT_BUFFER)] && $::env(SCAN_EN_PORT_BUFFER)} {
+  set scan_en_term [$block findBTerm scan_en]
+  set scan_en_loads [lmap iterm [[$scan_en_term getNet] getITerms] {
+    get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }]
+  lassign [$scan_en_term getFirstPinLocation] found pin_x pin_y
+  set dbu [$block getDbUnitsPerMicron]
+  set scan_en_buffer [insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $scan_en_loads \
+    -location [list [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu + 8.0}]] \
+    -buffer_name scan_en_port_buffer -net_name scan_en_buffered]
+  puts "place: [$scan_en_buffer getName] between the scan_en pin and its [llength $scan_en_loads] loads"
+  detailed_placement
+}
 check_placement -verbose
 
 # REPORTS
