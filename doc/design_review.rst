@@ -30,7 +30,10 @@ requirements and the plan, added DR4-1 to DR4-4, and a reading of the
 specification's release 4.0 sections and the floorplan as built, by a reader
 with no part in the plan and before the layout was signed off, added DR4-5
 to DR4-14. The same kind of reader's reading of release 4.0 as built, after
-its sign-off R24 and before its release run, added RS4-1 to RS4-14.
+its sign-off R24 and before its release run, added RS4-1 to RS4-14. RP-1 to
+RP-9 come from an access simulated before ``pix_clk`` has run, a reading of
+the constraints against the test pins' budget, and the layout of releases
+3.2 and 4.1 (R26).
 Bench runs are the ``+test=`` runs of the top-level testbench.
 
 .. list-table::
@@ -734,3 +737,62 @@ Bench runs are the ``+test=`` runs of the top-level testbench.
      - low
      - The release run builds every table from a clean checkout.
      - R25
+   * - RP-1
+     - The "pixel domain in reset" flag followed the resets' pins through the pclk half's synchronizer, not the pixel
+       domain: with ``pix_clk`` stopped, STATUS read 0x1 and a pixel-domain read held the bus until ``pix_clk`` ran,
+       then was served late.
+     - high
+     - Releases 3.2 and 4.1: three ``pix_clk`` flops cleared by the crossing's raw reset count the edges after its
+       release, and a synchronizer without a clear brings the count into pclk; the flag is set until both halves
+       have left reset. The interface states its timing.
+     - bench ``clock_stopped``; ``make eco-bench-3.2`` and ``make eco-bench-4.1`` (the run fails on 3.1 and 4.0)
+   * - RP-2
+     - ``scan_en`` had no budget in any mode: every SDC held it by case analysis, so its tree to about 22,200 scan
+       flops and every clock gate's test enable was never timed, and the test-mode views carried no constraint on it.
+     - medium
+     - ``capture`` times it at both levels, 0 to 9 ns at the top's pin against each test clock and 0 to 15 ns at the
+       partition's (specification, Timing budgets); the partition's views carry its setup and hold.
+     - sign-off timing of ``nrfe_camera_r3``, ``nrfe_camera_r41``, ``nrfe_top_r32`` and ``nrfe_top_r41`` (R26)
+   * - RP-3
+     - Once ``scan_en`` switches, its pin met logic with no buffer: release 4.0's partition pin drove a scan flop's
+       enable, and release 3.2's first top layout drove one at the top.
+     - medium
+     - A buffer at the pin: an ECO on release 4.0's routed partition, and a placement step in both new tops.
+     - the sign-off's electrical check (``port_buffers``); the frozen table of ``nrfe_camera_r41``
+   * - RP-4
+     - Release 4.1's first top layout placed its pins again (the floorplan's pin placer), 586 pin differences from
+       release 4.0's abstract.
+     - medium
+     - Release 4.0's pins from its routed DEF (flow/nrfe_top/pins_4.0.tcl), as release 2.0 took release 1.1's.
+     - ``make r41-lef-compare`` (and ``r41-lef-compare-bad``)
+   * - RP-5
+     - Release 4.1's first top layout stopped at global route (overflow at the mouth of the channel between the south
+       partitions), where release 4.0's routed with a like overflow.
+     - low
+     - The layout with release 4.0's pins and the port buffer routed with no violation; the router's warning at that
+       place stays.
+     - R26
+   * - RP-6
+     - The flag's count flops are not bypassed in the test modes, so there the flag needs clock edges to clear.
+     - low
+     - The function at the ports is specified in ``func`` only (specification, Clocks, resets and modes).
+     - reading
+   * - RP-7
+     - A ``pix_clk`` that stops after the pixel domain has left reset is not seen by the flag, and a pixel-domain
+       transfer then waits with no bound (the table time-out counts ``pix_clk`` cycles).
+     - low
+     - Not specified; stated as a limitation in the integration notes.
+     - open
+   * - RP-8
+     - The documents disagreed with the design on STATUS timing, transfers held across a ``presetn`` release, APPLY
+       writes with bit 0 at 0, line starts right after a pixel reset, the stitcher without a right line, reset
+       values and the per-view shadow rule.
+     - low
+     - Interface, specification and integration notes state what the design does.
+     - reading of the RTL of release 3.2; a simulation of the flag's timing
+   * - RP-9
+     - The earlier releases' layouts (1.0 to 4.0) time ``scan_en`` nowhere and so cannot meet the locked limits' new
+       entry.
+     - low
+     - They are superseded by 3.2 and 4.1 and leave the build; the README names the commit at which they run.
+     - README

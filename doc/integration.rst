@@ -3,19 +3,44 @@ Integration notes
 
 ``nrfe_top`` is handed over as a hard block. The four ``nrfe_camera``
 partitions are merged into its GDS, and the block has no pads. ``make
-handoff`` builds every view below for release 3.1 into ``build/handoff/3.1/``
-(``TOP_RELEASE=4.0`` for the two-tap derivative) from a checkout, running the
+handoff`` builds every view below for release 3.2 into ``build/handoff/3.2/``
+(``TOP_RELEASE=4.1`` for the two-tap variant) from a checkout, running the
 layout and the sign-off power and IR runs that are missing. The figures on
 this page come from run R14 (release 2.0) unless a line names another run;
 release 2.1's are in its run record (R16), release 3.0's in R19, release 3.1's
-in R22 and R23, and release 4.0's in R24.
+in R22 and R23, release 4.0's in R24, and releases 3.2 and 4.1's in R26.
+
+Releases 3.2 and 4.1 are the current releases, one of each variant. Each
+keeps the RTL of its predecessor (3.1, 4.0) but for one mend at the top: the
+"pixel domain in reset" flag now stays set until the pixel domain has left
+reset, so a pixel-domain request made before ``pix_clk`` has run ends with
+``pslverr`` instead of holding the bus (interface, STATUS). Both also time
+``scan_en`` in ``capture`` (0 to 9 ns at the south pin) and have a buffer at
+each level's ``scan_en`` pin. Drop-in:
+
+- Release 3.2 keeps release 3.0's partition unchanged (same DEF and GDS) and
+  lays out its top again. Release 4.1's partition is release 4.0's with one
+  buffer at its ``scan_en`` pin, in the place of a filler cell, every other
+  cell in place (the sign-off's frozen table); its top is laid out again.
+- Each top's abstract equals its predecessor's in outline, pins, pin shapes,
+  pin order and obstructions (``make r32-lef-compare``, ``make
+  r41-lef-compare``, against the released abstracts in eco/3.1 and eco/4.0;
+  release 4.1's partition abstract against release 4.0's). Only the pins'
+  antenna figures differ, so the chip's antenna check reads the new LEF.
+- Every mask of the top cell is new, and the timing, power and parasitic
+  views must be taken again. The capture models now carry ``scan_en``'s
+  setup and hold.
+- The scan chains are new: release 3.2's top chains 0 to 7 hold 2,765 or
+  2,766 flops and chain 8 holds 89 (release 3.1: 2,763 to 2,767 and 87),
+  so patterns are made again for each release (Test).
 
 Release 4.0 is the two-tap derivative, a second variant beside release 3.1
 for sorters that accept linear resampling. Both levels are hardened again
 from release 3.1's sources with the partition at TAPS = 2 (specification,
 Release 4.0), so every mask and every view is new and nothing of release
 3.1's layout carries over. ``make handoff TOP_RELEASE=4.0`` builds its views
-into ``build/handoff/4.0/``; release 3.1 stays the default. Its drop-in:
+into ``build/handoff/4.0/`` at the commit that the README names for the
+earlier releases. Its drop-in:
 
 - Outline 2,130.24 x 2,770.74 um (5.90 mm2), partitions 1,020.00 x
   1,190.70 um. The pins keep their edges, layers and order by edge as below,
@@ -139,7 +164,9 @@ Views
 
 Each Liberty model describes one mode. Chip-level scan timing reads the
 ``shift`` and ``capture`` models, whose scan ports are timed at the 25 MHz
-test clocks; the ``func`` models leave the scan data ports untimed. The
+test clocks; the ``func`` models leave the scan data ports untimed. From
+releases 3.2 and 4.1 the ``capture`` models also time ``scan_en``, which
+switches between the shift and the capture pulse. The
 models carry no power tables; peak power is given below. Paths from register to register inside the block are not in
 them. The LEF abstract gives the pins' antenna gate, diffusion and metal
 areas, and leaves no layer free over the block.
@@ -339,9 +366,12 @@ the Whiting-NRFE interface.
 Test
 ----
 
-``test_mode`` and ``scan_en`` are static in each mode and are never
-registered. In ``shift`` both are 1; in ``capture`` ``test_mode`` is 1 and
-``scan_en`` 0. Both clocks then run at 25 MHz from their own pins. There are
+``test_mode`` and ``scan_en`` are never registered. ``test_mode`` is static
+in each mode. In ``shift`` both are 1; in ``capture`` ``test_mode`` is 1 and
+``scan_en`` is 0 for the capture pulse, and it arrives 0 to 9 ns after the
+test clock at the south pin (releases 3.2 and 4.1 are timed so; earlier
+releases held it by case analysis). Both clocks then run at 25 MHz from
+their own pins. There are
 nine chains, ``scan_in[i]`` to ``scan_out[i]``:
 
 .. list-table::
@@ -399,17 +429,19 @@ to APPLY makes new settings take effect together at the next line pair of each
 view. The register map and the outcome of colliding requests are in the
 Whiting-NRFE interface.
 
-From release 2.1, APPLY reads 1 until both partitions of a view have applied
-the pair, which the top sees 108 pixel cycles after the pair's first line
-start. A pair in which a camera's line start is refused (early) is marked
-again on the next line, so host software should:
+From release 2.1, a view's APPLY bit reads 1 until both partitions of the
+view have applied the pair, which the top sees 108 pixel cycles after the
+pair's first line start. A pair in which a camera's line start is refused
+(early) is marked again on the next line, so host software should:
 
-- write shadow registers only while APPLY reads 0, and poll APPLY after each
-  write of 1 before staging the next settings;
-- treat APPLY at 1 for more than a few line periods as a camera that sends
-  no accepted line start: read the partitions' refused and line counters,
-  recover the camera or reset the pixel domain (which clears the settings),
-  and write the settings again.
+- write a view's shadow registers (its partitions' settings, and its OVERLAP
+  field with the other view's field written unchanged) only while that
+  view's APPLY bit reads 0, and poll that bit after each write of 1 before
+  staging the view's next settings;
+- treat a view's APPLY bit at 1 for more than a few line periods as a camera
+  of that view that sends no accepted line start: read its partitions'
+  refused and line counters, recover the camera or reset the pixel domain
+  (which clears the settings), and write the settings again.
 
 From release 3.1 every marked line start restarts the marking, so a pair
 whose first start is marked is marked whole, even after a stray start
@@ -492,3 +524,11 @@ Known limitations
   at the sign-off's derated timing; its read has +0.379 ns. One top net, the
   inverted ``test_mode`` to the partitions' reset bypass, reaches a slew of
   2.281 ns against its limit of 2.507 ns; it is static in each mode.
+- The "pixel domain in reset" flag sees ``pix_clk`` only until the pixel
+  domain has left reset: if ``pix_clk`` stops later, a pixel-domain transfer
+  waits until it runs again (the table time-out counts ``pix_clk`` cycles).
+  Stop ``pix_clk`` only with ``pix_rst_n`` low.
+- In releases up to 3.1 and 4.0 the "pixel domain in reset" flag (STATUS
+  bit 1) clears with the pclk half's reset alone, whether ``pix_clk`` has
+  run or not. With ``pix_clk`` stopped, bit 1 then reads 0 and a
+  pixel-domain request waits until ``pix_clk`` runs.

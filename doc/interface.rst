@@ -192,7 +192,16 @@ A transfer ends with ``pslverr`` (a write then has no effect, a read returns
 - the address is not mapped;
 - a written setting is out of range (DELAY, OVERLAP);
 - a table access found no idle cycle within 1,024 pixel cycles;
-- the pixel domain is in reset, which is answered in the first access cycle.
+- STATUS bit 1 (pixel domain in reset) is set at the edge that ends the
+  setup phase, which is answered in the first access cycle.
+
+The APB side leaves reset at the third pclk edge after ``presetn`` releases.
+A transfer that starts before then is held with wait states and is served
+normally from the fourth edge: ID and STATUS raise ``pready`` at that edge
+(after three wait states for a transfer whose setup phase ends at the first
+edge), and a pixel-domain request is passed on at it. Such a request ends
+with ``pslverr`` instead if STATUS bit 1 is still set at the fourth edge,
+which happens with ``pix_clk`` stopped or where bit 1 clears one edge late.
 
 Register map
 ------------
@@ -216,8 +225,20 @@ Top, pclk domain
    * - 0x004
      - STATUS
      - RW1C, RO
-     - 0: pixel-domain reset seen (sticky, write 1 to clear); 1: pixel domain in reset now (RO)
+     - 0: pixel-domain reset seen, sticky, write 1 to clear. 1: pixel domain in reset (RO). A write of 1 to bit 0
+       that ends while bit 1 is set leaves bit 0 at 1. A read returns both bits as they stood at the pclk edge that
+       ends its setup phase, one edge before the read ends.
      - 0x3
+
+STATUS bit 1 sets at the first pclk edge after either reset falls. With
+``pix_clk`` running it clears at the third pclk edge after the last release,
+so a read ending at the fourth edge shows bit 1 at 1 and reads ending at the
+fifth edge or later show 0. With ``pix_clk`` stopped it stays set however
+long ago the resets released (STATUS reads 0x3), and once ``pix_clk`` runs it
+clears at the second or third pclk edge after the third ``pix_clk`` edge.
+Releases up to 3.1 and 4.0 clear it with the pclk half's reset alone, whether
+``pix_clk`` has run or not, so in those releases a pixel-domain request made
+before ``pix_clk`` runs waits for it.
 
 Top, pixel domain
 ~~~~~~~~~~~~~~~~~
@@ -233,7 +254,8 @@ Top, pixel domain
    * - 0x010
      - APPLY
      - W, RO
-     - write 1 to bit 0: arm both views; read 0: view A armed, 1: view B armed
+     - write with bit 0 at 1: arm both views (with bit 0 at 0 the write has no effect and is not an APPLY write for
+       a pair window); read bit 0: view A armed, bit 1: view B armed
      - 0
    * - 0x014
      - OVERLAP
@@ -244,7 +266,7 @@ Top, pixel domain
      - VIEW_LATENCY
      - RO
      - 10:0 cycles from a left camera's line start at the top ports to its view line start at the top ports: 52 in
-       releases 1.0 to 3.1, 51 in release 4.0
+       releases 1.0 to 3.2, 51 in releases 4.0 and 4.1
      - 
 
 Partition k, window base 0x2000 x (k + 1)
@@ -283,7 +305,7 @@ Offsets are from the window base; ``cfg_addr`` carries offset bits 12:2.
    * - 0x010
      - LATENCY
      - RO
-     - 7:0 L_P: 41 in releases 1.0 to 3.1, 40 in release 4.0 (two taps), which tells the variants apart; a
+     - 7:0 L_P: 41 in releases 1.0 to 3.2, 40 in releases 4.0 and 4.1 (two taps), which tells the variants apart; a
        pixel-domain read, answered once ``pix_clk`` runs and the pixel domain is out of reset
      - 
    * - 0x014
@@ -325,10 +347,12 @@ Offsets are from the window base; ``cfg_addr`` carries offset bits 12:2.
 Shadow registers read back the value last written, with unlisted bits 0.
 Writes to read-only registers have no effect and no error. A write to a
 write-clear register clears it, but an event in the same cycle still counts.
-WB_DISTANCE counts only write-backs that reach the bank. The GAIN staging
-registers are cleared by the pixel reset. The working copies take
-the shadow values at an accepted line start with ``cam_apply``. Settings
-reset to 0 with the pixel domain; the tables keep their contents.
+WB_DISTANCE counts only write-backs that reach the bank. The staged low half
+of GAIN and the read latch of its high half are cleared to 0 by the pixel
+reset. The working copies take the shadow values at an accepted line start
+with ``cam_apply``. Settings reset with the pixel domain, to 0 except OVERLAP
+and the stitchers' working overlaps, which reset to 16. The tables keep their
+contents.
 
 Where requests meet
 -------------------
@@ -352,8 +376,8 @@ Where requests meet
      - uses the last staged low half or the last latched high half
    * - APPLY write and line starts
      - each view arms at the write. The pair window opens only at the first line start of a pair, a line start of the view with no line start of the same view in the 64 cycles before it, and both cameras' line starts in that cycle and the 64 cycles after it carry ``cam_apply`` (up to release 3.0). From release 3.1 every marked line start restarts the marking, so the view's line starts in the 64 cycles after the latest marked one carry ``cam_apply`` and a pair whose first start is marked is marked whole. A write that crosses before the first line start of a pair applies at that pair. One that crosses in the cycle of either line start of a pair, or between them, applies at the next pair, so both cameras and the overlap change on the same output line. A write while a view is armed keeps it armed once.
-   * - APPLY read while a pair applies (releases 2.1 to 3.1)
-     - APPLY reads 1 until both partitions of the view have applied a marked line start, which the top sees 108 cycles after the pair's first line start in releases 2.1 and 3.0, and 108 cycles after the window's latest marked line start in release 3.1 (APPLY reads 0 from 109 cycles after it; for a pair alone, its second start). A marked line start that a partition refuses leaves the view armed, and the next pair applies again. A write while the window is open keeps the view armed past it. The host writes shadows only while APPLY reads 0; APPLY at 1 for more than a few line periods means a camera sends no accepted line start (read the partitions' refused counters). Release 2.0 disarms 64 cycles after the first line start whatever the partitions did. The verdict follows L_P (T0 + 1 + L_P + 1 + 64 + 1), so in release 4.0 every such count is one cycle shorter: 107 cycles, APPLY 0 from 108.
+   * - APPLY read while a pair applies (from release 2.1)
+     - the view's APPLY bit reads 1 until both partitions of the view have applied a marked line start, which the top sees 108 cycles after the pair's first line start in releases 2.1 and 3.0, and 108 cycles after the window's latest marked line start from release 3.1 (the bit reads 0 from 109 cycles after it; for a pair alone, its second start). A marked line start that a partition refuses leaves the view armed, and the next pair applies again. A write while the window is open keeps the view armed past it. The host writes a view's shadows (its partitions' settings, and its OVERLAP field with the other view's field written unchanged) only while that view's APPLY bit reads 0. A bit at 1 for more than a few line periods means a camera of that view sends no accepted line start (read the partitions' refused counters). Release 2.0 disarms 64 cycles after the first line start whatever the partitions did. The verdict follows L_P (T0 + 1 + L_P + 1 + 64 + 1), so in releases 4.0 and 4.1 every such count is one cycle shorter: 107 cycles, APPLY 0 from 108.
    * - shadow write and line start with ``cam_apply`` in one cycle
      - the apply copies the shadow value from before the write
    * - OVERLAP write and the stitcher's output line start
@@ -365,17 +389,24 @@ Where requests meet
    * - both resets together
      - both sides start clean; tables keep their contents
    * - access in the first pclk cycle after ``presetn`` releases
-     - ID and STATUS are served normally. The "pixel domain in reset" flag resets to set and clears two to three pclk cycles after
-       release, so a pixel-domain request before then ends with ``pslverr``; later ones are served normally
+     - held with wait states until the APB side leaves reset at the third pclk edge after the release, then served normally,
+       a pixel-domain request included with ``pix_clk`` running (APB transfers)
    * - access in the first pclk cycle after ``pix_rst_n`` releases
-     - ends with ``pslverr`` while the flag is still set (it clears two to three pclk cycles after release), then served normally
+     - ID and STATUS answer in the first access cycle. A pixel-domain request ends with ``pslverr`` and prdata 0 in its
+       first access cycle while STATUS bit 1 is set at the edge that ends its setup phase (with ``pix_clk`` running, a
+       setup phase that ends at or before the third pclk edge after the release), and is served normally after that
    * - camera line start during pixel reset
-     - ignored; the first line start after release is accepted
+     - ignored, as is a line start sampled at the first three ``pix_clk`` edges after ``pix_rst_n`` releases. The first one
+       from the fourth edge on is accepted
 
 Minimum reset lengths: ``pix_rst_n`` and ``presetn`` low for at least 60 ns in
-``func`` and 120 ns in the test modes.
+``func`` and 120 ns in the test modes. The edge counts after a release are
+one edge later where the release falls inside a synchronizer flop's setup
+window.
 
-While ``pix_rst_n`` alone is low, the partitions and stitchers hold their
-outputs at 0, APB requests to pixel-domain addresses end with ``pslverr``, and
-ID and STATUS answer. While ``presetn`` alone is low, the pixel pipelines keep
-running with their settings, and ``pready`` and ``pslverr`` are 0.
+While ``pix_rst_n`` alone is low, from the first ``pix_clk`` edge after it
+falls, the partitions and stitchers hold their outputs at 0. APB requests to
+pixel-domain addresses then end with ``pslverr``, and ID and STATUS answer.
+While ``presetn`` alone is low, the pixel pipelines keep running with their
+settings, and ``pready`` and ``pslverr`` are 0 from the first pclk edge after
+it falls.

@@ -77,9 +77,14 @@ fast_1p32V_m40C.
      - 1
      - 0
 
+The ``capture`` constraints hold ``scan_en`` at 0 only in the pulse itself:
+it rises for the shift and falls before the next capture pulse, so that mode
+times it (Timing budgets) instead of holding it by case analysis.
+
 In the test modes both clocks run at 25 MHz from their own pins, every scan
 chain holds flops of one clock only, and the reset synchronizers are bypassed
 so that the released resets follow ``pix_rst_n`` and ``presetn`` directly.
+The function at the ports is specified in ``func`` only.
 
 Resets
 ~~~~~~
@@ -337,6 +342,9 @@ cameras of a view share a line trigger; their line starts at the top's ports
 must lie within 64 cycles of each other. Reads of the current line and writes
 of the next share the single port on alternate cycles; a write that meets a
 read waits one cycle. The port sustains one view line every 1,024 cycles.
+A left line whose right camera sent no accepted line start for the pair
+takes its right half, and the right pixels of its overlap, from the last
+right line in the SRAM.
 
 Apply
 ~~~~~
@@ -406,10 +414,12 @@ per case in the testbench notes (the ``apply_refused`` run). In short, a
 refused start leaves the view split for the lines until the refused camera
 next applies, normally one line, and a camera that never sends an accepted
 line start keeps the view split and APPLY at 1 for as long as it does so.
-The host must write shadows only while APPLY reads 0, and where APPLY stays
-at 1 for more than a few line periods it reads the partitions' refused and
-line counters to find the camera, and recovers it or resets the pixel
-domain, which clears the settings.
+The host must write a view's shadows, which are its partitions' settings and
+its OVERLAP field (written with the other view's field unchanged), only while
+that view's APPLY bit reads 0. Where a bit stays at 1 for more than a few
+line periods, the host reads that view's partitions' refused and line
+counters to find the camera, and recovers it or resets the pixel domain,
+which clears the settings.
 
 Release 3.1 changes the marking (design review RV21-1). In release 2.1 the
 window marks 64 cycles after the line start that opened it, so a stray start
@@ -514,9 +524,16 @@ side is capturing. Only the handshake and state bits are reset. On the pixel
 side ``cfg_valid`` is held until ``cfg_ready``; if it falls earlier, the
 partition cancels the access and gives no response.
 
-The pclk side's "pixel domain in reset" flag resets to set and follows the
-pixel reset synchronized into pclk. While it is set, pixel-domain requests end
-at once with ``pslverr``. A sticky STATUS bit records every pixel-domain reset.
+The pclk side's "pixel domain in reset" flag (STATUS bit 1) stays set until
+the pixel domain itself has left reset. Three ``pix_clk`` flops cleared by
+the crossing's raw reset, which is low while ``pix_rst_n`` or ``presetn``
+is, count three ``pix_clk`` edges after its release, and a two-flop
+synchronizer without a clear brings the last flop into pclk. The flag is set
+while the pclk half's reset is asserted or the synchronized bit is 0, so it
+stays set while ``pix_clk`` is stopped. While it is set, pixel-domain
+requests end at once with ``pslverr``. A sticky STATUS bit records every
+pixel-domain reset. The flag's timing at the ports is given in the interface
+specification.
 
 Register map
 ~~~~~~~~~~~~
@@ -1029,6 +1046,18 @@ input after the clock and 2.5 ns before the clock for an output, each measured
 from the mean clock arrival at the partition's registers, which leaves about
 1.4 ns for the top's register and wire.
 
+``scan_en`` has the test pins' 9 ns at the top's south pin: in ``capture`` it
+arrives 0 to 9 ns after the test clock's mean arrival at the top's
+registers, against each of the two test clocks. The partition's share is 0 to
+15 ns from the mean clock arrival at its own registers: the top's 9 ns plus up
+to 6 ns for the top's buffer tree from the south pin to the partition's pin
+at the slow corner, and no earlier than at the top's pin, since that tree only
+adds delay and the top's registers are balanced to the partition's mean
+arrival. Each level has a buffer at its ``scan_en`` pin, and the partition's
+timing views carry the pin's setup and hold, so the top's capture timing
+checks its tree against them. Releases 3.2 and 4.1 are the first laid out and
+signed off under this budget.
+
 Power and clock
 ---------------
 
@@ -1205,9 +1234,9 @@ is T0 + 107 in release 4.0 (T0 + 108 with L_P = 41), and APPLY reads 0 from
 T0 + 108. A window closes after 107 cycles without a line start of the view.
 
 Host software tells the variants apart by the LATENCY register of any
-partition window, which reads 40 (0x28) in release 4.0 and 41 in releases
-1.0 to 3.1, or by VIEW_LATENCY, 51 against 52. Both are pixel-domain reads,
-so they answer once ``pix_clk`` runs and the pixel domain is out of reset
+partition window, which reads 40 (0x28) in releases 4.0 and 4.1 and 41 in
+releases 1.0 to 3.2, or by VIEW_LATENCY, 51 against 52. Both are
+pixel-domain reads, so they answer once ``pix_clk`` runs and the pixel domain is out of reset
 (STATUS bit 1 reads 0); before that they end with ``pslverr``. ID reads the
 same in both variants, and no register is added.
 
