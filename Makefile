@@ -109,7 +109,7 @@ SIGNOFF_LANE_A = nrfe_camera_r3 nrfe_top_r32
 SIGNOFF_LANE_B = nrfe_camera_r41 nrfe_top_r41
 SIGNOFF_CONFIGS = $(SIGNOFF_LANE_A) $(SIGNOFF_LANE_B)
 RELEASES = $(CURRENT_RELEASES)
-OWN_CHECKS = check-scan-camera check-scan-top check-xreset-top check-flat-timing power-checks
+OWN_CHECKS = check-scan-camera check-scan-top check-xreset-top check-flat-timing power-checks scan-en-arrival
 OWN_CHECKS_3.2 = check-floorplan-camera check-floorplan-top spare-check-camera r32-abstract-check r32-spare-check \
                  r32-lef-compare eco-bench-3.2 tb-r32-starts power-breakdown
 OWN_CHECKS_4.1 = r4-floorplan-check check-floorplan-top r41-abstract-check r41-spare-check r41-lef-compare \
@@ -121,7 +121,7 @@ OWN_CHECKS_BAD = check-scan-camera-bad check-scan-top-bad check-xreset-top-bad c
                  camera-check-bad top-check-bad check-floorplan-spares-bad spare-check-camera-bad spare-check-top-bad \
                  spare-check-top-used release-hashes-bad check-scan-top-spares-bad power-breakdown-bad power-estimate-bad \
                  tb-tail-start-bad r4-floorplan-check-bad r4-abstract-check-bad tb-r4-latency-bad gate-camera-bad \
-                 r41-lef-compare-bad
+                 r41-lef-compare-bad scan-en-arrival-bad
 BAD_SETTINGS = TOP_RELEASE=3.2 TOP_CAMERA_LEF=$(CAMERA3_VIEWS)/nrfe_camera.lef \
                POWER_ESTIMATE_CASE_DB=$(CAMERA3_DIR)/cts.odb $(POWER_BREAKDOWN_3.2)
 

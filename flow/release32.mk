@@ -378,3 +378,43 @@ r41-lef-compare-bad: eco/4.0/nrfe_top.lef scripts/lef_compare.py
 	  if [ $$status -ne 1 ] || ! grep -q "^FAIL  pin psel shape: " $(LEF_COMPARE_DIR)/lef_top_moved.txt; then \
 	    echo "LEF compare of a moved pin: expected a failure on psel's shape, got exit status $$status"; exit 1; \
 	  fi
+
+# SCAN ENABLE SHARE
+# The top's scan_en tree against the partition's share of the budget: at the
+# slow corner the latest arrival at each partition's scan_en pin, at the fast
+# corner the earliest, each from the partition's mean clock arrival (the
+# clock at its pix_clk pin plus the mean insertion that its own sign-off
+# reports in capture), on the top's sign-off parasitics. The sign-off does not
+# judge whether the levels' budgets match. The bad case narrows the share to
+# the top's own 9 ns, which the tree's delay must break.
+SCAN_EN_SHARE_MIN ?= 0.0
+SCAN_EN_SHARE_MAX ?= 15.0
+scan_en_corner_slow := slow_1p08V_125C
+scan_en_corner_fast := fast_1p32V_m40C
+scan_en_insertion = $$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["figures"]["clock_arrival_pix_clk_capture_" + sys.argv[2] + "_ns"])' \
+  build/signoff/$(RELEASE_CAMERA)/report.json $(scan_en_corner_$(1)))
+scan_en_run = CORNER=$(1) CAMERA_LEF=$(RELEASE_CAMERA_LEF) CAMERA_LIB=$(RELEASE_CAMERA_VIEWS)/nrfe_camera_$(1).lib \
+  NETLIST=$(RELEASE_DIR)/final/nrfe_top.v SPEF=build/signoff/$(RELEASE_TOP)/parasitics/$(scan_en_corner_$(1)).spef \
+  SDC=constraints/nrfe_top/capture.sdc PARTITION_INSERTION=$(call scan_en_insertion,$(1)) \
+  SHARE_MIN=$(SCAN_EN_SHARE_MIN) SHARE_MAX=$(SCAN_EN_SHARE_MAX) \
+  $(PNR) -log $(SIM_RELEASE_DIR)/scan_en_$(1).log scripts/scan_en_arrival.tcl > /dev/null; \
+  status=$$?; grep -E '^(PASS|FAIL)|^scan_en_arrival|Error' $(SIM_RELEASE_DIR)/scan_en_$(1).log
+
+.PHONY: scan-en-arrival scan-en-arrival-bad
+
+scan-en-arrival: PNR_THREADS = 4
+# The sign-off reports are read, never made here: a missing one fails.
+scan-en-arrival: scripts/scan_en_arrival.tcl
+	test -f build/signoff/$(RELEASE_TOP)/report.json && test -f build/signoff/$(RELEASE_CAMERA)/report.json
+	mkdir -p $(SIM_RELEASE_DIR)
+	failed=0; \
+	for corner in slow fast; do \
+	  if [ $$corner = slow ]; then $(call scan_en_run,slow); else $(call scan_en_run,fast); fi; \
+	  [ $$status -eq 0 ] || failed=1; \
+	done; exit $$failed
+
+scan-en-arrival-bad:
+	mkdir -p $(SIM_RELEASE_DIR)
+	! $(MAKE) SCAN_EN_SHARE_MAX=9.0 scan-en-arrival > $(SIM_RELEASE_DIR)/scan_en_bad.txt 2>&1
+	cat $(SIM_RELEASE_DIR)/scan_en_bad.txt
+	grep -q "^FAIL  u_camera[0-3]/scan_en latest arrival .* (share 0.0 to 9.0)$$" $(SIM_RELEASE_DIR)/scan_en_bad.txt
