@@ -1,7 +1,7 @@
 diff -ruN a/tb/clock_stopped_tasks.svh b/tb/clock_stopped_tasks.svh
 --- a/tb/clock_stopped_tasks.svh
 +++ b/tb/clock_stopped_tasks.svh
-@@ -0,0 +1,90 @@
+@@ -0,0 +1,108 @@
 +    // PIXEL CLOCK STOPPED
 +    // L_P by the specification at the model's resampler size
 +    static function automatic bit [7:0] specified_latency();
@@ -59,7 +59,25 @@ diff -ruN a/tb/clock_stopped_tasks.svh b/tb/clock_stopped_tasks.svh
 +      scan_in = 0;
 +      camera_noise = 0;
 +
-+      // Both resets with pix_clk stopped
++      // Power-up clear with pix_clk stopped
++      // The resets fall in test mode before the first clock edge, as at the normal power-up, so that the simulated
++      // clears bypass the reset stages and reach every flop. In func mode they would reach the pixel logic only
++      // through stages that load on pix_clk edges, and the first edge would compute from the start values. Func
++      // mode returns with the resets still low, once a pclk edge has loaded the pclk stages.
++      test_mode = 1;
++      pix_rst_n = 1;
++      presetn = 1;
++      #(0.5);
++      pix_rst_n = 0;
++      presetn = 0;
++      @(posedge pclk);
++      @(negedge pclk);
++      test_mode = 0;
++      wait_pclk(3);
++      pix_rst_n = 1;
++      presetn = 1;
++
++      // Both resets in func mode with pix_clk stopped
 +      wait_pclk(2);
 +      reset_ns = RESET_MIN_NS + real'($urandom_range(60, 0));
 +      both_reset_pulse(reset_ns);
@@ -128,18 +146,17 @@ diff -ruN a/tb/nrfe_tb.sv b/tb/nrfe_tb.sv
          "registers":  run_registers();
          "window":     run_window();
          "apply_marking": run_apply_marking();
-@@ -471,15 +476,20 @@
+@@ -471,7 +476,8 @@
  
      // Power-up pins
      // Driven here as well as in the bench tasks, because the simulator updates no continuous assignment from a
 -    // signal that only class methods write.
--    test_mode = 1;
-+    // signal that only class methods write. clock_stopped powers up in func mode with pix_clk stopped.
++    // signal that only class methods write. clock_stopped powers up with pix_clk stopped.
 +    pixel_clock_on = test_name != "clock_stopped";
-+    test_mode = test_name != "clock_stopped";
+     test_mode = 1;
      pix_rst_n = 1;
      presetn = 1;
-     $display("NOTE run %s, seed %0d, pix_clk %0.3f ns, pclk %0.1f ns from %0.2f ns",
+@@ -479,7 +485,11 @@
               test_name, seed, pixel_period_ns, pclk_period_ns, pclk_phase_ns);
  
      fork
