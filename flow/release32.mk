@@ -418,3 +418,17 @@ scan-en-arrival-bad:
 	! $(MAKE) SCAN_EN_SHARE_MAX=9.0 scan-en-arrival > $(SIM_RELEASE_DIR)/scan_en_bad.txt 2>&1
 	cat $(SIM_RELEASE_DIR)/scan_en_bad.txt
 	grep -q "^FAIL  u_camera[0-3]/scan_en latest arrival .* (share 0.0 to 9.0)$$" $(SIM_RELEASE_DIR)/scan_en_bad.txt
+
+# PICTURES OF RELEASES 3.2 AND 4.1
+# Each routed top
+.PHONY: r32-images r41-images
+
+r32-images: $(TOP32_DIR)/final/nrfe_top.def
+	mkdir -p doc/images
+	CAMERA_LEF=$(CAMERA3_VIEWS)/nrfe_camera.lef IMAGE_DEF=$(TOP32_DIR)/final/nrfe_top.def IMAGE_PNG=doc/images/nrfe_top_3.2_routed.png \
+	  IMAGE_WIDTH=700 QT_QPA_PLATFORM=offscreen $(VIEWER) -exit $(TOP_FLOW)/image.tcl > $(TOP32_DIR)/logs/image.log 2>&1
+
+r41-images: $(TOP41_DIR)/final/nrfe_top.def
+	mkdir -p doc/images
+	CAMERA_LEF=$(CAMERA41_VIEWS)/nrfe_camera.lef IMAGE_DEF=$(TOP41_DIR)/final/nrfe_top.def IMAGE_PNG=doc/images/nrfe_top_4.1_routed.png \
+	  IMAGE_WIDTH=700 QT_QPA_PLATFORM=offscreen $(VIEWER) -exit $(TOP_FLOW)/image.tcl > $(TOP41_DIR)/logs/image.log 2>&1

@@ -39,13 +39,13 @@ nrfe_camera_r3,cell_area_um2,574143
 nrfe_camera_r3,core_area_um2,1.3421e+06
 nrfe_camera_r3,die_area_um2,1.37169e+06
 nrfe_camera_r3,excepted_endpoints,0
-nrfe_camera_r3,exceptions,6
+nrfe_camera_r3,exceptions,5
 nrfe_camera_r3,hold_slack_ns,0.050281
 nrfe_camera_r3,period_ns,6.45
 nrfe_camera_r3,power_mw,84.129
 nrfe_camera_r3,setup_slack_ns,0.231875
 nrfe_camera_r3,synth_cells,24334
-nrfe_camera_r3,timed_endpoints,36402
+nrfe_camera_r3,timed_endpoints,41426
 nrfe_camera_r3,wire_length_um,2.04752e+06
 nrfe_camera_r4,bench_line_cycles,1024
 nrfe_camera_r4,bench_power_from_ns,909504
@@ -63,6 +63,22 @@ nrfe_camera_r4,setup_slack_ns,0.095542
 nrfe_camera_r4,synth_cells,17126
 nrfe_camera_r4,timed_endpoints,32250
 nrfe_camera_r4,wire_length_um,1.53994e+06
+nrfe_camera_r41,bench_line_cycles,1024
+nrfe_camera_r41,bench_power_from_ns,909504
+nrfe_camera_r41,bench_power_to_ns,912808
+nrfe_camera_r41,bench_writeback_cycles,9
+nrfe_camera_r41,cell_area_um2,452996
+nrfe_camera_r41,core_area_um2,1.18668e+06
+nrfe_camera_r41,die_area_um2,1.21451e+06
+nrfe_camera_r41,excepted_endpoints,0
+nrfe_camera_r41,exceptions,5
+nrfe_camera_r41,hold_slack_ns,0.062453
+nrfe_camera_r41,period_ns,6.45
+nrfe_camera_r41,power_mw,72.6236
+nrfe_camera_r41,setup_slack_ns,0.095542
+nrfe_camera_r41,synth_cells,17126
+nrfe_camera_r41,timed_endpoints,36580
+nrfe_camera_r41,wire_length_um,1.53994e+06
 nrfe_top,bench_line_cycles,1024
 nrfe_top,bench_power_from_ns,909504
 nrfe_top,bench_power_to_ns,912808
@@ -165,6 +181,23 @@ nrfe_top_r31,setup_slack_ns,0.801389
 nrfe_top_r31,synth_cells,7926
 nrfe_top_r31,timed_endpoints,17988
 nrfe_top_r31,wire_length_um,1.39264e+06
+nrfe_top_r32,bench_line_cycles,1024
+nrfe_top_r32,bench_power_from_ns,909504
+nrfe_top_r32,bench_power_to_ns,912808
+nrfe_top_r32,bench_writeback_cycles,9
+nrfe_top_r32,cell_area_um2,281384
+nrfe_top_r32,core_area_um2,3.51294e+06
+nrfe_top_r32,die_area_um2,6.58357e+06
+nrfe_top_r32,excepted_endpoints,7724
+nrfe_top_r32,exceptions,25
+nrfe_top_r32,hold_slack_ns,0.064614
+nrfe_top_r32,max_delays_ns,46.45
+nrfe_top_r32,period_ns,6.45
+nrfe_top_r32,power_mw,369.299
+nrfe_top_r32,setup_slack_ns,0.164664
+nrfe_top_r32,synth_cells,7963
+nrfe_top_r32,timed_endpoints,20463
+nrfe_top_r32,wire_length_um,1.48643e+06
 nrfe_top_r4,bench_line_cycles,1024
 nrfe_top_r4,bench_power_from_ns,909504
 nrfe_top_r4,bench_power_to_ns,912808
@@ -182,3 +215,20 @@ nrfe_top_r4,setup_slack_ns,0.455783
 nrfe_top_r4,synth_cells,7969
 nrfe_top_r4,timed_endpoints,17970
 nrfe_top_r4,wire_length_um,1.4173e+06
+nrfe_top_r41,bench_line_cycles,1024
+nrfe_top_r41,bench_power_from_ns,909504
+nrfe_top_r41,bench_power_to_ns,912808
+nrfe_top_r41,bench_writeback_cycles,9
+nrfe_top_r41,cell_area_um2,269119
+nrfe_top_r41,core_area_um2,3.16456e+06
+nrfe_top_r41,die_area_um2,5.90234e+06
+nrfe_top_r41,excepted_endpoints,7706
+nrfe_top_r41,exceptions,25
+nrfe_top_r41,hold_slack_ns,0.070614
+nrfe_top_r41,max_delays_ns,46.45
+nrfe_top_r41,period_ns,6.45
+nrfe_top_r41,power_mw,321.356
+nrfe_top_r41,setup_slack_ns,0.566505
+nrfe_top_r41,synth_cells,7969
+nrfe_top_r41,timed_endpoints,20440
+nrfe_top_r41,wire_length_um,1.38122e+06
