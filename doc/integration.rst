@@ -32,7 +32,11 @@ each level's ``scan_en`` pin. Drop-in:
   setup and hold.
 - The scan chains are new: release 3.2's top chains 0 to 7 hold 2,765 or
   2,766 flops and chain 8 holds 89 (release 3.1: 2,763 to 2,767 and 87),
-  so patterns are made again for each release (Test).
+  release 4.1's 2,420 to 2,422 and 89 (release 4.0: 2,419 to 2,422 and 87),
+  so patterns are made again for each release (Test). The partitions'
+  chains are their predecessors' (2 x 2,475 and 2 x 2,131 flops).
+- Figures of both releases are in R26 and R27 and in the sign-off tables
+  of each release in its hand-off folder.
 
 Release 4.0 is the two-tap derivative, a second variant beside release 3.1
 for sorters that accept linear resampling. Both levels are hardened again

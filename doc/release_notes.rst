@@ -1,32 +1,143 @@
 Release notes
 =============
 
-Releases 3.1 and 4.0 are current: 4.0 is the two-tap derivative beside the
-four-tap release 3.1, and releases 1.0 to 3.1 stay as released. The
-SHA-256 of each released final DEF and GDS file, taken before the next
-release's flow was added, is checked by ``make release-hashes`` in every
-``make signoff`` (runs/release_hashes.txt). rtl/, tb/ and model/ are as
-released in 1.0, and release 1.1's fixes and the later releases' changes
-are patches in eco/, eco/2.0/, eco/2.1/, eco/3.0/, eco/3.1/ and eco/4.0/.
-Every run named here has a record in runs/ under its name and a row in the
-run table, and the integration notes give each release's drop-in in full.
+Releases 3.2 and 4.1 are current, one of each variant: 3.2 (four taps) and
+4.1 (two taps). Releases 1.0 to 4.0 stay as released and are superseded.
+The SHA-256 of each released final DEF and GDS file, taken before the next
+release's flow was added, is in runs/release_hashes.txt; ``make
+release-hashes`` (in every ``make signoff`` and ``make ci``) checks the
+released levels that the current releases still build: release 3.0's
+partition, which release 3.2 keeps, release 4.0's, which release 4.1's ECO
+starts from, and releases 3.2's and 4.1's own levels once recorded. rtl/,
+tb/ and model/ are as released in 1.0, and release 1.1's fixes and the
+later releases' changes are patches in eco/ and eco/2.0/ to eco/4.1/. Every
+run named here has a record in runs/ under its name and a row in the run
+table, and the integration notes give each release's drop-in in full.
 
-``make signoff`` rebuilds every release's levels from a clean checkout to
-GDS and runs the full sign-off of the partition and top of 1.0, the top of
-1.1, both levels of 2.0, the top of 2.1, both levels of 3.0, the top of 3.1
-and both levels of 4.0, in two lanes side by side. It checks the released
-builds' SHA-256, proves the netlists of 2.0, 2.1, 3.0, 3.1 and 4.0 equal to
-their RTL, and for each release it takes power again at the fast corner and
-runs the project's own checks, the release's own checks (listed in its
-section below), the worst-path excerpts and the sign-off tables. What each
-release added to ``make ci``, and what left it, is in that release's
-section, and ``make ci`` ends with the early sign-off of each placed level.
+``make signoff`` rebuilds both current releases from a clean checkout to
+GDS and runs the full sign-off of their four levels (``nrfe_camera_r3``,
+``nrfe_top_r32``, ``nrfe_camera_r41``, ``nrfe_top_r41``) in two lanes side
+by side. It checks the released builds' SHA-256, proves every level's final
+netlist equal to its RTL, and for each release takes power again at the fast
+corner and runs the project's own checks, the release's own checks, the
+worst-path excerpts and the sign-off tables, then every check's bad input.
+The earlier releases' flows, ECO scripts and patches stay in flow/ and eco/
+outside ``make ci`` and ``make signoff``; at commit bbd5766 ``make signoff``
+rebuilds and signs off releases 1.0 to 4.0 (R25).
 
 ``make handoff`` builds the GDS, LEF, Liberty per corner and per test mode,
-netlist, SPEF and SDC of both levels of release 3.1 (release 3.0's
-partition, release 3.1's top) and the sign-off tables into
-``build/handoff/3.1/``. ``TOP_RELEASE=4.0``, ``3.0``, ``2.1``, ``2.0``,
-``1.1`` or ``1.0`` gives another release's, in its own folder.
+netlist, SPEF and SDC of both levels of release 3.2 and the sign-off tables
+into ``build/handoff/3.2/``; ``TOP_RELEASE=4.1`` gives release 4.1's in its
+own folder.
+
+Releases 3.2 and 4.1
+--------------------
+
+Both mend the "pixel domain in reset" flag of the top (design review RP-1)
+and time ``scan_en`` in capture (RP-2); the function is otherwise their
+predecessors' (3.1, 4.0), cycle for cycle at the ports once the pixel
+domain runs.
+
+- The flag. Releases up to 3.1 and 4.0 set it from the pclk half's reset
+  alone, which follows the resets' pins, so with ``pix_clk`` stopped STATUS
+  read 0x1 and a pixel-domain read held the bus until ``pix_clk`` ran. In
+  release 3.2 and 4.1 three ``pix_clk`` flops cleared by the crossing's raw
+  reset count the edges after its release, and a synchronizer without a
+  clear brings the count into pclk, so the flag stays set until the pixel
+  domain has left reset: with ``pix_clk`` running it still clears at the
+  third pclk edge after the release; with ``pix_clk`` stopped STATUS reads
+  0x3 and a pixel-domain transfer ends with ``pslverr`` in its first access
+  cycle (eco/3.2/rtl-pixel-released.patch, on both variants' sources).
+- The bench run ``clock_stopped`` (eco/3.2/tb-pixel-clock-stopped.patch),
+  chained before ``reset_both``: pix_clk stopped from power-up, both resets
+  pulsed and released in func mode, STATUS 0x3, a LATENCY and a
+  VIEW_LATENCY read and a TARGET_RG write each refused in the first access
+  cycle, then pix_clk started, STATUS bit 1 clearing and every LATENCY at
+  L_P. It powers up as every run does, with the resets dropped in test mode
+  so that the simulated clears reach every flop. ``make eco-bench-3.2`` and
+  ``make eco-bench-4.1`` run each new bench on release 3.1's and 4.0's RTL
+  and pass only when that chain fails there (two errors) and every other run
+  passes.
+- ``scan_en`` is timed in capture at both levels: 0 to 9 ns at the top's
+  pin against each test clock, 0 to 15 ns at the partition's pin
+  (specification, Timing budgets). The partition's timing views are written
+  from constraints/nrfe_camera/views.sdc and carry its setup and hold, so
+  the top's capture timing checks its tree against them. ``make
+  scan-en-arrival`` measures the tree against the partition's share (R26:
+  1.07 to 13.80 ns in release 3.2, 0.91 to 14.31 ns in 4.1).
+- Buffers at the ``scan_en`` pins (RP-3): release 4.0's partition pin drove
+  a scan flop's enable, and release 3.2's first top layout one at the top.
+  Release 4.1's partition is release 4.0's routed layout with one buffer in
+  a filler's place beside the pin (flow/nrfe_camera/port_buffer.tcl; the
+  frozen table of ``nrfe_camera_r41``: one cell added, none moved, two nets
+  routed again); both tops put a buffer at the pin after placement.
+- Layout. Release 3.2 keeps release 3.0's partition (DEF and GDS as
+  released) and lays out its top again with release 2.0's settings and
+  release 1.1's pins; release 4.1 lays out its top with release 4.0's
+  settings and pins (flow/nrfe_top/pins_4.0.tcl, from release 4.0's routed
+  DEF; RP-4). The earlier tops' ECO scripts (releases 1.1, 2.1 and 3.1) are
+  not needed by the new layouts.
+
+Runs
+~~~~
+
+R26 (``--record``, on the working tree's build of commits 5badd7e to 821ef05,
+which R27's clean build equals by SHA-256) signed off both
+partitions and ran the tops: SIGNOFF PASS ``nrfe_camera_r3`` (84.13 mW,
+setup +0.232, hold +0.050 ns) and ``nrfe_camera_r41`` (72.62 mW, +0.096,
++0.062 ns); both tops passed every check but gatesim, where
+``clock_stopped`` failed from one random start (the first ``pix_clk`` edge
+computed from the random power-up state before the reset took hold, and the
+resampler's assertion fired), which the run's power-up clear mends (commit
+2178573). R27, ``make signoff`` with the release bars from a clean checkout
+of 8677343, gave SIGNOFF PASS at all four levels with the same figures
+(record within 2% of R26's), release 3.0's and 4.0's partitions as released,
+every level equivalent to its RTL, every project check of both releases
+passing and every bad input failing as it must, exit 0, in 158 minutes
+beside a CI run; its clean build equals R26's by SHA-256, and releases 3.2's
+and 4.1's level hashes were recorded from it.
+
+Build, CI and sign-off
+~~~~~~~~~~~~~~~~~~~~~~
+
+- ``make r32-gds`` and ``make r41-gds`` build each release to GDS, ``make
+  r32-equiv`` and ``make r41-equiv`` prove both levels' final netlists,
+  ``make r32-images`` and ``make r41-images`` draw the tops.
+- Own checks in ``make signoff``: release 3.2's ``check-floorplan-camera``,
+  ``check-floorplan-top``, ``spare-check-camera``, ``r32-abstract-check``,
+  ``r32-spare-check``, ``r32-lef-compare``, ``eco-bench-3.2``,
+  ``tb-r32-starts`` and the power breakdown; release 4.1's
+  ``r4-floorplan-check``, ``check-floorplan-top``, ``r41-abstract-check``,
+  ``r41-spare-check``, ``r41-lef-compare``, ``eco-bench-4.1``,
+  ``tb-r41-bench`` and the power breakdown; for both, the scan shift,
+  four-state reset, flat timing, power tables and ``scan-en-arrival``. The
+  bad inputs run on release 3.2's levels.
+- ``make ci`` runs the function checks of both new tops and the partitions'
+  benches beside both releases' layouts, then the new bench cases, the
+  benches in the simulator, the gates, floorplan, abstract, spare and
+  drop-in checks, equivalence, the released hashes and the early sign-offs.
+
+Drop-in
+~~~~~~~
+
+Each top's abstract equals its predecessor's in outline, pins, pin shapes,
+pin order and obstructions (``make r32-lef-compare``, ``make
+r41-lef-compare``, against the released abstracts in eco/3.1 and eco/4.0);
+the pins' antenna figures change. Every mask of the top cell is new, the
+scan chains are new (release 3.2: 2,765 or 2,766 flops in top chains 0 to 7
+and 89 in chain 8; release 4.1: 2,420 to 2,422 and 89), and every timing,
+power and parasitic view must be taken again.
+
+Open
+~~~~
+
+- Release 4.1's partition keeps release 4.0's open points, release 3.2's
+  partition release 3.0's.
+- The router warns of overflow at the mouth of the channel between the
+  south partitions, where the south pins' nets reach the band; release
+  4.1's first top layout stopped there (RP-5), the final one routed clean.
+- A ``pix_clk`` that stops after the pixel domain has left reset is not
+  seen by the flag (RP-7).
 
 Release 4.0
 -----------

@@ -1237,7 +1237,8 @@ Host software tells the variants apart by the LATENCY register of any
 partition window, which reads 40 (0x28) in releases 4.0 and 4.1 and 41 in
 releases 1.0 to 3.2, or by VIEW_LATENCY, 51 against 52. Both are
 pixel-domain reads, so they answer once ``pix_clk`` runs and the pixel domain is out of reset
-(STATUS bit 1 reads 0); before that they end with ``pslverr``. ID reads the
+(STATUS bit 1 reads 0); before that they end with ``pslverr`` (release 4.1; a read in release 4.0
+made before ``pix_clk`` has run waits for it). ID reads the
 same in both variants, and no register is added.
 
 Outline

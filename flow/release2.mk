@@ -115,6 +115,11 @@ $(CAMERA2_VIEWS)/nrfe_camera_%.lib: $(CAMERA2_DIR)/final.odb $(CAMERA_FLOW)/view
 # own levels) and fails unless each sum is the one recorded. The releases
 # that the build no longer makes are checked at the commits that the README
 # names.
+# Releases 3.2 and 4.1, from their first build (R26), equal to the clean
+# build of the release run R27
+RELEASE_HASH_FILES_NEW := build/nrfe_camera_r41/final/nrfe_camera.def build/nrfe_camera_r41/final/nrfe_camera.gds \
+                          build/nrfe_top_r32/final/nrfe_top.def build/nrfe_top_r32/final/nrfe_top.gds \
+                          build/nrfe_top_r41/final/nrfe_top.def build/nrfe_top_r41/final/nrfe_top.gds
 RELEASE_HASH_FILES := build/nrfe_camera_r3/final/nrfe_camera.def build/nrfe_camera_r3/final/nrfe_camera.gds \
                       build/nrfe_camera_r4/final/nrfe_camera.def build/nrfe_camera_r4/final/nrfe_camera.gds \
                       $(RELEASE_HASH_FILES_NEW)

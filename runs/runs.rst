@@ -378,3 +378,23 @@ the row says sign-off. Area is standard-cell area without SRAMs.
      - 0
      - 
      - r25-release-4.0.rst
+   * - R26
+     - partitions 3.0 (release 3.2) and 4.1 (port buffer ECO), tops 3.2 and 4.1 (laid out again), record
+     - SIGNOFF PASS both partitions; tops FAIL on gatesim alone (bench run clock_stopped, one random start)
+     - +0.232 / +0.096 / +0.165 / +0.567
+     - 0
+     - +0.050 / +0.062 / +0.065 / +0.071
+     - 7,548 / 7,730 (tops, router's total)
+     - 0
+     - 
+     - r26-releases-3.2-4.1.rst
+   * - R27
+     - releases 3.2 and 4.1, clean checkout of 8677343, release bars
+     - SIGNOFF PASS (4 configurations), every check and bad input as expected, exit 0
+     - +0.232 / +0.165 / +0.096 / +0.567
+     - 0
+     - +0.050 / +0.065 / +0.062 / +0.071
+     - 
+     - 0
+     - 
+     - r27-releases-3.2-4.1.rst
