@@ -103,9 +103,9 @@ for power).
 
 `make ci` is kept near 30 minutes by running both releases' layouts beside
 the function checks of the new tops and leaving the sign-off of the layouts
-to `make signoff`. A clean-clone run of `.ci/run` at 8677343 took 51
-minutes, beside the release run R27 on the same cores; its time alone was
-not measured. `make signoff` runs the four sign-offs in two lanes of seven
+to `make signoff`. A clean-clone run of `.ci/run` took 27.5 minutes alone at
+0c80efd, and 51 minutes at 8677343 beside the release run R27 on the same
+cores. `make signoff` runs the four sign-offs in two lanes of seven
 threads (R27: 158 minutes from an empty build/, beside a CI run).
 The project needs the `signoff` command installed, and only its SIGNOFF PASS
 signs the design off. Every result is rebuilt in `build/` from the
