@@ -226,8 +226,9 @@ Top, pclk domain
      - STATUS
      - RW1C, RO
      - 0: pixel-domain reset seen, sticky, write 1 to clear. 1: pixel domain in reset (RO). A write of 1 to bit 0
-       that ends while bit 1 is set leaves bit 0 at 1. A read returns both bits as they stood at the pclk edge that
-       ends its setup phase, one edge before the read ends.
+       that ends while bit 1 is set leaves bit 0 at 1. A read returns both bits as they stood one pclk edge before it
+       ends: the edge that ends its setup phase, or the fourth edge after ``presetn`` releases for a read held until
+       then.
      - 0x3
 
 STATUS bit 1 sets at the first pclk edge after either reset falls. With
